@@ -1,0 +1,235 @@
+import os
+import random
+import sys
+import tempfile
+import unittest
+from unittest import mock
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import rce_model as model
+
+
+def colors_of(originals, recon, width=model.W):
+    return model.run_chunk(originals, recon, width).colors
+
+
+class Morton(unittest.TestCase):
+    def test_bit_order(self):
+        self.assertEqual(model.morton(1, 0, 0), 4)
+        self.assertEqual(model.morton(0, 1, 0), 2)
+        self.assertEqual(model.morton(0, 0, 1), 1)
+        self.assertEqual(model.morton(1024, 0, 0), 1 << 32)
+        self.assertEqual(model.morton(0, 0, 1024), 1 << 30)
+        self.assertEqual(model.morton(2047, 2047, 2047), (1 << 33) - 1)
+
+
+class Distance(unittest.TestCase):
+    def test_values(self):
+        origin = (0, 0, 0)
+        self.assertEqual(model.distance(origin, origin), 1)
+        self.assertEqual(model.distance(origin, (63, 0, 0)), 63 * 63 + 1)
+        self.assertEqual(model.distance((0, 63, 0), origin), 3970)
+        self.assertEqual(model.distance(origin, (64, 0, 0)), 4095)
+        self.assertEqual(model.distance((0, 0, 64), origin), 4095)
+        self.assertEqual(model.distance((2047, 0, 0), origin), 4095)
+        # 60^2 + 18^2 + 13^2 = 4093, one below saturation; one more in z goes over
+        self.assertEqual(model.distance(origin, (60, 18, 13)), 4094)
+        self.assertEqual(model.distance(origin, (60, 18, 14)), 4095)
+        self.assertEqual(model.distance(origin, (36, 36, 36)), 3 * 1296 + 1)
+        self.assertEqual(model.distance(origin, (37, 37, 37)), 4095)
+
+    def test_lane_check_catches_missing_saturation(self):
+        def wrapping_lane(p, q):
+            return min(sum((abs(p[i] - q[i]) & 63) ** 2 for i in range(3)) + 1, 4095)
+
+        with mock.patch.object(model, "lane_distance", wrapping_lane):
+            self.assertEqual(model.distance((0, 0, 0), (63, 0, 0)), 3970)
+            with self.assertRaises(AssertionError):
+                model.distance((0, 0, 0), (64, 0, 0))
+
+
+class Blend(unittest.TestCase):
+    def test_rounding(self):
+        # (dsum, cf, df, s, n): num / den
+        self.assertEqual(model.blend_channel(1, 0, 1, 1, 1), 1)    # 1/2
+        self.assertEqual(model.blend_channel(1, 1, 1, 2, 1), 2)    # 3/2
+        self.assertEqual(model.blend_channel(1, 2, 1, 3, 1), 3)    # 5/2
+        self.assertEqual(model.blend_channel(2, 0, 1, 1, 1), 0)    # 1/3
+        self.assertEqual(model.blend_channel(1, 0, 1, 2, 2), 1)    # 2/3
+        self.assertEqual(model.blend_channel(3, 0, 1, 255, 1), 64)  # 255/4 = 63.75
+
+    def test_no_match_takes_forward_color(self):
+        self.assertEqual(model.blend_channel(0, 77, 4095, 0, 0), 77)
+
+    def test_largest_operands(self):
+        self.assertEqual(model.blend_channel(512 * 4095, 255, 4095, 512 * 255, 512), 255)
+        self.assertEqual(model.blend_channel(512 * 4095, 0, 1, 0, 512), 0)
+
+    def test_range_check_fails(self):
+        with self.assertRaises(AssertionError):
+            model.blend_channel(1, 255, 4095, 512 * 255, 1)
+
+    def test_field_check_fails(self):
+        slot = model.Slot(sums=[1 << 17, 0, 0], count=512, dsum=0, fidx=0, fdist=1)
+        with self.assertRaises(AssertionError):
+            model.check_slot(slot)
+        slot = model.Slot(sums=[0, 0, 0], count=0, dsum=0, fidx=0, fdist=None)
+        with self.assertRaises(AssertionError):
+            model.check_slot(slot)
+
+
+class HandChunks(unittest.TestCase):
+    def test_two_originals_one_point(self):
+        # codes O0 0, R0 4, O1 36: step 1 takes O0 and R0, step 2 takes O1
+        originals = [(0, 0, 0, 0, 0, 0), (3, 0, 0, 255, 100, 7)]
+        recon = [(1, 0, 0)]
+        result = model.run_chunk(originals, recon)
+        self.assertEqual(result.trace, [(0, 0, True, True), (1, 1, True, False)])
+        slot = result.slots[0]
+        self.assertEqual((slot.sums, slot.count, slot.dsum, slot.fidx, slot.fdist), ([255, 100, 7], 2, 7, 0, 2))
+        # den = 2*2 + 7 = 11, num = 2*S: 510/11 = 46.4, 200/11 = 18.2, 14/11 = 1.3
+        self.assertEqual(result.colors, [(46, 18, 1)])
+
+    def test_forward_tie_takes_lower_index(self):
+        # O0 and O1 are both at distance 2 from R0
+        originals = [(0, 0, 0, 10, 0, 255), (2, 0, 0, 20, 0, 0)]
+        result = model.run_chunk(originals, [(1, 0, 0)])
+        self.assertEqual((result.slots[0].fidx, result.slots[0].fdist), (0, 2))
+        # den = 2*2 + 4 = 8: r = (4*10 + 2*30)/8 = 12.5 -> 13, b = (4*255 + 2*255)/8 = 191.25
+        self.assertEqual(result.colors, [(13, 0, 191)])
+
+    def test_backward_tie_and_unmatched_point(self):
+        # codes R0 0, O0 4, R1 32: O0 is at distance 2 from both
+        originals = [(1, 0, 0, 40, 50, 60)]
+        recon = [(0, 0, 0), (2, 0, 0)]
+        result = model.run_chunk(originals, recon)
+        self.assertEqual(result.trace, [(0, 0, True, True), (1, 1, False, True)])
+        self.assertEqual([s.count for s in result.slots], [1, 0])
+        self.assertEqual(result.slots[1].dsum, 0)
+        self.assertEqual(result.colors, [(40, 50, 60), (40, 50, 60)])
+
+    def test_window_edges(self):
+        # codes O0 292, O1 512, O2 1024, R0 2048; distances to R0: 2, 129, 129
+        originals = [(7, 0, 0, 255, 0, 0), (0, 0, 8, 0, 255, 0), (0, 8, 0, 0, 0, 255)]
+        recon = [(8, 0, 0)]
+
+        # W = 2: R0 is taken with O2 at a = 2 and sees O1 and O2 only, the tie goes to O1
+        narrow = model.run_chunk(originals, recon, width=2)
+        slot = narrow.slots[0]
+        self.assertEqual((slot.count, slot.dsum, slot.fidx, slot.fdist), (3, 260, 1, 129))
+        # den = 129*3 + 260 = 647: r = 129*255/647 = 50.8, g = (260*255 + 129*255)/647 = 153.3
+        self.assertEqual(narrow.colors, [(51, 153, 51)])
+
+        # W = 12: the window reaches O0
+        wide = model.run_chunk(originals, recon)
+        self.assertEqual((wide.slots[0].fidx, wide.slots[0].fdist), (0, 2))
+        # den = 2*3 + 260 = 266: r = (260*255 + 2*255)/266 = 251.2, g = 510/266 = 1.9
+        self.assertEqual(wide.colors, [(251, 2, 2)])
+
+    def test_end_lanes_of_both_windows(self):
+        # W = 4: forward lanes O[a-2 .. a+1], backward lanes R[b-2 .. b+1]
+        color = (10, 20, 30)
+
+        # O0 is taken with R2 at b = 2 and ties on R0, R1, R2: the lowest lane wins
+        result = model.run_chunk([(0, 0, 1) + color], [(0, 0, 0)] * 3, width=4)
+        self.assertEqual(result.trace[-1], (0, 2, True, True))
+        self.assertEqual([s.count for s in result.slots], [1, 0, 0])
+
+        # R0 is taken with O2 at a = 2 and ties on O0, O1, O2
+        result = model.run_chunk([(0, 0, 0) + color] * 3, [(0, 0, 1)], width=4)
+        self.assertEqual(result.trace[-1], (2, 0, True, True))
+        self.assertEqual(result.slots[0].fidx, 0)
+
+        # codes 292, 512, 2048: O0 at b = 0 finds R1 (distance 2) nearer than R0 (114)
+        result = model.run_chunk([(7, 0, 0) + color], [(0, 0, 8), (8, 0, 0)], width=4)
+        self.assertEqual(result.trace[0], (0, 0, True, True))
+        self.assertEqual([s.count for s in result.slots], [0, 1])
+        self.assertEqual(result.slots[1].dsum, 2)
+
+        # the same positions swapped: R0 at a = 0 finds O1
+        result = model.run_chunk([(0, 0, 8) + color, (8, 0, 0) + color], [(7, 0, 0)], width=4)
+        self.assertEqual(result.trace[0], (0, 0, True, True))
+        self.assertEqual((result.slots[0].fidx, result.slots[0].fdist), (1, 2))
+        self.assertEqual((result.slots[0].count, result.slots[0].dsum), (2, 116))
+
+    def test_equal_codes_put_original_first(self):
+        originals = [(1, 0, 0, 1, 2, 3), (1, 0, 0, 5, 6, 7)]
+        result = model.run_chunk(originals, [(1, 0, 0)])
+        self.assertEqual(result.trace, [(0, 0, True, False), (1, 0, True, True)])
+        self.assertEqual(result.slots[0].fidx, 0)
+
+        result = model.run_chunk([(1, 0, 0, 1, 2, 3)], [(0, 0, 0), (1, 0, 0)])
+        self.assertEqual(result.trace, [(0, 0, True, True), (1, 1, False, True)])
+
+    def test_all_on_one_point(self):
+        # every original is saturated against R0 and is taken at b = 0; R0 goes with O511 at a = 511
+        white = (100, 100, 100, 255, 255, 255)
+        result = model.run_chunk([white] * 512, [(1500, 1500, 1500)])
+        self.assertEqual(len(result.trace), 512)
+        slot = result.slots[0]
+        self.assertEqual(slot.sums, [130560] * 3)
+        self.assertEqual((slot.count, slot.dsum, slot.fidx, slot.fdist), (512, 2096640, 505, 4095))
+        self.assertEqual(result.colors, [(255, 255, 255)])
+
+    def test_overlength(self):
+        rng = random.Random(3)
+        originals = sorted(((rng.randrange(64), rng.randrange(64), rng.randrange(64), 9, 9, 9) for _ in range(513)),
+                           key=lambda p: model.morton(*p[:3]))
+        recon = [(5, 5, 5)]
+        cut = model.run_chunk(originals, recon)
+        exact = model.run_chunk(originals[:512], recon)
+        self.assertEqual(cut.errors, 1)
+        self.assertEqual(exact.errors, 0)
+        self.assertEqual(cut.slots[0].count, 512)
+        self.assertEqual(cut.colors, exact.colors)
+
+
+class MergeRule(unittest.TestCase):
+    def test_steps_follow_stable_merge(self):
+        rng = random.Random(11)
+        for _ in range(200):
+            no = rng.randint(1, 40)
+            nr = rng.randint(1, 40)
+            originals = sorted(((rng.randrange(4), rng.randrange(4), rng.randrange(4), 0, 0, 0) for _ in range(no)),
+                               key=lambda p: model.morton(*p[:3]))
+            recon = sorted(((rng.randrange(4), rng.randrange(4), rng.randrange(4)) for _ in range(nr)),
+                           key=lambda p: model.morton(*p))
+            merged = sorted([(model.morton(*p[:3]), 0, i) for i, p in enumerate(originals)] +
+                            [(model.morton(*p), 1, j) for j, p in enumerate(recon)])
+            expected = []
+            a = b = 0
+            position = 0
+            while position < len(merged):
+                first = merged[position][1]
+                both = position + 1 < len(merged) and merged[position + 1][1] != first
+                expected.append((a, b, first == 0 or both, first == 1 or both))
+                a += first == 0 or both
+                b += first == 1 or both
+                position += 2 if both else 1
+            self.assertEqual(model.walk(originals, recon)[1], expected)
+
+
+class CaseFiles(unittest.TestCase):
+    def test_round_trip_and_mismatch(self):
+        chunks = [([(0, 0, 0, 0, 0, 0), (3, 0, 0, 255, 100, 7)], [(1, 0, 0)]),
+                  ([(2047, 2047, 2047, 1, 2, 3)], [(0, 0, 0), (2047, 2047, 2047)])]
+        files, _ = model.case_files(chunks)
+        # chunk 1: R0 takes O0 at 4095 with no match, O0 matches R1 at distance 1
+        self.assertEqual(files["expect.hex"], ["10001122e", "000030201", "100030201"])
+        self.assertEqual(files["counts.hex"], ["00000003", "00000003", "00000003", "00000002"])
+        self.assertEqual(files["chunks.hex"], ["000020001", "000010002"])
+        with tempfile.TemporaryDirectory() as directory:
+            for name, lines in files.items():
+                with open(os.path.join(directory, name), "w") as handle:
+                    handle.write("\n".join(lines) + "\n")
+            self.assertEqual(model.check_case(directory)[2], [])
+
+            lines = list(files["expect.hex"])
+            lines[1] = "000030200"
+            with open(os.path.join(directory, "expect.hex"), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+            self.assertEqual(len(model.check_case(directory)[2]), 1)
+
+
+if __name__ == "__main__":
+    unittest.main()

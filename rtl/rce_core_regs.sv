@@ -1,0 +1,145 @@
+module rce_core_regs (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        apb_rst,
+  input  logic        scan_en,
+  input  logic        req,
+  input  logic        req_write,
+  input  logic [3:0]  req_addr,
+  input  logic [31:0] req_wdata,
+  output logic        ack,
+  output logic [31:0] ack_rdata,
+  input  logic        enable_in,
+  output logic        enable_core,
+  input  logic        chunk_done,
+  input  logic        overlength,
+  input  logic [15:0] latency,
+  input  logic        latency_valid,
+  input  logic        busy
+);
+
+  localparam logic [3:0] COMMAND = 4'h2;
+  localparam logic [3:0] CHUNKS = 4'h4;
+  localparam logic [3:0] ERRORS = 4'h5;
+  localparam logic [3:0] LATENCY = 4'h6;
+  localparam logic [3:0] CORE = 4'h7;
+
+  logic any_rst;
+  logic req_sync;
+  logic enable_sync;
+
+  assign any_rst = rst | apb_rst;
+
+  rce_sync #(.WIDTH(1)) u_req_sync (
+    .clk(clk),
+    .d(req),
+    .q(req_sync)
+  );
+
+  rce_sync #(.WIDTH(1)) u_enable_sync (
+    .clk(clk),
+    .d(enable_in),
+    .q(enable_sync)
+  );
+
+  assign enable_core = enable_sync & ~apb_rst;
+
+  // handshake
+  // The payload is read only in the cycle that raises ack, when req has been seen
+  // high through both synchronizer stages and the payload has been still for a
+  // pclk cycle.
+  logic act;
+  logic clear;
+  logic handshake_clk;
+  logic armed;
+  logic armed_clk;
+
+  // a request still high from before a core reset was already failed on the pclk side,
+  // so only a request that has been seen low since the reset ended is acted on
+  rce_clock_gate #(.DRIVE(1)) u_armed_gate (
+    .clk(clk),
+    .enable((~armed & ~req_sync) | any_rst),
+    .scan_en(scan_en),
+    .gated_clk(armed_clk)
+  );
+
+  always_ff @(posedge armed_clk) begin
+    if (any_rst) begin
+      armed <= 1'b0;
+    end else begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign act = req_sync & ~ack & armed & ~any_rst;
+  assign clear = act & req_write & (req_addr == COMMAND) & req_wdata[0];
+
+  rce_clock_gate #(.DRIVE(1)) u_handshake_gate (
+    .clk(clk),
+    .enable(act | (ack & ~req_sync) | any_rst),
+    .scan_en(scan_en),
+    .gated_clk(handshake_clk)
+  );
+
+  always_ff @(posedge handshake_clk) begin
+    if (any_rst) begin
+      ack <= 1'b0;
+    end else begin
+      ack <= req_sync;
+    end
+  end
+
+  // read data, held while ack is high
+  // The reset is left out of this gate on purpose. A core reset drops ack, but the pclk
+  // side can still see the old ack for two cycles and take this data, so it must not
+  // change until the next read.
+  logic [15:0] chunks;
+  logic [15:0] errors;
+  logic [15:0] last_latency;
+  logic        rdata_clk;
+
+  rce_clock_gate #(.DRIVE(1)) u_rdata_gate (
+    .clk(clk),
+    .enable(act & ~req_write),
+    .scan_en(scan_en),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    case (req_addr)
+      CHUNKS: ack_rdata <= {16'd0, chunks};
+      ERRORS: ack_rdata <= {16'd0, errors};
+      LATENCY: ack_rdata <= {16'd0, last_latency};
+      CORE: ack_rdata <= {30'd0, enable_core, busy};
+      default: ack_rdata <= '0;
+    endcase
+  end
+
+  // counters
+  // An event in the cycle of a clear counts after it.
+  logic counter_clk;
+
+  rce_clock_gate #(.DRIVE(1)) u_counter_gate (
+    .clk(clk),
+    .enable(chunk_done | overlength | latency_valid | clear | any_rst),
+    .scan_en(scan_en),
+    .gated_clk(counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    if (any_rst) begin
+      chunks <= '0;
+      errors <= '0;
+      last_latency <= '0;
+    end else begin
+      chunks <= (clear ? 16'd0 : chunks) + {15'd0, chunk_done};
+      errors <= (clear ? 16'd0 : errors) + {15'd0, overlength};
+      if (latency_valid) begin
+        last_latency <= latency;
+      end else if (clear) begin
+        last_latency <= '0;
+      end
+    end
+  end
+
+endmodule

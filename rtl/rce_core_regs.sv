@@ -116,18 +116,19 @@ module rce_core_regs (
   end
 
   // counters
-  // An event in the cycle of a clear counts after it.
+  // An event in the cycle of a clear counts after it. The counters belong to the core, so
+  // only the core reset clears them.
   logic counter_clk;
 
   rce_clock_gate #(.DRIVE(1)) u_counter_gate (
     .clk(clk),
-    .enable(chunk_done | overlength | latency_valid | clear | any_rst),
+    .enable(chunk_done | overlength | latency_valid | clear | rst),
     .scan_en(scan_en),
     .gated_clk(counter_clk)
   );
 
   always_ff @(posedge counter_clk) begin
-    if (any_rst) begin
+    if (rst) begin
       chunks <= '0;
       errors <= '0;
       last_latency <= '0;

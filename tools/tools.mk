@@ -1,0 +1,23 @@
+# synthesis
+SYNTH_EXE ?= gatesyn
+SYNTH_CMD = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
+
+# place and route
+PNR_EXE ?= $(shell command -v laypnr)
+PNR_CMD = $(PNR_EXE) -no_splash -exit
+
+# simulation
+SIM_EXE ?= poppy
+SIM_CMD = $(SIM_EXE) sim
+
+# equivalence
+EQUIV_EXE ?= eqcheck
+EQUIV_CMD = $(EQUIV_EXE) --config
+
+# versions, for tools/README.rst
+tool-versions:
+	@$(SYNTH_EXE) --version
+	@$(PNR_EXE) --version
+	@$(SIM_EXE) --version
+	@$(EQUIV_EXE) --version
+.PHONY: tool-versions

@@ -1,0 +1,43 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME = rce
+export PLATFORM = asap7
+
+# libraries
+# LVT is the base flavour (flops, clock buffers, taps and fill) and SLVT serves late paths
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_NAMES = fakeram_256x64 fakeram7_256x34 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+# the port driver of the constraints is an RVT buffer, so its library is read at each corner and
+# its flavour is kept out of use (DONT_USE_CELLS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+# synthesis
+# the netlist comes from the project's own synthesis step
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 2.16
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/taps.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan.tcl

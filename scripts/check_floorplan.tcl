@@ -1,0 +1,317 @@
+set failures 0
+proc check {name ok detail} {
+  puts [format "%-5s %-22s %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
+  if {!$ok} { incr ::failures }
+}
+
+set file [open $::env(FLOW_CONFIG)]
+set config [read $file]
+close $file
+proc setting {name} {
+  if {![regexp -line "^export $name\\s*\\??=\\s*(.*)\$" $::config -> value]} {
+    error "$::env(FLOW_CONFIG) sets no $name"
+  }
+  string trim $value
+}
+
+foreach lef $::env(LEFS) { read_lef $lef }
+read_def $::env(DEF)
+set stage $::env(STAGE)
+if {$stage ni {floorplan place}} { error "STAGE is floorplan or place, not $stage" }
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+proc area {box} { expr {[um [$box getDX]] * [um [$box getDY]]} }
+proc rect_area {rect} { expr {[um [$rect dx]] * [um [$rect dy]]} }
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set halo_x [setting MACRO_ROWS_HALO_X]
+set halo_y [setting MACRO_ROWS_HALO_Y]
+set tap_distance 30.0
+
+# outline and utilization
+set aspect [expr {double([$die dx]) / [$die dy]}]
+check outline [expr {abs($aspect - 1.6) <= 0.016}] \
+  "die [format %.3f [um [$die dx]]] x [format %.3f [um [$die dy]]] um, [format %.3f $aspect]:1"
+set used 0.0
+foreach inst [$block getInsts] { set used [expr {$used + [area [$inst getBBox]]}] }
+set utilization [expr {100.0 * $used / [rect_area $core]}]
+if {$stage eq "floorplan"} {
+  set target [setting CORE_UTILIZATION]
+  check utilization [expr {abs($utilization - $target) <= 1.0}] \
+    "[format %.2f $utilization] % of the core with scan flops, taps and macros, target $target %"
+} else {
+  set limit [expr {100.0 * [setting PLACE_DENSITY]}]
+  check utilization [expr {$utilization <= $limit}] \
+    "[format %.2f $utilization] % of the core after placement, at most the placement density of $limit %"
+}
+
+# macros
+set macros {}
+set cells {}
+set taps {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    lappend taps $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set edge_tolerance 0.01
+proc near {a b} { expr {abs([um $a] - [um $b]) <= $::edge_tolerance} }
+check macro_count [expr {[llength $macros] == 6}] "[llength $macros] SRAM macros"
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach inst $macros {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  set name [$inst getName]
+  set west [expr {[$box xMax] <= $centre_x}]
+  set loader [expr {[um [$box xMin]] - [um [$core xMin]]}]
+  switch -glob $master {
+    fakeram_256x64 {
+      set ok [expr {$orient eq "MY" && $west && [near [$box yMax] [$core yMax]] && $loader >= $tap_distance - $edge_tolerance}]
+      set want "MY, north-west, flush north, 30 um loader channel"
+    }
+    fakeram7_256x34 {
+      set ok [expr {$orient eq "MY" && $west && [near [$box yMin] [$core yMin]] && $loader >= $tap_distance - $edge_tolerance}]
+      set want "MY, south-west, flush south, 30 um loader channel"
+    }
+    fakeram_256x128 {
+      set ok [expr {$orient eq "R0" && !$west && [near [$box yMax] [$core yMax]]}]
+      set want "R0, north-east, flush north"
+    }
+    default { set ok 0; set want "a known SRAM" }
+  }
+  check macro $ok "$name $master $orient at ([format %.3f [um [$box xMin]]], [format %.3f [um [$box yMin]]]), wants $want"
+}
+
+# channels
+# between two macros that face each other, and between a macro and a core edge, the gap is
+# either closed or wide enough for rows that get taps
+set least [expr {14.0 + 2 * $halo_x}]
+set narrow {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach {gap} [list [expr {[um [$box xMin]] - [um [$core xMin]]}] [expr {[um [$core xMax]] - [um [$box xMax]]}] \
+    [expr {[um [$box yMin]] - [um [$core yMin]]}] [expr {[um [$core yMax]] - [um [$box yMax]]}]] {
+    if {$gap > $edge_tolerance && $gap < $least} { lappend narrow "[$inst getName] to the core edge [format %.2f $gap] um" }
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set obox [$other getBBox]
+    set overlap_y [expr {min([$box yMax], [$obox yMax]) - max([$box yMin], [$obox yMin])}]
+    set overlap_x [expr {min([$box xMax], [$obox xMax]) - max([$box xMin], [$obox xMin])}]
+    if {$overlap_y > 0 && [$obox xMin] >= [$box xMax]} {
+      set gap [um [expr {[$obox xMin] - [$box xMax]}]]
+    } elseif {$overlap_x > 0 && [$obox yMin] >= [$box yMax]} {
+      set gap [um [expr {[$obox yMin] - [$box yMax]}]]
+    } else {
+      continue
+    }
+    if {$gap < $least} { lappend narrow "[$inst getName] to [$other getName] [format %.2f $gap] um" }
+  }
+}
+check channels [expr {![llength $narrow]}] [expr {[llength $narrow] ? [join $narrow "; "] : "none under $least um"}]
+
+# keep-outs
+# no cell inside a macro or its halo, and a soft blockage along each pin edge for hold buffers
+set inside {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - round($halo_x * $dbu)}]
+  set x1 [expr {[$box xMax] + round($halo_x * $dbu)}]
+  set y0 [expr {[$box yMin] - round($halo_y * $dbu)}]
+  set y1 [expr {[$box yMax] + round($halo_y * $dbu)}]
+  foreach cell [concat $cells $taps] {
+    set cbox [$cell getBBox]
+    if {[$cbox xMax] > $x0 && [$cbox xMin] < $x1 && [$cbox yMax] > $y0 && [$cbox yMin] < $y1} {
+      lappend inside [$cell getName]
+    }
+  }
+}
+check halo [expr {![llength $inside]}] "[llength $inside] cells inside a macro halo of $halo_x x $halo_y um [lrange $inside 0 4]"
+set strips 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  foreach blockage [$block getBlockages] {
+    set bbox [$blockage getBBox]
+    if {![$blockage isSoft] || [$bbox yMin] != [$box yMin] || [$bbox yMax] != [$box yMax]} continue
+    set gap [expr {min(abs([$bbox xMin] - $pin_x), abs([$bbox xMax] - $pin_x))}]
+    if {[um $gap] <= $halo_x + $edge_tolerance && [$bbox getDX] > 0} { incr strips; break }
+  }
+}
+check hold_strips [expr {$strips == [llength $macros]}] "$strips of [llength $macros] pin edges have a soft blockage for hold buffers"
+
+# taps
+set tap_x {}
+foreach tap $taps {
+  set box [$tap getBBox]
+  dict lappend tap_x [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set far 0
+foreach cell $cells {
+  set box [$cell getBBox]
+  if {[$cell getPlacementStatus] eq "NONE" || [$cell getPlacementStatus] eq "UNPLACED"} continue
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set nearest 1e9
+  if {[dict exists $tap_x [$box yMin]]} {
+    foreach tx [dict get $tap_x [$box yMin]] { set nearest [expr {min($nearest, abs($tx - $x))}] }
+  }
+  if {[um $nearest] > $tap_distance} { incr far }
+}
+check taps [expr {$far == 0}] "[llength $taps] taps; $far placed cells over $tap_distance um from a tap in their row"
+
+# pins
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set result_bottom 1e9
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set result_bottom [expr {min($result_bottom, [um [[$inst getBBox] yMin]] - $halo_y)}]
+  }
+}
+set wrong {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in {VDD VSS}} continue
+  set bpins [$bterm getBPins]
+  if {![llength $bpins]} { lappend wrong "$name unplaced"; continue }
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  set side [expr {$x < 0.5 ? "west" : $x > $die_width - 0.5 ? "east" : $y < 0.5 ? "south" : $y > $die_height - 0.5 ? "north" : "inside"}]
+  if {[string match s_orig_* $name]} {
+    set ok [expr {$side eq "west" && $y >= $die_height / 2 && $layer eq "M4"}]
+  } elseif {[string match s_recon_* $name]} {
+    set ok [expr {$side eq "west" && $y < $die_height / 2 && $layer eq "M4"}]
+  } elseif {[string match m_color_* $name]} {
+    set ok [expr {$side eq "east" && $y < $result_bottom}]
+  } elseif {$name eq "clk"} {
+    set ok [expr {$side eq "south" && abs($x - $die_width / 2) <= 1.0}]
+  } else {
+    set ok [expr {$side eq "south"}]
+  }
+  if {!$ok} { lappend wrong "$name $side $layer ([format %.2f $x], [format %.2f $y])" }
+}
+check pins [expr {![llength $wrong]}] "[llength $wrong] pins off their edge or layer [lrange $wrong 0 4]"
+
+# routing layers
+set top [setting MAX_ROUTING_LAYER]
+set supply_top {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      if {[[$box getTechLayer] getName] eq $top} { lappend supply_top [$net getName] }
+    }
+  }
+}
+set supply_pins {}
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] { lappend supply_pins "$name:[[$box getTechLayer] getName]" }
+  }
+}
+set supply_pins [lsort -unique $supply_pins]
+check routing_layers [expr {$top eq "M7" && [setting MIN_ROUTING_LAYER] eq "M2" && ![llength $supply_top] && $supply_pins eq {VDD:M9 VSS:M9}}] \
+  "signals M2 to $top, [llength [lsort -unique $supply_top]] supply nets on $top, supply pins $supply_pins"
+
+# scan
+set plain 0
+set scan {}
+foreach cell $cells {
+  set master [[$cell getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL)} $master]} { incr plain }
+  if {[string match SDFH* $master]} { lappend scan $cell }
+}
+check scan_swap [expr {$plain == 0 && [llength $scan] > 0}] "[llength $scan] scan flops, $plain other flops or latches"
+
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set next [[$driver findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set next [[$driver findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# a chain is followed from scan_in through SI and QN, across port buffers, to scan_out
+proc follow {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+  set chain {}
+  while {$net ne "NULL" && [llength $chain] < 100000} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$index\]"} { return $chain }
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend chain $inst
+        set next [[$inst findITerm QN] getNet]
+        break
+      }
+      if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return [list broken $chain]
+}
+
+if {$stage eq "place"} {
+  set seen {}
+  set problems {}
+  for {set index 0} {$index < 9} {incr index} {
+    set chain [follow $index]
+    if {[lindex $chain 0] eq "broken"} {
+      lappend problems "chain $index does not reach scan_out\[$index\]"
+      set chain [lindex $chain 1]
+    }
+    set want [expr {$index < 8 ? "clk" : "pclk"}]
+    foreach inst $chain {
+      if {[clock_port $inst] ne $want} { lappend problems "[$inst getName] in chain $index is not on $want" }
+      dict incr seen [$inst getName]
+    }
+    if {[llength $chain] && [string match *.stage1* [[lindex $chain end] getName]]} {
+      lappend problems "chain $index ends on the synchronizer stage [[lindex $chain end] getName]"
+    }
+    puts "      chain $index: [llength $chain] flops on $want"
+  }
+  set missing 0
+  foreach inst $scan {
+    if {![dict exists $seen [$inst getName]]} { incr missing }
+    if {[dict exists $seen [$inst getName]] && [dict get $seen [$inst getName]] > 1} { lappend problems "[$inst getName] twice" }
+  }
+  if {$missing} { lappend problems "$missing scan flops in no chain" }
+  check chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "9 chains hold all [llength $scan] scan flops"}]
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed on $::env(DEF)"
+  exit 1
+}
+puts "check_floorplan: all checks passed on $::env(DEF)"

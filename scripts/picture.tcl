@@ -1,0 +1,3 @@
+foreach lef $::env(LEFS) { read_lef $lef }
+read_def $::env(DEF)
+save_image -resolution 0.1 -display_option {Layers/* false} $::env(IMAGE)

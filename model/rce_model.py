@@ -4,7 +4,7 @@ import os
 import sys
 from dataclasses import dataclass, field
 
-W = 12
+W = 16
 MAX_POINTS = 512
 COORD_BITS = 11
 DIST_MAX = 4095

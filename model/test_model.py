@@ -162,9 +162,10 @@ class HandChunks(unittest.TestCase):
         self.assertEqual(result.trace, [(0, 0, True, True), (1, 1, False, True)])
 
     def test_all_on_one_point(self):
-        # every original is saturated against R0 and is taken at b = 0; R0 goes with O511 at a = 511
+        # every original is saturated against R0 and is taken at b = 0; R0 goes with O511 at a = 511,
+        # whose window starts at 511 - W/2, the lowest index among the tied lanes
         white = (100, 100, 100, 255, 255, 255)
-        result = model.run_chunk([white] * 512, [(1500, 1500, 1500)])
+        result = model.run_chunk([white] * 512, [(1500, 1500, 1500)], width=12)
         self.assertEqual(len(result.trace), 512)
         slot = result.slots[0]
         self.assertEqual(slot.sums, [130560] * 3)

@@ -1,7 +1,7 @@
 package rce_pkg;
 
   // sizes
-  parameter int W = 12;
+  parameter int W = 16;
   parameter int HALF = W / 2;
   parameter int S = W + 4;
   parameter int SLOT_W = $clog2(S);

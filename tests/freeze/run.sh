@@ -1,0 +1,68 @@
+#!/bin/bash
+# runs from the project root, and a missing tool or file or a failing step fails the check
+set -euo pipefail
+
+build=build/tb/freeze
+threads=4
+runs=("+test=freeze" "+test=gaps" "+test=backpressure" "+test=onesided")
+
+for tool in yosys verilator python3; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FREEZE FAIL: $tool not found"
+    exit 1
+  fi
+done
+for file in design.json tests/freeze/rce_freeze_tb.sv tests/freeze/exceptions.txt tests/freeze/check_freeze.py; do
+  if [ ! -f "$file" ]; then
+    echo "FREEZE FAIL: $file missing"
+    exit 1
+  fi
+done
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+models="tb/models/asap7_icg.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x34.sv tb/models/fakeram_256x128.sv"
+mkdir -p "$build"
+
+# every register bit of rce; the cells and macros stay black boxes, so that only the
+# design's own registers are counted
+blackboxes=""
+for cell in ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L fakeram_256x64 fakeram7_256x34 fakeram_256x128; do
+  blackboxes="$blackboxes --blackboxed-module $cell"
+done
+if ! TMPDIR=/tmp yosys -q -l "$build/yosys.log" -p "read_slang --top rce $blackboxes $models $rtl; hierarchy -top rce; proc; flatten; write_json $build/rce.json" > /dev/null 2>&1; then
+  tail -n 20 "$build/yosys.log"
+  echo "FREEZE FAIL: synthesis could not read the design"
+  exit 1
+fi
+
+# the bench with a full dump of the design
+if ! verilator --binary --timing --trace --trace-max-array 4096 --trace-max-width 4096 \
+    -j "$threads" --build-jobs "$threads" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module rce_freeze_tb -Mdir "$build/obj" -o rce_freeze_tb \
+    $models $rtl $bench tests/freeze/rce_freeze_tb.sv > "$build/verilator.log" 2>&1; then
+  grep -m 20 "%Error" "$build/verilator.log" || tail -n 20 "$build/verilator.log"
+  echo "FREEZE FAIL: the bench did not build"
+  exit 1
+fi
+
+status=0
+for run in "${runs[@]}"; do
+  name=${run#+test=}
+  "$build/obj/rce_freeze_tb" $run +vcd="$build/$name.vcd" +period_ns=0.943 > "$build/$name.log" 2>&1
+  if ! tail -n 20 "$build/$name.log" | grep -q "^BENCH PASS"; then
+    echo "note: bench run $run does not pass, see $build/$name.log"
+  fi
+  echo "== $run"
+  if ! python3 tests/freeze/check_freeze.py --netlist "$build/rce.json" --dump "$build/$name.vcd" \
+      --exceptions tests/freeze/exceptions.txt; then
+    status=1
+  fi
+  rm -f "$build/$name.vcd"
+done
+
+if [ $status -ne 0 ]; then
+  echo "FREEZE FAIL"
+  exit 1
+fi
+echo "FREEZE PASS"

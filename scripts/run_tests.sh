@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# one line a step, the log of each under $BUILD/test, and a closing count
+set -u
+cd "$(dirname "$0")/.."
+BUILD=${BUILD:-build}
+THREADS=${THREADS:-4}
+logs=$BUILD/test
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+}
+
+# reference model and cases
+step model python3 -m unittest discover -s model
+step cases python3 model/gen_cases.py --check
+step case_results python3 model/rce_model.py tests/cases/*/
+
+# testbench, coverage and mutants on the RTL
+step function signoff run signoff/rce.toml --only lock,design,bench,mutants -j "$THREADS" --out "$BUILD/signoff/function"
+step freeze make BUILD="$BUILD" freeze-check
+step reset_x make BUILD="$BUILD" reset-xcheck
+
+# flow through global placement
+step place make BUILD="$BUILD" THREADS="$THREADS" place
+step place_checks make BUILD="$BUILD" check-place
+step floorplan make BUILD="$BUILD" check-floorplan
+step equivalence make BUILD="$BUILD" THREADS="$THREADS" equiv-place
+step early signoff run signoff/rce.toml --early "$BUILD/place.def" -j "$THREADS" --out "$BUILD/signoff/early"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

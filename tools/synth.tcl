@@ -22,7 +22,9 @@ set_design_rules -same_polarity -keep_macros
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# eqcheck needs the inner stages as hints to prove the placed netlist against the RTL within its
+# budget, and writing them leaves the netlist as it is
+synthesize -stages [file dirname $netlist]/stages
 report_results > $reports/results.txt
 report_estimate -path_count 4 > $reports/estimate.txt
 report_cell_usage > $reports/cells.txt

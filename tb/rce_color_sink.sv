@@ -31,6 +31,7 @@ module rce_color_sink (
   logic        held_last;
   int          quiet_cycles = 0;
   int          wait_left = 0;
+  int          reset_edges = 0;
 
   initial begin
     tready = 0;
@@ -57,7 +58,12 @@ module rce_color_sink (
     logic taken;
     logic next_ready;
 
-    taken = tvalid && tready;
+    // outputs count only once the core reset has acted, since the design starts from any
+    // state and takes three clk edges of rst_n low to hold its outputs
+    if (!rst_n && reset_edges < 3) begin
+      reset_edges++;
+    end
+    taken = tvalid && tready && reset_edges >= 3;
 
     // scoreboard
     if (taken) begin
@@ -75,7 +81,7 @@ module rce_color_sink (
         last_cycles.push_back(cycle);
       end
     end
-    if (tvalid && first_valid_cycle < 0) begin
+    if (tvalid && reset_edges >= 3 && first_valid_cycle < 0) begin
       first_valid_cycle = cycle;
     end
 

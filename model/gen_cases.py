@@ -3,6 +3,7 @@ import argparse
 import os
 import random
 import sys
+from unittest import mock
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import rce_model as model
@@ -190,7 +191,75 @@ def edges(rng):
     recon = [corner_low[:3]] + recon + [corner_high[:3]]
     many_many = (originals, recon)
 
-    return [one_one, one_many, many_one, many_many]
+    wraps = [lane_wrap_chunk(*spec) for spec in LANE_WRAPS]
+    return [one_one, one_many, many_one, many_many] + wraps
+
+
+# Each chunk puts eight originals in a tight cluster, eight reconstructed points 1024 to
+# 1087 below it on one axis and eight as far above it on another, and one more original
+# near the upper points. Nearly every query then has such pairs in its window, and the extra
+# original is the true neighbour that a lane without saturation for |d| >= 1024 would beat.
+# The chunks take no random draws, so that the cases generated after them stay as they are.
+LANE_WRAPS = [((1100, 200, 300), 0, 2), ((300, 1100, 1200), 1, 0), ((250, 300, 1100), 2, 1)]
+CLUSTER = [(0, 0, 0), (1, 2, 0), (2, 0, 1), (0, 1, 2), (3, 1, 1), (1, 3, 2), (2, 2, 3), (3, 3, 0)]
+SPAN_BELOW = [60, 11, 33, 0, 47, 22, 63, 4]
+SPAN_ABOVE = [5, 20, 12, 30, 1, 25, 9, 16]
+NEAR_ABOVE = 30
+
+
+def shifted(point, axis, amount):
+    moved = list(point)
+    moved[axis] += amount
+    return tuple(moved)
+
+
+def lane_wrap_chunk(center, below, above):
+    originals = []
+    recon = []
+    for i, offset in enumerate(CLUSTER):
+        point = tuple(c + d for c, d in zip(center, offset))
+        originals.append(point + (40 + 27 * i, 230 - 23 * i, (90 + 61 * i) % 256))
+        recon.append(shifted(point, below, -(1024 + SPAN_BELOW[i])))
+        recon.append(shifted(point, above, 1024 + SPAN_ABOVE[i]))
+    originals.append(shifted(center, above, 1024 + NEAR_ABOVE) + (255, 0, 128))
+    return sorted(originals, key=key), sorted(recon, key=key)
+
+
+def colors_with_blind_lane(chunk, width, backward, lane, axis):
+    """Colors of a chunk when one lane of one array drops bit 10 of one axis difference."""
+    originals, recon = chunk
+    exact = model.nearest
+
+    def nearest(query, points, first, lanes):
+        # only originals carry a color
+        if (len(points[0]) == 3) != backward:
+            return exact(query, points, first, lanes)
+        best = None
+        for index in range(max(first, 0), min(first + lanes, len(points))):
+            deltas = [abs(query[i] - points[index][i]) for i in range(3)]
+            if index - first == lane:
+                deltas[axis] &= ~1024
+            if any(d >= model.LANE_LIMIT for d in deltas):
+                dist = model.DIST_MAX
+            else:
+                dist = min(sum(d * d for d in deltas) + 1, model.DIST_MAX)
+            if best is None or dist < best[1]:
+                best = (index, dist)
+        return best
+
+    with mock.patch.object(model, "nearest", nearest):
+        return model.run_chunk(originals, recon, width).colors
+
+
+def blind_lanes_missed(chunks, width):
+    missed = []
+    for backward in (False, True):
+        for lane in range(width):
+            for axis in range(3):
+                if all(colors_with_blind_lane(c, width, backward, lane, axis) == model.run_chunk(*c, width).colors
+                       for c in chunks):
+                    missed.append(("forward", "backward")[backward] + f" lane {lane} axis {'xyz'[axis]}")
+    return missed
 
 
 def overlength(rng):
@@ -292,7 +361,7 @@ def statistics(results, width):
     return stats
 
 
-def check_case_goals(name, chunks, stats):
+def check_case_goals(name, chunks, stats, width):
     full = [len(o) == FULL and len(r) == FULL for o, r in chunks]
     if name == "workload":
         assert sum(full) >= 4 and not all(full)
@@ -305,6 +374,9 @@ def check_case_goals(name, chunks, stats):
                                     fidx=FULL - 1, fdist=model.DIST_MAX), stats["max"]
     if name == "overlength":
         assert stats["errors"] == sum((len(o) > FULL) + (len(r) > FULL) for o, r in chunks) == 4
+    if name == "edges":
+        missed = blind_lanes_missed(chunks[-len(LANE_WRAPS):], width)
+        assert not missed, "no output changes for " + ", ".join(missed)
     if name == "ties":
         for item in ("equal_codes", "forward_ties", "backward_ties", "rounding_ties"):
             assert stats[item] > 0, f"ties case has no {item}"
@@ -321,7 +393,7 @@ def generate(width):
         check_sorted(chunks)
         files, results = model.case_files(chunks, width)
         stats = statistics(results, width)
-        check_case_goals(name, chunks, stats)
+        check_case_goals(name, chunks, stats, width)
         generated[name] = files
 
         full = sum(len(o) == FULL and len(r) == FULL for o, r in chunks)

@@ -47,6 +47,23 @@ class Distance(unittest.TestCase):
             with self.assertRaises(AssertionError):
                 model.distance((0, 0, 0), (64, 0, 0))
 
+    def test_differences_past_1023_saturate(self):
+        self.assertEqual(model.distance((0, 0, 0), (1024, 0, 0)), 4095)
+        self.assertEqual(model.distance((5, 2000, 7), (5, 913, 7)), 4095)
+        self.assertEqual(model.distance((9, 9, 1087), (9, 9, 0)), 4095)
+
+    def test_lane_check_catches_lost_bit_10(self):
+        def lane_without_bit_10(p, q):
+            deltas = [abs(p[i] - q[i]) & ~1024 for i in range(3)]
+            if any(d >= 64 for d in deltas):
+                return 4095
+            return min(sum(d * d for d in deltas) + 1, 4095)
+
+        with mock.patch.object(model, "lane_distance", lane_without_bit_10):
+            self.assertEqual(model.distance((0, 0, 0), (1088, 0, 0)), 4095)
+            with self.assertRaises(AssertionError):
+                model.distance((0, 0, 0), (0, 1087, 0))
+
 
 class Blend(unittest.TestCase):
     def test_rounding(self):
@@ -230,6 +247,18 @@ class CaseFiles(unittest.TestCase):
             with open(os.path.join(directory, "expect.hex"), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
             self.assertEqual(len(model.check_case(directory)[2]), 1)
+
+
+class LaneWrapChunks(unittest.TestCase):
+    def test_every_lane_shows_a_lost_bit_10(self):
+        import gen_cases
+
+        chunks = [gen_cases.lane_wrap_chunk(*spec) for spec in gen_cases.LANE_WRAPS]
+        self.assertEqual(gen_cases.blind_lanes_missed(chunks, model.W), [])
+
+        # without pairs 1024 apart no lane can show it
+        near = ([(10, 10, 10, 1, 2, 3), (12, 10, 10, 4, 5, 6)], [(11, 10, 10), (40, 10, 10)])
+        self.assertEqual(len(gen_cases.blind_lanes_missed([near], model.W)), 2 * model.W * 3)
 
 
 if __name__ == "__main__":

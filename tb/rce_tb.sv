@@ -6,6 +6,7 @@ module rce_tb;
   localparam int MAX_CHUNKS = 64;
   localparam int MAX_POINTS = 512;
   localparam int LATENCY_BOUND = 1650;
+  localparam int LONG_CHUNK = 1 << 14;
   localparam real RESET_NS = 40.0;
   localparam real WATCHDOG_NS = 60000.0;
 
@@ -671,6 +672,8 @@ module rce_tb;
   endtask
 
   task automatic test_backpressure();
+    longint start_cycle;
+
     load_case("medium");
 
     // random ready
@@ -682,7 +685,8 @@ module rce_tb;
     u_sink.mode = u_sink.READY_AFTER_VALID;
     run_chunk(1, 8000);
 
-    // ready low through load and walk, until the output has waited a while
+    // ready low through load and walk, and held until the chunk is LONG_CHUNK cycles old,
+    // so that LATENCY needs its bit 14
     u_sink.mode = u_sink.READY_ALWAYS;
     u_sink.hold = 1;
     u_sink.first_valid_cycle = -1;
@@ -690,9 +694,17 @@ module rce_tb;
     while (u_sink.first_valid_cycle < 0) begin
       @(posedge clk);
     end
-    clocks(100);
+    start_cycle = u_orig.packet_starts[0] < u_recon.packet_starts[0] ? u_orig.packet_starts[0] :
+                  u_recon.packet_starts[0];
+    while (cycle < start_cycle + LONG_CHUNK) begin
+      @(posedge clk);
+    end
     u_sink.hold = 0;
     wait_drained(8000);
+    if (last_latency < LONG_CHUNK) begin
+      fail($sformatf("the held chunk took %0d cycles, less than %0d", last_latency, LONG_CHUNK));
+    end
+    apb_read(LATENCY, 32'hffff_ffff, last_latency, 0);
 
     // random ready again, on short chunks back to back
     load_case("small");
@@ -1041,6 +1053,20 @@ module rce_tb;
     check_counters();
   endtask
 
+  task automatic wait_core_reset_seen_low();
+    logic [31:0] rdata;
+    logic        error;
+
+    for (int i = 0; i < 8; i++) begin
+      u_apb.chain = i > 0;
+      u_apb.access(0, STATUS, 32'h0, rdata, error);
+      if (error === 1'b0 && rdata[0] === 1'b0) begin
+        return;
+      end
+    end
+    fail("STATUS.core_in_reset still set 8 reads after the core reset");
+  endtask
+
   // a core read racing rst_n fails, or completes with the count from before the reset
   task automatic core_read_racing_reset(int offset);
     logic [31:0] rdata;
@@ -1066,6 +1092,12 @@ module rce_tb;
     end
     $display("core read racing reset at %0d: pslverr %b, data %0d, reset at %0t", offset, error, rdata[15:0],
              reset_start_ns);
+
+    // the core must serve the next access afresh as soon as the pclk view of its reset
+    // clears, with no acknowledge left over from the read that the reset failed
+    wait_core_reset_seen_low();
+    u_apb.chain = 1;
+    apb_read(CORE, 32'hffff_ffff, 32'h2, 0);
   endtask
 
   task automatic test_apb();
@@ -1150,7 +1182,6 @@ module rce_tb;
     for (int offset = 0; offset < 6; offset++) begin
       run_chunk(offset % 2, 4000);
       core_read_racing_reset(offset);
-      repeat (6) @(posedge pclk);
     end
     run_chunk(0, 4000);
     check_counters();

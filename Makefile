@@ -15,8 +15,9 @@ FUNC_SDC = constraints/func.sdc
 
 # libraries
 # synthesis maps for the SS corner; LVT comes first and sets the flops, SLVT is allowed
-SS_LIBS = $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+corner_libs = $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+SS_LIBS = $(call corner_libs,SS)
 MACROS = fakeram_256x64 fakeram7_256x34 fakeram_256x128
 MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -25,6 +26,8 @@ LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # DFFHQx4 has no scan twin, RVT serves only as the port driver of the constraints, and scan flops,
 # clock gates, latches and flops with an asynchronous reset or a falling edge are never inferred
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* *_ASAP7_75t_R
+# plain fillers close the rows after routing; decap cells would bring new M1 beside routed wires
+FILL = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # content stamps
 # a stage runs again when the content of its inputs or settings changes, whatever the file dates
@@ -41,19 +44,31 @@ RESULTS = $(PNR_DIR)/results/asap7/$(TOP)/base
 FLOORPLAN_HASH := $(call hash,flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
   flow/scan.tcl scripts/write_def.tcl $(FUNC_SDC),$(SYNTH_HASH))
 PLACE_HASH := $(call hash,flow/config.mk flow/scan.tcl scripts/write_def.tcl $(FUNC_SDC),$(FLOORPLAN_HASH))
+CTS_HASH := $(call hash,flow/cts.mk flow/cts.tcl flow/repair.tcl $(FUNC_SDC),$(PLACE_HASH))
+GRT_HASH := $(call hash,flow/config.mk,$(CTS_HASH))
+ROUTE_HASH := $(call hash,flow/config.mk,$(FILL) $(GRT_HASH))
+FINAL_HASH := $(call hash,flow/finish.mk flow/final_report.tcl,$(ROUTE_HASH))
+FINAL_DIR = $(BUILD)/final
+HANDOFF_HASH := $(call hash,scripts/write_views.tcl constraints/shift.sdc,$(FINAL_HASH))
+HANDOFF_DIR = $(BUILD)/handoff
 
 # the flow
-# the platform overwrites DONT_USE_CELLS, so it is given here
+# the platform overwrites DONT_USE_CELLS and adds its decap cells to FILL_CELLS, so both are given here
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(PNR_DIR) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
-  DONT_USE_CELLS='$(DONT_USE)'
+  DONT_USE_CELLS='$(DONT_USE)' FILL_CELLS='$(FILL)'
 
-.PHONY: synth floorplan place check-floorplan picture timing-place clean FORCE
+.PHONY: synth floorplan place cts grt route final handoff signoff signoff-timing project-checks check-floorplan picture timing-place clean FORCE
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
 place: $(STAMPS)/place-$(PLACE_HASH)
+cts: $(STAMPS)/cts-$(CTS_HASH)
+grt: $(STAMPS)/grt-$(GRT_HASH)
+route: $(STAMPS)/route-$(ROUTE_HASH)
+final: $(STAMPS)/final-$(FINAL_HASH)
+handoff: $(STAMPS)/handoff-$(HANDOFF_HASH)
 
 # a stamp whose result has gone is stale too
 missing = $(if $(wildcard $(1)),,FORCE)
@@ -87,8 +102,83 @@ $(STAMPS)/place-$(PLACE_HASH): $(STAMPS)/floorplan-$(FLOORPLAN_HASH) $(call miss
 	rm -f $(STAMPS)/place-*
 	touch $@
 
+# the tree and the repair after it, in one step
+$(STAMPS)/cts-$(CTS_HASH): $(STAMPS)/place-$(PLACE_HASH) $(call missing,$(RESULTS)/4_cts.odb)
+	$(ORFS) do-cts
+	DATABASE=$(RESULTS)/4_cts.odb DEF=$(abspath $(BUILD))/cts.def $(PNR_CMD) scripts/write_def.tcl
+	rm -f $(STAMPS)/cts-*
+	touch $@
+
+$(STAMPS)/grt-$(GRT_HASH): $(STAMPS)/cts-$(CTS_HASH) $(call missing,$(RESULTS)/5_1_grt.odb)
+	$(ORFS) do-5_1_grt
+	rm -f $(STAMPS)/grt-*
+	touch $@
+
+$(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/grt-$(GRT_HASH) $(call missing,$(RESULTS)/5_route.odb)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(STAMPS)/route-*
+	touch $@
+
+# the final database, DEF, netlist and GDS; the DEF and GDS go where sign-off reads them
+$(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/route-$(ROUTE_HASH) $(call missing,$(FINAL_DIR)/$(TOP).gds)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
+	rm -f $(STAMPS)/final-*
+	touch $@
+
+# hand-off views
+# each corner is written in a session of its own, because with several corners loaded a
+# timing model takes the slow clock-to-output at the fast corner too; the views' constraints
+# leave out the port drivers, which a timing model would count into every arc
+VIEW_CORNERS = slow:SS typical:TT fast:FF
+$(STAMPS)/handoff-$(HANDOFF_HASH): $(STAMPS)/final-$(FINAL_HASH) $(call missing,$(HANDOFF_DIR)/$(TOP).lef)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR) $(BUILD)/reports
+	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF_DIR)/views.sdc
+	$(foreach view,$(VIEW_CORNERS),CORNER=$(word 1,$(subst :, ,$(view))) \
+	  LIBS='$(call corner_libs,$(word 2,$(subst :, ,$(view)))) $(MACRO_LIBS)' \
+	  DATABASE=$(RESULTS)/6_final.odb SDC=$(HANDOFF_DIR)/views.sdc RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  VIEWS=$(HANDOFF_DIR) $(PNR_CMD) scripts/write_views.tcl > $(BUILD)/reports/views_$(word 1,$(subst :, ,$(view))).log 2>&1 &) wait
+	for corner in slow typical fast; do test -s $(HANDOFF_DIR)/$(TOP)_$$corner.lib || { tail $(BUILD)/reports/views_$$corner.log; exit 1; }; done
+	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(HANDOFF_DIR)/
+	cp $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+	rm -f $(STAMPS)/handoff-*
+	touch $@
+
+# sign-off
+# sign-off reads the files that its configuration names under build/; another build folder
+# gets a copy of the configuration that points there
+ifeq ($(BUILD),build)
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+else
+SIGNOFF_CONFIG = $(BUILD)/$(TOP).toml
+$(SIGNOFF_CONFIG): signoff/$(TOP).toml
+	mkdir -p $(BUILD)
+	sed -e '/^\[files\]/,/^\[/s#"build/#"$(BUILD)/#' $< > $@
+endif
+
+# the project's own checks join the full sign-off as make targets
+PROJECT_CHECKS ?=
+project-checks: $(PROJECT_CHECKS)
+
+# a full sign-off starts from nothing, and the project's checks run whatever its verdict
+signoff:
+	$(MAKE) clean
+	$(MAKE) final handoff $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full; verdict=$$?; \
+	$(MAKE) project-checks; checks=$$?; \
+	exit $$(( verdict || checks ))
+
+signoff-timing: final $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks -j $(THREADS) --out $(BUILD)/signoff/timing
+
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(PNR_DIR)
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(PNR_DIR) $(FINAL_DIR) $(HANDOFF_DIR)
 
 # reports
 SLOW_LIBS = $(SS_LIBS) $(MACRO_LIBS)
@@ -107,3 +197,9 @@ check-floorplan: place
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 	FLOW_CONFIG=flow/config.mk LEFS='$(LEFS)' DEF=$(BUILD)/place.def STAGE=place \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
+include scripts/tests.mk
+
+include $(TOOLS_DIR)/equiv.mk
+
+# project checks
+include scripts/checks.mk

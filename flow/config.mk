@@ -41,3 +41,8 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan.tcl
+
+# later stages
+# each has a file of its own, so that a change there leaves the earlier stages' results standing
+include $(PROJECT_DIR)/flow/cts.mk
+include $(PROJECT_DIR)/flow/finish.mk

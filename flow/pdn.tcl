@@ -19,8 +19,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# pdngen's default via arrays break the V6 to V8 spacing rules, so the cuts get an explicit pitch
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114}
+# pdngen's default via arrays break the V6 to V8 spacing rules, so the cuts get an explicit pitch;
+# two columns keep the M7 landing of each stack under M7's widest shape of 0.64 um (M7.W.2)
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grids

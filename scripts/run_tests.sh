@@ -29,7 +29,7 @@ step cases python3 model/gen_cases.py --check
 step case_results python3 model/rce_model.py tests/cases/*/
 
 # testbench, coverage and mutants on the RTL
-step function signoff run signoff/rce.toml --only lock,design,bench,mutants -j "$THREADS" --out "$BUILD/signoff/function"
+step function signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$BUILD/signoff/function"
 step freeze make BUILD="$BUILD" freeze-check
 step reset_x make BUILD="$BUILD" reset-xcheck
 

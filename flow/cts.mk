@@ -1,0 +1,19 @@
+# clock tree
+# the tree is bounded in skew, so that the tree builder does not spend skew on data paths,
+# and it aims at the clock slew limit already at the slow corner, which leaves room at typical
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export CTS_ARGS = -max_skew 40 -max_slew 50 -root_buf BUFx16f_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# repair after the tree
+# port delays count from the tree's mean arrival, so the constraints are read again once the
+# tree stands and the repair runs in the hook rather than in the stage itself
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/repair.tcl
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# reports
+# sign-off judges the layout, so the stages skip their own metrics
+export SKIP_REPORT_METRICS = 1

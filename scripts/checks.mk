@@ -1,0 +1,100 @@
+# project checks on the final layout, beside sign-off
+
+CHECKS_DIR = $(BUILD)/checks
+CHECK_DEF ?= $(BUILD)/final/$(TOP).def
+CHECK_NETLIST ?= $(BUILD)/final/$(TOP).v
+CHECK_SPEF ?= $(BUILD)/final/$(TOP).spef
+CHECK_FLOORPLAN_DEF ?= $(BUILD)/floorplan.def
+CHECK_SEED ?= 1
+OPENROAD_EXE ?= openroad
+VERILATOR_EXE ?= verilator
+CHECK_OPENROAD = $(OPENROAD_EXE) -no_splash -exit
+# the tool's notes, and its list of RVT cells that have no LEF (RVT serves only as the port driver)
+CHECK_QUIET = -e '^\[INFO' -e '^\[WARNING' -e '^  [A-Za-z0-9]*_ASAP7_75t_R$$'
+
+# limits of the specification
+IDLE_POWER_LIMIT_PCT = 15
+GATED_FLOPS_MIN_PCT = 90
+SLVT_LIMIT_PCT = 25
+CLOCK_LATENCY_LIMIT_PS = 350
+CLOCK_SKEW_LIMIT_PS = 80
+CLOCK_SLEW_LIMIT_PS = 60
+UTILIZATION_TARGET_PCT = 54
+
+# libraries by corner
+check_libs = $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz $(MACRO_LIBS)
+CHECK_CORNERS = SS TT FF
+CHECK_MODES = func shift
+MACRO_MODELS = $(foreach macro,$(MACROS),tb/models/$(macro).sv)
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: checks check-power check-gating check-vt check-clocks check-utilization check-scan
+
+CHECK_TARGETS = check-power check-gating check-vt check-clocks check-utilization check-scan
+project-checks: checks
+checks:
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+# the cell models are written afresh for each netlist, from its Liberty functions
+CELL_MODELS = python3 scripts/cell_models.py --netlist $(CHECK_NETLIST) --skip $(MACROS) \
+  --lef $(filter %_1x_220121a.lef,$(LEFS)) -o $(CHECKS_DIR)/cells.v $(call check_libs,TT)
+
+check-power:
+	mkdir -p $(CHECKS_DIR)
+	$(CELL_MODELS)
+	set -o pipefail; LIBERTY='$(call check_libs,TT)' LEFS='$(LEFS)' TOP=$(TOP) SDC=$(FUNC_SDC) \
+	python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --spef $(CHECK_SPEF) \
+	  --models $(CHECKS_DIR)/cells.v $(MACRO_MODELS) --bench $(BENCH_FILES) \
+	  --harness scripts/power_trace.vlt scripts/power_window.sv --power-script scripts/window_power.tcl \
+	  --work $(CHECKS_DIR)/power --limit-pct $(IDLE_POWER_LIMIT_PCT) --period-ns 0.943 \
+	  --seed $(CHECK_SEED) --threads $(THREADS) --verilator $(VERILATOR_EXE) --openroad $(OPENROAD_EXE) \
+	  | tee $(CHECKS_DIR)/power.log
+
+check-gating:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; LIBERTY='$(call check_libs,TT)' LEFS='$(LEFS)' NETLIST=$(CHECK_NETLIST) TOP=$(TOP) GATED_LIMIT_PCT=$(GATED_FLOPS_MIN_PCT) \
+	$(CHECK_OPENROAD) scripts/check_clock_gating.tcl 2>&1 | grep -v $(CHECK_QUIET) | tee $(CHECKS_DIR)/gating.log
+
+check-vt:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; LEFS='$(LEFS)' NETLIST=$(CHECK_NETLIST) TOP=$(TOP) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	$(CHECK_OPENROAD) scripts/check_vt_mix.tcl 2>&1 | grep -v $(CHECK_QUIET) | tee $(CHECKS_DIR)/vt.log
+
+check-utilization:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; LEFS='$(LEFS)' DEF=$(CHECK_DEF) FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) \
+	UTILIZATION_TARGET_PCT=$(UTILIZATION_TARGET_PCT) \
+	$(CHECK_OPENROAD) scripts/check_utilization.tcl 2>&1 | grep -v $(CHECK_QUIET) | tee $(CHECKS_DIR)/utilization.log
+
+# each corner and mode in a session of its own, so no figure mixes corners
+check-clocks:
+	mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    case $$corner in SS) libs='$(call check_libs,SS)';; TT) libs='$(call check_libs,TT)';; FF) libs='$(call check_libs,FF)';; esac; \
+	    LIBERTY="$$libs" LEFS='$(LEFS)' DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC=constraints/$$mode.sdc \
+	    CORNER=$$corner MODE=$$mode TYPICAL_CORNER=TT LATENCY_MODE=func CLOCK=clk \
+	    LATENCY_LIMIT_PS=$(CLOCK_LATENCY_LIMIT_PS) SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	    CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) $(CHECK_OPENROAD) scripts/check_clocks.tcl \
+	      > $(CHECKS_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -v $(CHECK_QUIET) $(CHECKS_DIR)/clocks_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+
+check-scan:
+	mkdir -p $(CHECKS_DIR)/scan
+	$(CELL_MODELS)
+	set -o pipefail; LEFS='$(LEFS)' DEF=$(CHECK_DEF) CHAINS=$(CHECKS_DIR)/scan/chains.txt CHAIN_COUNT=9 \
+	$(CHECK_OPENROAD) scripts/scan_chains.tcl 2>&1 | grep -v $(CHECK_QUIET) | tee $(CHECKS_DIR)/scan.log
+	set -o pipefail; python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --chains $(CHECKS_DIR)/scan/chains.txt \
+	  --models $(CHECKS_DIR)/cells.v $(MACRO_MODELS) --bench scripts/scan_shift_tb.sv --work $(CHECKS_DIR)/scan \
+	  --seed $(CHECK_SEED) --threads $(THREADS) --verilator $(VERILATOR_EXE) | tee -a $(CHECKS_DIR)/scan.log

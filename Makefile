@@ -42,7 +42,7 @@ SYNTH_HASH := $(call hash,$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools
 PNR_DIR = $(abspath $(BUILD)/pnr)
 RESULTS = $(PNR_DIR)/results/asap7/$(TOP)/base
 FLOORPLAN_HASH := $(call hash,flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
-  flow/scan.tcl scripts/write_def.tcl $(FUNC_SDC),$(SYNTH_HASH))
+  flow/scan.tcl flow/grt.tcl scripts/write_def.tcl $(FUNC_SDC),$(SYNTH_HASH))
 PLACE_HASH := $(call hash,flow/config.mk flow/scan.tcl scripts/write_def.tcl $(FUNC_SDC),$(FLOORPLAN_HASH))
 CTS_HASH := $(call hash,flow/cts.mk flow/cts.tcl flow/repair.tcl $(FUNC_SDC),$(PLACE_HASH))
 GRT_HASH := $(call hash,flow/config.mk,$(CTS_HASH))
@@ -59,7 +59,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   DONT_USE_CELLS='$(DONT_USE)' FILL_CELLS='$(FILL)'
 
-.PHONY: synth floorplan place cts grt route final handoff signoff signoff-timing project-checks check-floorplan picture timing-place clean FORCE
+.PHONY: synth floorplan place cts grt route final handoff signoff signoff-timing project-checks check-floorplan picture layout-picture timing-place clean FORCE
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -166,11 +166,13 @@ endif
 PROJECT_CHECKS ?=
 project-checks: $(PROJECT_CHECKS)
 
-# a full sign-off starts from nothing, and the project's checks run whatever its verdict
+# a full sign-off starts from nothing, and the project's checks run whatever its verdict;
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) final handoff $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full; verdict=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/full; verdict=$$?; \
 	$(MAKE) project-checks; checks=$$?; \
 	exit $$(( verdict || checks ))
 
@@ -190,6 +192,11 @@ timing-place: place
 
 picture: place
 	DEF=$(abspath $(BUILD))/place.def LEFS='$(LEFS)' IMAGE=$(abspath $(BUILD))/placed.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
+
+# the README's picture of the routed block, committed as doc/layout.png
+layout-picture: final
+	DEF=$(abspath $(FINAL_DIR))/$(TOP).def LEFS='$(LEFS)' IMAGE=$(abspath doc/layout.png) RESOLUTION=0.2 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 
 check-floorplan: place

@@ -35,6 +35,7 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/grt.tcl
 
 # placement
 export PLACE_DENSITY = 0.62

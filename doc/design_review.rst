@@ -6,18 +6,29 @@ The plan of the block was reviewed against its requirements before design work
 began, and each finding came with a case that fails. R1 to R14 are the findings of
 that review, and R15 and R16 two cases from a later review of the same plan. The fix
 of each now stands in the Perlis-RCE specification or the Perlis-RCE interface. The
-last column names the testbench run, check or flow run that covers the case. None of
-them has been run yet, so each is marked planned.
+raising of W from 12 to 16 stays within the range that the plan accepted and is not
+a finding here (see the run record Trial placement and the choice of W).
+
+The last two columns name the testbench run, check or flow run that covers the case
+and what it showed. The ten testbench runs passed on the RTL and, in sign-off's
+gate-level check, on the synthesized and the final netlist from three random start
+states and from all ones, in the sign-off run of flow run pd-3. The freeze check
+(``make freeze-check``, bench runs freeze, gaps, backpressure and onesided) and the
+four-state reset check (``make reset-xcheck``) passed on the same RTL. Mutant testing
+passed sign-off's bar in that run at 93.3% of all mutants and 85.0% of control
+mutants, with five survivors. Where a survivor touches a fix, the status says so, and
+the fix then rests on reasoning rather than on a test.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 27 8 22 22 16
 
    * - no.
      - failing case
      - severity
      - fix, or reason for none
      - covered by
+     - status
    * - R1
      - A receiver keeps m_color_tready low until it sees m_color_tvalid. A stall
        taken from the registered ready flag alone freezes the engine from the first
@@ -25,8 +36,9 @@ them has been run yet, so each is marked planned.
      - serious
      - The output stall term is a registered copy of a waiting beat
        (m_color_tvalid high and m_color_tready low).
-     - bench run backpressure, with a receiver that waits for TVALID and with
-       TREADY low through load and walk (planned)
+     - bench run backpressure, with a receiver that raises TREADY only after TVALID
+       and with TREADY held low through load and walk
+     - passed
    * - R2
      - TREADY returns in cycle u while the registered flag still shows it low. If the
        output skid were frozen at the next edge, the receiver would take beat X there
@@ -34,28 +46,32 @@ them has been run yet, so each is marked planned.
      - serious
      - The input and output skids move on their own handshakes and are named
        exceptions to the freeze.
-     - bench run backpressure, with a scoreboard that counts every beat once, and
-       the freeze check, which exempts the skids by name (planned)
+     - bench run backpressure, whose color sink checks every beat once and in order,
+       and the freeze check, which exempts the skids by name
+     - passed
    * - R3
      - With input gaps, the registered stall lets the walk step once at the start of
        each gap while the loader takes no beat. With a gap every 32 beats the window
        fill reads an address that still holds the previous chunk's point.
      - serious
-     - The walk holds while a loading list has fewer than n + 2 elements written,
-       by a registered compare and without a freeze.
-     - bench run gaps, with gaps after every beat and every 32 beats, the
-       read-before-write assertion and bit-exact output (planned)
+     - A window fill reads element n only once n + 2 elements are written or the
+       list is complete, by a registered compare, and the walk waits for the fill
+       without a freeze.
+     - bench run gaps, with gaps after every beat, every 32 beats and at the phase
+       boundaries, the sequencer's read-ahead assertion and bit-exact output
+     - passed
    * - R4
      - A core reset during output backpressure finds the skid and the blend unit
        behind shut gates. m_color_tvalid stays high through reset and the old beat
        comes out again. From a random power-up state a shut region gate keeps valid
        bits unreset.
      - serious
-     - The synchronized reset is in all gate enables, the stall is forced low in
-       reset, and the minimum reset length covers the opening of the gates.
+     - The synchronized reset is in the enable of every gate in front of a control
+       register, the stall is forced low in reset, and the minimum reset length
+       covers the opening of the gates.
      - bench run reset_core, with rst_n in mid-blend during backpressure, sign-off's
-       gate-level runs from random starts, and the four-state reset simulation
-       (planned)
+       gate-level runs from random starts, and the four-state reset check
+     - passed
    * - R5
      - rst_n alone arrives while the reconstructed stream has sent chunk N's tlast and
        holds chunk N+1's first beat, and the originals stream is at beat 300. No rule
@@ -64,8 +80,10 @@ them has been run yet, so each is marked planned.
      - rst_n is the reset of the whole core domain, shared with both stream
        neighbours, which restart at a packet boundary. A core reset aborts the chunk.
        The interface states this.
-     - bench runs reset_core and reset_both, in mid-load, mid-walk and mid-blend,
-       with the stream models reset alongside and the next chunk bit-exact (planned)
+     - bench run reset_core in mid-load, mid-walk and mid-blend, and reset_both in
+       mid-load and mid-blend, with the stream models flushed alongside and the next
+       chunk bit-exact
+     - passed
    * - R6
      - With rst_n low and presetn high, a command write completes without error and
        the core does not see it. The same happens after rst_n rises, until the pclk
@@ -73,16 +91,18 @@ them has been run yet, so each is marked planned.
      - serious
      - Core accesses complete with apb_pslverr and no effect while the pclk view of
        the core reset is set, and STATUS shows it.
-     - bench runs apb and reset_core, with a command during core reset and in the
-       first APB cycle after it (planned)
+     - bench runs reset_core and apb, with a command during core reset that must
+       fail, and a core read and a command in the first pclk cycle after it
+     - passed
    * - R7
      - An empty list cannot be sent on AXI4-Stream, and a 513th beat without tlast
        would wrap to address 0 and overflow the distance sum.
      - minor
      - A list holds 1 to 512 points. After 512 beats without tlast the rest of the
        list is dropped up to its tlast and counted in ERRORS.
-     - bench run errors, with one-point lists, exactly 512 points and an overlong
-       list (planned)
+     - bench run errors, with the edges case (lists of 1 and 512 points) and the
+       overlength case (lists of 513, 520 and 530/515 beats)
+     - passed
    * - R8
      - A fakeram clock pin is 25 fF, and an ICGx1 keeps the 60 ps clock slew only
        up to about 8 fF. The insertion delay summed at SS with derate came to 335 to
@@ -90,21 +110,24 @@ them has been run yet, so each is marked planned.
      - minor
      - The gate wrapper takes a drive parameter. Region and SRAM gates are ICGx4,
        and the tree builder buffers below the leaf gates.
-     - the first clock tree run, with clock slew and insertion delay measured by the
-       project's clock script (planned)
+     - the project's clock check on flow run pd-4, which reads the slew at every
+       pin of the tree and the arrival at every register and macro clock pin
+     - passed, slowest tree pin 48.5 ps at TT, arrival at most 269.7 ps at SS
    * - R9
      - The result word was counted as 120 bits of fields, but they add up to 103.
      - minor
      - The word layout is corrected, with bits [127:103] written as zero.
-     - bench run errors, with the saturated chunk in which every field reaches its
-       maximum (planned)
+     - bench run errors, with saturated chunk 0, in which every field reaches its
+       maximum, and chunk 3, which reaches fidx 511
+     - passed
    * - R10
      - The walk term depends on how the lists interleave. A workload of real points
        takes about 1,074 cycles and does not reach the bound.
      - minor
      - The bound is stated for the interleaved and the disjoint case, and the
        sustained workload contains full chunks in both disjoint orders.
-     - bench run workload, with chunk_cycles at most 1,650 (planned)
+     - bench run workload, with chunk_cycles at most 1,650
+     - passed, 1,581 cycles (pd-3)
    * - R11
      - With lists in disjoint Morton ranges each array retires its 512 queries over
        1,023 steps, not one per cycle.
@@ -112,27 +135,32 @@ them has been run yet, so each is marked planned.
      - None to the walk, because exact Morton windows need this rule, and the bound
        holds for all full chunks. The specification states when each array retires
        one query per cycle.
-     - bench run workload, as R10 (planned)
+     - bench run workload, as R10
+     - passed, as R10
    * - R12
      - With most of the workload idle, the full-load power is diluted, and a true
        ratio of 3% reads as 17%.
      - minor
-     - Full-load power is taken over a gap-free window of the workload and idle power
-       from the idle run. Sign-off's power and IR use the same window.
-     - the power ratio script on the routed netlist, with the runs workload and idle
-       (planned)
+     - Full-load power is taken over the busy window of the workload run and idle
+       power from the idle run. Sign-off's power and IR use the same busy window.
+     - the power ratio check on the routed netlist of pd-3, with the runs workload
+       and idle
+     - passed, 6.51%
    * - R13
      - The outline left out about 2,500 hold buffers on the SRAM inputs, about
        190 um² of cells.
      - minor
      - The outline estimate includes them.
-     - the first floorplan run's utilization report (planned)
+     - the utilization check on the floorplan and the routed design
+     - fix built differently: the outline sums the synthesized cells without hold
+       buffers (54.24%), and strips along the pin edges reserve their room. pd-4
+       placed 6,387 hold buffers at 58.0%.
    * - R14
      - When a advances, the new head a + 1 is the old a + 2, which had no source.
      - minor
      - The heads are refilled from the window entry behind them.
-     - bench run workload, model against RTL on interleaved and disjoint chunks
-       (planned)
+     - bench run workload, bit-exact on interleaved and disjoint chunks
+     - passed
    * - R15
      - The geometry coder sends all originals before any reconstructed point, as
        AXI4-Stream allows. Lockstep loading waits for a reconstructed beat, the low
@@ -143,8 +171,9 @@ them has been run yet, so each is marked planned.
        input gap freezes the walk, the searches and the slots but not the other
        list's writes. The SRAM read capture is outside the freeze, and such a write
        cannot destroy a read already under way.
-     - bench runs onesided, with each list sent whole before the other in both
-       orders, and gaps (planned)
+     - bench run onesided, with each list sent whole before the other in both
+       orders and with single beats in turn, and bench run gaps with gaps on one list
+     - passed
    * - R16
      - rst_n falls 1 ns after a pclk edge, and the pclk copy changes only after the
        edge at 20 ns. A command whose access phase ends at 10 ns sees the core running,
@@ -155,5 +184,9 @@ them has been run yet, so each is marked planned.
        apb_pslverr if the pclk view of the core reset is or becomes set while it
        waits. Status reads from the core follow the same rule. The core acts only on
        a request that it has seen low since its reset ended.
-     - bench runs apb and reset_core, with rst_n in each cycle of a core access
-       (planned)
+     - bench runs reset_core, reset_both and apb, with rst_n at six points of a core
+       read and both resets at four points of a command, then a core access as soon
+       as STATUS.core_in_reset falls
+     - passed, but the last rule is not caught by a test: the mutants
+       ``u_core_regs.armed`` stuck at 1 and the core's handshake gate enable stuck
+       at 1 survived (pd-3)

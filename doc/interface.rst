@@ -148,7 +148,8 @@ Ports
      - chain outputs
 
 Each output is driven from a register, on clk for the streams and on pclk for the
-APB.
+APB. m_color_tvalid, m_color_tlast, apb_pready and apb_pslverr pass one gate after
+it, which masks them with a reset copy or a valid bit.
 
 Input streams
 =============
@@ -262,7 +263,9 @@ Transfers
 The slave follows APB3 (apb_pready and apb_pslverr, no apb_pprot or apb_pstrb). A
 transfer has a setup cycle with apb_psel high and apb_penable low, then one or more
 access cycles with both high. It completes at the pclk edge at which apb_psel,
-apb_penable and apb_pready are all high.
+apb_penable and apb_pready are all high. The slave takes the transfer from apb_psel
+in its setup cycle and does not read apb_penable, which a compliant master raises in
+the cycle after.
 
 .. list-table:: Transfer outcomes
    :header-rows: 1
@@ -396,15 +399,16 @@ Registers
    * - CORE
      - [1]
      - 
-     - CTRL.enable as seen through the clk synchronizer
+     - CTRL.enable as seen through the clk synchronizer, 0 while the APB reset is
+       seen in clk
    * - PARAMS
      - [4:0]
      - 
-     - W (12)
+     - W (16)
    * - PARAMS
      - [12:8]
      - 
-     - S (16), so PARAMS reads 0x0000100C
+     - S (20), so PARAMS reads 0x00001410
 
 A core register is read at the clk cycle in which the core handles the request. An
 event in that same cycle (a chunk done, an overlength list) is not yet in the value
@@ -420,21 +424,23 @@ Resets
    * - reset
      - seen at the ports
    * - rst_n
-     - Two to three clk edges after rst_n falls, s_orig_tready, s_recon_tready and
-       m_color_tvalid go low and stay low until rst_n has risen and the synchronizer
-       has released. The chunk in progress is lost, and a beat waiting on the output
-       is dropped. Transfers in the clk cycles between rst_n falling and the
-       synchronizer acting complete as usual, and any input beats among them belong to
-       the aborted chunk. After reset the next beat on each input begins a new chunk,
-       so the neighbours must restart at a packet boundary. CHUNKS, ERRORS, LATENCY
-       and CORE.busy read zero. On pclk, STATUS.core_in_reset is 1 from two or three pclk
-       edges after rst_n falls until two or three pclk edges after it rises, and core
-       accesses fail with apb_pslverr meanwhile. CTRL keeps its value.
+     - From the third clk edge after rst_n falls (the fourth, when the first edge
+       comes too close to the fall to capture it), s_orig_tready, s_recon_tready and
+       m_color_tvalid are low, and they stay low until rst_n has risen and the
+       synchronizer has released. The chunk in progress is lost, and a beat waiting on
+       the output is dropped. Transfers in the clk cycles between rst_n falling and
+       the synchronizer acting complete as usual, and any input beats among them
+       belong to the aborted chunk. After reset the next beat on each input begins a
+       new chunk, so the neighbours must restart at a packet boundary. CHUNKS, ERRORS,
+       LATENCY and CORE.busy read zero. On pclk, STATUS.core_in_reset is 1 from two or
+       three pclk edges after rst_n falls until two or three pclk edges after it
+       rises, and core accesses fail with apb_pslverr meanwhile. CTRL keeps its value.
    * - presetn
      - CTRL.enable becomes 0 and STATUS[1] becomes 0. A core access in progress is
-       abandoned without completing. The core half of the handshake is cleared. A
-       chunk in progress finishes normally, with its outputs and counters, and no new
-       one begins until CTRL.enable is written with 1.
+       abandoned without completing. The core half of the handshake is cleared, and
+       CHUNKS, ERRORS and LATENCY keep their values. A chunk in progress finishes
+       normally, with its outputs and counters, and no new one begins until
+       CTRL.enable is written with 1.
    * - both
      - Both effects. CTRL.enable is 0 afterwards.
 
@@ -470,7 +476,8 @@ Where requests meet
        write of 0 to CTRL.enable lets the chunk finish.
    * - COMMAND.clear_counters in the clk cycle in which a chunk is done or an
        overlength list is counted
-     - The clear wins, and that event is not counted.
+     - The counters are cleared and that event is counted after the clear, so its
+       counter reads 1. A chunk done in that cycle also sets LATENCY to its latency.
    * - command or core read while the core is in reset, or before STATUS.core_in_reset
        has fallen after rst_n rose
      - apb_pslverr, no effect
@@ -506,8 +513,8 @@ Where requests meet
      - The read goes first. The loader writes its word in the next cycle, and its
        TREADY may be low for a cycle.
    * - Cf reads of one bank in consecutive cycles across a stall
-     - Both words wait in the blend unit's return buffer, and each point gets its own
-       Cf.
+     - The blend unit's hold register keeps the first word while the capture
+       register takes the second, and each point gets its own Cf.
    * - match and retire on one slot in one cycle
      - The retire returns the slot without that match, and the match goes to the slot's
        next occupant. Within a chunk the match can only belong to the next occupant.

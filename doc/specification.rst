@@ -15,8 +15,9 @@ reconstructed order. The encoder carries two instances, one per slice stream.
 The engine is hardened as one flat block, ``rce``, in ASAP7 with six SRAM macros.
 The core clock ``clk`` runs at 1.06 GHz (943 ps) and the APB clock ``pclk`` at
 100 MHz, asynchronous to it. The ports, registers and transfer rules are specified in
-the interface specification. Where a figure below depends on a run that has not yet
-been made, the text says so and names the run that will give it.
+the interface specification, and the views handed to the encoder's top level are
+described in the Perlis-RCE integration notes. A figure measured on the design names
+the testbench run or the flow run that produced it.
 
 Function
 ========
@@ -131,8 +132,14 @@ are empty lanes. A window is never empty, because it always holds index a or a -
 Each window register holds W entries and shifts by at most one per step. The
 heads a, a + 1, b and b + 1 that the merge rule compares are kept in dedicated
 registers and refilled from the window entry behind them (window position W/2 + 2),
-so that the step decision is a one-cycle loop. W is a parameter, even, from 8 to 16,
-and planned at 12.
+so that the step decision is a one-cycle loop.
+
+W is a package parameter, even, from 8 to 16. The design is built at W = 16, so each
+window spans O[a - 8 .. a + 7] and R[b - 8 .. b + 7]. W was first set to 12, but the
+first placement at W = 12 held only 35,300 standard cells against the estimate of
+52,000, and W was raised to the top of the accepted range (see the run record Trial
+placement and the choice of W). The test cases are generated for W = 16, because the
+windows decide the expected colors, and PARAMS.W reads 16.
 
 Results
 -------
@@ -146,13 +153,14 @@ Rate of each array
 ------------------
 
 A step that consumes both lists retires one forward and one backward query. Each
-array therefore retires one query per cycle in each step in which M offers one element of each
-list. A step that consumes one element leaves the other array idle. Over a full
-chunk the number of steps lies between max(No, Nr) and No + Nr - 1, because every
-boundary between runs of the two lists in M falls into a step that consumes both.
-Full chunks whose lists interleave perfectly take 512 steps. Full chunks whose lists
-occupy disjoint key ranges, in either order, take 1,023. The full chunks of the
-workload case take 535 to 645 steps (reference model, case generation at W = 12).
+array therefore retires one query per cycle in each step in which M offers one
+element of each list. A step that consumes one element leaves the other array idle.
+Over a full chunk the number of steps lies between max(No, Nr) and No + Nr - 1,
+because every boundary between runs of the two lists in M falls into a step that
+consumes both. Full chunks whose lists interleave perfectly take 512 steps. Full
+chunks whose lists occupy disjoint key ranges, in either order, take 1,023. The
+interleaved full chunks of the workload case take 535 to 645 steps. The step count
+does not depend on W (reference model, cases generated at W = 16).
 
 Memories
 ========
@@ -185,10 +193,11 @@ fill and, for Cf, by the blend unit. The reconstructed points are written by the
 loader and read by the reconstructed window fill. The results are written by slot
 retirement and read by the blend unit.
 
-All macros are single-port. A wrapper does not receive a read and a write in one
-cycle. Where the window fill and the loader want one bank in the same cycle, the read
-goes first and the loader keeps its word in its write stage for a cycle. The macro
-clock is gated by the access, so an idle or frozen cycle costs no macro clock power.
+All macros are single-port and clocked from ``clk`` through their own ICGx4 gate,
+which opens only for a read or a write of that macro. An idle or frozen cycle
+therefore costs no macro clock power. A wrapper never receives a read and a write in
+one cycle. Where a window fill and the loader want one bank in the same cycle, the
+read goes first and the loader keeps its word in its write stage for a cycle.
 
 A read issued at edge k is captured into the wrapper's read register at edge k + 1,
 and the caller samples it from edge k + 2 on. The capture register is not frozen,
@@ -196,11 +205,16 @@ because a loader write to the same macro during a freeze would otherwise replace
 output of a read already under way. Reads are issued only in cycles without a stall.
 A caller that reads the two banks alternately (the window fills, the result reads of
 the blend unit) finds its data in the capture register until its next read of that
-bank. A caller that can read one bank in two consecutive cycles (the Cf reads of the
-blend unit, at arbitrary fidx) must take each returned word into a two-entry buffer
-that is not frozen either. Without it, a stall that follows two such reads lets the
-second capture overwrite the first before the frozen stage has taken it. Two entries
-are enough for the reason given for the output skid below.
+bank.
+
+The Cf reads of the blend unit go to arbitrary fidx and can hit one originals bank
+in two consecutive cycles. When a stall follows two such reads, the second capture
+would overwrite the first word before the frozen stage has taken it. The blend unit
+therefore keeps a 24-bit hold register (``color_hold``, with its read flag
+``orig_read_done``) outside the freeze. In a frozen cycle that ends with a Cf capture,
+it takes the color that the capture replaces, and the waiting stage reads the hold
+when the item behind it uses the same bank. With the capture register this keeps two
+words, which is enough for the reason given for the output skid below.
 
 No element is read before it is written in the same chunk. The walk hold below
 ensures this for the window fills. The blend unit starts after the last result word
@@ -211,95 +225,121 @@ Chunk schedule
 
 A chunk begins when the first beat of either list is accepted, and is done when its
 last output beat has been accepted. Loading and the walk overlap. The blend unit
-starts once the walk has retired its last slot, and issues one result read and one
-Cf read per cycle. The loaders accept the first beat of the next chunk only after the
-chunk in progress is done, so that an input gap of the next chunk cannot freeze the
-tail of the current one.
+starts once the walk has retired its last slot and the last result word has been
+written, and issues one result read and one Cf read per cycle. The loaders accept the
+first beat of the next chunk only after the chunk in progress is done, so that an
+input gap of the next chunk cannot freeze the tail of the current one.
 
-The latency of a chunk is counted from its first accepted input beat to its last
-accepted output beat. For a full 512/512 chunk, with no output backpressure and with
-each stream presenting a beat in every cycle from the chunk's first accepted beat to
-its tlast, it must not exceed 1,650 cycles. Both conditions are needed. A source that
-sends one list after the other needs 1,024 cycles for the input alone, and at least
-the blend time after that.
+The latency of a chunk is counted in clk edges from the edge that accepts its first
+input beat to the edge that accepts its last output beat. For a full 512/512 chunk,
+with no output backpressure and with each stream presenting a beat in every cycle
+from the chunk's first accepted beat to its tlast, it must not exceed 1,650 cycles.
+Both conditions are needed. A source that sends one list after the other needs 1,024
+cycles for the input alone, and at least the blend time after that.
 
 Derivation
 ----------
 
-The latency is the sum of four terms:
+The latency is the sum of four terms, each counted between two clk edges:
 
-    T = T_fill + N_steps + T_drain + T_blend
+    T = T_fill + T_walk + T_drain + T_blend
 
 .. list-table:: Terms of the chunk latency
    :header-rows: 1
-   :widths: 14 46 20 20
+   :widths: 14 56 30
 
    * - term
      - content
-     - plan value
-     - measured
+     - cycles
    * - T_fill
-     - first accepted beat to the first walk step: loader latency to the written
-       count, the hold margin of two elements, two cycles of SRAM read, and the
-       prefill of W/2 window entries
-     - W + 4
-     - workload run, not yet run
-   * - N_steps
-     - walk steps, one per cycle after the fill without gaps or backpressure
-     - 512 to 1,023
-     - reference model (exact)
+     - From the first accepted beat to the first walk step. Three edges to write two
+       elements and count them, one to request the first fill read (element n is read
+       once n + 2 elements are written), two for the SRAM read and its capture, one to
+       queue the word, W/2 prefill shifts into each window, one to turn to the walk and
+       the first step.
+     - W/2 + 9
+   * - T_walk
+     - The other N_steps - 1 steps, one per cycle without gaps or backpressure, and one
+       cycle to turn to the drain.
+     - N_steps
    * - T_drain
-     - W/2 drain steps, the backward search latency L, the retire delay r, the retire
-       register and the result write (w = 2)
-     - W/2 + 10
-     - workload run, not yet run
+     - The last min(W/2, Nr) retire tokens, one per cycle, the token line of L + 1
+       stages (L = 5, the search latency), the result write, and the turn from flush
+       to blend start.
+     - min(W/2, Nr) + L + 3
    * - T_blend
-     - Nr output beats plus the blend pipeline P_b (two dependent SRAM reads,
-       products, divider, rounding, output skid, handshake)
-     - 512 + 18
-     - workload run, not yet run
+     - One edge to take the start, the Nr - 1 result reads after the first at one
+       per cycle, P_b = 11 unfrozen cycles from the last result read to its beat
+       leaving the blend unit (the issue stage and six more blend stages, then five
+       divider stages), the push into the output skid, and the edge that accepts the
+       beat.
+     - Nr + P_b + 2
 
-The walk is not held after its first step in a chunk without input gaps, because
-the fill of each list advances by at most one element per step while the loader
-writes one element per cycle, and T_fill already covers the hold margin.
+For a chunk with Nr of at least W/2 the sum is W + N_steps + Nr + 30. The walk is not
+held after its first step in a chunk without input gaps, because the fill of each
+list advances by at most one element per step while the loader writes one element
+per cycle, and T_fill already covers the margin of two elements.
 
-.. list-table:: Latency of a full chunk from plan values
+.. list-table:: Latency of a full chunk at W = 16
    :header-rows: 1
-   :widths: 30 15 15 20 20
+   :widths: 28 14 38 20
 
    * - case
-     - W
      - N_steps
      - T (cycles)
      - margin to 1,650
    * - lists interleave
-     - 12
      - 512
-     - 16 + 512 + 16 + 530 = 1,074
-     - 576
+     - 17 + 512 + 16 + 525 = 1,070
+     - 580
    * - lists disjoint
-     - 12
      - 1,023
-     - 16 + 1,023 + 16 + 530 = 1,585
-     - 65
-   * - lists interleave
-     - 16
-     - 512
-     - 20 + 512 + 18 + 530 = 1,080
-     - 570
-   * - lists disjoint
-     - 16
-     - 1,023
-     - 20 + 1,023 + 18 + 530 = 1,591
-     - 59
+     - 17 + 1,023 + 16 + 525 = 1,581
+     - 69
 
 The disjoint chunk in either order is the worst case, and the other terms depend
-only on W and the list lengths. At W = 16 the pipeline depths together (the load
-latency in T_fill, L, r, w and P_b) may grow by 59 cycles over the plan values before
-the bound is reached. The bound is recomputed whenever a pipeline depth changes. The
-sustained workload contains full chunks in both disjoint orders, and the testbench
-prints the longest latency of any full chunk as ``FIGURE chunk_cycles N``. That
-figure has not been measured yet.
+only on W and the list lengths. At W = 16 the pipeline depths together (the load and
+fill latency in T_fill, L, the token line and P_b) may grow by 69 cycles before a
+disjoint chunk reaches the bound. The bound is recomputed whenever a pipeline depth
+changes.
+
+The sustained workload contains full chunks in both disjoint orders, and the
+testbench prints the longest latency of any full chunk as ``FIGURE chunk_cycles N``.
+The table below compares the sum with the testbench's per-chunk latencies in the
+sign-off run of flow run pd-3. Each measured figure equals the sum.
+
+.. list-table:: Measured chunk latency (bench runs workload and errors on the RTL, pd-3)
+   :header-rows: 1
+   :widths: 34 14 14 19 19
+
+   * - chunks
+     - lists
+     - N_steps
+     - sum
+     - measured
+   * - workload 2 and 5 (disjoint, both orders)
+     - 512/512
+     - 1,023
+     - 1,581
+     - 1,581
+   * - workload 0, 8, 3, 6
+     - 512/512
+     - 535, 537, 634, 645
+     - 1,093, 1,095, 1,192, 1,203
+     - 1,093, 1,095, 1,192, 1,203
+   * - edges 3
+     - 512/512
+     - 632
+     - 1,190
+     - 1,190
+   * - saturated 0 and 3
+     - 512/1
+     - 512
+     - 552
+     - 552
+
+``chunk_cycles`` reads 1,581 in the workload run. At W = 12 the same chunk took
+1,577 cycles.
 
 Stall and freeze
 ================
@@ -307,8 +347,8 @@ Stall and freeze
 Stall flags
 -----------
 
-Each stalling region has a copy of two flags of its own, registered on the ungated clock
-straight from the ports and the output skid:
+Each stalling region has a copy of two flags of its own, registered on the ungated
+clock straight from the ports and the output skid:
 
     out_held_q <= m_color_tvalid and not m_color_tready
 
@@ -316,10 +356,15 @@ straight from the ports and the output skid:
 
     stall = (out_held_q or in_gap_q) and not rst
 
-A list is loading from the beginning of its chunk until its tlast has been accepted,
-so a list of a chunk in progress that has not started yet counts as a gap. Between
-chunks no list is loading. The output term counts only a beat that is waiting,
-because a receiver may keep TREADY low until it sees TVALID.
+There are five copies (``rce_stall_flags``), for the sequencer's walk control, the
+forward array, the backward array, the slot ring and the blend unit. A list is
+loading from the beginning of its chunk until its tlast has been accepted, so a list
+of a chunk in progress that has not started yet counts as a gap. The list whose beat
+began the chunk counts as loading from that edge, the other list from the next edge.
+A list of one beat that begins the chunk never counts as loading. Between chunks no
+list is loading. The
+output term counts only a beat that is waiting, because a receiver may keep TREADY
+low until it sees TVALID.
 
 Freeze rule
 -----------
@@ -327,7 +372,9 @@ Freeze rule
 A stall in cycle c means that no frozen register changes at the edge that ends
 cycle c. The frozen registers are those of the walk, the sequencer's walk state, the
 window fills, both search arrays, the retire tokens, the slot ring and the blend
-unit. The exceptions below move on their handshakes or must keep counting.
+unit. The exceptions below move on their handshakes or must keep counting. The
+freeze check compares every other register bit of the design against this rule in
+the testbench runs freeze, gaps, backpressure and onesided.
 
 .. list-table:: Named exceptions to the freeze
    :header-rows: 1
@@ -341,19 +388,24 @@ unit. The exceptions below move on their handshakes or must keep counting.
        is idle.
    * - SRAM read capture registers and their read flags
      - They complete a read already issued (see Memories).
-   * - the blend unit's Cf return buffer
-     - It takes reads already issued (see Memories).
+   * - the blend unit's Cf hold register and its read flag
+     - They take a read already issued (see Memories).
    * - output skid
      - It moves on its push and pop, and the beat under way is neither lost nor
        repeated.
    * - stall flag copies
      - They produce the stall.
-   * - latency counter, chunk and error counters, core side of the APB handshake
-     - They count clock cycles and events, not pipeline steps.
-   * - region enable flops of the sequencer
+   * - latency counter and the flops that mark a chunk in progress and a chunk done
+     - The latency counts clock cycles until the last output beat, and a chunk ends on
+       the output handshake.
+   * - the sequencer's overlength event flops, chunk and error counters, core side of
+       the APB handshake
+     - They count events, not pipeline steps.
+   * - region enable flops of the sequencer and the walk start flag
      - They wake the regions ahead of their work.
-   * - synchronizers and all registers on pclk
-     - They belong to the crossings and the APB side.
+   * - synchronizers, the registered copies of the synchronized core reset, and all
+       registers on pclk
+     - They belong to the resets, the crossings and the APB side.
 
 Output skid depth
 -----------------
@@ -361,61 +413,66 @@ Output skid depth
 The output skid holds two beats. Let v(t) be the number of beats in it during
 cycle t. The blend unit pushes a beat at the edge ending cycle t only if stall is low
 in cycle t, and the skid pops at that edge when m_color_tvalid and m_color_tready are
-both high. With these rules v(t) = 2 implies a stall in cycle t. If v rose to 2 at the edge
-ending cycle t - 1, it did so from 1 by a push without a pop, which means TREADY was low in
-cycle t - 1 with a beat waiting, and out_held_q is high in cycle t. If v(t - 1) was
-already 2, the stall in cycle t - 1 blocked the push, and v stays at 2 only without a
-pop, which again means a waiting beat with TREADY low in cycle t - 1. Since no push
-follows a cycle with two beats in the skid, it cannot overflow. One beat would not
-be enough, because TREADY can fall in a cycle in which the flag still shows the
-previous cycle's handshake, and the blend unit then pushes one more beat. The same
-argument bounds the Cf return buffer at two words.
+both high. With these rules v(t) = 2 implies a stall in cycle t. If v rose to 2 at
+the edge ending cycle t - 1, it did so from 1 by a push without a pop, which means
+TREADY was low in cycle t - 1 with a beat waiting, and out_held_q is high in cycle t.
+If v(t - 1) was already 2, the stall in cycle t - 1 blocked the push, and v stays at 2
+only without a pop, which again means a waiting beat with TREADY low in cycle t - 1.
+Since no push follows a cycle with two beats in the skid, it cannot overflow. One
+beat would not be enough, because TREADY can fall in a cycle in which the flag still
+shows the previous cycle's handshake, and the blend unit then pushes one more beat.
+The same argument bounds the Cf words outstanding in the blend unit at two.
 
 Walk hold
 ---------
 
-The walk holds, without a freeze, while a list that is not yet complete has fewer
-than n + 2 elements written, where n is the next element that its window fill reads.
-A list is complete when its tlast has been accepted and all of its elements
-have been written, which for an overlength list is at its tlast. During a hold no step
-is taken and no fill read issued, while the search pipelines, retire tokens, slot
-ring and blend unit keep moving.
+Each window fill reads its list through a queue of four words, reads in flight
+included. It reads element n only when n + 2 elements of the list are written, or
+when the list is complete and n is below its length. A list is complete when its
+tlast has been accepted and all of its elements have been written, which for an
+overlength list is at its tlast. A step is taken only when each fill has a word
+ready in its queue or has run past the end of its complete list. Otherwise the walk
+holds, without a freeze, while the search pipelines, retire tokens, slot ring and
+blend unit keep moving.
 
-The hold compare is registered. A fill read in cycle t reads element n(t), which is
+The read compare is registered. A fill read in cycle t reads element n(t), which is
 at most n(t - 1) + 1, and the compare of cycle t - 1 ensured n(t - 1) + 2 <= the
 written count. The written count includes an element only from the edge after its
-SRAM write, and the element read is therefore in the SRAM. The margin of two absorbs the
-registered compare. Input gaps need this rule, because the registered stall lets the
-walk take one more step at the start of each gap while the loader takes no beat.
+SRAM write, and the element read is therefore in the SRAM. The margin of two absorbs
+the registered compare. Input gaps need this rule, because the registered stall lets
+the walk take one more step at the start of each gap while the loader takes no beat.
+The sequencer asserts in simulation that no fill read runs ahead of the written
+count.
 
 Accumulator slots
 =================
 
 In this section S is the number of slots, not a color sum. The slot ring has
-S = W + 4 slots, and point j accumulates in slot j mod S.
+S = W + 4 = 20 slots, and point j accumulates in slot j mod S.
 
 The first match for point j can come from the first step whose reconstructed window
 contains j, which is the first step with b = j - W/2 + 1. The last match for point
 j - S, the slot's previous occupant, comes from the last step with b = j - S + W/2.
 Because b advances by at most one per step, these steps are at least S - W + 1 steps
 and therefore cycles apart. Matches and retire tokens travel the same length L of
-pipeline. The retire of j - S therefore reaches the ring r cycles after its last possible
-match, and the first match of j reaches it no earlier than S - W + 1 cycles after
-that last match. The ring wipes a retired slot before it adds a match presented in
-the same cycle, which then belongs to the next occupant. The condition is therefore
+pipeline. The retire of j - S therefore reaches the ring r cycles after its last
+possible match, and the first match of j reaches it no earlier than S - W + 1 cycles
+after that last match. The ring wipes a retired slot before it adds a match presented
+in the same cycle, which then belongs to the next occupant. The condition is therefore
 
     1 <= r <= S - W + 1
 
-The lower limit makes the retire include the last match. The retire is issued one
-cycle after the last possible match (r = 1), for which S = W would already suffice. S = W + 4 leaves four cycles of slack for the
-retire path. L cancels only if the retire tokens move when the search
-pipelines move. The token delay line freezes with them and keeps moving during a
-walk hold.
+The lower limit makes the retire include the last match. The retire token line has
+L + 1 = 6 stages, so the retire arrives one cycle after the last possible match
+(r = 1), for which S = W would already suffice. S = W + 4 leaves four cycles of slack
+for the retire path. L cancels only if the retire tokens move when the search
+pipelines move. The token line freezes with them and keeps moving during a walk hold.
 
-The forward result of point j arrives L cycles after the step that consumes R[j],
-and its retire follows the step in which b passes j + W/2, at least W/2 steps later,
-so the forward result is in the slot before the retire. After the last walk step, W/2
-drain steps advance b past the end of the list to retire the last slots.
+The retire token of slot j is issued with the step that consumes R[j + W/2], the
+last step whose backward window can still contain j. The forward result of point j
+arrives L cycles after the step that consumes R[j], at least W/2 steps earlier, so it
+is in the slot before the retire. After the last walk step the drain issues the
+tokens of the last min(W/2, Nr) slots, one per cycle.
 
 Clock gating
 ============
@@ -430,38 +487,49 @@ its test enable on ``scan_en`` and a drive parameter).
    * - level
      - cell
      - enable
-   * - region gate
-     - ICGx4, placed near the clock root
+   * - region gates (load, walk, blend)
+     - ICGx4
      - a dedicated flop of the sequencer, set one cycle before the region has work,
-       or rst
+       or the region's reset copy
    * - leaf gate
-     - ICGx1, placed near its registers
+     - ICGx1
      - the group's own enable and not stall, or rst
    * - SRAM gate
-     - ICGx4, beside the macro clock pin
+     - ICGx4, on the ungated clock
      - read or write of that macro
-   * - skid gates
-     - ICGx1, on the ungated clock
-     - push or pop of that skid, or rst
+   * - skid and capture gates
+     - ICGx1, on the ungated clock (the output skid, the SRAM read capture) or on the
+       load region clock (the input skids)
+     - push or pop of that skid, or rst, and for a capture register the read of the
+       edge before
 
-The region gates see an early clock, because they sit near the root while their
-enable flops sit at the leaves. Their enable path is therefore a flop and the OR with
-rst, with nothing else. The leaf gates see nearly the whole cycle and carry the stall
-from the region's flag copy. The synchronized reset is in all enables and the
-stall is forced low in reset, so a synchronous reset reaches all control registers
-at the first edge of reset, whatever state the gates were in.
+The region gates see an early clock, because the registers behind them are balanced
+with the rest of the tree. In flow run pd-2 they saw the clock about 210 ps before
+their enable flops. Their enable path is therefore a flop and the
+OR with the reset copy, with nothing else. The leaf gates see nearly the whole cycle
+and carry the stall from the region's flag copy. The synchronized reset is in the
+enable of every gate in front of a control register and the stall is forced low in
+reset, so a synchronous reset reaches all control registers at the first edge of
+reset, whatever state the gates were in. Only the gates in front of data registers
+leave the reset out (the SRAM access and capture gates, the APB request payload and
+the core's read data). The last two hold data that the other clock can still sample
+after a reset.
 
 A register group with an enable is clocked by a gate rather than held by a data
-multiplexer, so that at least 90% of all flops are behind a gate. Ungated are the
-stall flag copies, the synchronizers, the SRAM read flags and the sequencer's wake
-logic, a few dozen flops against an estimated several thousand. The share is measured
-on the routed netlist by the gated-flop script, which has not run yet.
+multiplexer, so that at least 90% of all flops are behind a gate. The gated-flop
+check on the routed netlist of pd-3 counted 8,717 of 8,765 flops behind a gate
+(99.45%). The 48 ungated flops are the synchronizers, the stall flag copies, the
+sequencer's wake and chunk flops, the six reset copies, one read flag in each SRAM
+wrapper, and the APB side's state flops (38 on clk and 10 on pclk).
 
-Between chunks the region gates are closed, the leaf gates see no enable and no
-macro is clocked. Idle power is then leakage, the clock root and the ungated flops. The
-ratio of idle to full-load standard-cell power at TT (at most 15%) is measured on the
-routed netlist with activity from the idle run and from a gap-free window of the
-sustained workload. It has not been measured yet.
+Between chunks the walk and blend region gates are closed, the leaf gates see no
+enable and no macro is clocked. The load region stays clocked while CTRL.enable is 1,
+so that the loaders can take the next chunk's first beat. Idle power is then leakage,
+the clock root, the load region's clock up to its closed leaf gates, and the ungated
+flops. The ratio of idle to full-load standard-cell power at TT must be at most 15%.
+It is measured on the routed netlist with activity from the idle run and from the
+busy window of the workload run (first input beat to last output beat). On pd-3 the
+power ratio check read 0.717 mW idle against 11.02 mW busy, 6.51%.
 
 Clocks and crossings
 ====================
@@ -483,7 +551,8 @@ Clocks and crossings
      - 10 ns
      - APB registers and the APB half of each handshake
 
-The two clocks are asynchronous. All synchronizers are ``rce_sync`` instances of two flops.
+The two clocks are asynchronous. All synchronizers are ``rce_sync`` instances of two
+flops.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -502,16 +571,18 @@ The two clocks are asynchronous. All synchronizers are ``rce_sync`` instances of
      - clk to pclk
      - ack through two flops, read data held while ack is high
    * - rst_n
-     - into pclk
-     - two flops, gives STATUS.core_in_reset
+     - into clk and pclk
+     - two flops in each, the pclk copy gives STATUS.core_in_reset
    * - presetn
-     - into clk
-     - two flops, clears the core half of the handshake
+     - into pclk and clk
+     - two flops in each, the clk copy clears the core half of the handshake
 
-Each crossing is timed with a maximum delay of one period of the receiving clock,
-ignoring clock latency, and with its hold check removed. The payload is stable two
-receiving edges before it is sampled, and one period bounds the skew between payload
-bits with margin. No multicycle or false path inside one clock is planned.
+Every crossing and both reset ports are timed with a maximum delay of 943 ps (one clk
+period) to the synchronizer's first stage or the payload's sampling register,
+ignoring clock latency, and with the hold check removed. This is one period of the
+receiving clock into clk and a tenth of one into pclk. The payload is stable two
+receiving edges before it is sampled, and 943 ps bounds the skew between payload
+bits with margin. There is no multicycle or false path inside one clock.
 
 The core acts on a request only after it has seen req low since its reset ended.
 This keeps a request that was already failed with ``apb_pslverr`` during a core reset
@@ -521,9 +592,11 @@ Resets
 ======
 
 Both resets are asynchronous active-low inputs, each synchronized in its domain and
-used as synchronous active-high resets. Only control registers are reset (valid
-bits, pointers, counters and state). Data registers, the SRAMs and the slot
-accumulators are not, and the slots are wiped by the ring's clear during reset.
+used as synchronous active-high resets. The synchronized core reset is registered
+once more in a copy for each region (load, walk, search, blend, edge registers and
+output skid). Only control registers are reset (valid bits, pointers, counters and
+state). Data registers, the SRAMs and the slot accumulators are not, and the slots
+are wiped by the ring's clear during reset.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1
@@ -534,16 +607,18 @@ accumulators are not, and the slots are wiped by the ring's clear during reset.
    * - rst_n
      - Aborts the chunk in progress and clears all control registers of the core
        domain, the counters CHUNKS, ERRORS and LATENCY included. s_orig_tready,
-       s_recon_tready and m_color_tvalid are low in all cycles of reset. The next
-       beat of each input after reset is the first beat of a new chunk, since the
-       geometry coder and the attribute coder share rst_n and restart at a packet
-       boundary. On the APB side STATUS.core_in_reset is set, and core accesses end
-       with apb_pslverr. CTRL and the APB side are unchanged.
+       s_recon_tready and m_color_tvalid are low from the third clk edge of the reset
+       and in all later cycles of it. The next beat of each input after reset is the
+       first beat of a new chunk, since the geometry coder and the attribute coder
+       share rst_n and restart at a packet boundary. On the APB side
+       STATUS.core_in_reset is set, and core accesses end with apb_pslverr. CTRL and
+       the APB side are unchanged.
    * - presetn
      - Clears the APB registers (CTRL.enable to 0) and the APB half of the handshake,
-       and through its synchronizer in clk the core half. The core finishes the chunk
-       in progress and takes no new one until CTRL.enable is set again. An APB access
-       started while the APB side is in reset waits until it has left reset.
+       and through its synchronizer in clk the core half. The counters are not
+       cleared. The core finishes the chunk in progress and takes no new one until
+       CTRL.enable is set again. An APB access started while the APB side is in reset
+       waits until it has left reset.
 
 Minimum length
 --------------
@@ -576,8 +651,8 @@ With Tp = 10 ns and Tc = 0.943 ns the needs are as follows.
 The rule that the core acts only on a request seen low after its reset is what keeps
 rst_n at 40 ns. Without it, a core access failed during a core reset could still be
 seen as pending by the core after a reset shorter than 4 Tp + 2 Tc (41.9 ns). The
-testbench applies each reset at 40 ns, alone and together, in mid-traffic and in
-each cycle of a transfer between the clocks.
+testbench applies each reset at 40 ns, alone and together, in mid-traffic and at
+several points of a transfer between the clocks.
 
 Modes and scan
 ==============
@@ -586,13 +661,37 @@ In func mode ``clk`` runs at 943 ps, ``pclk`` at 10 ns and ``scan_en`` is held l
 In shift mode both clocks run at 10 ns with ``scan_en`` high. All clock gates pass
 the clock while ``scan_en`` is high.
 
-The design has full scan with nine chains. Chains 0 to 7 hold the flops on clk and
-are balanced to within one flop. Chain 8 holds the flops on pclk. The chains are
-stitched by placement location after the first global placement. Because each chain
-is on one clock, no lockup latch is needed. No chain ends on the first stage of a
-synchronizer. The ASAP7 scan flop has an inverting output. The chains therefore invert, and
-the scan shift simulation accounts for it. ``scan_out`` is tied low in the RTL and
-connected by the scan stitching.
+The design has full scan with nine chains. Every flop is swapped for its scan twin
+after the floorplan, and the chains are stitched by placement location after global
+placement. Chains 0 to 7 hold the flops on clk in eight column groups from west to
+east and are balanced to within one flop. Chain 8 holds the flops on pclk. Because
+each chain is on one clock, no lockup latch is needed. No chain ends on the first
+stage of a synchronizer. Each scan port has a buffer of its own at the core edge
+next to its pin. The ASAP7 scan flop has an inverting output, so a chain inverts
+when the inversions along it are odd in number, and the scan shift simulation
+accounts for it. ``scan_out`` is tied low in the RTL and connected by the scan
+stitching.
+
+.. list-table:: Scan chains on the routed netlist (scan check, pd-3)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - chains
+     - clock
+     - flops
+     - scan_out
+   * - 0, 1, 3, 4, 6
+     - clk
+     - 1,089 each
+     - inverted
+   * - 2, 5, 7
+     - clk
+     - 1,090 each
+     - not inverted
+   * - 8
+     - pclk
+     - 50
+     - not inverted
 
 Floorplan
 =========
@@ -600,42 +699,56 @@ Floorplan
 Outline
 -------
 
-.. list-table:: Outline from the planned netlist
+The floorplan script sizes the outline from the synthesized netlist. It sums the
+standard cells, the area that the scan swap adds to every flop, an estimate of the
+tap cells and the macros, and divides by the starting utilization of 54%. The die,
+not the core, takes the 1.6:1 aspect ratio, with a core margin of 2.16 um (eight rows)
+on every side. The core height is then snapped to a multiple of 2.16 um, the common
+step of a row pair and the M4 track pitch, so that both core edges carry the same
+rail and the macros flush with the north edge stay inside the core. The width follows
+from the aspect ratio.
+
+.. list-table:: Outline from the synthesized netlist (floorplan log, pd-3 and pd-4)
    :header-rows: 1
    :widths: 60 40
 
    * - item
      - area
-   * - standard cells, with scan flops and about 2,500 SRAM hold buffers (estimate
-       for about 52,000 placed cells)
-     - 6,200 um²
-   * - tap cells (estimate)
-     - 150 um²
+   * - standard cells of the synthesized netlist
+     - 5,823.0 um²
+   * - scan swap on 8,765 flops
+     - 639.0 um²
+   * - tap cells (3,825 estimated)
+     - 111.5 um²
    * - macros (2 × 16.72 × 42 + 2 × 8.93 × 42 + 2 × 16.72 × 84)
-     - 4,964 um²
+     - 4,963.6 um²
    * - total
-     - 11,314 um²
+     - 11,537.1 um²
    * - core area at 54% utilization
-     - 20,951 um²
+     - 21,365 um²
 
-The die is a 1.6:1 rectangle, wide in x, with the core inset by 1.08 um (four rows)
-on every side. On the row and site grid this gives a core of 183.60 × 113.94 um
-(3,400 sites by 422 rows) and a die of 185.76 × 116.10 um, at 54.1% utilization. The
-outline is sized again from the first synthesis and fixed at RTL freeze. Data flows
-from west to east.
+On the row and site grid this gives a core of 185.76 × 114.48 um (3,440 sites by 424
+rows) and a die of 190.08 × 118.80 um, at 54.25% utilization. The utilization check
+reads 54.24% on the floorplan and 58.24% on the routed design of pd-3 (58.0% on
+pd-4). The hold buffers on the SRAM inputs are not in the outline's sum. They are
+placed in the strips and channels reserved for them below, and with the clock tree and
+the other repair buffers they raise the utilization after placement. Data flows from
+west to east.
 
 Macros
 ------
 
-Every macro has its signal pins on M4 along one long side (the west side in R0). Each pair
-stands side by side with both pin sides facing the logic that uses them. The inner
-macro's pins face the back of the outer one across a channel. The channel holds two
-halos and a band of cells for the inner macro's hold buffers (about five per input)
-and read capture flops at 60% density.
+Every macro has its signal pins on M4 along one long side (the west side in R0) and
+obstructs M1 to M4. Each pair stands side by side with both pin sides facing the
+logic that uses them, so the inner macro's pins face the back of the outer one across
+a channel. Rows narrower than about 14 um beside a macro get no tap, and no cell may
+lie more than 30 um from one. A macro is therefore flush with a core edge or leaves
+at least 30 um to it, and the channel inside each pair holds a tapped row of 14 um,
+two halos and the inner macro's hold strip.
 
 .. list-table:: Macro placement (core coordinates of the lower-left corner, um)
    :header-rows: 1
-   :widths: 20 18 10 20 32
+   :widths: 20 22 10 26 22
 
    * - macros
      - corner
@@ -645,38 +758,39 @@ and read capture flops at 60% density.
    * - originals, fakeram_256x64
      - north-west, flush with the north edge
      - MY
-     - (10.80, 71.94), (34.00, 71.94)
-     - 6.48 (75 inputs, 64 capture flops)
+     - (30.00, 72.48), (64.72, 72.48)
+     - 18.0
    * - reconstructed, fakeram7_256x34
      - south-west, flush with the south edge
      - MY
-     - (10.80, 0), (25.13, 0)
-     - 5.40 (45 inputs, 34 capture flops)
+     - (30.00, 0), (56.93, 0)
+     - 18.0
    * - results, fakeram_256x128
-     - north-east, flush with the north and east edges
+     - north-east, bank 1 flush with the north and east edges
      - R0
-     - (143.68, 29.94), (166.88, 29.94)
-     - 6.48 (139 inputs, 128 capture flops)
+     - (134.32, 30.48), (169.04, 30.48)
+     - 18.0
 
-The originals and reconstructed pairs face east towards the search arrays, and the
-results pair faces west towards the slot ring, with the blend unit below it. The
-west column of macros is set back from the west edge by a 10.80 um loader channel,
-which holds the input buffers, the loader skids and the rows with their taps. A macro
-is either flush with a core edge or leaves a channel wide enough for rows with a tap
-at each end, and no sliver rows are left. Between the two west pairs, 25.9 um of rows
-remain for the loader and the paths to the centre.
+The die coordinates are 2.16 um larger in x and y. The originals and reconstructed
+pairs face east towards the search arrays, and the results pair faces west towards
+the slot ring, with the blend unit below it. The west column of macros is set back
+from the west edge by a 30 um loader channel, which holds the input buffers, the
+loader skids and tapped rows. Between the two west pairs, 30.48 um of rows remain for
+the loader and the paths to the centre, and 30.48 um of rows lie below the result
+pair.
 
-Each macro keeps a 2 um placement halo on each side that is not flush with the core
-edge. The inner channels take only the inner macro's buffers and capture flops, under
-a partial placement blockage. Routing passes over the macros on M5 to M7, since the
-macros obstruct M1 to M4.
+Each macro keeps a 1 um halo, in which rows are cut and taps end. Along each pin edge
+a soft placement blockage reserves a hold strip for five BUFx2 buffers per macro
+input at 50% density (1.28 um for fakeram_256x64, 0.76 um for fakeram7_256x34 and
+1.20 um for fakeram_256x128). The placer keeps its logic out of the strip and hold
+repair may still use it. Routing passes over the macros on M5 to M7.
 
 Pins
 ----
 
-.. list-table:: Pin sides
+.. list-table:: Pin sides (final DEF, pd-3 and pd-4)
    :header-rows: 1
-   :widths: 30 20 15 35
+   :widths: 30 12 10 48
 
    * - ports
      - edge
@@ -685,29 +799,35 @@ Pins
    * - s_orig_* (67 pins)
      - west
      - M4
-     - north half
+     - north half (y 103.9 to 110.2 um)
    * - s_recon_* (67 pins)
      - west
      - M4
-     - south half
+     - south half (y 27.5 to 33.8 um)
    * - m_color_* (35 pins)
      - east
      - M4
-     - below the result SRAMs (y below 27.9 um)
+     - below the result SRAMs and their halo (y 8.5 to 11.7 um)
    * - clk
      - south
      - M5
-     - centre
-   * - pclk, rst_n, presetn, apb_* (84 pins)
+     - centre (x 95.05 um)
+   * - rst_n
      - south
      - M5
-     - west of the centre
+     - just east of clk (x 95.63 um)
+   * - pclk, presetn, apb_* (83 pins)
+     - south
+     - M5
+     - west of the centre (x 70.9 to 78.7 um)
    * - scan_en, scan_in, scan_out (19 pins)
      - south
      - M5
-     - east of the centre
+     - east of the centre (x 107.0 to 108.7 um)
 
-Each placement, pin and grid step finds its objects by query.
+Positions are in die coordinates. Each group is kept together and in order, at least
+0.5 um apart and 2 um from the corners. Each placement, pin and grid step finds its
+objects by query.
 
 Power grid
 ==========
@@ -728,125 +848,118 @@ Power grid
      - 0.54
    * - M5
      - vertical
-     - straps, over the macros to their M4 power pins
+     - straps in VDD and VSS pairs, over the macros to their M4 supply bars
      - 0.12
-     - 4.32
+     - 5.4
    * - M6
      - horizontal
-     - straps
+     - straps in VDD and VSS pairs
      - 0.288
-     - 10.8
+     - 5.4
    * - M7
      - vertical
-     - signals, and via landings for the M6 to M9 stacks
+     - signals only, and the landings of the M6 to M9 via stacks
      - 
      - 
    * - M8
      - horizontal
-     - straps
-     - 1.6
+     - straps midway between two M6 pairs, VDD and VSS in turn
+     - 1.2
      - 10.8
    * - M9
      - vertical
-     - straps, which are the block's power pins
+     - straps, which are the block's supply pins (nine per net)
      - 1.6
-     - 10.8
+     - 21.6
 
-The M5 pitch puts at least two straps of each net across the narrowest macro
-(8.93 um). Static IR drop must stay within 3% of 0.7 V, that is 21 mV per rail, at TT
-with the workload's power and 2.0 mW added to each macro. The block has one level, so
-the whole 3% belongs to it, counted from its M9 pins.
+Every macro is crossed by at least one M5 strap of each net, which connects to its
+M4 supply bars. The M6 to M9 stacks have two columns of V6 cuts, so that their M7
+landing stays within M7's widest allowed shape of 0.64 um (rule M7.W.2). With the
+first grid's four columns the deck found 80 such markers in flow run pd-2, and none
+in pd-3. The via arrays on V6 to V8 have an explicit cut pitch, because the
+generator's default arrays break their spacing rules.
 
-The grid is sized for 40 mW of standard-cell power at TT, an assumed upper figure
-until the workload's power is measured. That is 57 mA over about 15,960 um² outside
-the macros, or 3.6 uA/um², and 2.86 mA for each macro. The first-order drop below
-uses the kit's extraction values (about 1.3, 0.83, 0.46 and 0.38 ohm per square on M1,
-M2, M5 and M6, and 17, 12 and 8 ohm per cut on V2 to V3, V4 to V5 and V6 to V8) and
-is an estimate. The macros' internal grids are not in their abstracts and are left out.
+Static IR drop must stay within 3% of 0.7 V, that is 21 mV per rail, at TT with the
+power of the workload's busy window and 2.0 mW added to each macro, counted from
+ideal supplies at the block's M9 pins. Sign-off's static IR check read 5.49 mV
+(0.78%) on pd-3 and 0.79% on pd-4. The macros' internal grids are not in their
+abstracts and are left out. In the encoder the drop of the top level's grid adds to
+this figure, and the share of each level is given in the Perlis-RCE integration notes.
 
-.. list-table:: Estimated static drop per rail
-   :header-rows: 1
-   :widths: 60 20
-
-   * - part
-     - mV
-   * - followpins between M5 straps
-     - 0.1
-   * - vias from M2 to M5
-     - 0.2
-   * - M5 between M6 straps
-     - 0.9
-   * - vias from M5 to M6
-     - 1.0
-   * - M6 between M9 straps
-     - 0.7
-   * - via stacks from M6 to M9, four cuts a level
-     - 2.4
-   * - standard cells alone
-     - 5.3
-   * - added beside a fakeram7_256x34 (M5 straps and M4 vias)
-     - 3.2
-   * - worst point
-     - 8.4 (1.2%)
-
-The drop reported by sign-off's IR check will replace these figures. It has not run
-yet.
+Sign-off's power analysis of the same window read 31.8 mW at TT on pd-3, of which
+20.8 mW is macro power taken from the macros' Liberty views and the 2.0 mW per macro.
 
 Clock tree
 ==========
 
-The clock enters at the centre of the south edge. The region gates stand within
-about 40 um of the entry. Insertion delay must be at most 350 ps and skew at most
-80 ps at each corner, measured at all registers and macro clock pins by the
-project's clock script. The SRAM clock pins hang on the register tree behind their
-ICGx4 gates, which the tree builder balances with the leaf gates, rather than on a
-separate macro tree. Leaf ICGx1 gates drive at most about 8 fF directly, which is
-what keeps their output within the 60 ps clock slew limit at TT, and the tree builder
-buffers below them. A fakeram clock pin is 25 fF, so the SRAM gates are ICGx4.
+The clock enters at the centre of the south edge on M5. Insertion delay must be at
+most 350 ps and skew at most 80 ps at each corner, measured at all registers and
+macro clock pins by the project's clock check. The clock slew must stay under 60 ps
+at TT at every pin of the tree. The tree is built with a skew target of 40 ps and a
+slew target of 50 ps, a BUFx16f root buffer, BUFx12f trunk buffers and BUFx4f to
+BUFx12f leaf buffers. Clock wires are planned with M5's resistance and routed on M4
+to M7.
 
-The longest path runs from the entry to the north-west corner, about 92 um across and
-114 um up. The budget below is at SS with the 5% late derate, and the figures are
-estimates until the first clock tree run.
+The SRAM clock pins stay on their ICGx4 gates while the tree is built, and the tree
+builder balances them through the gates with the registers, rather than on a separate
+macro tree. Leaf ICGx1 gates drive at most about 8 fF directly, which is what keeps
+their output within the clock slew limit, and the tree builder buffers below them. A
+fakeram clock pin is 25 fF, so the SRAM gates are ICGx4. In flow run pd-1 the SRAM
+clock pins were taken off for the tree and put back after it. The SRAMs were then
+clocked 66 ps after the register mean, with 362 ps of insertion at the SRAMs, because
+each gate's own delay came on top of a leaf arrival.
 
-.. list-table:: Insertion delay budget at SS
+.. list-table:: Clock tree figures of clk
    :header-rows: 1
-   :widths: 60 20
+   :widths: 44 14 21 21
 
-   * - stage
-     - ps
-   * - clock input and root buffer
-     - 25
-   * - region gate (ICGx4)
-     - 45
-   * - trunk to the farthest leaf gate, about 200 um repeated on M5 and M6
-     - 145
-   * - leaf gate (ICGx1)
-     - 45
-   * - two levels of leaf buffers and wire
+   * - figure
+     - limit
+     - pd-3 (slew target 60 ps)
+     - pd-4 (slew target 50 ps)
+   * - arrival at SS, earliest to latest (clock check)
+     - 350
+     - 242.5 to 274.7 ps
+     - 235.9 to 269.7 ps
+   * - mean arrival at the registers, SS (sign-off)
+     - 
+     - 253.8 ps
+     - 250.1 ps
+   * - skew (sign-off)
+     - 80
+     - 23.6 ps
+     - 25.0 ps
+   * - slowest pin of the tree at TT (clock check)
      - 60
-   * - derate
-     - 15
-   * - total against 350
-     - 335
+     - 59.2 ps
+     - 48.5 ps
+   * - register clock slew at TT (sign-off)
+     - 
+     - 42.0 ps
+     - 34.0 ps
 
-The margin is 15 ps. The trunk is routed on M5 and above with a double-width,
-double-spacing rule, because the lower layers' resistance would take the margin.
+pd-4 carries the flow's present tree settings. Its tree has 627 clock buffers. The
+margin to the insertion limit is 80 ps at SS.
 
 Timing budgets
 ==============
 
 Setup and hold are met at SS (0.63 V, 100 C) and at FF, with 28 ps of setup and
-8 ps of hold uncertainty and 5% on-chip variation as early and late derates
-on cells and nets. The fakeram views are typical only. The macros therefore take a 10%
-derate, and each SRAM figure below is an estimate.
+8 ps of hold uncertainty and 5% on-chip variation as early and late derates on cells
+and nets. The fakeram views are typical only. The macros' cell delays therefore take
+a 10% derate, and every path through an SRAM is an estimate. Sign-off read a worst
+setup slack of +42.5 ps at SS and a worst hold slack of +6.9 ps at FF on pd-3, and
++32.6 ps and +6.9 ps on pd-4.
 
-Port delays count from the mean clock arrival at the block's registers. A budget therefore
-does not depend on where its register sits in the tree. The port registers must
-arrive within sign-off's window around that mean. Each input goes straight into a
-register (an input skid, a stall flag or an APB register), and each output is driven
-from a register with only buffers after it.
+Port delays count from the mean clock arrival at the block's registers. A budget
+therefore does not depend on where its register sits in the tree. The port registers
+must arrive within sign-off's window around that mean. Sign-off's port skew read
+15.4 ps on pd-3 and 16.4 ps on pd-4. Each input goes straight into a register (an
+input skid, a stall flag or an APB register). Each output comes from a register,
+through at most one gate that masks it with a reset copy or a valid bit
+(m_color_tvalid, m_color_tlast, apb_pready and apb_pslverr).
 
-.. list-table:: Port budgets in func mode
+.. list-table:: Port budgets
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -866,11 +979,21 @@ from a register with only buffers after it.
      - 5 ns
      - pclk
      - 10 - 5 - 0.028 = 4.97 ns
+   * - scan_in and scan_out of chains 0 to 7, func mode
+     - 471 ps
+     - clk
+     - 943 - 471 - 28 = 444 ps
+   * - scan_in and scan_out of chain 8, func mode
+     - 5 ns
+     - pclk
+     - 4.97 ns
    * - scan_* (shift mode)
      - 5 ns
      - clk or pclk, 10 ns
      - 4.97 ns
 
+The stream and APB ports keep their func budgets in shift mode. rst_n and presetn have
+no budget and are timed only by the 943 ps maximum delay to their synchronizers.
 Drivers are BUFx2_ASAP7_75t_R, and loads are 4 fF, 8 fF on the color stream.
 
 .. list-table:: Internal paths named by the requirements
@@ -880,8 +1003,7 @@ Drivers are BUFx2_ASAP7_75t_R, and loads are 4 fF, 8 fF on the color stream.
    * - path
      - measure
    * - stall flags to all leaf gate enables
-     - one flag copy per region, leaf gates near their registers, only a small OR
-       between the copy and the enables
+     - one flag copy per region, and only a small OR between the copy and the enables
    * - query broadcast to W lanes
      - a registered copy of the query for each half of the array
    * - accumulator update
@@ -889,22 +1011,24 @@ Drivers are BUFx2_ASAP7_75t_R, and loads are 4 fF, 8 fF on the color stream.
        select, and the add as the only logic before the slot register
    * - walk step loop
      - heads in dedicated registers, and the compare drives only the pointers, the
-       window shift and the read enables
+       window shift and the head enables
    * - region gate enables
-     - a dedicated flop per region and the OR with rst, because the gate sees a
-       clock about 200 ps earlier than its flop
+     - a dedicated flop per region and the OR with its reset copy, because the gate
+       sees the clock about 210 ps earlier than its flop
    * - SRAM read to capture
      - 218 ps typical clock-to-output, 240 ps with the 10% derate, so the read data
        is registered before any lane logic
 
 The fakeram inputs need 50 ps of setup and 50 ps of hold in their typical view,
-which stands for all corners. Each of the 518 macro inputs therefore takes about five
-hold buffers at FF, about 2,500 cells in all, placed in the rows beside the macro
-pins. These figures are estimates.
+which stands for all corners. Hold repair therefore buffers every macro input, and
+also the scan SI pins, whose paths from the previous flop are short. The final DEF of
+pd-4 holds 6,387 hold buffers (7,224 on pd-3), most of them on these two kinds of
+endpoint.
 
 LVT is the base library. SLVT may be used on at most 25% of the cells, for the
-product's leakage budget, and is counted by the project's Vt script. SLVT leakage
-also counts in the idle power ratio.
+product's leakage budget, and is counted by the project's Vt check, which read 5.47%
+(2,693 of 49,273 cells) on the routed netlist of pd-3. SLVT leakage also counts in the
+idle power ratio.
 
 The block is one flat level. Flat timing across a hierarchy therefore does not apply,
 and sign-off times the block as it stands.

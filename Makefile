@@ -194,10 +194,11 @@ picture: place
 	DEF=$(abspath $(BUILD))/place.def LEFS='$(LEFS)' IMAGE=$(abspath $(BUILD))/placed.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 
-# the README's picture of the routed block, committed as doc/layout.png
+# the README's picture of the routed block, committed as doc/layout.jpg
 layout-picture: final
-	DEF=$(abspath $(FINAL_DIR))/$(TOP).def LEFS='$(LEFS)' IMAGE=$(abspath doc/layout.png) RESOLUTION=0.2 \
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
+	DEF=$(abspath $(FINAL_DIR))/$(TOP).def LEFS='$(LEFS)' IMAGE=$(abspath $(BUILD))/layout.png RESOLUTION=0.2 \
+	LAYERS='M4 M5 M6 M7 M9' QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
+	convert $(BUILD)/layout.png -resize 720x -quality 80 doc/layout.jpg
 
 check-floorplan: place
 	FLOW_CONFIG=flow/config.mk LEFS='$(LEFS)' DEF=$(BUILD)/floorplan.def STAGE=floorplan \

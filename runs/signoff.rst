@@ -1,0 +1,71 @@
+Sign-off of commit 4bfa43c
+==========================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` cleaned the build folder, rebuilt synthesis,
+floorplan, placement, clock tree, routing, GDS and the hand-off views from the committed files
+(4 minutes), ran the whole sign-off (19 minutes) and then the project checks (about 8 minutes).
+The verdict:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    SIGNOFF PASS rce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup path at SS is a slot-ring retire read, and the worst hold path at FF the backward
+tree's valid bit:
+
+::
+
+    Startpoint: u_slots.wipe_select[4]$_DFF_P_
+    Endpoint: u_slots.retire_data[81]$_DFF_P_
+                                            0.0250   slack (MET)
+    Startpoint: u_sequencer.recon_exhausted$_DFF_P_
+    Endpoint: u_backward.tree_valid$_DFF_P_
+                                            0.0067   slack (MET)
+
+Main figures (``runs/signoff.csv`` holds the recorded ones):
+
+=========================================== =================
+Figure                                      Value
+=========================================== =================
+setup slack, func SS / shift SS             +25.0 / +171.4 ps
+hold slack, FF (both modes)                 +6.7 ps
+clock latency, skew, port skew (sign-off)   250.3, 23.9, 15.6 ps
+clock-pin slew at TT (sign-off)             35.5 ps
+synthesized cells / placed cells            40,141 / 48,440
+standard-cell area, utilization             7,259 um2, 58.0%
+wire length, vias                           238,202 um, 411,652
+IR drop                                     0.79% (5.5 mV)
+power at TT, of which SRAMs                 31.8 mW, 20.8 mW
+chunk latency, disjoint 512/512             1,581 cycles
+lines, branches covered                     99.2%, 97.5%
+mutants caught, all / control               28 of 30, 17 of 20
+=========================================== =================
+
+The project checks on the same routed netlist and layout:
+
+::
+
+    standard-cell idle to full power 6.72 %, limit 15.0 %        (idle 0.747 mW, busy 11.120 mW)
+    clk   (SS func) sinks 8721  min 235.9  max 270.0  skew 34.2 ps
+    clk   (TT func) sinks 8721  min 175.0  max 200.5  skew 25.4 ps, slowest tree pin 47.8 ps
+    clk   (FF func) sinks 8721  min 140.6  max 162.0  skew 21.4 ps
+    flops behind a clock gate 8717 of 8765 (99.45 %)
+    SLVT share of logic cells 3.44 %, limit 25 %
+    floorplan 54.24 %, final 57.97 %, core 21265.8 um2
+    nine chains shift: 1089 to 1090 flops on clk, 50 on pclk
+
+Five mutants survived within the bars: the core's armed bit and its handshake gate, the blend
+region's copy of the originals gap flag, the walk region gate and the forward array's result
+valid. None has an effect at the outputs at the specification's clocks, by the reasoning in the
+design review table; no proof was run for them.
+
+Not checked here: the deck on the 192 of 240 die windows that sign-off did not draw, the
+hand-off Liberty views against sign-off's timing, and saturation of the LATENCY register.

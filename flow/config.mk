@@ -26,6 +26,8 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 2.16
+# core width and height frozen at RTL freeze (die 190.08 x 118.80 um)
+export FROZEN_CORE = 185.760 114.480
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl

@@ -68,6 +68,14 @@ set height [expr {double($step) / $dbu * round($height * $dbu / $step)}]
 set die_width [expr {($height + 2.0 * $margin) / $aspect}]
 set width [expr {$site_width * round(($die_width - 2.0 * $margin) / $site_width)}]
 
+# frozen outline
+# from RTL freeze on the outline stays as the frozen netlist gave it, and only the utilization
+# follows the netlist
+if {[info exists ::env(FROZEN_CORE)]} {
+  utl::report "Outline: computed core [format %.3f $width] x [format %.3f $height] um, frozen core $::env(FROZEN_CORE) um"
+  lassign $::env(FROZEN_CORE) width height
+}
+
 utl::report "Outline: cells [format %.1f $cell_area] um2, scan swap [format %.1f $scan_area] um2 on $flops flops,\
   taps [format %.1f [expr {$taps * $tap_area}]] um2 ($taps), macros [format %.1f $macro_area] um2"
 utl::report "Outline: core [format %.3f $width] x [format %.3f $height] um, die\

@@ -59,7 +59,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   DONT_USE_CELLS='$(DONT_USE)' FILL_CELLS='$(FILL)'
 
-.PHONY: synth floorplan place cts grt route final handoff signoff signoff-timing project-checks check-floorplan picture layout-picture timing-place clean FORCE
+.PHONY: synth floorplan place cts grt route final handoff handoff-reports signoff signoff-timing project-checks check-floorplan picture layout-picture timing-place clean FORCE
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -173,8 +173,20 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) final handoff $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/full; verdict=$$?; \
+	$(MAKE) handoff-reports; \
 	$(MAKE) project-checks; checks=$$?; \
 	exit $$(( verdict || checks ))
+
+# sign-off's own timing and power reports go with the views
+SIGNOFF_OUT = $(BUILD)/signoff/full
+handoff-reports:
+	mkdir -p $(HANDOFF_DIR)/reports
+	cp $(SIGNOFF_OUT)/report.json $(HANDOFF_DIR)/reports/signoff.json
+	for mode in func shift; do for corner in SS TT FF; do for kind in setup hold; do \
+	  cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/$$kind.rpt $(HANDOFF_DIR)/reports/$${kind}_$${mode}_$$corner.rpt; \
+	done; done; done
+	cp $(SIGNOFF_OUT)/power/power.log $(HANDOFF_DIR)/reports/power.log
+	cp $(SIGNOFF_OUT)/power/instances.tsv $(HANDOFF_DIR)/reports/power_instances.tsv
 
 signoff-timing: final $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks -j $(THREADS) --out $(BUILD)/signoff/timing

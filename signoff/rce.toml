@@ -153,6 +153,12 @@ scheme = "qualified"
 from = ["u_core_regs.ack_rdata"]
 reason = "the read data is held still while ack is high, and the APB side takes it only once the synchronized ack is high"
 
+# the freeze check, seen to fail on a min-tree stage that ignores the stall
+[[fault]]
+patch = "tests/faults/freeze_min_tree_payload.patch"
+command = "tests/freeze/run.sh"
+says = "FREEZE FAIL"
+
 [power]
 workload = "test=workload"
 from_ns = "busy_start_ns"

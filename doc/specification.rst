@@ -654,6 +654,13 @@ seen as pending by the core after a reset shorter than 4 Tp + 2 Tc (41.9 ns). Th
 testbench applies each reset at 40 ns, alone and together, in mid-traffic and at
 several points of a transfer between the clocks.
 
+The rule relies on the core leaving reset (about 3 Tc after rst_n rises) before the APB
+side sees the reset end (at least Tp after it), so that no new request can be raised
+while the core still holds reset and then be taken for a stale one. With the
+specification's clocks the margin is about 7 ns. A core clock slower than about a third
+of pclk would break it: a new request would then never be seen low by the core, and
+the access would wait for ever. A unit run with a 30 ns core clock showed exactly that.
+
 Modes and scan
 ==============
 

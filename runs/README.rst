@@ -19,6 +19,7 @@ pd-3            a336896    GDS          +42.5 s 0         +6.9 s    0      0 / 0
 pd-4            a336896    GDS          +32.6 s 0         +6.9 s    6      0 / 0            58.0%
 lead            4bfa43c    GDS          \-      \-        \-        0      0 / \-           \-
 sign-off        4bfa43c    sign-off     +25.0 s 0         +6.7 s    0      0 / 0            7,259 um2, 58.0%
+sign-off        64d3ce3    sign-off     +25.0 s 0         +6.7 s    0      0 / 0            7,259 um2, 58.0%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
 ``s`` marks sign-off's figures. pd-2 to pd-4 ran on the working tree that became commit a336896;
@@ -34,5 +35,5 @@ Records
 - ``first_signoff.rst``: the first full sign-off (pd-2), its five failures and their fixes (pd-3).
 - ``global_route.rst``: the global-route capacity on the strap layers (pd-4 against ``lead``).
 - ``equivalence.rst``: the equivalence proofs of the placed and routed netlists.
-- ``signoff.rst``: the sign-off of the released commit.
+- ``signoff.rst``: the sign-off runs of commits 4bfa43c and 64d3ce3.
 - ``signoff.csv``: that run's main figures, which later sign-off runs are held to (2%).

@@ -1,5 +1,8 @@
-Sign-off of commit 4bfa43c
-==========================
+Sign-off of the released design
+===============================
+
+Run of commit 4bfa43c
+---------------------
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` cleaned the build folder, rebuilt synthesis,
 floorplan, placement, clock tree, routing, GDS and the hand-off views from the committed files
@@ -69,3 +72,21 @@ design review table; no proof was run for them.
 
 Not checked here: the deck on the 192 of 240 die windows that sign-off did not draw, the
 hand-off Liberty views against sign-off's timing, and saturation of the LATENCY register.
+
+Run of commit 64d3ce3
+---------------------
+
+Commit 64d3ce3 fixed the outline at the frozen netlist's size, named two more freeze exceptions,
+copied sign-off's reports into the hand-off folder and planted the freeze check's fault patch.
+``make signoff THREADS=6`` rebuilt everything from a clean build folder again (44 minutes in all):
+
+::
+
+    PASS  faults       1 of 1 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS rce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    standard-cell idle to full power 6.72 %, limit 15.0 %
+    checks: all passed
+
+Every figure above came out the same, to the last digit, and the recorded figures passed the 2%
+comparison. The build folder's ``handoff/`` now holds the views with the reports of this run.

@@ -12,7 +12,7 @@ a finding here (see the run record Trial placement and the choice of W).
 The last two columns name the testbench run, check or flow run that covers the case
 and what it showed. The ten testbench runs passed on the RTL and, in sign-off's
 gate-level check, on the synthesized and the final netlist from three random start
-states and from all ones, in the sign-off run of flow run pd-3. The freeze check
+states and from all ones, in the sign-off runs of pd-3 and of commits 4bfa43c and 64d3ce3. The freeze check
 (``make freeze-check``, bench runs freeze, gaps, backpressure and onesided) and the
 four-state reset check (``make reset-xcheck``) passed on the same RTL. Mutant testing
 passed sign-off's bar in that run at 93.3% of all mutants and 85.0% of control

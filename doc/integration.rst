@@ -9,8 +9,9 @@ one per slice stream, each between the geometry coder on its west side and the
 attribute coder on its east side. The function is given in the Perlis-RCE
 specification and the ports and registers in the Perlis-RCE interface. These notes
 give what the encoder's top level needs to place, connect, time and power the block.
-Figures name the flow run that produced them (pd-3 carries the last full sign-off run,
-pd-4 the flow's present clock tree settings).
+Figures name the run that produced them. The released run is the sign-off of commit
+64d3ce3 (run record Sign-off of the released design); pd-3 and pd-4 are earlier flow runs
+of the run table.
 
 Hand-off views
 ==============
@@ -117,14 +118,14 @@ straps on M9 at the block's edge or through V9 from the Pad layer above, because
 abstract obstructs M1 to M9 over the rest of the outline.
 
 Static IR drop must stay within 3% of 0.7 V (21 mV) per rail at TT, and the drops of
-the block and the top level add. Sign-off read 5.49 mV (0.78%) inside the block on
-pd-3, with ideal supplies at the M9 pins, the power of the workload's busy window and
-2.0 mW added to each macro, and 0.79% on pd-4. The top level's grid may therefore drop
+the block and the top level add. Sign-off read 5.50 mV (0.79%) inside the block in the
+released run, with ideal supplies at the M9 pins, the power of the workload's busy window
+and 2.0 mW added to each macro. The top level's grid may therefore drop
 at most 2.2% (15.5 mV) to the block's M9 pins at that load, unless the encoder's
 budget shares the 3% out otherwise. The block draws 31.8 mW at TT in the workload's
-busy window (sign-off power, pd-3), of which 20.8 mW is macro power (the macros'
-Liberty power and 2.0 mW each). In the idle run its standard cells draw 0.717 mW and
-its macros 0.773 mW (power ratio check, pd-3).
+busy window (sign-off power, released run), of which 20.8 mW is macro power (the macros'
+Liberty power and 2.0 mW each). In the idle run its standard cells draw 0.747 mW and
+its macros 0.773 mW (power ratio check, released run).
 
 Clocks
 ======
@@ -142,22 +143,18 @@ every corner. The top level balances the encoder's engines against these figures
      - SS
      - TT
      - FF
-   * - clk, mean arrival at the registers (sign-off, pd-4)
-     - 250.1 ps
-     - 185.0 ps
-     - 148.8 ps
-   * - clk, earliest to latest arrival (clock check, pd-4)
-     - 235.9 to 269.7 ps
-     - 
-     - 
-   * - clk, mean arrival at the registers (sign-off, pd-3)
-     - 253.8 ps
-     - 187.5 ps
-     - 150.7 ps
-   * - pclk, mean arrival at the registers (sign-off, pd-3)
-     - 102.4 ps
-     - 74.7 ps
-     - 59.3 ps
+   * - clk, mean arrival at the registers (sign-off, released run)
+     - 250.3 ps
+     - 185.1 ps
+     - 149.0 ps
+   * - clk, earliest to latest arrival (clock check, released run)
+     - 235.9 to 270.0 ps
+     - 175.0 to 200.5 ps
+     - 140.6 to 162.0 ps
+   * - pclk, mean arrival at the registers (sign-off, released run)
+     - 86.9 ps
+     - 62.9 ps
+     - 49.6 ps
 
 The clock pins see the input slew that the top level's tree gives them. The block was
 timed with a BUFx2_ASAP7_75t_R driving every port, ``clk`` and ``pclk`` included.

@@ -35,5 +35,6 @@ Records
 - ``first_signoff.rst``: the first full sign-off (pd-2), its five failures and their fixes (pd-3).
 - ``global_route.rst``: the global-route capacity on the strap layers (pd-4 against ``lead``).
 - ``equivalence.rst``: the equivalence proofs of the placed and routed netlists.
+- ``checks.rst``: the bad input on which each of the project's checks was seen to fail.
 - ``signoff.rst``: the sign-off runs of commits 4bfa43c and 64d3ce3.
 - ``signoff.csv``: that run's main figures, which later sign-off runs are held to (2%).

@@ -17,14 +17,14 @@ pd-1            a7f889d    clock tree   +9.4    0         +9.9      \-     \-   
 pd-2            a336896    GDS          +36.1 s 0         +8.3 s    0      0 / 80 (M7.W.2)  7,278 um2, 58.1%
 pd-3            a336896    GDS          +42.5 s 0         +6.9 s    0      0 / 0            58.2%
 pd-4            a336896    GDS          +32.6 s 0         +6.9 s    6      0 / 0            58.0%
-lead            4bfa43c    GDS          \-      \-        \-        0      0 / \-           \-
+grt-adjust      4bfa43c    GDS          \-      \-        \-        0      0 / \-           \-
 sign-off        4bfa43c    sign-off     +25.0 s 0         +6.7 s    0      0 / 0            7,259 um2, 58.0%
 sign-off        64d3ce3    sign-off     +25.0 s 0         +6.7 s    0      0 / 0            7,259 um2, 58.0%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
 ``s`` marks sign-off's figures. pd-2 to pd-4 ran on the working tree that became commit a336896;
 pd-4 holds the tree's slew bound at 50 ps and the blanket global-route adjustment, whose six
-overflowing M6 edges led to the adjustment of commit 4bfa43c. The ``lead`` run checked that
+overflowing M6 edges led to the adjustment of commit 4bfa43c. The ``grt-adjust`` run checked that
 adjustment through global and detailed routing only.
 
 Records
@@ -33,7 +33,7 @@ Records
 - ``trial_placement.rst``: the trial placement and the choice of W = 16.
 - ``clock_tree.rst``: the SRAM clock pins during the tree (pd-1 against pd-2), and the slew bound.
 - ``first_signoff.rst``: the first full sign-off (pd-2), its five failures and their fixes (pd-3).
-- ``global_route.rst``: the global-route capacity on the strap layers (pd-4 against ``lead``).
+- ``global_route.rst``: the global-route capacity on the strap layers (pd-4 against ``grt-adjust``).
 - ``equivalence.rst``: the equivalence proofs of the placed and routed netlists.
 - ``checks.rst``: the bad input on which each of the project's checks was seen to fail.
 - ``signoff.rst``: the sign-off runs of commits 4bfa43c and 64d3ce3.

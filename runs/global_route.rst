@@ -1,7 +1,7 @@
 Global-route capacity on the strap layers
 =========================================
 
-With the clock tree's slew bound at 50 ps (build folder ``build/pd2``), global routing ended with
+With the clock tree's slew bound at 50 ps (run pd-4), global routing ended with
 six M6 edges in one row (x 58.7 to 61.6 um, y 41.6 to 42.2 um) one track over capacity. Detailed
 routing closed them with no violation, but the flow starts detailed routing only from a global
 route without overflow.
@@ -9,7 +9,7 @@ route without overflow.
 The platform takes 0.25 of the capacity off every layer. M5 and M6 carry the supply straps, whose
 tracks are already out of their capacity, so the adjustment counted them twice there.
 ``flow/grt.tcl`` now takes 0.15 off M5 and M6 and 0.25 off the other layers. With it, global
-routing (build folder ``build/lead``, commit 4bfa43c) ended with no overflow:
+routing (run ``grt-adjust``, commit 4bfa43c) ended with no overflow:
 
 ::
 

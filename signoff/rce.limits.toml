@@ -72,3 +72,9 @@ macro_mw = { fakeram_256x64 = 2.0, fakeram7_256x34 = 2.0, fakeram_256x128 = 2.0 
 [[goal]]
 figure = "bench_chunk_cycles"
 max = 1650
+
+# outline fixed at RTL freeze: die 190.08 x 118.80 um (1.6:1, 54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 22581
+max = 22582

@@ -223,3 +223,4 @@ include $(TOOLS_DIR)/equiv.mk
 
 # project checks
 include scripts/checks.mk
+include scripts/abstract.mk

@@ -1,0 +1,19 @@
+# the hand-off abstract against the routed layout
+
+ABSTRACT_LEF ?= $(BUILD)/handoff/$(TOP).lef
+CHECK_DEF ?= $(BUILD)/final/$(TOP).def
+CHECKS_DIR ?= $(BUILD)/checks
+TECH_LEF = $(filter %/asap7_tech_1x_201209.lef,$(LEFS))
+ABSTRACT_SIGNAL_LAYERS = M1,M2,M3,M4,M5,M6,M7
+ABSTRACT_POWER_LAYER = M9
+
+# project-checks takes its prerequisites where the Makefile names them, above this include,
+# so the check also joins the list that make checks walks when it runs
+PROJECT_CHECKS += check-abstract
+CHECK_TARGETS += check-abstract
+.PHONY: check-abstract
+
+check-abstract:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/check_abstract.py --lef $(ABSTRACT_LEF) --def $(CHECK_DEF) --tech-lef $(TECH_LEF) \
+	  --power-layer $(ABSTRACT_POWER_LAYER) --signal-layers $(ABSTRACT_SIGNAL_LAYERS) | tee $(CHECKS_DIR)/abstract.log

@@ -70,7 +70,9 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=apb",
-      "+test=errors"
+      "+test=errors",
+      "+test=reset_sweep",
+      "+test=latency_saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,6 +17,8 @@ module rce_apb_master (
   int errors = 0;
   int accesses = 0;
   int last_waits = 0;
+  realtime setup_edge_ns = 0.0;
+  realtime done_edge_ns = -1.0;
   bit busy = 0;
   bit aborted = 0;
   bit chain = 0;
@@ -53,10 +55,14 @@ module rce_apb_master (
     aborted = 0;
     rdata = 'x;
     error = 1'bx;
-    if (!chain) begin
+    if (chain) begin
+      setup_edge_ns = done_edge_ns;
+    end else begin
       @(posedge pclk);
+      setup_edge_ns = $realtime;
       #1;
     end
+    done_edge_ns = -1.0;
     chain = 0;
     if (!aborted) begin
       psel = 1;
@@ -77,6 +83,7 @@ module rce_apb_master (
         break;
       end
       if (pready === 1'b1) begin
+        done_edge_ns = $realtime;
         rdata = prdata;
         error = pslverr;
         if (pslverr !== 1'b0 && pslverr !== 1'b1) begin
@@ -93,6 +100,7 @@ module rce_apb_master (
       waits++;
       if (waits >= TIMEOUT) begin
         fail($sformatf("no apb_pready after %0d cycles at %h", waits, address));
+        done_edge_ns = $realtime;
         break;
       end
     end

@@ -7,8 +7,15 @@ module rce_tb;
   localparam int MAX_POINTS = 512;
   localparam int LATENCY_BOUND = 1650;
   localparam int LONG_CHUNK = 1 << 14;
+  localparam int SATURATED = 65535;
+
+  // offsets in clk cycles from the setup cycle of a core access, which reach past the
+  // return of its handshake to idle
+  localparam int SWEEP_OFFSETS = 112;
   localparam real RESET_NS = 40.0;
   localparam real WATCHDOG_NS = 60000.0;
+  localparam real LONG_WATCHDOG_NS = 120000.0;
+  localparam real SWEEP_WATCHDOG_NS = 400000.0;
 
   // the stream handshakes must be low from the third clk edge after rst_n falls, so the
   // value sampled at the fourth edge is the first one checked
@@ -186,8 +193,20 @@ module rce_tb;
     return errors + u_sink.errors + u_apb.errors;
   endfunction
 
+  // the long runs get a longer watchdog
   initial begin
-    #(WATCHDOG_NS);
+    string name;
+    real   limit_ns;
+
+    limit_ns = WATCHDOG_NS;
+    if ($value$plusargs("test=%s", name)) begin
+      if (name == "latency_saturation") begin
+        limit_ns = LONG_WATCHDOG_NS;
+      end else if (name == "reset_sweep") begin
+        limit_ns = SWEEP_WATCHDOG_NS;
+      end
+    end
+    #(limit_ns);
     fail("watchdog: the test did not finish");
     finish_run();
   end
@@ -332,6 +351,9 @@ module rce_tb;
   bit     timing_on = 1;
   real    first_input_ns = -1.0;
   real    last_output_ns = -1.0;
+  bit     engine_on = 0;
+  bit     chunk_open = 0;
+  bit     maybe_cleared = 0;
 
   task automatic queue_chunk(int k);
     for (int i = 0; i < orig_length[k]; i++) begin
@@ -533,7 +555,7 @@ module rce_tb;
     apb_read(CHUNKS, 32'hffff_ffff, expect_chunks, 0);
     apb_read(ERRORS, 32'hffff_ffff, expect_errors, 0);
     if (last_latency >= 0) begin
-      apb_read(LATENCY, 32'hffff_ffff, last_latency, 0);
+      apb_read(LATENCY, 32'hffff_ffff, core_value(LATENCY), 0);
     end
   endtask
 
@@ -619,6 +641,7 @@ module rce_tb;
   task automatic enable_engine();
     apb_write(CTRL, 32'h1, 0);
     apb_read(CTRL, 32'h1, 32'h1, 0);
+    engine_on = 1;
   endtask
 
   task automatic power_up();
@@ -1225,6 +1248,305 @@ module rce_tb;
     check_counters();
   endtask
 
+  // reset sweep across a core access
+  logic [11:0] sweep_registers [4] = '{CHUNKS, LATENCY, ERRORS, CORE};
+  realtime     pclk_first_ns = -1.0;
+  int          sweep_failed = 0;
+  int          sweep_served = 0;
+  int          sweep_abandoned = 0;
+  int          sweep_first_failed = 0;
+  int          sweep_late = 0;
+
+  always @(posedge pclk) begin
+    if (pclk_first_ns < 0.0) begin
+      pclk_first_ns = $realtime;
+    end
+  end
+
+  // number of the last pclk edge at or before a time
+  function automatic longint pclk_index(realtime at_ns);
+    return longint'($floor((at_ns - pclk_first_ns) / 10.0 + 0.0001));
+  endfunction
+
+  function automatic real pclk_offset_ns(realtime at_ns);
+    return at_ns - pclk_first_ns - 10.0 * $floor((at_ns - pclk_first_ns) / 10.0);
+  endfunction
+
+  function automatic logic [31:0] core_value(logic [11:0] address);
+    case (address)
+      CHUNKS:  return 32'(expect_chunks);
+      ERRORS:  return 32'(expect_errors);
+      LATENCY: return last_latency < 0 ? 32'h0 : last_latency > SATURATED ? 32'(SATURATED) : 32'(last_latency);
+      CORE:    return {30'd0, engine_on, chunk_open};
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // a served core access: read data is the register's value, and clear_counters clears
+  task automatic core_response(logic write, logic [11:0] address, logic [31:0] wdata, logic [31:0] rdata,
+                               string where);
+    logic [31:0] value;
+
+    if (write) begin
+      if (address == COMMAND && wdata[0]) begin
+        expect_chunks = 0;
+        expect_errors = 0;
+        last_latency = 0;
+        maybe_cleared = 0;
+      end
+      return;
+    end
+    value = core_value(address);
+
+    // a clear_counters abandoned in an APB reset may or may not have been carried out,
+    // and the first counter read that can tell decides it
+    if (maybe_cleared && address != CORE && value != 32'h0) begin
+      if (rdata === 32'h0) begin
+        expect_chunks = 0;
+        expect_errors = 0;
+        last_latency = 0;
+        value = 32'h0;
+      end
+      maybe_cleared = 0;
+    end
+    if (rdata !== value) begin
+      fail($sformatf("%s: read of %h gave %h, expected %h", where, address, rdata, value));
+    end
+  endtask
+
+  // one access with a reset of the minimum length starting offset clk cycles into it,
+  // then core accesses from the first pclk cycle after the reset
+  task automatic sweep_step(bit core_reset, int offset, bit write);
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] held_value;
+    logic [31:0] rdata;
+    logic        error;
+    realtime     setup_ns;
+    realtime     fall_ns;
+    realtime     rise_ns;
+    realtime     done_ns;
+    int          served;
+    string       reset_name;
+    string       where;
+
+    address = write ? COMMAND : sweep_registers[offset % 4];
+    wdata = write ? 32'h1 : 32'h0;
+    reset_name = core_reset ? "rst_n" : "presetn";
+    where = write ? "command" : "read";
+    where = $sformatf("%s sweep, %s at offset %0d", reset_name, where, offset);
+
+    // counters away from their reset values, so that stale or reset data shows, and a chunk
+    // held open for CORE.busy; an APB reset alone keeps the counters
+    if (!write && address == ERRORS && expect_errors == 0) begin
+      run_chunk(0, 4000);
+    end else if (core_reset || write || expect_chunks == 0) begin
+      run_chunk(3, 1000);
+    end
+    if (!write && address == CORE) begin
+      u_sink.hold = 1;
+      queue_chunk(3);
+      while (u_orig.pending() != 0 || u_recon.pending() != 0) begin
+        @(posedge clk);
+      end
+      chunk_open = 1;
+    end
+    held_value = core_value(address);
+
+    // the reset falls 0.3 ns after a clk edge, offset cycles after the setup cycle begins
+    fork
+      u_apb.access(write, address, wdata, rdata, error);
+    join_none
+    @(posedge pclk);
+    setup_ns = $realtime;
+    @(posedge clk);
+    repeat (offset) @(posedge clk);
+    #0.3;
+
+    // a reset edge at the instant of a pclk edge would race the synchronizer, so the
+    // reset is moved 50 ps later
+    if (pclk_offset_ns($realtime) < 0.002 || pclk_offset_ns($realtime) > 9.998) begin
+      #0.05;
+    end
+    fall_ns = $realtime;
+    reset_start_ns = fall_ns;
+    if (core_reset) begin
+      rst_n = 0;
+      repeat (RESET_GRACE) @(posedge clk);
+      #0.3;
+      flush_all();
+      u_sink.hold = 0;
+      chunk_open = 0;
+      expect_chunks = 0;
+      expect_errors = 0;
+      last_latency = 0;
+    end else begin
+      presetn = 0;
+      u_apb.abort();
+      engine_on = 0;
+    end
+    reset_end_wait();
+    rise_ns = $realtime;
+    rst_n = 1;
+    presetn = 1;
+
+    // the interrupted access fails only after the reset can have been seen, and read data
+    // is the value from before the reset
+    wait (!u_apb.busy);
+    done_ns = u_apb.done_edge_ns;
+    if (u_apb.setup_edge_ns != setup_ns) begin
+      fail($sformatf("%s: the access began at %0t, not at %0t", where, u_apb.setup_edge_ns, setup_ns));
+    end
+    if (done_ns < 0.0) begin
+      if (core_reset) begin
+        fail($sformatf("%s: the interrupted access never completed", where));
+      end
+      sweep_abandoned++;
+      if (write) begin
+        maybe_cleared = 1;
+      end
+    end else if (error !== 1'b0 && error !== 1'b1) begin
+      fail($sformatf("%s: the interrupted access ended without a response", where));
+    end else if (error) begin
+      sweep_failed++;
+      if (!core_reset || done_ns <= fall_ns) begin
+        fail($sformatf("%s: pslverr on an access that ended before the reset", where));
+      end else if (pclk_index(done_ns) - pclk_index(fall_ns) < 3) begin
+        fail($sformatf("%s: pslverr at the pclk edge %0d after rst_n fell", where,
+                       pclk_index(done_ns) - pclk_index(fall_ns)));
+      end
+    end else begin
+      sweep_served++;
+      if (!write && rdata !== held_value) begin
+        fail($sformatf("%s: read of %h gave %h, expected %h from before the reset", where, address, rdata,
+                       held_value));
+      end else if (write && !core_reset) begin
+        core_response(write, address, wdata, rdata, where);
+      end
+    end
+
+    // back to back until three core accesses are served; after rst_n they may fail only
+    // while STATUS.core_in_reset can still be set, and after presetn they wait instead
+    served = 0;
+    for (int i = 0; i < 8 && served < 3; i++) begin
+      logic        next_write;
+      logic [11:0] next_address;
+      longint      edge_number;
+
+      next_write = i == 0 && offset % 2 == 0;
+      next_address = next_write ? COMMAND : sweep_registers[(offset / 2 + i) % 4];
+      u_apb.chain = i > 0;
+      u_apb.access(next_write, next_address, 32'h1, rdata, error);
+      edge_number = pclk_index(u_apb.setup_edge_ns) - pclk_index(rise_ns);
+      if (i == 0 && done_ns > rise_ns) begin
+        sweep_late++;
+      end else if (i == 0 && edge_number != 1) begin
+        fail($sformatf("%s: the first access after the reset began at pclk edge %0d", where, edge_number));
+      end
+      if (error !== 1'b0 && error !== 1'b1) begin
+        fail($sformatf("%s: access %0d after the reset ended without a response", where, i));
+      end else if (error) begin
+        if (i == 0) begin
+          sweep_first_failed++;
+        end
+        if (!core_reset) begin
+          fail($sformatf("%s: pslverr on access %0d after the APB reset", where, i));
+        end else if (edge_number >= 3) begin
+          fail($sformatf("%s: pslverr on a core access begun at pclk edge %0d after rst_n rose", where,
+                         edge_number));
+        end
+      end else begin
+        core_response(next_write, next_address, 32'h1, rdata, where);
+        served++;
+      end
+    end
+    if (served < 3) begin
+      fail($sformatf("%s: only %0d of 8 core accesses served after the reset", where, served));
+    end
+    apb_read(STATUS, 32'h1, 32'h0, 0);
+    if (maybe_cleared) begin
+      u_apb.access(0, CHUNKS, 32'h0, rdata, error);
+      if (error !== 1'b0) begin
+        fail($sformatf("%s: CHUNKS read failed after the reset", where));
+      end else begin
+        core_response(0, CHUNKS, 32'h0, rdata, where);
+      end
+    end
+
+    // after presetn the held chunk finishes, and the engine waits to be enabled again
+    if (!core_reset) begin
+      if (chunk_open) begin
+        u_sink.hold = 0;
+        wait_drained(2000);
+        chunk_open = 0;
+      end
+      enable_engine();
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    load_case("overlength");
+    for (int core_reset = 1; core_reset >= 0; core_reset--) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+          sweep_step(core_reset, offset, write);
+        end
+      end
+    end
+    run_chunk(3, 1000);
+    check_counters();
+    $display("reset sweep: %0d interrupted accesses served, %0d failed with pslverr, %0d abandoned",
+             sweep_served, sweep_failed, sweep_abandoned);
+    $display("reset sweep: %0d first accesses after rst_n failed with pslverr, %0d began late", sweep_first_failed,
+             sweep_late);
+
+    // the offsets must reach past the exchange and start inside it
+    if (sweep_served == 0 || sweep_failed == 0 || sweep_abandoned == 0) begin
+      fail("the sweep did not reach both ends of the exchange");
+    end
+  endtask
+
+  // a chunk held on its output past the largest LATENCY, then a normal one
+  task automatic test_latency_saturation();
+    longint start_cycle;
+    longint previous;
+
+    load_case("small");
+    run_chunk(0, 4000);
+    check_counters();
+    previous = last_latency;
+
+    u_sink.hold = 1;
+    u_sink.first_valid_cycle = -1;
+    queue_chunk(1);
+    while (u_sink.first_valid_cycle < 0) begin
+      @(posedge clk);
+    end
+    start_cycle = u_orig.packet_starts[0] < u_recon.packet_starts[0] ? u_orig.packet_starts[0] :
+                  u_recon.packet_starts[0];
+    while (cycle < start_cycle + SATURATED / 2) begin
+      @(posedge clk);
+    end
+    apb_read(CORE, 32'h3, 32'h3, 0);
+    apb_read(LATENCY, 32'hffff_ffff, previous, 0);
+    while (cycle < start_cycle + SATURATED + 100) begin
+      @(posedge clk);
+    end
+    u_sink.hold = 0;
+    wait_drained(4000);
+    if (last_latency <= SATURATED) begin
+      fail($sformatf("the held chunk took %0d cycles, not more than %0d", last_latency, SATURATED));
+    end
+    apb_read(LATENCY, 32'hffff_ffff, SATURATED, 0);
+    check_counters();
+
+    run_chunk(0, 4000);
+    if (last_latency >= SATURATED) begin
+      fail($sformatf("the chunk after the held one took %0d cycles", last_latency));
+    end
+    check_counters();
+  endtask
+
   // end of run
   bit finished = 0;
 
@@ -1271,6 +1593,8 @@ module rce_tb;
       "apb":          test_apb();
       "errors":       test_errors();
       "freeze":       test_freeze();
+      "reset_sweep":  test_reset_sweep();
+      "latency_saturation": test_latency_saturation();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

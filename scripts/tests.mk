@@ -16,3 +16,8 @@ check-place: place
 	LEFS='$(LEFS)' LIBS='$(SLOW_LIBS)' DEF=$(BUILD)/place.def SDC=$(FUNC_SDC) \
 	  openroad -no_splash -exit scripts/check_place.tcl > $(BUILD)/check_place.log 2>&1; \
 	  python3 scripts/check_place.py $(BUILD)/check_place.log
+
+# the bench's runs in the four-state simulator
+.PHONY: bench
+bench:
+	SIM_CMD='$(SIM_CMD)' BENCH_BUILD=$(BUILD)/tb/bench THREADS=$(THREADS) scripts/run_bench.sh

@@ -49,8 +49,6 @@ GRT_HASH := $(call hash,flow/config.mk,$(CTS_HASH))
 ROUTE_HASH := $(call hash,flow/config.mk,$(FILL) $(GRT_HASH))
 FINAL_HASH := $(call hash,flow/finish.mk flow/final_report.tcl,$(ROUTE_HASH))
 FINAL_DIR = $(BUILD)/final
-HANDOFF_HASH := $(call hash,scripts/write_views.tcl constraints/shift.sdc,$(FINAL_HASH))
-HANDOFF_DIR = $(BUILD)/handoff
 
 # the flow
 # the platform overwrites DONT_USE_CELLS and adds its decap cells to FILL_CELLS, so both are given here
@@ -68,7 +66,6 @@ cts: $(STAMPS)/cts-$(CTS_HASH)
 grt: $(STAMPS)/grt-$(GRT_HASH)
 route: $(STAMPS)/route-$(ROUTE_HASH)
 final: $(STAMPS)/final-$(FINAL_HASH)
-handoff: $(STAMPS)/handoff-$(HANDOFF_HASH)
 
 # a stamp whose result has gone is stale too
 missing = $(if $(wildcard $(1)),,FORCE)
@@ -130,25 +127,7 @@ $(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/route-$(ROUTE_HASH) $(call missing,$(FI
 	rm -f $(STAMPS)/final-*
 	touch $@
 
-# hand-off views
-# each corner is written in a session of its own, because with several corners loaded a
-# timing model takes the slow clock-to-output at the fast corner too; the views' constraints
-# leave out the port drivers, which a timing model would count into every arc
-VIEW_CORNERS = slow:SS typical:TT fast:FF
-$(STAMPS)/handoff-$(HANDOFF_HASH): $(STAMPS)/final-$(FINAL_HASH) $(call missing,$(HANDOFF_DIR)/$(TOP).lef)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR) $(BUILD)/reports
-	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF_DIR)/views.sdc
-	$(foreach view,$(VIEW_CORNERS),CORNER=$(word 1,$(subst :, ,$(view))) \
-	  LIBS='$(call corner_libs,$(word 2,$(subst :, ,$(view)))) $(MACRO_LIBS)' \
-	  DATABASE=$(RESULTS)/6_final.odb SDC=$(HANDOFF_DIR)/views.sdc RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  VIEWS=$(HANDOFF_DIR) $(PNR_CMD) scripts/write_views.tcl > $(BUILD)/reports/views_$(word 1,$(subst :, ,$(view))).log 2>&1 &) wait
-	for corner in slow typical fast; do test -s $(HANDOFF_DIR)/$(TOP)_$$corner.lib || { tail $(BUILD)/reports/views_$$corner.log; exit 1; }; done
-	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(HANDOFF_DIR)/
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
-	rm -f $(STAMPS)/handoff-*
-	touch $@
+include scripts/handoff.mk
 
 # sign-off
 # sign-off reads the files that its configuration names under build/; another build folder
@@ -163,30 +142,17 @@ $(SIGNOFF_CONFIG): signoff/$(TOP).toml
 endif
 
 # the project's own checks join the full sign-off as make targets
-PROJECT_CHECKS ?=
-project-checks: $(PROJECT_CHECKS)
 
 # a full sign-off starts from nothing, and the project's checks run whatever its verdict;
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
-	$(MAKE) final handoff $(SIGNOFF_CONFIG)
+	$(MAKE) final $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/full; verdict=$$?; \
-	$(MAKE) handoff-reports; \
+	$(MAKE) handoff handoff-reports; \
 	$(MAKE) project-checks; checks=$$?; \
 	exit $$(( verdict || checks ))
-
-# sign-off's own timing and power reports go with the views
-SIGNOFF_OUT = $(BUILD)/signoff/full
-handoff-reports:
-	mkdir -p $(HANDOFF_DIR)/reports
-	cp $(SIGNOFF_OUT)/report.json $(HANDOFF_DIR)/reports/signoff.json
-	for mode in func shift; do for corner in SS TT FF; do for kind in setup hold; do \
-	  cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/$$kind.rpt $(HANDOFF_DIR)/reports/$${kind}_$${mode}_$$corner.rpt; \
-	done; done; done
-	cp $(SIGNOFF_OUT)/power/power.log $(HANDOFF_DIR)/reports/power.log
-	cp $(SIGNOFF_OUT)/power/instances.tsv $(HANDOFF_DIR)/reports/power_instances.tsv
 
 signoff-timing: final $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks -j $(THREADS) --out $(BUILD)/signoff/timing

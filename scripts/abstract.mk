@@ -7,9 +7,6 @@ TECH_LEF = $(filter %/asap7_tech_1x_201209.lef,$(LEFS))
 ABSTRACT_SIGNAL_LAYERS = M1,M2,M3,M4,M5,M6,M7
 ABSTRACT_POWER_LAYER = M9
 
-# project-checks takes its prerequisites where the Makefile names them, above this include,
-# so the check also joins the list that make checks walks when it runs
-PROJECT_CHECKS += check-abstract
 CHECK_TARGETS += check-abstract
 .PHONY: check-abstract
 

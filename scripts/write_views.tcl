@@ -1,22 +1,14 @@
-set corner $::env(CORNER)
-set views $::env(VIEWS)
 foreach lib $::env(LIBS) { read_liberty $lib }
-read_db $::env(DATABASE)
+foreach lef $::env(LEFS) { read_lef $lef }
+read_def $::env(DEF)
+read_spef $::env(SPEF)
 
-# constraints on the built tree, without the drivers of the ports, which a timing model
-# would count into every arc
-set ::clock_tree_built 1
+# constraints without the port drivers, which a timing model would count into every arc
 source $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/rce_$corner.spef
-read_spef $views/rce_$corner.spef
+write_timing_model -library_name $::env(LIBRARY_NAME) $::env(MODEL)
 
-write_timing_model -library_name rce_$corner $views/rce_$corner.lib
-
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/rce.lef
+if {[info exists ::env(ABSTRACT)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
 }

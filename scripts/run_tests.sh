@@ -31,8 +31,9 @@ step case_results python3 model/rce_model.py tests/cases/*/
 # testbench, coverage and mutants on the RTL
 step function signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$BUILD/signoff/function"
 step bench make BUILD="$BUILD" THREADS="$THREADS" bench
-step freeze make BUILD="$BUILD" freeze-check
+step freeze make BUILD="$BUILD" THREADS="$THREADS" freeze-check
 step reset_x make BUILD="$BUILD" reset-xcheck
+step formal make BUILD="$BUILD" formal
 
 # flow through global placement
 step place make BUILD="$BUILD" THREADS="$THREADS" place

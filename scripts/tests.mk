@@ -1,12 +1,20 @@
 # the project's own checks, run by make test
 
-.PHONY: test freeze-check reset-xcheck check-place
+.PHONY: test freeze-check reset-xcheck formal mutant-checks check-place
 
 test:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/run_tests.sh
 
 freeze-check:
-	tests/freeze/run.sh
+	FREEZE_BUILD=$(BUILD)/tb/freeze FREEZE_THREADS=$(THREADS) tests/freeze/run.sh
+
+# the bounded proofs of the core handshake, and the surviving mutants of sign-off's draw, each
+# applied to a scratch copy and caught by the freeze check
+formal:
+	FORMAL_BUILD=$(BUILD)/formal tests/formal/run.sh
+
+mutant-checks:
+	MUTANT_BUILD=$(BUILD)/mutants FREEZE_THREADS=$(THREADS) tests/mutants/run.sh
 
 reset-xcheck:
 	SIM_CMD='$(SIM_CMD)' tests/xcheck/run.sh

@@ -2,9 +2,8 @@
 # runs from the project root, and a missing tool or file or a failing step fails the check
 set -euo pipefail
 
-build=build/tb/freeze
-threads=4
-runs=("+test=freeze" "+test=gaps" "+test=backpressure" "+test=onesided")
+build=${FREEZE_BUILD:-build/tb/freeze}
+threads=${FREEZE_THREADS:-4}
 
 for tool in yosys verilator python3; do
   if ! command -v "$tool" > /dev/null; then
@@ -12,7 +11,8 @@ for tool in yosys verilator python3; do
     exit 1
   fi
 done
-for file in design.json tests/freeze/rce_freeze_tb.sv tests/freeze/exceptions.txt tests/freeze/check_freeze.py; do
+for file in design.json tests/freeze/rce_freeze_tb.sv tests/freeze/exceptions.txt tests/freeze/idle_exceptions.txt \
+    tests/freeze/check_freeze.py; do
   if [ ! -f "$file" ]; then
     echo "FREEZE FAIL: $file missing"
     exit 1
@@ -23,6 +23,32 @@ rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["fi
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 models="tb/models/asap7_icg.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x34.sv tb/models/fakeram_256x128.sv"
 mkdir -p "$build"
+
+# the bench runs, and the freeze run that only this check uses; the dump of the whole
+# design takes about 11 kB a clk cycle, so runs of more than about 20,000 cycles are left out
+runs=("+test=freeze" "+test=gaps" "+test=backpressure" "+test=onesided" "+test=idle" "+test=workload"
+      "+test=reset_core" "+test=reset_apb" "+test=reset_both" "+test=apb" "+test=errors")
+mapfile -t bench_runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+for run in "${runs[@]}"; do
+  if [[ "$run" != "+test=freeze" && ! " ${bench_runs[*]} " == *" $run "* ]]; then
+    echo "FREEZE FAIL: the bench has no run $run"
+    exit 1
+  fi
+done
+for run in "${bench_runs[@]}"; do
+  if [[ ! " ${runs[*]} " == *" $run "* ]]; then
+    echo "note: bench run $run is not in the list of runs of this check"
+  fi
+done
+
+# the freeze rule needs stalls in every phase, and the idle rule the bench's idle window
+declare -A options=(
+  ["+test=freeze"]="--min-stalled 200"
+  ["+test=gaps"]="--min-stalled 200"
+  ["+test=backpressure"]="--min-stalled 200"
+  ["+test=onesided"]="--min-stalled 200"
+  ["+test=idle"]="--idle-figures --min-idle 900"
+)
 
 # every register bit of rce; the cells and macros stay black boxes, so that only the
 # design's own registers are counted
@@ -48,14 +74,21 @@ fi
 
 status=0
 for run in "${runs[@]}"; do
-  name=${run#+test=}
-  "$build/obj/rce_freeze_tb" $run +vcd="$build/$name.vcd" +period_ns=0.943 > "$build/$name.log" 2>&1
+  name=$(echo "${run#+test=}" | tr ' =+' '___')
+  rc=0
+  "$build/obj/rce_freeze_tb" $run +vcd="$build/$name.vcd" +period_ns=0.943 > "$build/$name.log" 2>&1 || rc=$?
+  if ! grep -q "^BENCH \(PASS\|FAIL\)" "$build/$name.log"; then
+    tail -n 10 "$build/$name.log"
+    echo "FREEZE FAIL: bench run $run ended without a verdict (exit code $rc)"
+    exit 1
+  fi
   if ! tail -n 20 "$build/$name.log" | grep -q "^BENCH PASS"; then
     echo "note: bench run $run does not pass, see $build/$name.log"
   fi
   echo "== $run"
   if ! python3 tests/freeze/check_freeze.py --netlist "$build/rce.json" --dump "$build/$name.vcd" \
-      --exceptions tests/freeze/exceptions.txt; then
+      --exceptions tests/freeze/exceptions.txt --gate-exceptions tests/freeze/idle_exceptions.txt \
+      --log "$build/$name.log" ${options[$run]:-}; then
     status=1
   fi
   rm -f "$build/$name.vcd"

@@ -92,7 +92,8 @@ the fix then rests on reasoning rather than on a test.
      - Core accesses complete with apb_pslverr and no effect while the pclk view of
        the core reset is set, and STATUS shows it.
      - bench runs reset_core and apb, with a command during core reset that must
-       fail, and a core read and a command in the first pclk cycle after it
+       fail, and a core read and a command in the first pclk cycle after it, and
+       bench run reset_sweep at every clk offset of a core access
      - passed
    * - R7
      - An empty list cannot be sent on AXI4-Stream, and a 513th beat without tlast
@@ -186,7 +187,45 @@ the fix then rests on reasoning rather than on a test.
        a request that it has seen low since its reset ended.
      - bench runs reset_core, reset_both and apb, with rst_n at six points of a core
        read and both resets at four points of a command, then a core access as soon
-       as STATUS.core_in_reset falls
-     - passed, but the last rule is not caught by a test: the mutants
-       ``u_core_regs.armed`` stuck at 1 and the core's handshake gate enable stuck
-       at 1 survived (pd-3)
+       as STATUS.core_in_reset falls; bench run reset_sweep, with each reset at 40 ns
+       falling at every clk offset of a core read and a clear and a core access in
+       the first pclk cycle after it; the bounded proofs of the core handshake
+       (``make formal``)
+     - passed. The mutants ``u_core_regs.armed`` stuck at 1 and the core's handshake
+       gate enable stuck at 1 survive every bench run, because no run within the
+       minimum reset length reaches the state where they act. The proofs show that
+       state unreachable at the specified clocks and reset lengths, with late
+       synchronizer captures, bounded at 1,000 half clk periods from power-up. The
+       gate mutant is also caught by the freeze check's idle clock rule.
+
+Surviving mutants
+=================
+
+Sign-off's mutant check drew the same five survivors before and after the runs
+reset_sweep and latency_saturation were added. The testbench cannot look inside the
+block, so each survivor is answered by the freeze check, which reads every register and
+clock gate of the RTL, or by a proof. ``make mutant-checks`` applies each mutant as a
+patch (``tests/mutants``) to a scratch copy and requires the freeze check to fail on it
+with the expected message, after it has passed on the unchanged copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - mutant
+     - outcome
+   * - ``u_walk_gate.enable`` stuck at 1
+     - caught by the freeze check's idle clock rule, in each of its 11 runs: the walk
+       region gate passes the clock with the block idle
+   * - ``u_forward.dist_valid`` stuck at 1
+     - caught by the idle clock rule in each run: 18 gate enables of the forward
+       array, its 16 lane gates among them, stay high with the block idle
+   * - ``~s_orig_tvalid`` stuck at 1 in the blend region's gap flag
+     - caught by the flag copy rule in each run (the blend copy reads 1 where the
+       other four read 0), and by the freeze rule
+   * - ``u_core_regs.armed`` stuck at 1
+     - not caught by any test. Equivalent to the design at the specified clocks and
+       reset lengths by the bounded proofs of the core handshake (R16)
+   * - ``u_core_regs.u_handshake_gate.enable`` stuck at 1
+     - caught by the idle clock rule in each run, and equivalent at the ports by the
+       same proofs

@@ -16,8 +16,10 @@ of the run table.
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/handoff`` from the final database of
-the flow. Each timing corner is written in a session of its own.
+``make handoff`` writes the views into ``build/handoff`` from the layout that sign-off
+read and from sign-off's own parasitics, so it needs a finished sign-off run. It checks
+that the DEF, the GDS and both constraint files are the ones whose checksums the
+sign-off report holds, and it never rebuilds the layout.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -26,36 +28,70 @@ the flow. Each timing corner is written in a session of its own.
    * - file
      - content
    * - rce.gds
-     - The layout. The fakeram cells are left empty, because their views have no
-       layout, and the top level must supply them.
+     - The layout. The six SRAM instances refer to empty cells, which the top level
+       must supply (see SRAM cells in the GDS).
    * - rce.lef
-     - The abstract. It obstructs M1 to M9 and the Vt layers over the whole outline,
-       apart from the pins, so no top-level wire on M1 to M9 can cross the block.
-   * - rce_slow.lib, rce_typical.lib, rce_fast.lib
-     - Timing models at SS (0.63 V, 100 C), TT and FF, in func mode. They are
-       written from the block's func constraints with propagated clocks and without
-       the port driving cells, which a model would otherwise count into every arc.
+     - The abstract. It obstructs M1 to M8 and the Vt layers over the whole outline,
+       with a channel at every signal pin from the die edge, and leaves M9 free apart
+       from the VDD and VSS straps, which are its supply pins.
+   * - rce_func_slow.lib to rce_shift_fast.lib
+     - Timing models for func and shift mode at SS (0.63 V, 100 C), TT and FF, six in
+       all, each written in a session of its own (see Timing models).
    * - rce.v
      - The final netlist, with the scan chains stitched and the hold and clock
        buffers in place.
    * - rce_slow.spef, rce_typical.spef, rce_fast.spef
-     - Parasitics of the final layout. The three files come from one set of
-       extraction rules.
+     - Sign-off's extraction of the final layout at SS, TT and FF, the parasitics
+       that sign-off timed.
    * - rce_func.sdc, rce_shift.sdc
-     - The block's constraints for func and shift mode.
+     - The block's constraints for func and shift mode, standalone (see Constraints).
+   * - reports/
+     - Sign-off's report and its setup and hold reports for each mode and corner,
+       its power report, and the outcome of the two view checks.
 
-The arcs of the timing models are referenced to the ``clk`` and ``pclk`` pins and
-therefore contain the block's own insertion delay. The slow view, for example, gives
-377 ps from ``clk`` to ``m_color_tvalid`` at its smallest slew and load, with a mean
-insertion delay of about 250 ps inside the block. The models were written in pd-4 and
-have not been read back by a timing tool or compared with sign-off's timing of the
-block.
+Constraints
+-----------
 
-Both SDC files source the SDC procedures of the sign-off installation, whose
-``at_mean_arrival`` places each port budget at the register nearest the mean clock
-arrival once the tree is built. A tool that times the block flat from ``rce.v`` and
-the SPEF without those procedures must give the same reference by other means (see
-Port budgets).
+The hand-off constraints are written from the final layout, with the slow, typical and
+fast parasitics loaded and the clock tree built, after the block's own constraints have
+been read. The block's constraints place each port budget at the register nearest the
+mean clock arrival through procedures of the sign-off installation. The written files
+name those registers as reference pins (``u_apb.enable$_DFF_P_/CLK`` for ``pclk`` and a
+register of the backward array for ``clk``), so they read in plain OpenSTA without any
+procedure or installation path. Times are in ps and capacitances in fF, the units of
+the kit's libraries.
+
+The hand-off check times ``rce.v`` with each SPEF and constraint file in plain OpenSTA
+and requires every worst setup and hold slack to equal sign-off's to 1 fs, or to
+within 1 ps where a port path comes within 1 ps of the worst. Sign-off chose the
+reference register per corner, and one file per mode can hold only one, which moves
+the ``m_color_tready`` input path by less than a picosecond at TT and FF.
+
+The kit's clock gates pass CLK to GCLK only under the condition ``(ENA) + (!ENA * SE)``.
+With ``scan_en`` held high the timer then clocks no register behind a gate, and shift
+mode would read 0.826 ns of setup slack at SS instead of 0.171 ns. Sign-off, the views
+and their checks use the clock gate's arcs without that condition, and the top level
+must do the same.
+
+Timing models
+-------------
+
+The models are written from sign-off's parasitics and the standalone constraints
+without the port drivers, which a model would otherwise count into every arc. Their
+delay arcs carry no on-chip variation, so the top level must derate the block's cell by
+its usual 5%, while their setup and hold arcs already include it. The arcs are
+referenced to the ``clk`` and ``pclk`` pins and so contain the block's own insertion
+delay.
+
+Each model is read back in OpenSTA inside a wrapper and compared with flat timing of
+the netlist and SPEF under the same constraints, at ideal ports and behind a
+BUFx2_ASAP7_75t_R driver, for every port, edge and clock. The check allows a model's
+port slack to fall up to 15 ps below the flat value and to rise at most 2 ps above
+it. A model of the wrong corner misses by tens of picoseconds. The func and shift models
+have the same port arcs. The models give ``rst_n`` and ``presetn`` setup and hold
+arcs to both clocks, because the model writer leaves out exceptions with ``-to``. These
+arcs have no meaning: the top level must time both pins as asynchronous inputs, with
+the block's 943 ps maximum delay to the synchronizers or a false path.
 
 The SRAMs are fakeram views. Their LEF is an abstract that obstructs M1 to M4, and
 their Liberty view is typical only and serves all three corners. The block's
@@ -63,6 +99,70 @@ constraints derate their cell delays by 10% early and late, and every path throu
 an SRAM is an estimate at every corner. Sign-off's LVS traces the GDS to the macros'
 LEF pins only, and their power is what their Liberty views state plus the 2.0 mW per
 macro that sign-off's power and IR analysis add.
+
+SRAM cells in the GDS
+---------------------
+
+The kit's fakeram memories have an abstract and a Liberty view only, so the block's GDS
+holds the three SRAM cells as empty cells, each placed twice by the top cell ``rce``.
+
+.. list-table:: SRAM instances (routed DEF)
+   :header-rows: 1
+   :widths: 22 16 34 18 10
+
+   * - cell
+     - size (um)
+     - instance
+     - lower-left (um)
+     - orient.
+   * - fakeram_256x64
+     - 16.72 x 42.00
+     - g_bank[0].u_orig_ram.u_ram
+     - 32.16, 74.64
+     - FN
+   * - fakeram_256x64
+     - 16.72 x 42.00
+     - g_bank[1].u_orig_ram.u_ram
+     - 66.88, 74.64
+     - FN
+   * - fakeram7_256x34
+     - 8.93 x 42.00
+     - g_bank[0].u_recon_ram.u_ram
+     - 32.16, 2.16
+     - FN
+   * - fakeram7_256x34
+     - 8.93 x 42.00
+     - g_bank[1].u_recon_ram.u_ram
+     - 59.09, 2.16
+     - FN
+   * - fakeram_256x128
+     - 16.72 x 84.00
+     - g_bank[0].u_result_ram.u_ram
+     - 136.48, 32.64
+     - N
+   * - fakeram_256x128
+     - 16.72 x 84.00
+     - g_bank[1].u_result_ram.u_ram
+     - 171.20, 32.64
+     - N
+
+In the GDS an FN instance is mirrored about the y axis, with its origin on the east edge
+of its outline, and the GDS carries no instance names. The top level must supply a
+layout for each of the three cells under exactly the same cell name, drawn from the LEF
+origin and lying inside the LEF outline, on the kit's layer numbers. Every pin of these
+memories is on M4: the signal pins are 0.024 um squares on the west edge, and VDD and
+VSS are horizontal M4 straps across the memory. The memory's own layout must stay on
+M4 and below, because the block routes M5 to M9 over it. Inside a memory outline the
+block draws nothing on M1 to M3, and on M4 only within the pin shapes (its signal wire
+ends and the landings of its V4 vias on the supply straps), so the supplied pins must
+lie exactly at the LEF positions.
+
+The memory layout is merged by reading it into the same layout as the block's GDS, so
+that the existing empty cell of the same name takes its shapes, which is KLayout's
+behaviour when a second file is read into a layout. A tool that renames a clashing cell
+leaves the block's instances on the empty cell. The merge was tried with a stand-in
+cell of one M4 rectangle only. Where the top level keeps fakeram, these cells stay
+empty in its GDS too, and DRC and LVS see nothing inside the memory outlines.
 
 Pins
 ====
@@ -114,8 +214,19 @@ Supply
 VDD and VSS are pins on M9, nine vertical straps of 1.6 um for each net, running from
 y 2.151 to 116.649 um. The VSS straps start at x 5.36 um and the VDD straps at
 x 7.96 um, each repeating every 21.6 um. The top level's grid connects to these
-straps on M9 at the block's edge or through V9 from the Pad layer above, because the
-abstract obstructs M1 to M9 over the rest of the outline.
+straps on M9 or through V9 from the Pad layer above. The abstract has no obstruction on
+M9 and above, so top-level M9 may also cross the block between the straps at the
+layer's spacing, and it obstructs M1 to M8 over the whole outline apart from the pin
+channels.
+
+The abstract check (``make check-abstract``) compares the hand-off LEF with the final
+DEF. Every pin must match in name, direction, layer, die edge and rectangle, to the
+database unit, both ways, the LEF size must equal the die area, and the VDD and VSS
+rectangles must equal the DEF's M9 straps. It also requires that no obstruction on M9,
+V9 or Pad overlaps a supply pin, and that no obstruction or other pin on a signal
+pin's layer comes within one minimum spacing of the strip from its die edge to the
+pin. End-of-line and wide-metal spacing and track alignment are not checked, and no
+top-level route has read the abstract.
 
 Static IR drop must stay within 3% of 0.7 V (21 mV) per rail at TT, and the drops of
 the block and the top level add. Sign-off read 5.50 mV (0.79%) inside the block in the

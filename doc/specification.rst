@@ -374,7 +374,12 @@ cycle c. The frozen registers are those of the walk, the sequencer's walk state,
 window fills, both search arrays, the retire tokens, the slot ring and the blend
 unit. The exceptions below move on their handshakes or must keep counting. The
 freeze check compares every other register bit of the design against this rule in
-the testbench runs freeze, gaps, backpressure and onesided.
+the testbench runs freeze, gaps, backpressure, onesided, idle, workload, reset_core,
+reset_apb, reset_both, apb and errors. The same check holds the five stall flag copies
+to one another: their registered handshakes must agree at every edge, and their stall
+outputs wherever their reset copies agree. It also holds the clock gates idle (see
+Clock gating). The runs reset_sweep and latency_saturation are too long for its full
+dump and are not read.
 
 .. list-table:: Named exceptions to the freeze
    :header-rows: 1
@@ -522,14 +527,23 @@ check on the routed netlist of pd-3 counted 8,717 of 8,765 flops behind a gate
 sequencer's wake and chunk flops, the six reset copies, one read flag in each SRAM
 wrapper, and the APB side's state flops (38 on clk and 10 on pclk).
 
-Between chunks the walk and blend region gates are closed, the leaf gates see no
-enable and no macro is clocked. The load region stays clocked while CTRL.enable is 1,
+Between chunks the walk and blend region gates are closed and no macro is clocked.
+The leaf gates behind them see no enable, apart from the sequencer's control gate,
+whose enable is the inverted stall, and the slot ring's control and wipe gates, whose
+enables stay high from a core reset until the next chunk. Their region gates are
+closed above them, so these enables cost no power. The load region stays clocked while CTRL.enable is 1,
 so that the loaders can take the next chunk's first beat. Idle power is then leakage,
 the clock root, the load region's clock up to its closed leaf gates, and the ungated
 flops. The ratio of idle to full-load standard-cell power at TT must be at most 15%.
 It is measured on the routed netlist with activity from the idle run and from the
 busy window of the workload run (first input beat to last output beat). On pd-3 the
 power ratio check read 0.717 mW idle against 11.02 mW busy, 6.51%.
+
+The freeze check holds this at the RTL. Once the ports have been quiet for 32 clk
+and 4 pclk edges with no chunk in progress, and throughout the idle run's idle window,
+every clock gate output must stay still and every gate enable must be low. The
+exceptions are the load region gate, the sequencer's control gate enable and the slot
+ring's gate enables after a core reset, as above.
 
 Clocks and crossings
 ====================
@@ -648,11 +662,21 @@ With Tp = 10 ns and Tc = 0.943 ns the needs are as follows.
      - ack cleared in clk and seen low in pclk before the APB side leaves reset
      - more than 2 Tp + 3 Tc (22.8 ns)
 
-The rule that the core acts only on a request seen low after its reset is what keeps
-rst_n at 40 ns. Without it, a core access failed during a core reset could still be
-seen as pending by the core after a reset shorter than 4 Tp + 2 Tc (41.9 ns). The
-testbench applies each reset at 40 ns, alone and together, in mid-traffic and at
-several points of a transfer between the clocks.
+The core acts only on a request that it has seen low since its reset ended. Without
+this rule, a core access failed during a core reset could still be pending at the core
+when it leaves reset, and be carried out after software was told that it failed. With
+synchronizers that capture on the first edge after a change, req is low in clk about
+3 Tp + 3 Tc after rst_n falls, so a reset of 40 ns never reaches that case. A first
+stage that resolves late adds one period of its clock at each crossing, and the bound
+approaches 4 Tp + 2 Tc (41.9 ns). The bounded proofs of the core handshake model such
+late captures, every phase between the clocks and each reset at 40 ns, and find the
+core never holding a request that it is not armed for (``make formal``). The rule
+therefore keeps a margin at the minimum reset length and keeps a shorter reset safe.
+
+The testbench applies each reset at 40 ns, alone and together, in mid-traffic, and in
+run reset_sweep at every clk offset across a core read and a clear, from the APB setup
+cycle to past the return of the handshake to idle, with a core access issued in the
+first pclk cycle after the reset ends.
 
 The rule relies on the core leaving reset (about 3 Tc after rst_n rises) before the APB
 side sees the reset end (at least Tp after it), so that no new request can be raised

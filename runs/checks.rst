@@ -26,6 +26,20 @@ clock insertion and skew    a trial tree without repair                         
 utilization                 another build's floorplan DEF                             the core changed
 scan shift                  one SI pin of chain 3 tied low                            chain 3 fails with 131 mismatches
 reference model             15 wrong rules in a copy of the model                     each makes the self-checks fail
+bench in the simulator      the CHUNKS counter made to ignore chunk_done              BENCH FAIL in 12 of 12 runs
+(``make bench``)
+freeze check, idle clock    the walk region gate, the handshake gate and the          each caught in every run, ``make mutant-checks``
+and flag copy rules         forward array's distance valid held open; the blend
+                            copy of the gap flag ignoring s_orig_tvalid
+handshake proofs            each reset at 20 ns; a 32 ns core clock                   the bounded proof fails at step 46 and 192, both
+(``make formal``)                                                                     jobs kept in the suite as expected failures
+abstract check              a pin moved by one database unit; an M9 obstruction       pins differ; supply pin covered; exit 2 each
+(``make check-abstract``)   over a VDD strap; a pin left out; a POLYGON statement     pin in the DEF only; cannot parse; exit 2 each
+                            the writer's bloated abstract itself                      291 of 291 pin rectangles covered
+hand-off constraints        setup uncertainty 27.5 ps in place of 28 ps               func SS setup 25.535 ps against 25.035, exit 2
+(``check-handoff-timing``)  the project's SDC, which sources sign-off's procedures     refused, and every func figure off
+timing models               the slow func model in place of the fast one              1,490 arcs outside the tolerance, exit 1
+(``check-handoff-models``)
 =========================== ========================================================= =================================================
 
 A missing tool, file or report section fails each of these checks rather than passing it.

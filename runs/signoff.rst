@@ -90,3 +90,32 @@ copied sign-off's reports into the hand-off folder and planted the freeze check'
 
 Every figure above came out the same, to the last digit, and the recorded figures passed the 2%
 comparison. The build folder's ``handoff/`` now holds the views with the reports of this run.
+
+Run of commit 75ce19d
+---------------------
+
+Commit 75ce19d added the bench runs reset_sweep and latency_saturation, the freeze check's idle
+clock and flag copy rules, the proofs of the core handshake, the hand-off views written from
+sign-off's parasitics and their two checks, and the abstract check. In a fresh clone,
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` rebuilt everything from an empty build folder
+and re-recorded ``runs/signoff.csv`` under the outline goal on die_area_um2 (30 minutes in all).
+The layout, and every recorded figure, came out as at commit 64d3ce3, so the file did not change:
+
+::
+
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  faults       1 of 1 items passed
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    check-abstract: PASS
+    hand-off timing: equal to sign-off
+    timing models: within the tolerance
+    checks: all passed
+
+Branch coverage rose from 97.5% to 98.0%, since latency_saturation reaches the latency counter's
+saturation. The mutant figures stayed at 28 of 30 and 17 of 20, with the same five survivors,
+whose outcomes are in the design review's table of surviving mutants. The release run of this
+design is in ``release.rst``.

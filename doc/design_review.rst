@@ -10,14 +10,15 @@ raising of W from 12 to 16 stays within the range that the plan accepted and is 
 a finding here (see the run record Trial placement and the choice of W).
 
 The last two columns name the testbench run, check or flow run that covers the case
-and what it showed. The ten testbench runs passed on the RTL and, in sign-off's
-gate-level check, on the synthesized and the final netlist from three random start
-states and from all ones, in the sign-off runs of pd-3 and of commits 4bfa43c and 64d3ce3. The freeze check
-(``make freeze-check``, bench runs freeze, gaps, backpressure and onesided) and the
-four-state reset check (``make reset-xcheck``) passed on the same RTL. Mutant testing
-passed sign-off's bar in that run at 93.3% of all mutants and 85.0% of control
-mutants, with five survivors. Where a survivor touches a fix, the status says so, and
-the fix then rests on reasoning rather than on a test.
+and what it showed. The testbench runs passed on the RTL and, in sign-off's gate-level
+check, on the synthesized and the final netlist from three random start states and from
+all ones: ten runs in the sign-off runs of pd-3 and of commits 4bfa43c and 64d3ce3, and
+twelve, with reset_sweep and latency_saturation, in the run of commit 75ce19d and the
+release run of commit 1beb08f. The freeze check (``make freeze-check``, eleven bench runs)
+and the four-state reset check (``make reset-xcheck``) passed on the same RTL. Mutant
+testing passed sign-off's bar in those runs at 93.3% of all mutants and 85.0% of control
+mutants, with five survivors, which the freeze check or a proof answers (see Surviving
+mutants). Where a survivor touches a fix, the status says so.
 
 .. list-table::
    :header-rows: 1

@@ -9,9 +9,9 @@ one per slice stream, each between the geometry coder on its west side and the
 attribute coder on its east side. The function is given in the Perlis-RCE
 specification and the ports and registers in the Perlis-RCE interface. These notes
 give what the encoder's top level needs to place, connect, time and power the block.
-Figures name the run that produced them. The released run is the sign-off of commit
-64d3ce3 (run record Sign-off of the released design); pd-3 and pd-4 are earlier flow runs
-of the run table.
+Figures name the run that produced them. The released run is the release run of
+commit 1beb08f (run record Release 1.0), whose ``build/handoff`` holds the views
+described here.
 
 Hand-off views
 ==============
@@ -42,7 +42,8 @@ sign-off report holds, and it never rebuilds the layout.
        buffers in place.
    * - rce_slow.spef, rce_typical.spef, rce_fast.spef
      - Sign-off's extraction of the final layout at SS, TT and FF, the parasitics
-       that sign-off timed.
+       that sign-off timed. One set of RC rules serves all three corners, so the
+       three files are the same.
    * - rce_func.sdc, rce_shift.sdc
      - The block's constraints for func and shift mode, standalone (see Constraints).
    * - reports/
@@ -63,9 +64,10 @@ the kit's libraries.
 
 The hand-off check times ``rce.v`` with each SPEF and constraint file in plain OpenSTA
 and requires every worst setup and hold slack to equal sign-off's to 1 fs, or to
-within 1 ps where a port path comes within 1 ps of the worst. Sign-off chose the
-reference register per corner, and one file per mode can hold only one, which moves
-the ``m_color_tready`` input path by less than a picosecond at TT and FF.
+within 1 ps where a port path comes within 1 ps of the worst. In the released run ten
+of the twelve figures were equal, and func setup read 0.59 ps lower at TT and 0.38 ps
+lower at FF, on the ``m_color_tready`` input path. Sign-off chose the reference
+register per corner, and one file per mode can hold only one.
 
 The kit's clock gates pass CLK to GCLK only under the condition ``(ENA) + (!ENA * SE)``.
 With ``scan_en`` held high the timer then clocks no register behind a gate, and shift
@@ -85,10 +87,37 @@ delay.
 
 Each model is read back in OpenSTA inside a wrapper and compared with flat timing of
 the netlist and SPEF under the same constraints, at ideal ports and behind a
-BUFx2_ASAP7_75t_R driver, for every port, edge and clock. The check allows a model's
-port slack to fall up to 15 ps below the flat value and to rise at most 2 ps above
-it. A model of the wrong corner misses by tens of picoseconds. The func and shift models
-have the same port arcs. The models give ``rst_n`` and ``presetn`` setup and hold
+BUFx2_ASAP7_75t_R driver, for every port, edge and clock, at two operating points of
+each table. The check allows a model's port slack to fall up to 15 ps below the flat
+value and to rise at most 2 ps above it. A model of the wrong corner misses by tens of
+picoseconds. The func and shift models have the same port arcs, and their differences
+agree to 0.01 ps, so the table gives the func models.
+
+.. list-table:: Model slack minus flat slack, released run (ps, most pessimistic and most optimistic)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - model
+     - input setup
+     - input hold
+     - clock to output
+   * - slow
+     - -12.1 to +0.2
+     - -5.3 to +1.1
+     - -0.6 to +0.3
+   * - typical
+     - -8.8 to +0.2
+     - -3.5 to +1.2
+     - -0.6 to +0.3
+   * - fast
+     - -7.6 to +0.2
+     - -3.0 to +1.4
+     - -0.5 to +0.3
+
+The widest differences are on the falling arcs of ``m_color_tready``, an input that
+reaches many registers, and on the hold arc of ``apb_psel``. Their cause was not
+found. The slow func model gives 365.2 ps from ``clk`` to ``m_color_tvalid`` at its
+smallest slew and load, with a mean insertion delay of 250.3 ps inside the block. The models give ``rst_n`` and ``presetn`` setup and hold
 arcs to both clocks, because the model writer leaves out exceptions with ``-to``. These
 arcs have no meaning: the top level must time both pins as asynchronous inputs, with
 the block's 943 ps maximum delay to the synchronizers or a false path.
@@ -168,8 +197,8 @@ Pins
 ====
 
 All signal pins are on the die edge, on M4 on the west and east edges and on M5 on
-the south edge. The north edge carries no pin. Positions are in block coordinates and
-were the same in pd-3 and pd-4.
+the south edge. The north edge carries no pin. Positions are in block coordinates,
+from the final DEF of the released run.
 
 .. list-table:: Pin placement
    :header-rows: 1
@@ -278,7 +307,7 @@ from the clock pin. The neighbour's share is the outside delay below. It runs fr
 the edge at the mean arrival of this block's registers to the pin, so a neighbour
 whose registers are clocked at the same arrival has the whole outside delay for its
 clock-to-output and the wire. Sign-off's port skew, which compares the clock
-arrival at the port registers with that mean, read 16.4 ps on pd-4.
+arrival at the port registers with that mean, read 15.6 ps in the released run.
 
 .. list-table:: Port budgets, func mode
    :header-rows: 1
@@ -344,7 +373,7 @@ The chains are stitched by placement, so their order, their lengths within one f
 and their polarity can change with each layout. The project's scan check reads them
 from the final layout and shifts a pattern through every chain in simulation.
 
-.. list-table:: Scan chains (scan check, pd-3)
+.. list-table:: Scan chains (scan check, released run)
    :header-rows: 1
    :widths: 25 25 25 25
 

@@ -20,6 +20,8 @@ pd-4            a336896    GDS          +32.6 s 0         +6.9 s    6      0 / 0
 grt-adjust      4bfa43c    GDS          \-      \-        \-        0      0 / \-           \-
 sign-off        4bfa43c    sign-off     +25.0 s 0         +6.7 s    0      0 / 0            7,259 um2, 58.0%
 sign-off        64d3ce3    sign-off     +25.0 s 0         +6.7 s    0      0 / 0            7,259 um2, 58.0%
+sign-off        75ce19d    sign-off     +25.0 s 0         +6.7 s    0      0 / 0            7,259 um2, 58.0%
+release 1.0     1beb08f    sign-off     +25.0 s 0         +6.7 s    0      0 / 0            7,259 um2, 58.0%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
 ``s`` marks sign-off's figures. pd-2 to pd-4 ran on the working tree that became commit a336896;
@@ -36,5 +38,8 @@ Records
 - ``global_route.rst``: the global-route capacity on the strap layers (pd-4 against ``grt-adjust``).
 - ``equivalence.rst``: the equivalence proofs of the placed and routed netlists.
 - ``checks.rst``: the bad input on which each of the project's checks was seen to fail.
-- ``signoff.rst``: the sign-off runs of commits 4bfa43c and 64d3ce3.
-- ``signoff.csv``: that run's main figures, which later sign-off runs are held to (2%).
+- ``signoff.rst``: the sign-off runs of commits 4bfa43c, 64d3ce3 and 75ce19d.
+- ``signoff.csv``: the recorded main figures, which later sign-off runs are held to (2%),
+  written by the run of commit 4bfa43c and again, unchanged, by that of 75ce19d.
+- ``release.rst``: the release run of commit 1beb08f under the release bars, with its worst
+  paths and what it did not check.

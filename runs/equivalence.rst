@@ -20,6 +20,9 @@ placed (``3_place``)            equivalent 9 s
 routed (``6_final``)            equivalent 10 s
 =============================== ========== ===========
 
+The routed netlist of the release run (commit 1beb08f, ``make equiv-final`` with 8 threads in
+its build folder) was proved equal in 11 s.
+
 Synthesis, floorplan and placement from an empty build folder took 29 s before the placed proof,
 and the whole ``make equiv-place`` step took 10 s after it.
 

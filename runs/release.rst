@@ -95,8 +95,11 @@ check settled by random simulation alone.
 Not checked
 -----------
 
-- Sign-off's DRC drew 48 of the die's 240 windows of 10 um. The other 192 windows were not
-  checked by any deck; the router's own checker found no violation on the whole die.
+- Sign-off's DRC drew 48 of the die's 240 windows of 10 um. After the release run, eleven more
+  draws on the released GDS (``signoff run signoff/rce.toml --only drc --seed N`` for seeds 2 to
+  12, 6 or 7 threads, 5 to 7 minutes each) all passed with no violation. The draws overlap, and
+  the number of distinct windows that they cover together was not counted, so some windows may
+  still be unchecked by any deck. The router's own checker found no violation on the whole die.
 - The SRAMs are fakeram abstracts with typical-only timing and power. Every path through an SRAM,
   the SRAM power and the IR drop are estimates, and the GDS holds the SRAM cells empty.
 - One set of RC rules serves all three corners, so the three hand-off SPEFs are the same file.

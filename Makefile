@@ -57,7 +57,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   DONT_USE_CELLS='$(DONT_USE)' FILL_CELLS='$(FILL)'
 
-.PHONY: synth floorplan place cts grt route final handoff handoff-reports signoff signoff-timing project-checks check-floorplan picture layout-picture timing-place clean FORCE
+.PHONY: synth floorplan place cts grt route final hold-breakdown handoff handoff-reports signoff signoff-timing project-checks check-floorplan picture layout-picture timing-place clean FORCE
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -177,6 +177,21 @@ layout-picture: final
 	DEF=$(abspath $(FINAL_DIR))/$(TOP).def LEFS='$(LEFS)' IMAGE=$(abspath $(BUILD))/layout.png RESOLUTION=0.2 \
 	LAYERS='M4 M5 M6 M7 M9' QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 	convert $(BUILD)/layout.png -resize 720x -quality 80 doc/layout.jpg
+
+# hold need by class: each endpoint's hold slack at the fast corner before repair, and the hold
+# buffers of the finished layout by the endpoints that they serve; it reads the databases that
+# stand in the build folder and builds nothing (HOLD_PRE_DB names another database before repair)
+FAST_LIBS = $(call corner_libs,FF) $(MACRO_LIBS)
+HOLD_PRE_DB ?= $(RESULTS)/4_1_before_repair.odb
+HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/cts.mk)
+hold-breakdown:
+	mkdir -p $(BUILD)/reports
+	PRE_DB=$(HOLD_PRE_DB) FAST_LIBS='$(FAST_LIBS)' SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ENDPOINTS=$(BUILD)/reports/hold_endpoints.tsv $(PNR_CMD) scripts/hold_breakdown.tcl
+	FINAL_DB=$(RESULTS)/6_final.odb FAST_LIBS='$(FAST_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  BUFFERS=$(BUILD)/reports/hold_buffers.tsv $(PNR_CMD) scripts/hold_breakdown.tcl
+	set -o pipefail; python3 scripts/hold_breakdown.py $(BUILD)/reports/hold_endpoints.tsv $(BUILD)/reports/hold_buffers.tsv \
+	  $(HOLD_MARGIN) | tee $(BUILD)/reports/hold_breakdown.rst
 
 check-floorplan: place
 	FLOW_CONFIG=flow/config.mk LEFS='$(LEFS)' DEF=$(BUILD)/floorplan.def STAGE=floorplan \

@@ -33,6 +33,9 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/taps.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+# the strip along each SRAM pin edge holds one delay cell per input (flow/macros.tcl)
+export HOLD_STRIP_CELL = HB1xp67_ASAP7_75t_L
+export HOLD_CELLS_PER_SRAM_INPUT = 1
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MIN_ROUTING_LAYER = M2

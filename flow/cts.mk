@@ -13,6 +13,17 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/repair.tcl
 export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
+export PROJECT_FLOW_DIR = $(PROJECT_DIR)/flow
+# each SRAM gate drives its SRAM's clock pin without the tree's buffer, sized up, while the SRAM
+# stays within the skew budget of the latest register and the tree's slew aim at the slow corner
+# (flow/sram_clock.tcl)
+export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
+export SRAM_CLOCK_SKEW_PS = 55
+export SRAM_CLOCK_MAX_SLEW_PS = 50
+# delay cells for hold repair alone (flow/hold_cells.tcl)
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# the repair after global routing takes the hold cells too
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_repair.tcl
 
 # reports
 # sign-off judges the layout, so the stages skip their own metrics

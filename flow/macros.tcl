@@ -25,18 +25,20 @@ proc size {inst} {
   list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
-# hold buffer strip
-# the fakeram inputs need about 50 ps of hold at every corner, some five buffers each, which
-# are placed at half density along the pin edge
-set hold_buffer [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)]
-set hold_buffer_area [expr {double([$hold_buffer getWidth]) * [$hold_buffer getHeight] / $dbu / $dbu}]
-proc hold_width {inst buffer_area} {
+# hold cell strip
+# the fakeram inputs need 50 ps of hold at every corner; with each SRAM clocked ahead of its
+# registers (flow/sram_clock.tcl) and delay cells for hold, the worst SRAM pin group needs under
+# one cell for five inputs, so the strip along the pin edge is sized for HOLD_CELLS_PER_SRAM_INPUT
+# cells of HOLD_STRIP_CELL for each input, at half density
+set hold_cell [[ord::get_db] findMaster $::env(HOLD_STRIP_CELL)]
+set hold_cell_area [expr {double([$hold_cell getWidth]) * [$hold_cell getHeight] / $dbu / $dbu}]
+proc hold_width {inst cell_area} {
   set inputs 0
   foreach term [[$inst getMaster] getMTerms] {
     if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} { incr inputs }
   }
   lassign [size $inst] width height
-  expr {5 * $inputs * $buffer_area / 0.5 / $height}
+  expr {$::env(HOLD_CELLS_PER_SRAM_INPUT) * $inputs * $cell_area / 0.5 / $height}
 }
 
 # channels
@@ -49,7 +51,7 @@ set loader_channel $tap_reach
 set pair_channel 0.0
 foreach name {fakeram_256x64 fakeram7_256x34 fakeram_256x128} {
   foreach inst [srams $name] {
-    set need [expr {$least_tapped_row + 2 * $::env(MACRO_ROWS_HALO_X) + [hold_width $inst $hold_buffer_area]}]
+    set need [expr {$least_tapped_row + 2 * $::env(MACRO_ROWS_HALO_X) + [hold_width $inst $hold_cell_area]}]
     set pair_channel [expr {max($pair_channel, ceil($need))}]
   }
 }
@@ -81,14 +83,14 @@ foreach inst [lreverse [srams fakeram_256x128]] {
   set x [expr {$x - $pair_channel}]
 }
 
-# hold buffer strips
+# hold cell strips
 # a soft blockage along each pin edge keeps the placer's logic out and leaves the room to hold
 # repair, which may still place there
 set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set strip [expr {round([hold_width $inst $hold_buffer_area] * $dbu)}]
+  set strip [expr {round([hold_width $inst $hold_cell_area] * $dbu)}]
   if {[$inst getOrient] eq "MY"} {
     set strip_left [expr {[$box xMax] + $halo}]
   } else {

@@ -5,6 +5,9 @@ SYNTH_CMD = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 # place and route
 PNR_EXE ?= $(shell command -v laypnr)
 PNR_CMD = $(PNR_EXE) -no_splash -exit
+# laypnr's hold repair also pads ends that already meet the hold margin unless told not to;
+# flow/hold_cells.tcl adds these options to each hold step
+export HOLD_REPAIR_ARGS = -hold_missed_only
 
 # simulation
 SIM_EXE ?= poppy

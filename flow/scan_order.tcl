@@ -17,7 +17,10 @@ proc scan_order_centre {inst} {
 
 # the clock arrival at the slow corner, for the count of hops that capture later than they launch
 proc scan_order_arrival {iterm} {
-  get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} { utl::error FLW 914 "Scan order: the timer has no pin $name" }
+  get_property $pin arrival_max_rise
 }
 
 # the output net of a clock tree cell, or NULL for a sink

@@ -27,8 +27,16 @@ proc sram_clock_driver {net} {
   return NULL
 }
 
+# the timer's pin of an instance
+proc sram_clock_timer_pin {inst pin_name} {
+  set name "[$inst getName]/$pin_name"
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} { utl::error FLW 923 "SRAM clock: the timer has no pin $name" }
+  return $pin
+}
+
 proc sram_clock_pin {inst} {
-  sta::db_to_sta_pin [$inst findITerm clk]
+  sram_clock_timer_pin $inst clk
 }
 
 set srams {}
@@ -40,7 +48,7 @@ foreach inst [$block getInsts] {
   } elseif {[$master isSequential]} {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin ne "NULL"} {
-      set latest [expr {max($latest, [get_property [sta::db_to_sta_pin $clock_pin] arrival_max_rise])}]
+      set latest [expr {max($latest, [get_property [sram_clock_timer_pin $inst CLK] arrival_max_rise])}]
     }
   }
 }

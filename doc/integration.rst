@@ -369,8 +369,9 @@ and ``scan_out[8:0]``. Chains 0 to 7 are on ``clk`` and chain 8 is on ``pclk``, 
 chain needs a lockup latch. In shift mode both clocks run at 10 ns with ``scan_en``
 high, which also opens every clock gate. In func mode ``scan_en`` must be held low.
 
-The chains are stitched by placement, so their order, their lengths within one flop
-and their polarity can change with each layout. The project's scan check reads them
+The chains are stitched in the order of the built clock tree (see the specification's
+scan section), so their membership, their order, their lengths within one flop and
+their polarity can change with each layout. The project's scan check reads them
 from the final layout and shifts a pattern through every chain in simulation.
 
 .. list-table:: Scan chains (scan check, released run)

@@ -193,8 +193,9 @@ fill and, for Cf, by the blend unit. The reconstructed points are written by the
 loader and read by the reconstructed window fill. The results are written by slot
 retirement and read by the blend unit.
 
-All macros are single-port and clocked from ``clk`` through their own ICGx4 gate,
-which opens only for a read or a write of that macro. An idle or frozen cycle
+All macros are single-port and clocked from ``clk`` through their own gate (ICGx4 in
+the RTL, sized up to ICGx8DC in the layout, see Clock tree), which opens only for a read
+or a write of that macro. An idle or frozen cycle
 therefore costs no macro clock power. A wrapper never receives a read and a write in
 one cycle. Where a window fill and the loader want one bank in the same cycle, the
 read goes first and the loader keeps its word in its write stage for a cycle.
@@ -500,7 +501,7 @@ its test enable on ``scan_en`` and a drive parameter).
      - ICGx1
      - the group's own enable and not stall, or rst
    * - SRAM gate
-     - ICGx4, on the ungated clock
+     - ICGx4 (ICGx8DC in the layout), on the ungated clock
      - read or write of that macro
    * - skid and capture gates
      - ICGx1, on the ungated clock (the output skid, the SRAM read capture) or on the
@@ -694,9 +695,17 @@ the clock while ``scan_en`` is high.
 
 The design has full scan with nine chains. Every flop is swapped for its scan twin
 after the floorplan, and the chains are stitched by placement location after global
-placement. Chains 0 to 7 hold the flops on clk in eight column groups from west to
-east and are balanced to within one flop. Chain 8 holds the flops on pclk. Because
-each chain is on one clock, no lockup latch is needed. No chain ends on the first
+placement, so that the placer sees them: chains 0 to 7 hold the flops on clk in eight
+column groups from west to east. Once the clock tree stands, the chains are stitched
+again in the tree's own order: every scan flop is visited depth first from the clock
+port, the flops on one leaf net nearest first and the branches of one driver nearest
+first, and the flops on clk are cut into eight chains of equal length in that order.
+Consecutive flops then share a leaf net or the nearest branch, so a hop from one QN to
+the next SI sees almost no clock path that the two flops do not share, and the 5%
+derate on such a path no longer costs the hop its hold slack (in release 1.0, stitched
+by location only, 3,823 of 8,756 hops needed hold repair). The chains are balanced to
+within one flop. Chain 8 holds the flops on pclk. Because each chain is on one clock,
+no lockup latch is needed. No chain ends on the first
 stage of a synchronizer. Each scan port has a buffer of its own at the core edge
 next to its pin. The ASAP7 scan flop has an inverting output, so a chain inverts
 when the inversions along it are odd in number, and the scan shift simulation
@@ -789,18 +798,18 @@ two halos and the inner macro's hold strip.
    * - originals, fakeram_256x64
      - north-west, flush with the north edge
      - MY
-     - (30.00, 72.48), (64.72, 72.48)
-     - 18.0
+     - (30.00, 72.48), (63.72, 72.48)
+     - 17.0
    * - reconstructed, fakeram7_256x34
      - south-west, flush with the south edge
      - MY
-     - (30.00, 0), (56.93, 0)
-     - 18.0
+     - (30.00, 0), (55.93, 0)
+     - 17.0
    * - results, fakeram_256x128
      - north-east, bank 1 flush with the north and east edges
      - R0
-     - (134.32, 30.48), (169.04, 30.48)
-     - 18.0
+     - (135.32, 30.48), (169.04, 30.48)
+     - 17.0
 
 The die coordinates are 2.16 um larger in x and y. The originals and reconstructed
 pairs face east towards the search arrays, and the results pair faces west towards
@@ -811,10 +820,14 @@ the loader and the paths to the centre, and 30.48 um of rows lie below the resul
 pair.
 
 Each macro keeps a 1 um halo, in which rows are cut and taps end. Along each pin edge
-a soft placement blockage reserves a hold strip for five BUFx2 buffers per macro
-input at 50% density (1.28 um for fakeram_256x64, 0.76 um for fakeram7_256x34 and
-1.20 um for fakeram_256x128). The placer keeps its logic out of the strip and hold
-repair may still use it. Routing passes over the macros on M5 to M7.
+a soft placement blockage reserves a hold strip for one HB1xp67 delay cell per macro
+input at 50% density (0.21 um for fakeram_256x64, 0.12 um for fakeram7_256x34 and
+0.19 um for fakeram_256x128). The strip follows from the hold need: with each SRAM
+driven by its own gate and the delay cells allowed for hold repair, the worst SRAM pin
+group of the flow's first build needed 0.8 cells per input and all six SRAMs 415 cells
+for 512 inputs (run record Hold cell recovery for release 1.1). Release 1.0 reserved
+five BUFx2 per input (0.76 to 1.28 um), when its SRAM inputs took 568 buffers. The
+placer keeps its logic out of the strip and hold repair may still use it. Routing passes over the macros on M5 to M7.
 
 Pins
 ----
@@ -940,6 +953,18 @@ clock pins were taken off for the tree and put back after it. The SRAMs were the
 clocked 66 ps after the register mean, with 362 ps of insertion at the SRAMs, because
 each gate's own delay came on top of a leaf arrival.
 
+Balanced with the registers, an SRAM samples its inputs as late as the registers that
+launch them, and against the SRAMs' 50 ps hold time its data pins then sit a few ps
+either side of zero hold slack at FF. The SRAM inputs have over 300 ps of setup slack
+at SS and the SRAM outputs over 600 ps, so once the tree is built the buffer that the
+tree builder put between each SRAM gate and its pin is taken out and the gate is sized
+up to ICGx8DC, which drives the 25 fF pin itself. The SRAMs then sample 14 to 16 ps
+earlier at SS. The step is taken back for an SRAM whose pin would see a slower edge
+than the tree's 50 ps aim at SS, or which would come more than 55 ps ahead of the
+latest register. Moving the gates' inputs up the tree instead gained more, but each
+upper net gained a gate and its wire, and its edge at TT reached 74.5 ps against the
+60 ps limit.
+
 .. list-table:: Clock tree figures of clk
    :header-rows: 1
    :widths: 44 14 21 21
@@ -1051,10 +1076,17 @@ Drivers are BUFx2_ASAP7_75t_R, and loads are 4 fF, 8 fF on the color stream.
        is registered before any lane logic
 
 The fakeram inputs need 50 ps of setup and 50 ps of hold in their typical view,
-which stands for all corners. Hold repair therefore buffers every macro input, and
-also the scan SI pins, whose paths from the previous flop are short. The final DEF of
-pd-4 holds 6,387 hold buffers (7,224 on pd-3), most of them on these two kinds of
-endpoint.
+which stands for all corners. In release 1.0, hold repair buffered most macro inputs,
+and also the scan SI pins, whose hops from the previous flop crossed between branches of
+the clock tree: its routed layout held 6,396 hold buffers, 4,756 of them on scan inputs
+and 568 on SRAM inputs (run record Hold buffers of release 1.0). The flow now stitches
+the scan chains in clock tree order, clocks each SRAM from its own gate without a
+buffer between, and lets hold repair use the library's delay cells HB1xp67 to HB4xp67
+(LVT, 11 to 30 ps at FF), which stay out of synthesis, the clock tree, design repair and
+setup repair. Hold is repaired after the tree and again after global routing, each time
+after setup and only at the ends below the 10 ps margin; the margin covers the up to
+5.7 ps that an end lost from the global-route estimate to its extracted wires and leaves
+about 6 ps of hold at sign-off for the top level's flat timing.
 
 LVT is the base library. SLVT may be used on at most 25% of the cells, for the
 product's leakage budget, and is counted by the project's Vt check, which read 5.47%

@@ -89,7 +89,8 @@ What it says
   gives the hop a median skew of 13.1 ps against it. Timed with that skew taken out, 1 of the
   8,756 hops would be below the margin: the hops' own delay is enough, and the need comes from
   the order of the chains alone.
-- The SRAM inputs take 546 buffers for 390 endpoints below the margin. The SRAMs' gates were
+- The SRAM inputs take 568 buffers for 390 endpoints below the margin (506 of them sit before
+  the fork of a write-data or address bit that feeds both banks). The SRAMs' gates were
   balanced with the registers, so each SRAM captures at 159 to 168 ps while the registers that
   feed it launch at about 144 ps; against the SRAMs' 50 ps hold time this leaves the data pins
   a few ps either side of zero. The address and write-enable pins have more delay in front of

@@ -57,7 +57,8 @@ hold slack, func SS / TT / FF               +21.2 / +13.6 / +6.7 ps
 setup slack, shift SS                       +171.4 ps
 clock arrival at the registers, SS          clk 250.3 ps mean, 235.9 to 270.0 ps; pclk 86.9 ps
 clock skew and port skew (sign-off)         23.9 ps, 15.6 ps
-clock-pin slew at TT                        35.5 ps at registers, 55.8 ps at the slowest tree pin
+clock-pin slew                              35.5 ps at registers (sign-off); slowest tree pin
+                                            47.8 ps at TT, 55.8 ps at SS (clock check)
 synthesized / placed cells                  40,141 / 48,440
 utilization, floorplan / final              54.24% / 57.97%
 wire length, vias                           238,202 um, 411,652

@@ -156,7 +156,9 @@ mutants). Where a survivor touches a fix, the status says so.
      - the utilization check on the floorplan and the routed design
      - fix built differently: the outline sums the synthesized cells without hold
        buffers (54.24%), and strips along the pin edges reserve their room. pd-4
-       placed 6,387 hold buffers at 58.0%.
+       placed 6,387 hold buffers at 58.0%. Release 1.1 stitches the scan chains in
+       clock tree order, clocks each SRAM from its own gate and repairs hold with
+       delay cells: 1,138 hold cells, 415 of them on the SRAM inputs, at 55.9%.
    * - R14
      - When a advances, the new head a + 1 is the old a + 2, which had no source.
      - minor

@@ -10,8 +10,9 @@ attribute coder on its east side. The function is given in the Perlis-RCE
 specification and the ports and registers in the Perlis-RCE interface. These notes
 give what the encoder's top level needs to place, connect, time and power the block.
 Figures name the run that produced them. The released run is the release run of
-commit 1beb08f (run record Release 1.0), whose ``build/handoff`` holds the views
-described here.
+commit 9947449 (run record Release 1.1), whose ``build/handoff`` holds the views
+described here. Release 1.0 (commit 1beb08f) had the same ports, constraints and
+outline; its views differ in the layout and in the figures below.
 
 Hand-off views
 ==============
@@ -64,10 +65,12 @@ the kit's libraries.
 
 The hand-off check times ``rce.v`` with each SPEF and constraint file in plain OpenSTA
 and requires every worst setup and hold slack to equal sign-off's to 1 fs, or to
-within 1 ps where a port path comes within 1 ps of the worst. In the released run ten
-of the twelve figures were equal, and func setup read 0.59 ps lower at TT and 0.38 ps
-lower at FF, on the ``m_color_tready`` input path. Sign-off chose the reference
-register per corner, and one file per mode can hold only one.
+within 1 ps where a port path comes within 1 ps of the worst. In the released run five
+of the twelve figures were equal (setup at SS in func mode and at every corner in shift
+mode), and the other seven were port paths within 0.19 ps: hold at each corner in
+both modes, whose worst path now starts at ``scan_in[6]``, and func setup at TT and FF.
+Sign-off chose the reference register per corner, and one file per mode can hold only
+one.
 
 The kit's clock gates pass CLK to GCLK only under the condition ``(ENA) + (!ENA * SE)``.
 With ``scan_en`` held high the timer then clocks no register behind a gate, and shift
@@ -102,22 +105,24 @@ agree to 0.01 ps, so the table gives the func models.
      - input hold
      - clock to output
    * - slow
-     - -12.1 to +0.2
-     - -5.3 to +1.1
-     - -0.6 to +0.3
+     - -12.0 to +0.1
+     - -5.3 to +0.1
+     - -0.9 to +0.1
    * - typical
-     - -8.8 to +0.2
-     - -3.5 to +1.2
-     - -0.6 to +0.3
+     - -8.5 to +0.2
+     - -3.5 to +0.1
+     - -0.6 to +0.2
    * - fast
-     - -7.6 to +0.2
-     - -3.0 to +1.4
-     - -0.5 to +0.3
+     - -6.7 to +0.2
+     - -2.8 to +0.1
+     - -0.7 to +0.3
 
 The widest differences are on the falling arcs of ``m_color_tready``, an input that
 reaches many registers, and on the hold arc of ``apb_psel``. Their cause was not
-found. The slow func model gives 365.2 ps from ``clk`` to ``m_color_tvalid`` at its
-smallest slew and load, with a mean insertion delay of 250.3 ps inside the block. The models give ``rst_n`` and ``presetn`` setup and hold
+found. The slow func model gives 386.4 ps from ``clk`` to ``m_color_tvalid`` at its
+smallest slew and load (365.2 ps in release 1.0, whose register ``rst_out`` stood
+20 to 22 um from its loads against 27 to 30 um now), with a mean insertion delay of
+253.9 ps inside the block. The models give ``rst_n`` and ``presetn`` setup and hold
 arcs to both clocks, because the model writer leaves out exceptions with ``-to``. These
 arcs have no meaning: the top level must time both pins as asynchronous inputs, with
 the block's 943 ps maximum delay to the synchronizers or a false path.
@@ -135,7 +140,7 @@ SRAM cells in the GDS
 The kit's fakeram memories have an abstract and a Liberty view only, so the block's GDS
 holds the three SRAM cells as empty cells, each placed twice by the top cell ``rce``.
 
-.. list-table:: SRAM instances (routed DEF)
+.. list-table:: SRAM instances (routed DEF, released run)
    :header-rows: 1
    :widths: 22 16 34 18 10
 
@@ -152,7 +157,7 @@ holds the three SRAM cells as empty cells, each placed twice by the top cell ``r
    * - fakeram_256x64
      - 16.72 x 42.00
      - g_bank[1].u_orig_ram.u_ram
-     - 66.88, 74.64
+     - 65.88, 74.64
      - FN
    * - fakeram7_256x34
      - 8.93 x 42.00
@@ -162,12 +167,12 @@ holds the three SRAM cells as empty cells, each placed twice by the top cell ``r
    * - fakeram7_256x34
      - 8.93 x 42.00
      - g_bank[1].u_recon_ram.u_ram
-     - 59.09, 2.16
+     - 58.09, 2.16
      - FN
    * - fakeram_256x128
      - 16.72 x 84.00
      - g_bank[0].u_result_ram.u_ram
-     - 136.48, 32.64
+     - 137.48, 32.64
      - N
    * - fakeram_256x128
      - 16.72 x 84.00
@@ -258,14 +263,14 @@ pin. End-of-line and wide-metal spacing and track alignment are not checked, and
 top-level route has read the abstract.
 
 Static IR drop must stay within 3% of 0.7 V (21 mV) per rail at TT, and the drops of
-the block and the top level add. Sign-off read 5.50 mV (0.79%) inside the block in the
-released run, with ideal supplies at the M9 pins, the power of the workload's busy window
-and 2.0 mW added to each macro. The top level's grid may therefore drop
-at most 2.2% (15.5 mV) to the block's M9 pins at that load, unless the encoder's
-budget shares the 3% out otherwise. The block draws 31.8 mW at TT in the workload's
-busy window (sign-off power, released run), of which 20.8 mW is macro power (the macros'
-Liberty power and 2.0 mW each). In the idle run its standard cells draw 0.747 mW and
-its macros 0.773 mW (power ratio check, released run).
+the block and the top level add. Sign-off read 7.09 mV (1.01%) inside the block in the
+released run (5.50 mV in release 1.0), with ideal supplies at the M9 pins, the power of
+the workload's busy window and 2.0 mW added to each macro. The top level's grid may
+therefore drop at most 1.9% (13.9 mV) to the block's M9 pins at that load, unless the
+encoder's budget shares the 3% out otherwise. The block draws 31.6 mW at TT in the
+workload's busy window (sign-off power, released run), of which 20.8 mW is macro power
+(the macros' Liberty power and 2.0 mW each). In the idle run its standard cells draw
+0.747 mW and its macros 0.773 mW (power ratio check, released run).
 
 Clocks
 ======
@@ -273,7 +278,9 @@ Clocks
 ``clk`` enters at the centre of the south edge on M5 and ``pclk`` west of it. Inside
 the block the tree is balanced to the registers and to the SRAM clock pins, and the
 requirement on the block is at most 350 ps of insertion delay and 80 ps of skew at
-every corner. The top level balances the encoder's engines against these figures.
+every corner. The SRAM pins are the earliest sinks on purpose: each SRAM gate drives its
+pin without a buffer between, so the SRAMs sample their inputs ahead of the registers
+that launch them. The top level balances the encoder's engines against these figures.
 
 .. list-table:: Clock arrival inside the block
    :header-rows: 1
@@ -284,17 +291,17 @@ every corner. The top level balances the encoder's engines against these figures
      - TT
      - FF
    * - clk, mean arrival at the registers (sign-off, released run)
-     - 250.3 ps
-     - 185.1 ps
-     - 149.0 ps
-   * - clk, earliest to latest arrival (clock check, released run)
-     - 235.9 to 270.0 ps
-     - 175.0 to 200.5 ps
-     - 140.6 to 162.0 ps
+     - 253.9 ps
+     - 188.2 ps
+     - 151.6 ps
+   * - clk, earliest to latest arrival, SRAM pins included (clock check, released run)
+     - 228.8 to 272.6 ps
+     - 168.8 to 201.5 ps
+     - 135.0 to 162.0 ps
    * - pclk, mean arrival at the registers (sign-off, released run)
-     - 86.9 ps
-     - 62.9 ps
-     - 49.6 ps
+     - 87.2 ps
+     - 63.3 ps
+     - 49.9 ps
 
 The clock pins see the input slew that the top level's tree gives them. The block was
 timed with a BUFx2_ASAP7_75t_R driving every port, ``clk`` and ``pclk`` included.
@@ -307,7 +314,7 @@ from the clock pin. The neighbour's share is the outside delay below. It runs fr
 the edge at the mean arrival of this block's registers to the pin, so a neighbour
 whose registers are clocked at the same arrival has the whole outside delay for its
 clock-to-output and the wire. Sign-off's port skew, which compares the clock
-arrival at the port registers with that mean, read 15.6 ps in the released run.
+arrival at the port registers with that mean, read 10.8 ps in the released run.
 
 .. list-table:: Port budgets, func mode
    :header-rows: 1

@@ -712,7 +712,7 @@ when the inversions along it are odd in number, and the scan shift simulation
 accounts for it. ``scan_out`` is tied low in the RTL and connected by the scan
 stitching.
 
-.. list-table:: Scan chains on the routed netlist (scan check, pd-3)
+.. list-table:: Scan chains on the routed netlist (scan check, pd-3 and release 1.1)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -770,7 +770,7 @@ from the aspect ratio.
 On the row and site grid this gives a core of 185.76 × 114.48 um (3,440 sites by 424
 rows) and a die of 190.08 × 118.80 um, at 54.25% utilization. The utilization check
 reads 54.24% on the floorplan and 58.24% on the routed design of pd-3 (58.0% on
-pd-4). The hold buffers on the SRAM inputs are not in the outline's sum. They are
+pd-4, 55.9% on release 1.1, with 1,138 hold cells in place of 6,396). The hold buffers on the SRAM inputs are not in the outline's sum. They are
 placed in the strips and channels reserved for them below, and with the clock tree and
 the other repair buffers they raise the utilization after placement. Data flows from
 west to east.
@@ -967,35 +967,50 @@ upper net gained a gate and its wire, and its edge at TT reached 74.5 ps against
 
 .. list-table:: Clock tree figures of clk
    :header-rows: 1
-   :widths: 44 14 21 21
+   :widths: 36 10 18 18 18
 
    * - figure
      - limit
      - pd-3 (slew target 60 ps)
      - pd-4 (slew target 50 ps)
+     - release 1.1 (slew target 50 ps, SRAM gates direct)
    * - arrival at SS, earliest to latest (clock check)
      - 350
      - 242.5 to 274.7 ps
      - 235.9 to 269.7 ps
+     - 228.8 to 272.6 ps
    * - mean arrival at the registers, SS (sign-off)
      - 
      - 253.8 ps
      - 250.1 ps
+     - 253.9 ps
    * - skew (sign-off)
      - 80
      - 23.6 ps
      - 25.0 ps
+     - 18.4 ps
+   * - skew with the SRAM pins (clock check, SS)
+     - 80
+     - 
+     - 
+     - 43.8 ps
    * - slowest pin of the tree at TT (clock check)
      - 60
      - 59.2 ps
      - 48.5 ps
+     - 58.2 ps
    * - register clock slew at TT (sign-off)
      - 
      - 42.0 ps
      - 34.0 ps
+     - 32.4 ps
 
-pd-4 carries the flow's present tree settings. Its tree has 627 clock buffers. The
-margin to the insertion limit is 80 ps at SS.
+pd-4 carried the tree settings that release 1.1 still uses; its tree had 627 clock
+buffers, and the margin to the insertion limit was 80 ps at SS. In release 1.1 the SRAM
+pins are the earliest sinks on purpose, so the clock check's skew, which counts them,
+grew to 43.8 ps while sign-off's, at the registers, fell to 18.4 ps. Its slowest tree pin
+at TT is the input of a trunk buffer on a net that the tree builder loaded with five
+BUFx12f and two gates; it is within the limit by 1.8 ps.
 
 Timing budgets
 ==============
@@ -1090,8 +1105,8 @@ about 6 ps of hold at sign-off for the top level's flat timing.
 
 LVT is the base library. SLVT may be used on at most 25% of the cells, for the
 product's leakage budget, and is counted by the project's Vt check, which read 5.47%
-(2,693 of 49,273 cells) on the routed netlist of pd-3. SLVT leakage also counts in the
-idle power ratio.
+(2,693 of 49,273 cells) on the routed netlist of pd-3 and 8.33% (3,600 of 43,204) on
+release 1.1. SLVT leakage also counts in the idle power ratio.
 
 The block is one flat level. Flat timing across a hierarchy therefore does not apply,
 and sign-off times the block as it stands.

@@ -22,9 +22,20 @@ sign-off        4bfa43c    sign-off     +25.0 s 0         +6.7 s    0      0 / 0
 sign-off        64d3ce3    sign-off     +25.0 s 0         +6.7 s    0      0 / 0            7,259 um2, 58.0%
 sign-off        75ce19d    sign-off     +25.0 s 0         +6.7 s    0      0 / 0            7,259 um2, 58.0%
 release 1.0     1beb08f    sign-off     +25.0 s 0         +6.7 s    0      0 / 0            7,259 um2, 58.0%
+hold a1         (7be2efc)  GDS          \-      \-        \-        \-     0 / \-           \-
+hold a2         (7be2efc)  GDS          \-      \-        \-        1      0 / \-           \-
+hold a3         (7be2efc)  GDS          \-      \-        \-        1      0 / \-           \-
+hold a4         (7be2efc)  GDS          \-      \-        \-        \-     0 / \-           \-
+hold a5         (7be2efc)  GDS          +29.1 s 0         +3.6 s    0      0 / \-           \-
+hold a6         7be2efc    GDS          +28.9 s 0         +6.1 s    0      0 / \-           \-
+sign-off        7be2efc    sign-off     +28.9 s 0         +6.1 s    0      0 / 0            6,825 um2, 55.9%
+release 1.1     9947449    sign-off     +28.9 s 0         +6.1 s    0      0 / 0            6,825 um2, 55.9%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
-``s`` marks sign-off's figures. pd-2 to pd-4 ran on the working tree that became commit a336896;
+``s`` marks sign-off's figures. The ``hold`` runs a1 to a5 ran on working trees that led to
+commit 7be2efc (bracketed), a6 on its content; a5 and a6 were timed by ``make signoff-timing``
+(slack, electrical and clocks only), and a1 to a4 were not timed at 8 threads. Their hold cells
+and what each tried are in ``hold_recovery.rst``. pd-2 to pd-4 ran on the working tree that became commit a336896;
 pd-4 holds the tree's slew bound at 50 ps and the blanket global-route adjustment, whose six
 overflowing M6 edges led to the adjustment of commit 4bfa43c. The ``grt-adjust`` run checked that
 adjustment through global and detailed routing only.
@@ -40,6 +51,12 @@ Records
 - ``checks.rst``: the bad input on which each of the project's checks was seen to fail.
 - ``signoff.rst``: the sign-off runs of commits 4bfa43c, 64d3ce3 and 75ce19d.
 - ``signoff.csv``: the recorded main figures, which later sign-off runs are held to (2%),
-  written by the run of commit 4bfa43c and again, unchanged, by that of 75ce19d.
+  written by the run of commit 4bfa43c, again, unchanged, by that of 75ce19d, and for release
+  1.1 by that of 7be2efc.
 - ``release.rst``: the release run of commit 1beb08f under the release bars, with its worst
   paths and what it did not check.
+- ``hold_buffers.rst``: the 6,396 hold buffers of release 1.0 by the endpoint class that each
+  serves, with each class's slack and clock arrivals before repair.
+- ``hold_recovery.rst``: the hold recovery runs a1 to a6, the levers taken and rejected, and the
+  before-and-after table of the record run of commit 7be2efc against release 1.0.
+- ``release-1.1.rst``: the release run of commit 9947449 under the release bars.

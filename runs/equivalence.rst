@@ -21,7 +21,9 @@ routed (``6_final``)            equivalent 10 s
 =============================== ========== ===========
 
 The routed netlist of the release run (commit 1beb08f, ``make equiv-final`` with 8 threads in
-its build folder) was proved equal in 11 s.
+its build folder) was proved equal in 11 s, and that of release 1.1 (commit 9947449, the same
+way) in 10 s, with its hold delay cells, the re-stitched scan chains and the SRAM gates sized up
+to ICGx8DC.
 
 Synthesis, floorplan and placement from an empty build folder took 29 s before the placed proof,
 and the whole ``make equiv-place`` step took 10 s after it.

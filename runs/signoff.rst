@@ -119,3 +119,37 @@ Branch coverage rose from 97.5% to 98.0%, since latency_saturation reaches the l
 saturation. The mutant figures stayed at 28 of 30 and 17 of 20, with the same five survivors,
 whose outcomes are in the design review's table of surviving mutants. The release run of this
 design is in ``release.rst``.
+
+Run of commit 7be2efc
+---------------------
+
+Commit 7be2efc changed the layout flow after the clock tree for release 1.1: scan chains
+stitched again in clock tree order, each SRAM gate driving its pin without the tree's buffer and
+sized up to ICGx8DC, delay cells for hold repair alone and repair only of the ends below the
+margin, and narrower hold strips (``hold_recovery.rst``). In a fresh clone, ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` rebuilt everything from an empty build folder and recorded
+``runs/signoff.csv`` again (34 minutes in all):
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  faults       1 of 1 items passed
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    hand-off timing: equal to sign-off
+    timing models: within the tolerance
+    check-abstract: PASS
+    checks: all passed
+
+Five recorded figures changed: cell area 7,258.76 to 6,825.23 um2, hold slack 6.71 to 6.145 ps,
+power 31.833 to 31.558 mW, setup slack 25.035 to 28.924 ps and wire length 238,202 to
+230,316 um. The bench, coverage (99.2% of lines, 98.0% of branches) and the mutant figures
+(28 of 30, 17 of 20) did not change, since the RTL and the testbench did not. The release run of
+this flow is in ``release-1.1.rst``.

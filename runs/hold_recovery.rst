@@ -143,3 +143,67 @@ against 34.2 ps, since the SRAMs now come early on purpose. Both stay within the
 
 The plan's figure of at most 2,500 hold buffers is met on the first attempt, so no item is
 listed as pending.
+
+The release 1.1 layout by class
+-------------------------------
+
+``make hold-breakdown`` in the build folder of the release run of commit 9947449 (the same
+layout as the record run; slacks and arrivals in ps at FF, placement estimate before repair):
+
+::
+
+    ===================================  =========  ============  ===========  ============  ============  =============  ====  ============
+    Class                                Endpoints  Below margin  Worst slack  Median slack  Launch clock  Capture clock  Skew  Hold buffers
+    ===================================  =========  ============  ===========  ============  ============  =============  ====  ============
+    orig SRAM, bank 0, address           8          0             15.1         16.9                                             6
+    orig SRAM, bank 1, address           8          0             14.4         18.7                                             6
+    orig SRAM, bank 0, data              57         56            -3.1         3.4           147.5         163.1          4.8   53
+    orig SRAM, bank 1, data              57         0             12.9         19.3                                             55
+    orig SRAM, bank 0, write enable      1          0             22.0         22.0                                             2
+    orig SRAM, bank 1, write enable      1          0             37.5         37.5                                             0
+    recon SRAM, bank 0, address          8          6             -0.1         7.7           144.5         170.2          19.1  8
+    recon SRAM, bank 1, address          8          2             5.0          13.8          144.5         156.5          5.4   4
+    recon SRAM, bank 0, data             33         32            -16.5        -12.3         146.7         170.2          12.7  4
+    recon SRAM, bank 1, data             33         29            2.2          6.4           146.7         156.5          -1.0  3
+    recon SRAM, bank 0, write enable     1          1             5.4          5.4           148.4         170.2          11.0  1
+    recon SRAM, bank 1, write enable     1          0             11.6         11.6                                             1
+    result SRAM, bank 0, address         8          1             9.8          11.2          148.9         155.6          0.1   7
+    result SRAM, bank 1, address         8          3             9.3          10.8          148.9         171.2          15.7  7
+    result SRAM, bank 0, data            103        60            -4.9         8.0           147.6         155.6          1.4   40
+    result SRAM, bank 1, data            103        89            -13.1        -0.5          147.5         171.2          17.1  90
+    result SRAM, bank 0, write enable    1          0             35.3         35.3                                             0
+    result SRAM, bank 1, write enable    1          0             51.7         51.7                                             0
+    orig SRAM, both banks, data                                                                                                 15
+    recon SRAM, both banks, data                                                                                                29
+    result SRAM, both banks, address                                                                                            1
+    result SRAM, both banks, data                                                                                               83
+    data input (D), from an input port   218        189           -30.6        -27.6         143.5         174.9          31.4  191
+    data input (D), from a register      8524       341           -0.2         36.9          145.5         174.7          17.7  424
+    scan input (SI), from an input port  9          5             -14.6        2.9           143.5         170.3          26.8  7
+    scan input (SI), from a register     8756       94            -5.8         17.7          145.9         173.6          9.8   97
+    clock gate ENA                       215        0             44.5         117.6                                            0
+    output port                          71         0             33.9         44.1                                             0
+    several classes                                                                                                             4
+    total                                18233      908                                                                         1138
+    ===================================  =========  ============  ===========  ============  ============  =============  ====  ============
+
+    Left out: 2 pins without a hold check in the buffers' fan-out, such as _70106_/SN behind hold2940.
+    Hold buffers by cell: BUFx2_ASAP7_75t_L 89, BUFx2_ASAP7_75t_SL 40, BUFx4_ASAP7_75t_L 30, HB1xp67_ASAP7_75t_L 676, HB2xp67_ASAP7_75t_L 200, HB3xp67_ASAP7_75t_L 96, HB4xp67_ASAP7_75t_L 7
+
+What is left:
+
+- Data inputs fed by a register, 424 cells. 341 of 8,524 ends were below the margin before
+  repair, at a median skew of 17.7 ps; the rest were added after global routing.
+- SRAM inputs, 415 cells. Before repair 279 SRAM pins were below the margin. Two SRAMs, the
+  reconstructed points' bank 0 and the results' bank 1, are still captured at about 170 ps at
+  FF, as late as the registers, and hold 131 of them; others, such as bank 1 of the originals
+  with no pin below the margin before repair and 55 cells in the end, fell below it after global
+  routing. A larger step of the SRAM clock, which the clock slew limit stopped here, is the
+  lever left for this class.
+- Data inputs fed by an input port, 191 cells for 189 ends: the interface budgets give these
+  paths a minimum input delay of 0 from the tree's mean arrival, and the input skid registers
+  sit about 31 ps later in the tree.
+- Scan inputs, 104 cells, 7 of them at the chain heads behind the scan input ports.
+- 159 of the 1,138 are plain buffers (BUFx2 and BUFx4, 40 of them SLVT). The setup steps, with
+  the delay cells barred, inserted 119 cells for hold while they worked (38 after the tree and
+  81 after global routing, by their logs); the hold steps inserted 833 and 186.

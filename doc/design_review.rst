@@ -13,8 +13,9 @@ The last two columns name the testbench run, check or flow run that covers the c
 and what it showed. The testbench runs passed on the RTL and, in sign-off's gate-level
 check, on the synthesized and the final netlist from three random start states and from
 all ones: ten runs in the sign-off runs of pd-3 and of commits 4bfa43c and 64d3ce3, and
-twelve, with reset_sweep and latency_saturation, in the run of commit 75ce19d and the
-release run of commit 1beb08f. The freeze check (``make freeze-check``, eleven bench runs)
+twelve, with reset_sweep and latency_saturation, in the run of commit 75ce19d, the
+release run of commit 1beb08f, and the record run of commit 7be2efc and the release run
+of commit 9947449 (release 1.1), whose layout flow differs after the clock tree. The freeze check (``make freeze-check``, eleven bench runs)
 and the four-state reset check (``make reset-xcheck``) passed on the same RTL. Mutant
 testing passed sign-off's bar in those runs at 93.3% of all mutants and 85.0% of control
 mutants, with five survivors, which the freeze check or a proof answers (see Surviving

@@ -386,7 +386,7 @@ Registers
    * - ERRORS
      - [15:0]
      - 0 (rst_n)
-     - overlength lists, wrapping at 65,536
+     - overlength lists, saturating at 65,535 (wrapping at 65,536 before release 1.2)
    * - LATENCY
      - [15:0]
      - 0 (rst_n)
@@ -413,6 +413,22 @@ Registers
 A core register is read at the clk cycle in which the core handles the request. An
 event in that same cycle (a chunk done, an overlength list) is not yet in the value
 read.
+
+.. list-table:: ERRORS by release
+   :header-rows: 1
+   :widths: 16 84
+
+   * - release
+     - ERRORS after an overlength list
+   * - 1.0, 1.1
+     - wraps at 65,536, so it reads 0 after exactly 65,536 overlength lists since the
+       last clear
+   * - 1.2
+     - saturates at 65,535 and stays there until a clear or rst_n
+
+In every release a clear sets ERRORS to 0 before an overlength list of the same clk
+cycle counts, so ERRORS reads 1 after a clear that meets an overlength list, also in
+1.2 when ERRORS stood at 65,535. CHUNKS wraps at 65,536 in every release.
 
 Resets
 ======

@@ -35,6 +35,17 @@ step freeze make BUILD="$BUILD" THREADS="$THREADS" freeze-check
 step reset_x make BUILD="$BUILD" reset-xcheck
 step formal make BUILD="$BUILD" formal
 
+# the ECO of release 1.2: the patches apply to a copy, and the patched model, proof and bench pass
+eco_config=signoff/rce-eco.toml
+if [ "$BUILD" != build ]; then
+  eco_config=$BUILD/rce-eco.toml
+  make BUILD="$BUILD" "$eco_config" > /dev/null
+fi
+step eco_patch make BUILD="$BUILD" eco-src
+step eco_model python3 -m unittest discover -s "$BUILD/eco/src/model"
+step eco_formal make BUILD="$BUILD" eco-formal
+step eco_bench signoff run "$eco_config" --only design,bench -j "$THREADS" --out "$BUILD/signoff/eco-function"
+
 # flow through global placement
 step place make BUILD="$BUILD" THREADS="$THREADS" place
 step place_checks make BUILD="$BUILD" check-place

@@ -14,9 +14,10 @@ space = $(empty) $(empty)
 comma = ,
 quoted_list = $(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))
 
-.PHONY: equiv-place equiv-final
+.PHONY: equiv-place equiv-final equiv-eco
 
-# one job, $(1) its name and $(2) the netlist
+# one job, $(1) its name, $(2) the netlist, and $(3) the RTL and $(4) the synthesis stages if not
+# the design's
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the
 # real path of the job folder and reads everything from inputs/ below it. Listing both clocks
 # needs control_rule off, which leaves pulses on clocks and resets and the crossings unchecked.
@@ -27,13 +28,13 @@ rm -rf $(EQUIV_DIR)/$(1)
 mkdir -p $(EQUIV_DIR)/$(1)/inputs
 test -s $(2) || { echo "equivalence $(1): no netlist $(2)"; exit 1; }
 test -n "$(EQUIV_CLOCKS)" || { echo "equivalence $(1): no clocks in design.json"; exit 1; }
-test -s $(SYNTH_STAGES)/hints.lec || { echo "equivalence $(1): no synthesis stages in $(SYNTH_STAGES)"; exit 1; }
+test -s $(or $(4),$(SYNTH_STAGES))/hints.lec || { echo "equivalence $(1): no synthesis stages in $(or $(4),$(SYNTH_STAGES))"; exit 1; }
 realpath -e $(EQUIV_LIBS) > /dev/null
 $(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
-  --findings $(EQUIV_DIR)/$(1)/inputs/findings.txt -o $(EQUIV_DIR)/$(1)/inputs/reference.v $(RTL_FILES)
+  --findings $(EQUIV_DIR)/$(1)/inputs/findings.txt -o $(EQUIV_DIR)/$(1)/inputs/reference.v $(or $(3),$(RTL_FILES))
 python3 scripts/strip_netlist.py --top $(TOP) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
   $(2) $(EQUIV_DIR)/$(1)/inputs/netlist.v
-cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/$(1)/inputs/stages
+cp -r $(or $(4),$(SYNTH_STAGES)) $(EQUIV_DIR)/$(1)/inputs/stages
 printf '%s\n' \
   "input_paths:" \
   "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
@@ -68,3 +69,8 @@ equiv-place: place
 
 equiv-final: synth
 	$(call equiv_job,final,$(FINAL_NETLIST))
+
+# the ECO'd netlist against the patched RTL, with the hints of the patched RTL's synthesis; those
+# of the base synthesis left the proof without a relation between the registers after 265 s
+equiv-eco: eco-synth eco
+	$(call equiv_job,eco,$(ECO_FINAL_DIR)/$(TOP).v,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)/stages)

@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
 
 REGISTER_CELLS = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$aldff", "$aldffe",
                   "$dffsr", "$dffsre", "$dlatch", "$adlatch", "$dlatchsr"}
 DESIGN_SCOPE = "rce_freeze_tb.u_bench.dut"
-GATE_SOURCE = "rtl/rce_clock_gate.sv"
-FLAG_SOURCE = "rtl/rce_stall_flags.sv"
+# file names alone, so that a patched copy of the RTL elsewhere is read the same way
+GATE_SOURCE = "rce_clock_gate.sv"
+FLAG_SOURCE = "rce_stall_flags.sv"
 FLAG_REGISTERS = ("out_held_q", "in_gap_q")
 GATE_KINDS = ("clock", "enable", "reset")
 
@@ -61,7 +63,7 @@ def read_exceptions(path, kinds=None):
 
 
 def source_file(cell):
-    return cell.get("attributes", {}).get("src", "").split(":")[0]
+    return os.path.basename(cell.get("attributes", {}).get("src", "").split(":")[0])
 
 
 def read_netlist(path):

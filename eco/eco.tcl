@@ -236,28 +236,30 @@ foreach pin $carry_pins {
 }
 global_connect
 
-# each new cell starts at the centre of the pins that it connects, and only the new cells
-# move in legalization
-foreach cell $new_cells {
+# each OR4 starts at the centre of the four registers that it reads, and the count and
+# increment cells at the centre of all sixteen, beside the adder's first stage; only the new
+# cells move in legalization
+proc centre {cells} {
   set x 0
   set y 0
-  set seen 0
-  foreach iterm [$cell getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set owner [$other getInst]
-      if {$owner ne $cell && [$owner getPlacementStatus] ne "NONE"} {
-        set box [$owner getBBox]
-        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr seen
-      }
-    }
+  foreach cell $cells {
+    set box [$cell getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  $cell setLocation [expr {$x / $seen}] [expr {$y / $seen}]
+  list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]
+}
+set registers {}
+dict for {bit net} $errors_qn {
+  dict set registers $bit [[driver $net] getInst]
+}
+foreach cell $new_cells {
+  if {[regexp {errors_zero_([0-3])$} [$cell getName] -> group]} {
+    set group_registers [lmap bit [dict keys $registers] {expr {$bit / 4 == $group ? [dict get $registers $bit] : [continue]}}]
+    $cell setLocation {*}[centre $group_registers]
+  } else {
+    $cell setLocation {*}[centre [dict values $registers]]
+  }
   $cell setPlacementStatus PLACED
 }
 set locked {}

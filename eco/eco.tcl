@@ -311,10 +311,13 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco.spef
 read_spef $::env(RESULTS_DIR)/6_0_eco.spef
 set new_pins [get_pins [lmap cell $new_cells {string cat [$cell getName] /Y}]]
+# one path for each path group comes back, so the worst is the least of them
 foreach delay {max min} {
-  set path [find_timing_paths -through $new_pins -path_delay $delay]
-  set slack [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "none"}]
-  note "worst $delay slack through the new cells: $slack"
+  set slacks [lmap path [find_timing_paths -through $new_pins -path_delay $delay] {get_property $path slack}]
+  if {![llength $slacks]} {
+    error "no $delay path through the new cells"
+  }
+  note "worst $delay slack through the new cells: [tcl::mathfunc::min {*}$slacks]"
 }
 report_checks -through $new_pins -path_delay max -format full_clock_expanded -fields {slew cap} \
   > $::env(REPORTS_DIR)/6_0_eco_setup.rpt

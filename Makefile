@@ -150,8 +150,9 @@ ECO_VIEWS = FINAL_DIR=$(ECO_FINAL_DIR) CHECK_DEF=$(ECO_FINAL_DIR)/$(TOP).def CHE
   CHECK_SPEF=$(ECO_FINAL_DIR)/$(TOP).spef BENCH_FILES='$(ECO_BENCH_FILES)'
 
 # a full sign-off starts from nothing: the base flow, the ECO, sign-off of the ECO'd layout, its
-# hand-off views, and the project's checks whatever the verdict; SIGNOFF_FLAGS=--record writes
-# the figures to runs/signoff.csv
+# hand-off views, and the project's checks whatever the verdict, with the proof of the ECO'd
+# netlist against the patched RTL and the power-up starts; SIGNOFF_FLAGS=--record writes the
+# figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
@@ -159,7 +160,8 @@ signoff:
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/full; verdict=$$?; \
 	$(MAKE) $(ECO_VIEWS) handoff handoff-reports; \
 	$(MAKE) $(ECO_VIEWS) project-checks; checks=$$?; \
-	exit $$(( verdict || checks ))
+	$(MAKE) -k equiv-eco eco-powerup; eco=$$?; \
+	exit $$(( verdict || checks || eco ))
 
 # the sign-off of release 1.1, the base layout alone, with its views in a folder of their own
 BASE_VIEWS = SIGNOFF_OUT=$(BUILD)/signoff/base HANDOFF_DIR=$(BUILD)/handoff-base CHECKS_DIR=$(BUILD)/checks-base \

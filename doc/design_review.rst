@@ -4,7 +4,8 @@ Perlis-RCE design review
 
 The plan of the block was reviewed against its requirements before design work
 began, and each finding came with a case that fails. R1 to R14 are the findings of
-that review, and R15 and R16 two cases from a later review of the same plan. The fix
+that review, and R15 and R16 two cases from a later review of the same plan. R17 is
+a case that sign-off's gate-level check found on the first netlist of release 1.2. The fix
 of each now stands in the Perlis-RCE specification or the Perlis-RCE interface. The
 raising of W from 12 to 16 stays within the range that the plan accepted and is not
 a finding here (see the run record Trial placement and the choice of W).
@@ -201,6 +202,22 @@ mutants). Where a survivor touches a fix, the status says so.
        state unreachable at the specified clocks and reset lengths, with late
        synchronizer captures, bounded at 1,000 half clk periods from power-up. The
        gate mutant is also caught by the freeze check's idle clock rule.
+   * - R17
+     - At power-up the load region gate is shut, load_wake is low and a loader's
+       TREADY register is high. rst_sync resets TREADY at the third clk edge of
+       rst_n low, but the gate passes no edge until rst_load opens it, so TREADY is
+       still high at the fourth edge, against the rule that the stream handshakes
+       are low from the third.
+     - minor: at power-up the neighbours are in reset too and take no beat
+     - rst_sync joins the load gate's enable, one OR2 in the release 1.2 ECO
+       (specification, section Release 1.2 ECO)
+     - ``make eco-powerup``: the bench's idle run from 200 random power-up states
+       of the patched RTL, and of the 1.1 RTL, on which some must fail; sign-off's
+       gate-level check of the ECO'd netlist
+     - passed on release 1.2 (0 of 200 starts fail). On the 1.1 RTL 16 of 200
+       starts fail, 8 of them on TREADY and 10 on a beat that the color sink took at
+       the third edge, one edge before the bench's other port checks begin, which the
+       1.2 test patch corrects in the sink
 
 Surviving mutants
 =================

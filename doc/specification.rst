@@ -1110,3 +1110,131 @@ release 1.1. SLVT leakage also counts in the idle power ratio.
 
 The block is one flat level. Flat timing across a hierarchy therefore does not apply,
 and sign-off times the block as it stands.
+
+Release 1.2 ECO
+===============
+
+Release 1.2 changes one register field. ERRORS saturates at 65,535 instead of wrapping
+at 65,536 (interface specification, section Registers). It also mends a power-up case
+that sign-off's gate-level check found on the first ECO'd netlist (see Load region
+gate below). Both changes are made as an ECO on the routed layout of release 1.1, so
+rtl/ still holds the RTL of 1.1 and the flow still rebuilds the 1.1 database bit for
+bit. The RTL change is eco/rtl.patch and the
+bench and model changes are eco/tests.patch. make applies both to a copy under the
+build folder, which has its own design description, and the ECO's sign-off
+configuration (signoff/rce-eco.toml) reads that copy.
+
+Logic
+-----
+
+In the 1.1 netlist, ERRORS is a ripple adder whose carry in is the overlength pulse.
+The pulse comes from u_sequencer.overlength_q through an inverter and enters the
+adder at two pins, the bit 0 cell and the first carry cell. The ECO gates that carry
+in. The registers give their value on QN only, so an OR of four QN pins is 1 while
+any of its four bits is 0.
+
+.. code-block:: none
+
+   increment = overlength & (clear | ~&errors)
+
+With clear, the adder already starts from 0, so the carry must pass and an overlength
+list in the cycle of a clear still counts. The RTL patch writes the same function as
+``overlength & ~errors_full`` with ``errors_full = &errors & ~clear``. The ECO script
+finds the registers, the carry pins and the clear net by structure. clear is the last
+net of the ERRORS input cone that is decoded from the request registers alone, and
+the script stops if it finds more or fewer than one.
+
+.. list-table:: Cells added
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - instance
+     - cell
+     - inputs
+   * - u_core_regs.eco_errors_zero_0 to _3
+     - OR4x1 (LVT)
+     - QN of ERRORS bits 0 to 3, 4 to 7, 8 to 11 and 12 to 15
+   * - u_core_regs.eco_errors_count
+     - OR5x1 (LVT)
+     - clear and the four OR4 outputs
+   * - u_core_regs.eco_errors_increment
+     - AND2x2 (LVT)
+     - the overlength pulse and the OR5 output; drives the two carry pins
+
+Load region gate
+----------------
+
+Each loader's TREADY register takes rst_sync as an early reset, so that TREADY is low
+from the third clk edge of rst_n low. The loaders sit behind the load region gate,
+whose enable was ``load_wake | rst_load``, and rst_load is one edge later than
+rst_sync. In operation the gate is open whenever TREADY can be high, since TREADY
+needs CTRL.enable, which also holds load_wake. From a power-up state in which the gate
+is shut and TREADY is high, the gate passed no edge until the fourth, and TREADY stayed
+high one edge too long. Sign-off's gate-level check met this from its second random
+start on the first ECO'd netlist, and 8 of 200 random starts of the 1.1 RTL show it
+(``make eco-powerup``). The neighbours share rst_n, so at power-up they are in reset
+and take no beat, but the interface rule holds from any state.
+
+The ECO adds rst_sync to the gate's enable with one OR2x2 (LVT),
+``eco_load_gate_enable``, placed beside the gate. The enable path keeps over 500 ps of
+setup slack at SS, since the gate's enable comes from registers and the gate's clock
+arrives about 210 ps before theirs. In operation rst_sync is high only in a core
+reset, when the gate is open one edge earlier than before, so nothing else changes.
+
+Placement and routing
+---------------------
+
+The ERRORS registers lie in the south of the core, between x = 69 and 77 um and
+y = 8 and 13 um. Each OR4 starts at the centre of its four registers, the OR5 and the
+AND2 at the centre of all sixteen, beside the adder's first stage, and the OR2 at the
+load region gate (x = 39, y = 71 um). Legalization then moves only the new cells, with
+every other cell locked. The fillers in those
+rows give way and are laid again around the new cells. Sign-off's placement item
+does not count fillers, so the ``[frozen]`` table needs no exception for them. The ECO
+report lists the fillers removed or changed.
+
+The nets whose pins change lose their wires and are routed again: the sixteen QN nets
+(one new load each), clear (one new load), the overlength pulse (two loads off, one
+on), the old gate enable (the gate pin off, the OR2 on), rst_sync (one new load) and
+the seven new nets, 27 in all. Every other wire stays as routed in 1.1.
+
+Timing
+------
+
+In 1.1 the ERRORS inputs had 90.8 ps of setup slack at SS in sign-off's timing, on
+the path from the synchronized reset through clear into the adder. The ECO puts the
+OR5 and the AND2 between clear and the first carry cell, where one NOR2 stood before,
+so that path gains about 53 ps and keeps about 35 ps, above the block's worst setup
+slack of 28.9 ps. The QN pins of ERRORS reach the carry through three new cells and
+arrive well before clear. The hold paths through the new cells start at the overlength
+register and at ERRORS itself and keep over 60 ps at FF. No timing repair is planned.
+The ECO script times the paths through the new cells on its own extraction, and
+sign-off's figures stand in the run record.
+
+Targets
+-------
+
+The ECO keeps every limit of the block. Its own targets are goals on the figures of
+sign-off's frozen check, which compares the ECO'd layout with the routed 1.1 DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - figure
+     - bound
+     - derivation
+   * - cells_added
+     - 7
+     - four OR4, one OR5 and one AND2 for ERRORS, one OR2 for the load gate, with no
+       repair cell
+   * - cells_removed, cells_resized, cells_moved
+     - 0
+     - the ECO only adds cells and legalizes them with every other cell locked
+   * - nets_rerouted
+     - 27
+     - the nets whose pins change, as listed above
+
+The ``[frozen]`` table keeps the ports, the pin shapes and their order on each edge,
+the outline, the clock tree (its cells, places and sinks) and the placement of every
+start cell.

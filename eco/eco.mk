@@ -75,3 +75,16 @@ eco-formal: eco-src
 .PHONY: eco-freeze-check
 eco-freeze-check: eco-src
 	FREEZE_DESIGN=$(ECO_SRC)/design.json FREEZE_BUILD=$(ECO_DIR)/freeze FREEZE_THREADS=$(THREADS) tests/freeze/run.sh
+
+# the bench's idle run from random power-up states: every start passes on the patched copy, and
+# some fail on the released design, whose TREADY stayed high to the fourth edge of rst_n low
+.PHONY: eco-powerup
+eco-powerup: eco-src
+	POWERUP_BUILD=$(ECO_DIR)/powerup/patched POWERUP_THREADS=$(THREADS) tests/powerup/run.sh $(ECO_SRC)/design.json
+	POWERUP_BUILD=$(ECO_DIR)/powerup/released POWERUP_THREADS=$(THREADS) tests/powerup/run.sh design.json --expect-fail
+
+# the surviving mutants of sign-off's draw, each in rtl/ of a scratch copy with the ECO's
+# patches on top, against the freeze check of the patched copy
+.PHONY: eco-mutant-checks
+eco-mutant-checks:
+	MUTANT_BUILD=$(ECO_DIR)/mutants MUTANT_DESIGN=eco FREEZE_THREADS=$(THREADS) tests/mutants/run.sh

@@ -1,4 +1,5 @@
-# ERRORS saturation on the routed database of release 1.1
+# release 1.2 on the routed database of release 1.1: ERRORS saturation, and the load region
+# gate opened by rst_sync
 #
 # The adder of ERRORS takes the overlength pulse as its carry in. The ECO gates that carry
 # with a saturation detect:
@@ -191,6 +192,28 @@ if {[llength $clear] != 1} {
 set clear [lindex $clear 0]
 note "clear: [$clear getName], from [join [sources $clear] {, }]"
 
+# the load region gate, and rst_sync as the D of its reset copy rst_load
+# rst_sync also resets TREADY one edge ahead of the loaders, but the loaders sit behind this
+# gate, whose enable took only rst_load; from a power-up state with the gate shut, TREADY then
+# stayed high until the fourth clk edge of rst_n low
+set load_gate ""
+foreach inst [$block getInsts] {
+  if {[string match u_load_gate.* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend load_gate $inst
+  }
+}
+if {[llength $load_gate] != 1} {
+  error "expected one load region gate, found [llength $load_gate]"
+}
+set load_enable_pin [$load_gate findITerm ENA]
+set load_enable [$load_enable_pin getNet]
+set reset_copy [$block findInst {rst_load$_DFF_P_}]
+if {$reset_copy eq "NULL"} {
+  error "the rst_load register is missing"
+}
+set reset_sync [[$reset_copy findITerm D] getNet]
+note "load region gate: [$load_gate getName], enable [$load_enable getName], rst_sync [$reset_sync getName]"
+
 # fillers give way to the new cells, and the global router follows the edits
 proc fillers {} {
   set found {}
@@ -234,11 +257,16 @@ foreach pin $carry_pins {
   $pin disconnect
   $pin connect $increment
 }
+
+# load region gate enable
+set gate_enable [add_cell OR2x2_ASAP7_75t_L load_gate_enable [list A $load_enable B $reset_sync]]
+$load_enable_pin disconnect
+$load_enable_pin connect $gate_enable
 global_connect
 
-# each OR4 starts at the centre of the four registers that it reads, and the count and
-# increment cells at the centre of all sixteen, beside the adder's first stage; only the new
-# cells move in legalization
+# each OR4 starts at the centre of the four registers that it reads, the count and increment
+# cells at the centre of all sixteen, beside the adder's first stage, and the enable OR at the
+# load region gate; only the new cells move in legalization
 proc centre {cells} {
   set x 0
   set y 0
@@ -257,6 +285,8 @@ foreach cell $new_cells {
   if {[regexp {errors_zero_([0-3])$} [$cell getName] -> group]} {
     set group_registers [lmap bit [dict keys $registers] {expr {$bit / 4 == $group ? [dict get $registers $bit] : [continue]}}]
     $cell setLocation {*}[centre $group_registers]
+  } elseif {[string match *load_gate_enable [$cell getName]]} {
+    $cell setLocation {*}[centre [list $load_gate]]
   } else {
     $cell setLocation {*}[centre [dict values $registers]]
   }
@@ -279,7 +309,7 @@ foreach cell $new_cells {
 }
 
 # nets whose pins changed lose their wires and are routed again
-set touched [concat [dict values $errors_qn] [list $clear $overlength]]
+set touched [concat [dict values $errors_qn] [list $clear $overlength $load_enable $reset_sync]]
 foreach cell $new_cells {
   lappend touched [[$cell findITerm Y] getNet]
 }

@@ -1,3 +1,19 @@
+--- a/rtl/rce.sv
++++ b/rtl/rce.sv
+@@ -95,9 +95,12 @@
+   logic walk_clk;
+   logic blend_clk;
+ 
++  // rst_sync opens the load gate one edge ahead of rst_load, so that TREADY, which takes
++  // rst_sync as its early reset, is low from the third edge also from a power-up state in
++  // which the gate was shut with TREADY high
+   rce_clock_gate #(.DRIVE(4)) u_load_gate (
+     .clk(clk),
+-    .enable(load_wake | rst_load),
++    .enable(load_wake | rst_load | rst_sync),
+     .scan_en(scan_en),
+     .gated_clk(load_clk)
+   );
 --- a/rtl/rce_core_regs.sv
 +++ b/rtl/rce_core_regs.sv
 @@ -119,6 +119,7 @@

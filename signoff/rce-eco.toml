@@ -13,12 +13,12 @@ gds = "build/eco/final/rce.gds"
 [frozen]
 start = "build/final/rce.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the ERRORS saturation is added to the routed 1.1 layout as six cells and their wires"
+reason = "the ERRORS saturation and the load gate's early reset are added to the routed 1.1 layout as seven cells and their wires"
 
 # bounds of the ECO's plan (specification, section on release 1.2)
 [[goal]]
 figure = "cells_added"
-max = 6
+max = 7
 
 [[goal]]
 figure = "cells_removed"
@@ -34,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 27
 
 [[macro]]
 name = "fakeram_256x64"

@@ -12,6 +12,9 @@ export HOLD_REPAIR_ARGS = -hold_missed_only
 # simulation
 SIM_EXE ?= poppy
 SIM_CMD = $(SIM_EXE) sim
+# a run from a random state of every register and latch of the design, SEED replaced by the
+# start's number
+SIM_RANDOM_START = --two-state=random:SEED --two-state-module $(TOP)
 
 # equivalence
 EQUIV_EXE ?= eqcheck

@@ -80,8 +80,10 @@ eco-freeze-check: eco-src
 # some fail on the released design, whose TREADY stayed high to the fourth edge of rst_n low
 .PHONY: eco-powerup
 eco-powerup: eco-src
-	POWERUP_BUILD=$(ECO_DIR)/powerup/patched POWERUP_THREADS=$(THREADS) tests/powerup/run.sh $(ECO_SRC)/design.json
-	POWERUP_BUILD=$(ECO_DIR)/powerup/released POWERUP_THREADS=$(THREADS) tests/powerup/run.sh design.json --expect-fail
+	SIM_CMD='$(SIM_CMD)' SIM_RANDOM_START='$(SIM_RANDOM_START)' POWERUP_BUILD=$(ECO_DIR)/powerup/patched \
+	  tests/powerup/run.sh $(ECO_SRC)/design.json
+	SIM_CMD='$(SIM_CMD)' SIM_RANDOM_START='$(SIM_RANDOM_START)' POWERUP_BUILD=$(ECO_DIR)/powerup/released \
+	  tests/powerup/run.sh design.json --expect-fail
 
 # the surviving mutants of sign-off's draw, each in rtl/ of a scratch copy with the ECO's
 # patches on top, against the freeze check of the patched copy

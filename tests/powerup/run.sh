@@ -13,39 +13,41 @@ design=$1
 expect_fail=${2:+1}
 build=$(realpath -m "${POWERUP_BUILD:-build/powerup}")
 starts=${POWERUP_STARTS:-200}
-threads=${POWERUP_THREADS:-4}
 
-for tool in verilator python3; do
-  if ! command -v "$tool" > /dev/null; then
-    echo "POWERUP FAIL: $tool not found"
-    exit 1
-  fi
-done
+if [ -z "${SIM_CMD:-}" ] || [ -z "${SIM_RANDOM_START:-}" ]; then
+  echo "POWERUP FAIL: SIM_CMD or SIM_RANDOM_START is not set"
+  exit 1
+fi
+if [[ "$SIM_RANDOM_START" != *SEED* ]]; then
+  echo "POWERUP FAIL: SIM_RANDOM_START has no SEED to replace"
+  exit 1
+fi
 if [ ! -f "$design" ]; then
   echo "POWERUP FAIL: $design missing"
   exit 1
 fi
 
-rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
-bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
-models="tb/models/asap7_icg.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x34.sv tb/models/fakeram_256x128.sv"
-
-# every register and latch, the clock gates' included, takes a random value at time 0
+# the simulator's file list: the cell and SRAM models, the RTL and the bench
 rm -rf "$build"
 mkdir -p "$build"
-if ! verilator --binary --timing -j "$threads" --build-jobs "$threads" -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module rce_tb -Mdir "$build/obj" \
-    -o bench $models $rtl $bench > "$build/verilator.log" 2>&1; then
-  grep -m 20 "%Error" "$build/verilator.log" || tail -n 20 "$build/verilator.log"
-  echo "POWERUP FAIL: the bench did not build"
-  exit 1
-fi
+python3 - "$design" "$build/files.f" <<'PY'
+import json, sys
+design = json.load(open(sys.argv[1]))
+models = ["tb/models/asap7_icg.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x34.sv",
+          "tb/models/fakeram_256x128.sv"]
+lines = ["--timescale " + design["bench"].get("timescale", "1ns/1ps")]
+lines += models + design["files"] + design["bench"]["files"]
+lines += ["--top " + design["bench"]["top"]]
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+PY
 
+# each start draws every register and latch of the design, the clock gates' included, at random
 failed=0
 first=""
 for seed in $(seq 1 "$starts"); do
   log="$build/start$seed.log"
-  "$build/obj/bench" +test=idle +period_ns=0.943 +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1 || true
+  # shellcheck disable=SC2086
+  $SIM_CMD -f "$build/files.f" ${SIM_RANDOM_START//SEED/$seed} +test=idle +period_ns=0.943 > "$log" 2>&1 || true
   if tail -n 20 "$log" | grep -q "^BENCH PASS"; then
     continue
   fi

@@ -214,8 +214,8 @@ mutants). Where a survivor touches a fix, the status says so.
      - ``make eco-powerup``: the bench's idle run from 200 random power-up states
        of the patched RTL, and of the 1.1 RTL, on which some must fail; sign-off's
        gate-level check of the ECO'd netlist
-     - passed on release 1.2 (0 of 200 starts fail). On the 1.1 RTL 16 of 200
-       starts fail, 8 of them on TREADY and 10 on a beat that the color sink took at
+     - passed on release 1.2 (0 of 200 starts fail). On the 1.1 RTL 19 of 200
+       starts fail, 5 of them on TREADY and 15 on a beat that the color sink took at
        the third edge, one edge before the bench's other port checks begin, which the
        1.2 test patch corrects in the sink
 

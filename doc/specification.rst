@@ -1171,8 +1171,8 @@ rst_sync. In operation the gate is open whenever TREADY can be high, since TREAD
 needs CTRL.enable, which also holds load_wake. From a power-up state in which the gate
 is shut and TREADY is high, the gate passed no edge until the fourth, and TREADY stayed
 high one edge too long. Sign-off's gate-level check met this from its second random
-start on the first ECO'd netlist, and 8 of 200 random starts of the 1.1 RTL show it
-(``make eco-powerup``). The neighbours share rst_n, so at power-up they are in reset
+start on the first ECO'd netlist, and 5 of the 200 random starts of the 1.1 RTL in
+``make eco-powerup`` show it. The neighbours share rst_n, so at power-up they are in reset
 and take no beat, but the interface rule holds from any state.
 
 The ECO adds rst_sync to the gate's enable with one OR2x2 (LVT),

@@ -30,9 +30,14 @@ hold a5         (7be2efc)  GDS          +29.1 s 0         +3.6 s    0      0 / \
 hold a6         7be2efc    GDS          +28.9 s 0         +6.1 s    0      0 / \-           \-
 sign-off        7be2efc    sign-off     +28.9 s 0         +6.1 s    0      0 / 0            6,825 um2, 55.9%
 release 1.1     9947449    sign-off     +28.9 s 0         +6.1 s    0      0 / 0            6,825 um2, 55.9%
+eco-1           (36fbc1b)  sign-off     +23.2 s 0         +6.3 s    \-     0 / 0            6,826 um2, 55.9%
+eco record      8929e0d    sign-off     +28.9 s 0         +6.5 s    \-     0 / 0            6,826 um2, 55.9%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
-``s`` marks sign-off's figures. The ``hold`` runs a1 to a5 ran on working trees that led to
+``s`` marks sign-off's figures. The ``eco`` runs are ECOs on the routed layout of release 1.1,
+which route only the nets that they change, so they have no global-route overflow of their own.
+eco-1 ran on a working tree that led to commit 36fbc1b, with the ERRORS cells alone, and failed
+the gate-level check (``errors_eco.rst``). The ``hold`` runs a1 to a5 ran on working trees that led to
 commit 7be2efc (bracketed), a6 on its content; a5 and a6 were timed by ``make signoff-timing``
 (slack, electrical and clocks only), and a1 to a4 were not timed at 8 threads. Their hold cells
 and what each tried are in ``hold_recovery.rst``. pd-2 to pd-4 ran on the working tree that became commit a336896;
@@ -52,7 +57,8 @@ Records
 - ``signoff.rst``: the sign-off runs of commits 4bfa43c, 64d3ce3 and 75ce19d.
 - ``signoff.csv``: the recorded main figures, which later sign-off runs are held to (2%),
   written by the run of commit 4bfa43c, again, unchanged, by that of 75ce19d, and for release
-  1.1 by that of 7be2efc.
+  1.1 by that of 7be2efc; the rows named ``rce-eco`` hold release 1.2's, written by the record
+  run of commit 8929e0d.
 - ``release.rst``: the release run of commit 1beb08f under the release bars, with its worst
   paths and what it did not check.
 - ``hold_buffers.rst``: the 6,396 hold buffers of release 1.0 by the endpoint class that each
@@ -60,3 +66,5 @@ Records
 - ``hold_recovery.rst``: the hold recovery runs a1 to a6, the levers taken and rejected, and the
   before-and-after table of the record run of commit 7be2efc against release 1.0.
 - ``release-1.1.rst``: the release run of commit 9947449 under the release bars.
+- ``errors_eco.rst``: the ECO of release 1.2 on the 1.1 layout, its cells and nets, the frozen
+  figures, timing and power against 1.1, and what failed on the way.

@@ -195,9 +195,9 @@ picture: place
 	DEF=$(abspath $(BUILD))/place.def LEFS='$(LEFS)' IMAGE=$(abspath $(BUILD))/placed.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 
-# the README's picture of the routed block, committed as doc/layout.jpg
-layout-picture: final
-	DEF=$(abspath $(FINAL_DIR))/$(TOP).def LEFS='$(LEFS)' IMAGE=$(abspath $(BUILD))/layout.png RESOLUTION=0.2 \
+# the README's picture of the released block, the ECO'd layout, committed as doc/layout.jpg
+layout-picture: eco
+	DEF=$(abspath $(ECO_FINAL_DIR))/$(TOP).def LEFS='$(LEFS)' IMAGE=$(abspath $(BUILD))/layout.png RESOLUTION=0.2 \
 	LAYERS='M4 M5 M6 M7 M9' QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 	convert $(BUILD)/layout.png -resize 720x -quality 80 doc/layout.jpg
 

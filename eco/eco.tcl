@@ -341,13 +341,19 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco.spef
 read_spef $::env(RESULTS_DIR)/6_0_eco.spef
 set new_pins [get_pins [lmap cell $new_cells {string cat [$cell getName] /Y}]]
-# one path for each path group comes back, so the worst is the least of them
+# one path for each path group comes back, so the worst is the least of them; the plan has
+# no repair, so a miss through the new cells stops the ECO here
+set missed 0
 foreach delay {max min} {
   set slacks [lmap path [find_timing_paths -through $new_pins -path_delay $delay] {get_property $path slack}]
   if {![llength $slacks]} {
     error "no $delay path through the new cells"
   }
-  note "worst $delay slack through the new cells: [tcl::mathfunc::min {*}$slacks]"
+  set worst [tcl::mathfunc::min {*}$slacks]
+  note "worst $delay slack through the new cells: $worst"
+  if {$worst < 0} {
+    set missed 1
+  }
 }
 report_checks -through $new_pins -path_delay max -format full_clock_expanded -fields {slew cap} \
   > $::env(REPORTS_DIR)/6_0_eco_setup.rpt
@@ -355,5 +361,8 @@ report_checks -through $new_pins -path_delay min -format full_clock_expanded -fi
   > $::env(REPORTS_DIR)/6_0_eco_hold.rpt
 
 close $report
+if {$missed} {
+  error "the paths through the new cells miss timing; see $::env(REPORTS_DIR)/6_0_eco.rpt"
+}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

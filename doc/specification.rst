@@ -1131,9 +1131,7 @@ In the 1.1 netlist, ERRORS is a ripple adder whose carry in is the overlength pu
 The pulse comes from u_sequencer.overlength_q through an inverter and enters the
 adder at two pins, the bit 0 cell and the first carry cell. The ECO gates that carry
 in. The registers give their value on QN only, so an OR of four QN pins is 1 while
-any of its four bits is 0.
-
-.. code-block:: none
+any of its four bits is 0::
 
    increment = overlength & (clear | ~&errors)
 

@@ -40,6 +40,19 @@ hand-off constraints        setup uncertainty 27.5 ps in place of 28 ps         
 (``check-handoff-timing``)  the project's SDC, which sources sign-off's procedures     refused, and every func figure off
 timing models               the slow func model in place of the fast one              1,490 arcs outside the tolerance, exit 1
 (``check-handoff-models``)
+counter proof               the 1.1 RTL, whose ERRORS wraps                           the prove job fails on errors_saturate alone, a
+(``make eco-formal``)                                                                 leg of the target; also planted by sign-off as
+                            the ECO's RTL patch without the saturation                a fault (``tests/faults/errors_wrap.patch``)
+                            (``tests/faults/errors_wrap.patch``)                      FORMAL FAIL
+power-up starts             the 1.1 design                                            19 of 200 starts fail, a leg of the target
+(``make eco-powerup``)
+ECO stage's timing stop     the stop set at 100 ps of slack through the new cells     the stage stops before writing the database
+(``eco/eco.tcl``)                                                                     (+35.5 ps setup), exit 2
+ECO equivalence             the 1.1 netlist against the patched RTL                   no answer within 263 s, exit 2, a failure
+(``make equiv-eco``)
+freeze check on the         the min-tree stage that ignores the stall, in ``rtl/``,   FREEZE FAIL, planted by sign-off as a fault of
+patched copy                under the ECO's patches                                   ``signoff/rce-eco.toml``
+(``make eco-freeze-check``)
 =========================== ========================================================= =================================================
 
 A missing tool, file or report section fails each of these checks rather than passing it.

@@ -16,7 +16,10 @@ check, on the synthesized and the final netlist from three random start states a
 all ones: ten runs in the sign-off runs of pd-3 and of commits 4bfa43c and 64d3ce3, and
 twelve, with reset_sweep and latency_saturation, in the run of commit 75ce19d, the
 release run of commit 1beb08f, and the record run of commit 7be2efc and the release run
-of commit 9947449 (release 1.1), whose layout flow differs after the clock tree. The freeze check (``make freeze-check``, eleven bench runs)
+of commit 9947449 (release 1.1), whose layout flow differs after the clock tree. In the
+record run of commit 8929e0d and the release run of commit 98a1a9e (release 1.2) the
+same twelve runs of the patched bench passed on the patched RTL, its synthesized netlist
+and the ECO'd netlist. The freeze check (``make freeze-check``, eleven bench runs)
 and the four-state reset check (``make reset-xcheck``) passed on the same RTL. Mutant
 testing passed sign-off's bar in those runs at 93.3% of all mutants and 85.0% of control
 mutants, with five survivors, which the freeze check or a proof answers (see Surviving

@@ -10,9 +10,17 @@ attribute coder on its east side. The function is given in the Perlis-RCE
 specification and the ports and registers in the Perlis-RCE interface. These notes
 give what the encoder's top level needs to place, connect, time and power the block.
 Figures name the run that produced them. The released run is the release run of
-commit 9947449 (run record Release 1.1), whose ``build/handoff`` holds the views
-described here. Release 1.0 (commit 1beb08f) had the same ports, constraints and
-outline; its views differ in the layout and in the figures below.
+commit 98a1a9e (run record Release 1.2), whose ``build/handoff`` holds the views
+described here. Release 1.2 is an ECO on the layout of release 1.1 (commit 9947449):
+seven cells and 27 nets changed, with the same ports, pins, outline, clock tree and
+constraints (run record Release 1.2 ECO). Releases 1.0 (commit 1beb08f) and 1.1 had the
+same ports, constraints and outline; their views differ in the layout and in some of the
+figures below.
+
+Software sees one change in release 1.2. ERRORS saturates at 65,535 instead of wrapping
+at 65,536, so a driver that reads it once per frame and clears it can trust a nonzero
+count. The block also holds both TREADY outputs low from the third clk edge of ``rst_n``
+low from any power-up state, which release 1.1 missed by one edge from some states.
 
 Hand-off views
 ==============
@@ -65,10 +73,10 @@ the kit's libraries.
 
 The hand-off check times ``rce.v`` with each SPEF and constraint file in plain OpenSTA
 and requires every worst setup and hold slack to equal sign-off's to 1 fs, or to
-within 1 ps where a port path comes within 1 ps of the worst. In the released run five
+within 1 ps where a port path comes within 1 ps of the worst. In the released run four
 of the twelve figures were equal (setup at SS in func mode and at every corner in shift
-mode), and the other seven were port paths within 0.19 ps: hold at each corner in
-both modes, whose worst path now starts at ``scan_in[6]``, and func setup at TT and FF.
+mode), and the other eight were port paths within 0.47 ps: hold at each corner in
+both modes, whose worst path starts at ``scan_in[6]``, and func setup at TT and FF.
 Sign-off chose the reference register per corner, and one file per mode can hold only
 one.
 
@@ -295,9 +303,9 @@ that launch them. The top level balances the encoder's engines against these fig
      - 188.2 ps
      - 151.6 ps
    * - clk, earliest to latest arrival, SRAM pins included (clock check, released run)
-     - 228.8 to 272.6 ps
-     - 168.8 to 201.5 ps
-     - 135.0 to 162.0 ps
+     - 228.9 to 272.5 ps
+     - 168.9 to 201.5 ps
+     - 135.1 to 162.0 ps
    * - pclk, mean arrival at the registers (sign-off, released run)
      - 87.2 ps
      - 63.3 ps

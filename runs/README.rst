@@ -32,6 +32,7 @@ sign-off        7be2efc    sign-off     +28.9 s 0         +6.1 s    0      0 / 0
 release 1.1     9947449    sign-off     +28.9 s 0         +6.1 s    0      0 / 0            6,825 um2, 55.9%
 eco-1           (36fbc1b)  sign-off     +23.2 s 0         +6.3 s    \-     0 / 0            6,826 um2, 55.9%
 eco record      8929e0d    sign-off     +28.9 s 0         +6.5 s    \-     0 / 0            6,826 um2, 55.9%
+release 1.2     98a1a9e    sign-off     +28.9 s 0         +6.5 s    \-     0 / 0            6,826 um2, 55.9%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
 ``s`` marks sign-off's figures. The ``eco`` runs are ECOs on the routed layout of release 1.1,
@@ -68,3 +69,4 @@ Records
 - ``release-1.1.rst``: the release run of commit 9947449 under the release bars.
 - ``errors_eco.rst``: the ECO of release 1.2 on the 1.1 layout, its cells and nets, the frozen
   figures, timing and power against 1.1, and what failed on the way.
+- ``release-1.2.rst``: the release run of commit 98a1a9e under the release bars.

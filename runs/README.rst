@@ -33,12 +33,17 @@ release 1.1     9947449    sign-off     +28.9 s 0         +6.1 s    0      0 / 0
 eco-1           (36fbc1b)  sign-off     +23.2 s 0         +6.3 s    \-     0 / 0            6,826 um2, 55.9%
 eco record      8929e0d    sign-off     +28.9 s 0         +6.5 s    \-     0 / 0            6,826 um2, 55.9%
 release 1.2     98a1a9e    sign-off     +28.9 s 0         +6.5 s    \-     0 / 0            6,826 um2, 55.9%
+base of 1.2     98a1a9e    sign-off     +28.9 s 0         +6.1 s    0      0 / 0            6,825 um2, 55.9%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
 ``s`` marks sign-off's figures. The ``eco`` runs are ECOs on the routed layout of release 1.1,
 which route only the nets that they change, so they have no global-route overflow of their own.
 eco-1 ran on a working tree that led to commit 36fbc1b, with the ERRORS cells alone, and failed
-the gate-level check (``errors_eco.rst``). The ``hold`` runs a1 to a5 ran on working trees that led to
+the gate-level check (``errors_eco.rst``). ``base of 1.2`` is ``make signoff-base THREADS=4`` in a
+fresh clone of commit 98a1a9e: the 1.1 layout alone, whose DEF came out the same file as 1.1's at 4
+threads too, SIGNOFF PASS (30 passed, record 20 of 20). Its project checks passed but for the
+abstract check, which looked for the views in ``build/handoff`` instead of the base's own folder;
+with that path mended, the abstract check passed on the same views. The ``hold`` runs a1 to a5 ran on working trees that led to
 commit 7be2efc (bracketed), a6 on its content; a5 and a6 were timed by ``make signoff-timing``
 (slack, electrical and clocks only), and a1 to a4 were not timed at 8 threads. Their hold cells
 and what each tried are in ``hold_recovery.rst``. pd-2 to pd-4 ran on the working tree that became commit a336896;

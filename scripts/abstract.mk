@@ -1,6 +1,6 @@
 # the hand-off abstract against the routed layout
 
-ABSTRACT_LEF ?= $(BUILD)/handoff/$(TOP).lef
+ABSTRACT_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
 CHECK_DEF ?= $(BUILD)/final/$(TOP).def
 CHECKS_DIR ?= $(BUILD)/checks
 TECH_LEF = $(filter %/asap7_tech_1x_201209.lef,$(LEFS))

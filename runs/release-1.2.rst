@@ -37,6 +37,10 @@ as those of the record run of commit 8929e0d (``cmp``). The verdict:
     19 of 200 random power-up starts fail, first start 1: BENCH FAIL at 2.358 ns, color sink: unexpected beat 00436ced last 0
     POWERUP PASS (failures expected)
 
+CI (``.ci/run``, 17 steps) passed in a fresh clone of commit 76e00f1, the README and records of
+this run, with an empty environment in 20.9 minutes, just over its 20-minute aim; the four steps
+of the ECO took 2.4 minutes of it, and an earlier CI run of the same steps took 18.1 minutes.
+
 The pending list was empty, so the release bars allowed nothing open. Every recorded figure
 matched the ``rce-eco`` rows of ``runs/signoff.csv`` within 2%. Both faults were caught: the
 min-tree stage that ignores the stall fails the freeze check of the patched copy, and an RTL

@@ -213,7 +213,7 @@ mutants). Where a survivor touches a fix, the status says so.
        are low from the third.
      - minor: at power-up the neighbours are in reset too and take no beat
      - rst_sync joins the load gate's enable, one OR2 in the release 1.2 ECO
-       (specification, section Release 1.2 ECO)
+       (specification, section Release 1.2 ECO), and in the RTL from release 1.3
      - ``make eco-powerup``: the bench's idle run from 200 random power-up states
        of the patched RTL, and of the 1.1 RTL, on which some must fail; sign-off's
        gate-level check of the ECO'd netlist

@@ -423,12 +423,13 @@ read.
    * - 1.0, 1.1
      - wraps at 65,536, so it reads 0 after exactly 65,536 overlength lists since the
        last clear
-   * - 1.2
-     - saturates at 65,535 and stays there until a clear or rst_n
+   * - 1.2, 1.3
+     - saturates at 65,535 and stays there until a clear or rst_n; 1.2 has it as an
+       ECO on the 1.1 layout, 1.3 in the RTL
 
 In every release a clear sets ERRORS to 0 before an overlength list of the same clk
 cycle counts, so ERRORS reads 1 after a clear that meets an overlength list, also in
-1.2 when ERRORS stood at 65,535. CHUNKS wraps at 65,536 in every release.
+1.2 and 1.3 when ERRORS stood at 65,535. CHUNKS wraps at 65,536 in every release.
 
 Resets
 ======

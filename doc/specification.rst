@@ -1114,6 +1114,13 @@ and sign-off times the block as it stands.
 Release 1.2 ECO
 ===============
 
+From release 1.3 the two changes of this section stand in the RTL: the saturation of
+ERRORS in the core register file, for the interface rule ERRORS by release (interface
+specification, section Registers), and rst_sync in the load region gate's enable, for
+design review case R17. They are the lines of the 1.2 RTL patch, applied unchanged,
+with the bench and model changes that went with them. Nothing else in the RTL changed
+for 1.3. The rest of this section describes the ECO as it was made for release 1.2.
+
 Release 1.2 changes one register field. ERRORS saturates at 65,535 instead of wrapping
 at 65,536 (interface specification, section Registers). It also mends a power-up case
 that sign-off's gate-level check found on the first ECO'd netlist (see Load region

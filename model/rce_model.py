@@ -13,6 +13,7 @@ LANE_LIMIT = 64
 FIELD_BITS = {"sums": 17, "count": 10, "dsum": 21, "fidx": 9, "fdist": 12}
 NUM_BITS = 30
 DEN_BITS = 23
+ERRORS_MAX = 65535
 
 
 def morton(x, y, z):
@@ -152,6 +153,11 @@ class ChunkResult:
 
 def cut_list(beats):
     return beats[:MAX_POINTS], int(len(beats) > MAX_POINTS)
+
+
+# ERRORS after one clk edge, where a clear acts before the count
+def next_errors(errors, overlength, clear=False):
+    return min((0 if clear else errors) + int(overlength), ERRORS_MAX)
 
 
 def run_chunk(originals, recon, width=W):
@@ -300,7 +306,10 @@ def main():
             failed = True
             continue
         steps = " ".join(str(len(result.trace)) for result in results)
-        errors = sum(result.errors for result in results)
+        errors = 0
+        for result in results:
+            for _ in range(result.errors):
+                errors = next_errors(errors, True)
         verdict = "FAIL" if problems else "OK"
         print(f"{directory}: {verdict} chunks {len(chunks)} errors {errors} steps {steps}")
         for problem in problems:

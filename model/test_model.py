@@ -202,6 +202,23 @@ class HandChunks(unittest.TestCase):
         self.assertEqual(cut.colors, exact.colors)
 
 
+class ErrorsRegister(unittest.TestCase):
+    def test_saturates_and_clears(self):
+        errors = 0
+        for _ in range(65535):
+            errors = model.next_errors(errors, True)
+        self.assertEqual(errors, 65535)
+        for overlength in (True, False, True):
+            errors = model.next_errors(errors, overlength)
+            self.assertEqual(errors, 65535)
+
+        # an overlength list in the cycle of the clear counts after it
+        errors = model.next_errors(errors, True, clear=True)
+        self.assertEqual(errors, 1)
+        self.assertEqual(model.next_errors(errors, True), 2)
+        self.assertEqual(model.next_errors(65535, False, clear=True), 0)
+
+
 class MergeRule(unittest.TestCase):
     def test_steps_follow_stable_merge(self):
         rng = random.Random(11)

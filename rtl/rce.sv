@@ -95,9 +95,12 @@ module rce
   logic walk_clk;
   logic blend_clk;
 
+  // rst_sync opens the load gate one edge ahead of rst_load, so that TREADY, which takes
+  // rst_sync as its early reset, is low from the third edge also from a power-up state in
+  // which the gate was shut with TREADY high
   rce_clock_gate #(.DRIVE(4)) u_load_gate (
     .clk(clk),
-    .enable(load_wake | rst_load),
+    .enable(load_wake | rst_load | rst_sync),
     .scan_en(scan_en),
     .gated_clk(load_clk)
   );

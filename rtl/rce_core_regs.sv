@@ -119,6 +119,7 @@ module rce_core_regs (
   // An event in the cycle of a clear counts after it. The counters belong to the core, so
   // only the core reset clears them.
   logic counter_clk;
+  logic errors_full;
 
   rce_clock_gate #(.DRIVE(1)) u_counter_gate (
     .clk(clk),
@@ -127,6 +128,9 @@ module rce_core_regs (
     .gated_clk(counter_clk)
   );
 
+  // ERRORS saturates at 65,535; an overlength list in the cycle of a clear still counts
+  assign errors_full = (&errors) & ~clear;
+
   always_ff @(posedge counter_clk) begin
     if (rst) begin
       chunks <= '0;
@@ -134,7 +138,7 @@ module rce_core_regs (
       last_latency <= '0;
     end else begin
       chunks <= (clear ? 16'd0 : chunks) + {15'd0, chunk_done};
-      errors <= (clear ? 16'd0 : errors) + {15'd0, overlength};
+      errors <= (clear ? 16'd0 : errors) + {15'd0, overlength & ~errors_full};
       if (latency_valid) begin
         last_latency <= latency;
       end else if (clear) begin

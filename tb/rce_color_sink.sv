@@ -59,11 +59,12 @@ module rce_color_sink (
     logic next_ready;
 
     // outputs count only once the core reset has acted, since the design starts from any
-    // state and takes three clk edges of rst_n low to hold its outputs
-    if (!rst_n && reset_edges < 3) begin
+    // state and takes three clk edges of rst_n low to hold its outputs; the value sampled at
+    // the fourth edge is the first one that counts, as for the bench's other port checks
+    if (!rst_n && reset_edges < 4) begin
       reset_edges++;
     end
-    taken = tvalid && tready && reset_edges >= 3;
+    taken = tvalid && tready && reset_edges >= 4;
 
     // scoreboard
     if (taken) begin
@@ -81,7 +82,7 @@ module rce_color_sink (
         last_cycles.push_back(cycle);
       end
     end
-    if (tvalid && reset_edges >= 3 && first_valid_cycle < 0) begin
+    if (tvalid && reset_edges >= 4 && first_valid_cycle < 0) begin
       first_valid_cycle = cycle;
     end
 

@@ -407,6 +407,9 @@ module rce_tb;
         chunks_done++;
         expect_chunks++;
         expect_errors += track_overlength.pop_front();
+        if (expect_errors > SATURATED) begin
+          expect_errors = SATURATED;
+        end
         $display("chunk %0d of %s done at %0t, %0d cycles", track_number.pop_front(), case_name, $realtime,
                  last_latency);
         if (track_full.pop_front()) begin

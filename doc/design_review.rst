@@ -222,6 +222,72 @@ mutants). Where a survivor touches a fix, the status says so.
        the third edge, one edge before the bench's other port checks begin, which the
        1.2 test patch corrects in the sink
 
+Spare cell plan
+===============
+
+The spare cell plan of release 1.3 (specification, section Spare cells) was read against
+the requirements and the specification alone before the flow was changed. S1 to S5 are the
+serious findings of that reading, each fixed in the plan before it was built. The minor
+findings (the fanout of one tie cell per island, the distance metric, the crowding of
+islands in the result pair's channel, the checks on the netlist, idle power, antenna
+rules, drive and utilization) were answered in the same section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 22 22 16
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - S1
+     - The plan made the spare flops dont_touch and also hung them on the clock tree. A
+       dont_touch flop stops the tree builder, and a spare flop with a tied clock leaves
+       a later fix no clock wire to reach.
+     - serious
+     - Spare flops are not dont_touch. Each has its CLK pin on ``clk`` before the tree
+       is built, and the tree builder hangs it on a leaf net like any register. A fix
+       rewires data only, or moves CLK onto a gated leaf net (Spare flops).
+     - the spare check (each spare flop's clock driven by a tree cell); the scan order
+       step's count of spare flops reached by the tree; sign-off's clocks and structure
+       checks
+     - see the run record of release 1.3
+   * - S2
+     - A spare flop in a scan chain, with its output open, breaks the shift. One left
+       out and later used is a register outside the scan test.
+     - serious
+     - The scan steps skip the ``spare_`` prefix in their walk and count. A fix that
+       uses a spare flop stitches it into its neighbours' chain in metal and runs the
+       shift simulation again.
+     - the scan check (8,765 flops in the chains); the scan order step's count
+     - see the run record of release 1.3
+   * - S3
+     - The 1.2 ECO itself did not fit one island: its 16-bit all-ones detect on QN
+       outputs needs five OR4 gates, and an active-low enable term needs an inverter.
+     - serious
+     - Two OR4x1 per island, so two islands and a neighbour build the detect, and the
+       INVx2 ahead of the OR2x2 is written into the mix.
+     - the spare check's count by cell type and island contents
+     - see the run record of release 1.3
+   * - S4
+     - The clock slew reserve for a spare flop hooked onto a leaf net was stated at TT
+       and without a load, so a fix could push a leaf net over the limit at SS.
+     - serious
+     - The reserve is judged at SS with the pin and wire load of one spare flop added
+       (Clock slew reserve near the islands).
+     - the clock check on the final layout
+     - see the run record of release 1.3
+   * - S5
+     - A fix makes new short paths, and the mix had no delay cell to mend their hold
+       in metal.
+     - serious
+     - One HB1xp67, the hold repair's delay cell, in each island, with the BUFx4f as a
+       second stage.
+     - the spare check's count by cell type
+     - see the run record of release 1.3
+
 Surviving mutants
 =================
 

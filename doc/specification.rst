@@ -873,6 +873,225 @@ Positions are in die coordinates. Each group is kept together and in order, at l
 0.5 um apart and 2 um from the corners. Each placement, pin and grid step finds its
 objects by query.
 
+Spare cells
+===========
+
+From release 1.3 the block carries spare cells, so that a late fix to the logic is a
+metal-only change: the fix rewires spare cells that already stand in the base layers,
+and DRC, LVS and the masks below the metals stay as they are. The spares serve the
+function in that way only, and carry no logic until a fix uses them. This section is
+the plan for them. The flow builds it in ``flow/spares.tcl`` and the spare check
+(``make check-spares``) holds the layout to it.
+
+Mix
+---
+
+The mix follows from the fixes that this block is likely to need, among them the
+release 1.2 ECO, which gated the carry into the ERRORS adder with a 16-bit all-ones
+detect and added rst_sync to the load region gate's enable. Every spare is an LVT cell,
+the base flavour, and the flop is the block's own scan flop.
+
+.. list-table:: Fixes and the spares that build them
+   :header-rows: 1
+   :widths: 30 70
+
+   * - fix
+     - built from
+   * - gate an increment or a load
+     - AND2x2 between the increment and the adder's carry in (or a register's
+       enable), with the condition from OR4x1 or AND4x1 detects. The ASAP7 flop has
+       only QN, so a 16-bit all-ones detect is an OR of the 16 QN outputs: four OR4x1
+       and a fifth to join them, which two islands and a neighbour hold, then an OR2x2
+       with the clear and the AND2x2, as in the 1.2 ECO
+   * - add a term to a gate enable
+     - OR2x2 between the enable net and the gate's ENA pin (as for case R17); an
+       active-low term takes an INVx2 ahead of the OR2x2
+   * - invert a polarity
+     - INVx2; XOR2x1 where the inversion depends on a signal
+   * - select between two values
+     - AO22x1, with one INVx2 for the complement of the select
+   * - add a register
+     - SDFHx1 (see Spare flops below); an INVx2 gives Q from QN
+   * - mend hold on a new short path
+     - HB1xp67, the delay cell that hold repair uses; BUFx4f as a second stage
+   * - drive a longer rewired net
+     - BUFx4f
+   * - a constant term
+     - the island's TIEHIx1 or TIELOx1
+   * - any small function
+     - NAND2x1 and NOR2x1
+
+The spares are x1 and x2 cells and one BUFx4f. A fix on a net of high fanout, such as
+a stall flag copy or a region gate's enable, keeps that net's own driver and adds its
+spare logic ahead of it, or takes the BUFx4f.
+
+.. list-table:: One island
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - cell
+     - count
+     - width (um)
+     - use
+   * - TIELOx1
+     - 2
+     - 0.162 each
+     - one ties the inputs of each row
+   * - TIEHIx1
+     - 1
+     - 0.162
+     - output open, for a fix that needs a 1
+   * - INVx2
+     - 2
+     - 0.216 each
+     - polarity, select complement, Q of a spare flop
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - 0.324 each
+     - small functions
+   * - AND2x2, OR2x2
+     - 1 each
+     - 0.324 each
+     - gate an increment, add an enable term
+   * - OR4x1
+     - 2
+     - 0.378 each
+     - wide detects on QN outputs
+   * - AND4x1
+     - 1
+     - 0.378
+     - wide detects on Q
+   * - AO22x1
+     - 1
+     - 0.486
+     - 2:1 select, register hold term
+   * - XOR2x1
+     - 1
+     - 0.648
+     - conditional inversion, one-bit compare
+   * - BUFx4f
+     - 1
+     - 0.432
+     - drive, or a second delay stage
+   * - HB1xp67
+     - 1
+     - 0.216
+     - hold
+   * - SDFHx1
+     - 2
+     - 1.350 each
+     - add a register
+   * - island
+     - 18
+     - 7.830
+     - 2.11 um² in two rows of 0.27 um
+
+Count and area
+--------------
+
+An island on each cell of an 8 by 5 grid gives 40 islands, 720 cells and 80 flops,
+about 1.6% of the placed cells (release 1.1 placed 43,204), within the 1 to 2% that
+blocks of this kind carry. The islands take 84.6 um², 1.2% of the release 1.1
+standard-cell area of 6,825 um², and 0.4% of the core. The outline, the 54% starting
+utilization and the die area goal stay as they are: the outline is frozen, the floorplan
+script sizes it from the synthesized netlist alone, and the spares raise the routed
+utilization by about 0.4 points.
+
+Places
+------
+
+The islands stand on a regular grid over the core, derived from the floorplan. The
+core of 185.76 × 114.48 um is cut into 8 columns and 5 rows of 23.22 × 22.90 um, close
+to square, and one island stands in each cell, at the legal position nearest the
+cell's centre. A position is legal when both rows of the island lie on whole sites of
+one row segment each, clear of tap cells, of every macro and its 1 um halo, of every
+hold strip (the soft blockages along the SRAM pin edges) with 0.5 um to spare, and of
+every pin-access region. A pin-access region is the core edge 8 um deep over the span
+of a port or port bus, widened by 4 um at each end, where the port buffers stand. The
+flow finds every one of these by query of the database (rows, cells, macros, blockages
+and pins), so the plan follows a change of the floorplan.
+
+Cells with standard cells at their centre keep their island there. The others overlap
+a macro, and their island moves to the nearest legal rows, out to one cell's size: into
+the channels between the SRAMs of each pair and along the SRAMs' edges. Seven islands
+then stand in or beside the result pair's channel, where the blend unit writes the
+results; that is more than the channel's logic needs, and is left so to keep the grid
+regular. Every register and every clock gate, and so every gate enable, must have an
+island within 30 um, measured from the register's or gate's centre to the island's
+centre along x and y (Manhattan). A rewired net of 30 um adds about 5 fF and a few ps,
+little against a 943 ps cycle. The loader channel, the slot ring, the blend unit and
+the core register file at the south edge, where the 1.2 ECO placed its cells, lie
+within that distance. The figures measured on the release layout are in the run record
+of release 1.3.
+
+Netlist
+-------
+
+The spares are created after the tap cells and before the power grid, with the
+floorplan's other fixed cells, so that placement, the tree and repair all see them as
+they are. Each spare is named ``spare_<column>_<row>_<n>_<cell>`` and its tie nets
+``spare_<column>_<row>_tie_lo0``, ``_tie_lo1`` and ``_tie_hi``, so that scripts and a
+later frozen-layout comparison find them by the one prefix ``spare_``. Every input is
+tied to the TIELOx1 of its own row of the island, which gives each tie cell at most
+about 16 inputs within 4 um, and every output is left open. A fix frees an input by
+cutting its stub from the tie net and routing it again. The gates and tie cells are
+placed fixed and marked dont_touch, which keeps them out of repair and sizing, and
+filler cells fill around them.
+
+Spare flops
+-----------
+
+The spare flops are on ``clk`` through the tree: each SDFHx1 has its CLK pin on the
+clock root net before the tree is built, D, SI and SE tied low, and QN open. They are
+placed fixed but not dont_touch, because a dont_touch flop stops the tree builder, and
+the tree builder hangs them on its leaf nets like any register.
+
+A fix that adds a register rewires a spare flop's data pins only and leaves the tree as
+it is. A flop on ``clk`` runs free, so a register that must hold its value with a
+region, or freeze with the stall, takes a hold term: an AO22x1 with the region's enable
+as select and the flop's own value (QN through an INVx2) as the held input. Where that
+is too much logic for the path, or the register should count among the gated flops, the
+fix moves the spare flop's CLK pin onto the nearest leaf net of that region's gate
+instead, which changes one clock wire and no cell, and the clock slew reserve below
+allows for it.
+
+The scan steps skip the prefix in their walk and their count: the chains hold the
+8,765 flops of the netlist, balanced as before, and no spare flop is in a chain, since
+a flop whose output is open would break the shift. A fix that puts a spare flop to use
+also stitches it into the chain of its neighbours, which is metal only too: SE to
+``scan_en``, SI from the QN of the flop before it, and its QN to the SI of the flop
+after it, with the shift simulation run again. A spare flop left out of the chains
+leaves its register outside the scan test, and the fix's record says so.
+
+The clock gating check and the idle power check count the spare flops as ungated flops
+on ``clk``: 80 of them lower the gated share by about 0.9 points, and their clock pins
+and the leaf wires to them add to the power of every window, the idle ones included.
+
+Clock slew reserve near the islands
+-----------------------------------
+
+A spare flop whose CLK pin a fix moves onto a gated leaf net adds its pin (0.46 fF at
+SS) and a wire of up to about 10 um (M2 to M4 have 0.15 to 0.19 fF/um), about 2.5 fF
+in all. Every leaf net of the tree with a sink within 30 um of an island must stay
+within the 60 ps clock slew limit at SS with that load added, and the clock check reads
+it on the final layout. The reserve holds at once for every such net, which is
+stricter than a fix needs, since a fix adds one flop to one net.
+
+Checks
+------
+
+The spare check (``make check-spares`` on the final layout, and on the placed layout
+with the placement checks) holds the layout to this plan: the count by cell type, each
+island's contents, rows and fixed status, every tie-off and open output, the flops'
+clock, the keep-outs, and the distance from every register and clock gate to its
+nearest island. It failed on three bad layouts (a spare flop moved onto a macro, a tie
+input left open, a spare gate missing), ``make check-spares-fault``. Sign-off's
+equivalence, structure and gate-level checks run on the final netlist with the spares
+in. A metal-only fix can add no antenna diode, and the ASAP7 library has none; its
+rewired nets are kept short by the grid, and a long one changes layer to meet the
+antenna rule.
+
+
 Power grid
 ==========
 

@@ -38,6 +38,17 @@ export HOLD_STRIP_CELL = HB1xp67_ASAP7_75t_L
 export HOLD_CELLS_PER_SRAM_INPUT = 1
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
+# spare cells (flow/spares.tcl): one island on each cell of an 8 x 5 grid over the core, kept
+# out of hold strips with a margin, and out of the pin-access region of each pin group
+export SPARE_PREFIX = spare_
+export SPARE_GRID = 8 5
+export SPARE_SUFFIX = ASAP7_75t_L
+export SPARE_CLOCK = clk
+export SPARE_MIX = TIELOx1 2 TIEHIx1 1 INVx2 2 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 OR4x1 2 AND4x1 1 \
+  AO22x1 1 XOR2x1 1 BUFx4f 1 HB1xp67 1 SDFHx1 2
+export SPARE_STRIP_MARGIN = 0.5
+export SPARE_PIN_DEPTH = 8
+export SPARE_PIN_WIDEN = 4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/grt.tcl

@@ -5,9 +5,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 
+# spare flops (prefix SPARE_PREFIX) stay out of the chains: their outputs are open, so a chain
+# through one would break the shift
 proc scan_flops {} {
   lmap inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
     set inst
   }
 }

@@ -8,7 +8,13 @@
 # into eight chains of equal length in that order, and the pclk flops make the ninth. Within a
 # leaf net the flops are taken nearest first, and among the branches of one driver the nearest
 # comes first, which keeps the hops short. The chains keep their ports and port buffers.
+# Spare flops (prefix SPARE_PREFIX) hang on the tree like any register but stay out of the
+# chains, since their outputs are open; the walk passes them by and counts them apart.
 set block [ord::get_db_block]
+
+proc scan_order_spare {inst} {
+  string match $::env(SPARE_PREFIX)* [$inst getName]
+}
 
 proc scan_order_centre {inst} {
   set box [$inst getBBox]
@@ -45,7 +51,7 @@ proc scan_order_walk {net last} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      if {[[$iterm getMTerm] getName] eq "CLK"} { lappend sinks $inst }
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![scan_order_spare $inst]} { lappend sinks $inst }
       continue
     }
     set output [scan_order_tree_output $iterm]
@@ -115,6 +121,26 @@ proc scan_order_walk {net last} {
   list $order $arrivals
 }
 
+# the spare flops below a net
+proc scan_order_spares_below {net} {
+  set count 0
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [scan_order_spare $inst]} { incr count }
+        continue
+      }
+      set output [scan_order_tree_output $iterm]
+      if {$output ne "NULL"} { lappend queue $output }
+    }
+  }
+  return $count
+}
+
 # the places of the scan flops below a net
 proc scan_order_flop_places {net} {
   set places {}
@@ -125,7 +151,9 @@ proc scan_order_flop_places {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[string match SDFH* [[$inst getMaster] getName]]} {
-        if {[[$iterm getMTerm] getName] eq "CLK"} { lappend places [scan_order_centre $inst] }
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![scan_order_spare $inst]} {
+          lappend places [scan_order_centre $inst]
+        }
         continue
       }
       set output [scan_order_tree_output $iterm]
@@ -197,12 +225,20 @@ foreach port {clk pclk} {
 }
 
 set total 0
+set spares 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr total }
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[scan_order_spare $inst]} { incr spares } else { incr total }
 }
-if {[llength $clk_order] + [llength $pclk_order] != $total} {
-  utl::error FLW 913 "Scan order: the tree reaches [expr {[llength $clk_order] + [llength $pclk_order]}] of $total scan flops"
+set reached [expr {[llength $clk_order] + [llength $pclk_order]}]
+if {$reached != $total} {
+  utl::error FLW 913 "Scan order: the tree reaches $reached of $total scan flops"
 }
+set spares_reached [scan_order_spares_below [[$block findBTerm $::env(SPARE_CLOCK)] getNet]]
+if {$spares_reached != $spares} {
+  utl::error FLW 915 "Scan order: the tree reaches $spares_reached of $spares spare flops"
+}
+utl::report "Scan order: the tree reaches $reached of $total scan flops, and $spares_reached of $spares spare flops, which stay out of the chains"
 
 set groups 8
 set count [llength $clk_order]

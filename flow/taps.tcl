@@ -6,3 +6,6 @@ tapcell \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# spare cells, among the floorplan's fixed cells (flow/spares.tcl)
+source $::env(PROJECT_FLOW_DIR)/spares.tcl

@@ -32,7 +32,8 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 .PHONY: checks check-power check-gating check-vt check-clocks check-utilization check-scan
 
-CHECK_TARGETS += check-power check-gating check-vt check-clocks check-utilization check-scan
+CHECK_TARGETS += check-power check-gating check-vt check-clocks check-utilization check-scan \
+  counters-proof counters-proof-fault powerup powerup-fault
 project-checks: checks
 checks:
 	@failed=""; \

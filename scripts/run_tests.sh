@@ -35,20 +35,16 @@ step freeze make BUILD="$BUILD" THREADS="$THREADS" freeze-check
 step reset_x make BUILD="$BUILD" reset-xcheck
 step formal make BUILD="$BUILD" formal
 
-# the ECO of release 1.2: the patches apply to a copy, and the patched model, proof and bench pass
-eco_config=signoff/rce-eco.toml
-if [ "$BUILD" != build ]; then
-  eco_config=$BUILD/rce-eco.toml
-  make BUILD="$BUILD" "$eco_config" > /dev/null
-fi
-step eco_patch make BUILD="$BUILD" eco-src
-step eco_model python3 -m unittest discover -s "$BUILD/eco/src/model"
-step eco_formal make BUILD="$BUILD" eco-formal
-step eco_bench signoff run "$eco_config" --only design,bench -j "$THREADS" --out "$BUILD/signoff/eco-function"
+# the counter proof and the power-up starts on rtl/, each with a fault copy on which it must fail
+step counters_proof make BUILD="$BUILD" counters-proof
+step counters_fault make BUILD="$BUILD" counters-proof-fault
+step powerup make BUILD="$BUILD" THREADS="$THREADS" powerup
+step powerup_fault make BUILD="$BUILD" THREADS="$THREADS" powerup-fault
 
 # flow through global placement
 step place make BUILD="$BUILD" THREADS="$THREADS" place
 step place_checks make BUILD="$BUILD" check-place
+step spare_faults make BUILD="$BUILD" check-spares-fault
 step floorplan make BUILD="$BUILD" check-floorplan
 step equivalence make BUILD="$BUILD" THREADS="$THREADS" equiv-place
 step early signoff run signoff/rce.toml --early "$BUILD/place.def" -j "$THREADS" --out "$BUILD/signoff/early"

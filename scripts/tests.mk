@@ -19,6 +19,41 @@ mutant-checks:
 reset-xcheck:
 	SIM_CMD='$(SIM_CMD)' tests/xcheck/run.sh
 
+# fault runs
+# each fault is a patch applied to a scratch copy of rtl/, on which its check must fail
+FAULTS_DIR = $(BUILD)/faults
+define fault_copy
+rm -rf $(FAULTS_DIR)/$(1)
+mkdir -p $(FAULTS_DIR)/$(1)
+cp -r rtl $(FAULTS_DIR)/$(1)/
+patch -d $(FAULTS_DIR)/$(1) -p1 --batch --forward --no-backup-if-mismatch < tests/faults/$(1).patch
+endef
+
+# the proof of the counters; on the fault copy, whose ERRORS wraps as in release 1.1, the proof
+# must fail on the saturation alone
+.PHONY: counters-proof counters-proof-fault
+
+counters-proof:
+	FORMAL_BUILD=$(BUILD)/formal/counters tests/formal/errors.sh rtl
+
+counters-proof-fault:
+	$(call fault_copy,errors_wrap)
+	FORMAL_BUILD=$(BUILD)/formal/counters_fault tests/formal/errors.sh $(FAULTS_DIR)/errors_wrap/rtl errors_saturate
+
+# the bench's idle run from random power-up states: every start must pass on rtl/, and some must
+# fail on the fault copy, whose load gate does not open on rst_sync
+POWERUP_STARTS ?= 200
+POWERUP_RUN = SIM_CMD='$(SIM_CMD)' SIM_RANDOM_START='$(SIM_RANDOM_START)' POWERUP_STARTS=$(POWERUP_STARTS) \
+  POWERUP_JOBS=$(THREADS) tests/powerup/run.sh
+.PHONY: powerup powerup-fault
+
+powerup:
+	POWERUP_BUILD=$(BUILD)/powerup/rtl $(POWERUP_RUN) rtl
+
+powerup-fault:
+	$(call fault_copy,load_gate_no_rst_sync)
+	POWERUP_BUILD=$(BUILD)/powerup/fault $(POWERUP_RUN) $(FAULTS_DIR)/load_gate_no_rst_sync/rtl --expect-fail
+
 # the open timer reads the DEF, since the router's database is its own
 check-place: place
 	LEFS='$(LEFS)' LIBS='$(SLOW_LIBS)' DEF=$(BUILD)/place.def SDC=$(FUNC_SDC) \

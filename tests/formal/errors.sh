@@ -1,6 +1,6 @@
 #!/bin/bash
 # runs from the project root on the RTL folder given; with an assertion named as well, the proof
-# must fail on that assertion alone, as it does on a design whose ERRORS wraps
+# must fail on that assertion alone, as it does on a fault copy whose ERRORS wraps
 set -euo pipefail
 
 if [ $# -lt 1 ] || [ $# -gt 2 ]; then
@@ -39,6 +39,8 @@ jobs=(
   "cover PASS"
 )
 
+covers=$(grep -c ": cover (" tests/formal/rce_errors_proof.v)
+
 mkdir -p "$build"
 echo "RTL: $FORMAL_RTL"
 status=0
@@ -50,10 +52,14 @@ for entry in "${jobs[@]}"; do
   tenths=$((($(date +%s%N) - start) / 100000000))
   result=$(cut -d ' ' -f 1 "$build/$job/status" 2>/dev/null || true)
   failed=$(grep -o "failed assertion rce_errors_proof\.[a-z_]*" "$build/$job.log" | sed 's/.*\.//' | sort -u | paste -sd ' ' || true)
-  reached=$(grep -c "summary: *reached cover statement" "$build/$job.log" || true)
+  # the summary names only the first few traces, so the covers are counted from the solver's lines
+  reached=$( (grep -o "Reached cover statement .*: [a-z_]*$" "$build/$job.log" || true) | sed 's/.*: //' | sort -u | wc -l)
   line="$job: ${result:-no result} ($((tenths / 10)).$((tenths % 10)) s)"
   if [ "$job" = cover ]; then
-    line="$line, $reached covers reached"
+    line="$line, $reached of $covers covers reached"
+    if [ "$reached" -ne "$covers" ]; then
+      result="$result, with covers missing"
+    fi
   fi
   if [ -n "$failed" ]; then
     line="$line, failed $failed"
@@ -69,5 +75,9 @@ done
 if [ $status -ne 0 ]; then
   echo "FORMAL FAIL"
   exit 1
+fi
+if [ -n "$failing" ]; then
+  echo "FORMAL PASS: the proof fails on $failing alone, so the fault is caught"
+  exit 0
 fi
 echo "FORMAL PASS"

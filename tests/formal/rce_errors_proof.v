@@ -158,6 +158,9 @@ module rce_errors_proof;
       chunk_at_full: cover (chunks_before == FULL && chunk_done_before);
     end
     clear_with_overlength: cover (clear && !rst_before && overlength_before && errors_before > 16'd1);
+    clear_with_overlength_at_full: cover (clear && !rst_before && overlength_before && errors_before == FULL);
+    clear_with_chunk_at_full: cover (clear && !rst_before && chunk_done_before && chunks_before == FULL);
+    clear_with_latency: cover (clear && !rst_before && latency_valid_before && latency_before != last_latency_before);
     read_with_overlength: cover (read && addr_before == ERRORS && overlength_before && !rst_before && errors != errors_before);
   end
 

@@ -4,7 +4,6 @@ set -euo pipefail
 
 build=${FREEZE_BUILD:-build/tb/freeze}
 threads=${FREEZE_THREADS:-4}
-design=${FREEZE_DESIGN:-design.json}
 
 for tool in yosys verilator python3; do
   if ! command -v "$tool" > /dev/null; then
@@ -12,7 +11,7 @@ for tool in yosys verilator python3; do
     exit 1
   fi
 done
-for file in "$design" tests/freeze/rce_freeze_tb.sv tests/freeze/exceptions.txt tests/freeze/idle_exceptions.txt \
+for file in design.json tests/freeze/rce_freeze_tb.sv tests/freeze/exceptions.txt tests/freeze/idle_exceptions.txt \
     tests/freeze/check_freeze.py; do
   if [ ! -f "$file" ]; then
     echo "FREEZE FAIL: $file missing"
@@ -20,8 +19,8 @@ for file in "$design" tests/freeze/rce_freeze_tb.sv tests/freeze/exceptions.txt 
   fi
 done
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["files"]))')
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["bench"]["files"]))')
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 models="tb/models/asap7_icg.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x34.sv tb/models/fakeram_256x128.sv"
 mkdir -p "$build"
 
@@ -29,7 +28,7 @@ mkdir -p "$build"
 # design takes about 11 kB a clk cycle, so runs of more than about 20,000 cycles are left out
 runs=("+test=freeze" "+test=gaps" "+test=backpressure" "+test=onesided" "+test=idle" "+test=workload"
       "+test=reset_core" "+test=reset_apb" "+test=reset_both" "+test=apb" "+test=errors")
-mapfile -t bench_runs < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["bench"]["plusargs"]))')
+mapfile -t bench_runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 for run in "${runs[@]}"; do
   if [[ "$run" != "+test=freeze" && ! " ${bench_runs[*]} " == *" $run "* ]]; then
     echo "FREEZE FAIL: the bench has no run $run"

@@ -32,13 +32,7 @@ run_check() {
   local scratch=$1
   local start=$SECONDS
   local rc=0
-  if [ "${MUTANT_DESIGN:-}" = eco ]; then
-    # the mutant goes into rtl/ of the scratch copy, and the ECO's patches then go on top
-    (cd "$scratch/src" && make --no-print-directory BUILD=build THREADS="${FREEZE_THREADS:-4}" eco-freeze-check) \
-      > "$scratch/freeze.log" 2>&1 || rc=$?
-  else
-    (cd "$scratch/src" && FREEZE_BUILD="$scratch/freeze" tests/freeze/run.sh) > "$scratch/freeze.log" 2>&1 || rc=$?
-  fi
+  (cd "$scratch/src" && FREEZE_BUILD="$scratch/freeze" tests/freeze/run.sh) > "$scratch/freeze.log" 2>&1 || rc=$?
   seconds=$((SECONDS - start))
   return $rc
 }

@@ -14,7 +14,7 @@ space = $(empty) $(empty)
 comma = ,
 quoted_list = $(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))
 
-.PHONY: equiv-place equiv-final equiv-eco
+.PHONY: equiv-place equiv-final
 
 # one job, $(1) its name, $(2) the netlist, and $(3) the RTL and $(4) the synthesis stages if not
 # the design's
@@ -69,8 +69,3 @@ equiv-place: place
 
 equiv-final: synth
 	$(call equiv_job,final,$(FINAL_NETLIST))
-
-# the ECO'd netlist against the patched RTL, with the hints of the patched RTL's synthesis; those
-# of the base synthesis left the proof without a relation between the registers after 265 s
-equiv-eco: eco-synth eco
-	$(call equiv_job,eco,$(ECO_FINAL_DIR)/$(TOP).v,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)/stages)

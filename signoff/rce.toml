@@ -159,6 +159,12 @@ patch = "tests/faults/freeze_min_tree_payload.patch"
 command = "tests/freeze/run.sh"
 says = "FREEZE FAIL"
 
+# the proof of the counters, seen to fail on an RTL patch that leaves ERRORS wrapping as in 1.1
+[[fault]]
+patch = "tests/faults/errors_wrap.patch"
+command = "make counters-proof"
+says = "FORMAL FAIL"
+
 [power]
 workload = "test=workload"
 from_ns = "busy_start_ns"

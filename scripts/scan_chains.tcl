@@ -38,10 +38,22 @@ set heads {}
 set next {}
 set flops {}
 set failures 0
+set spare_prefix $::env(SPARE_PREFIX)
+set spares 0
 foreach inst [$block getInsts] {
   if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
-  lappend flops [$inst getName]
   lassign [trace_back [[$inst findITerm SI] getNet]] kind source inversions
+
+  # spare flops stay off the chains with SI tied low
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spares
+    if {$kind ne "cell" || ![string match {* (TIELO*)} $source]} {
+      puts "error: SI of spare flop [$inst getName] is not tied low: $kind $source"
+      incr failures
+    }
+    continue
+  }
+  lappend flops [$inst getName]
   switch $kind {
     port {
       if {![regexp {^scan_in\[(\d+)\]$} $source -> chain]} {
@@ -117,7 +129,7 @@ for {set chain 0} {$chain < $::env(CHAIN_COUNT)} {incr chain} {
 close $file
 
 set unchained [expr {[llength $flops] - [dict size $seen]}]
-puts "[llength $flops] scan flops, [dict size $seen] on the chains"
+puts "[llength $flops] scan flops, [dict size $seen] on the chains, and $spares spare flops off them"
 if {$unchained} {
   puts "error: $unchained scan flops are on no chain from scan_in to scan_out"
   incr failures

@@ -7,4 +7,10 @@ set options [list -display_option {Layers/* false}]
 if {[info exists ::env(LAYERS)]} {
   foreach layer $::env(LAYERS) { lappend options -display_option [list Layers/$layer true] }
 }
-save_image -resolution $resolution {*}$options $::env(IMAGE)
+
+# the die exactly, so that scripts/mark_islands.py can place its boxes
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+save_image -area $area -resolution $resolution {*}$options $::env(IMAGE)

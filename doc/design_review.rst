@@ -214,9 +214,9 @@ mutants). Where a survivor touches a fix, the status says so.
      - minor: at power-up the neighbours are in reset too and take no beat
      - rst_sync joins the load gate's enable, one OR2 in the release 1.2 ECO
        (specification, section Release 1.2 ECO), and in the RTL from release 1.3
-     - ``make eco-powerup``: the bench's idle run from 200 random power-up states
-       of the patched RTL, and of the 1.1 RTL, on which some must fail; sign-off's
-       gate-level check of the ECO'd netlist
+     - ``make powerup``: the bench's idle run from 200 random power-up states of
+       the RTL, and ``make powerup-fault`` on a copy whose load gate ignores
+       rst_sync, on which some must fail; sign-off's gate-level check
      - passed on release 1.2 (0 of 200 starts fail). On the 1.1 RTL 19 of 200
        starts fail, 5 of them on TREADY and 15 on a beat that the color sink took at
        the third edge, one edge before the bench's other port checks begin, which the

@@ -1343,12 +1343,9 @@ for 1.3. The rest of this section describes the ECO as it was made for release 1
 Release 1.2 changes one register field. ERRORS saturates at 65,535 instead of wrapping
 at 65,536 (interface specification, section Registers). It also mends a power-up case
 that sign-off's gate-level check found on the first ECO'd netlist (see Load region
-gate below). Both changes are made as an ECO on the routed layout of release 1.1, so
-rtl/ still holds the RTL of 1.1 and the flow still rebuilds the 1.1 database bit for
-bit. The RTL change is eco/rtl.patch and the
-bench and model changes are eco/tests.patch. make applies both to a copy under the
-build folder, which has its own design description, and the ECO's sign-off
-configuration (signoff/rce-eco.toml) reads that copy.
+gate below). Both changes were made as an ECO on the routed layout of release 1.1, with
+the RTL change and the bench and model changes kept as patches, which the release 1.2
+commit (98a1a9e) applied to a copy under the build folder.
 
 Logic
 -----
@@ -1396,7 +1393,7 @@ needs CTRL.enable, which also holds load_wake. From a power-up state in which th
 is shut and TREADY is high, the gate passed no edge until the fourth, and TREADY stayed
 high one edge too long. Sign-off's gate-level check met this from its second random
 start on the first ECO'd netlist, and 5 of the 200 random starts of the 1.1 RTL in
-``make eco-powerup`` show it. The neighbours share rst_n, so at power-up they are in reset
+the power-up run showed it (``make powerup-fault`` now runs the same fault on a copy of the RTL). The neighbours share rst_n, so at power-up they are in reset
 and take no beat, but the interface rule holds from any state.
 
 The ECO adds rst_sync to the gate's enable with one OR2x2 (LVT),

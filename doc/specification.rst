@@ -1386,15 +1386,16 @@ Load region gate
 ----------------
 
 Each loader's TREADY register takes rst_sync as an early reset, so that TREADY is low
-from the third clk edge of rst_n low. The loaders sit behind the load region gate,
-whose enable was ``load_wake | rst_load``, and rst_load is one edge later than
-rst_sync. In operation the gate is open whenever TREADY can be high, since TREADY
-needs CTRL.enable, which also holds load_wake. From a power-up state in which the gate
-is shut and TREADY is high, the gate passed no edge until the fourth, and TREADY stayed
-high one edge too long. Sign-off's gate-level check met this from its second random
-start on the first ECO'd netlist, and 5 of the 200 random starts of the 1.1 RTL in
-the power-up run showed it (``make powerup-fault`` now runs the same fault on a copy of the RTL). The neighbours share rst_n, so at power-up they are in reset
-and take no beat, but the interface rule holds from any state.
+from the third clk edge of rst_n low. The loaders sit behind the load region gate, whose
+enable was ``load_wake | rst_load``, and rst_load is one edge later than rst_sync. In
+operation the gate is open whenever TREADY can be high, since TREADY needs CTRL.enable,
+which also holds load_wake. From a power-up state in which the gate is shut and TREADY
+is high, the gate passed no edge until the fourth, and TREADY stayed high one edge too
+long. Sign-off's gate-level check met this from its second random start on the first
+ECO'd netlist, and 5 of the 200 random starts of the 1.1 RTL in the power-up run showed
+it (``make powerup-fault`` now runs the same fault on a copy of the RTL). The neighbours
+share rst_n, so at power-up they are in reset and take no beat, but the interface rule
+holds from any state.
 
 The ECO adds rst_sync to the gate's enable with one OR2x2 (LVT),
 ``eco_load_gate_enable``, placed beside the gate. The enable path keeps over 500 ps of

@@ -226,14 +226,22 @@ check routing_layers [expr {$top eq "M7" && [setting MIN_ROUTING_LAYER] eq "M2" 
   "signals M2 to $top, [llength [lsort -unique $supply_top]] supply nets on $top, supply pins $supply_pins"
 
 # scan
+# spare flops stay out of the chains (flow/spares.tcl), and the spare check holds them
 set plain 0
 set scan {}
+set spare_flops 0
 foreach cell $cells {
   set master [[$cell getMaster] getName]
   if {[regexp {^(DFF|DHL|DLL)} $master]} { incr plain }
-  if {[string match SDFH* $master]} { lappend scan $cell }
+  if {![string match SDFH* $master]} continue
+  if {[string match [setting SPARE_PREFIX]* [$cell getName]]} {
+    incr spare_flops
+  } else {
+    lappend scan $cell
+  }
 }
-check scan_swap [expr {$plain == 0 && [llength $scan] > 0}] "[llength $scan] scan flops, $plain other flops or latches"
+check scan_swap [expr {$plain == 0 && [llength $scan] > 0}] \
+  "[llength $scan] scan flops and $spare_flops spare flops, $plain other flops or latches"
 
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]

@@ -19,26 +19,81 @@ set unannotated [dict create]
 foreach name [unannotated_drivers] { dict set unannotated $name 1 }
 
 # slew limit
-# the SDC's clock-path limit binds at every corner and mode; without one, the limit is the
-# typical corner's
+# the specification's limit binds at every corner and mode, and a tighter clock-path limit in
+# the SDC takes its place
 set file [open $::env(SDC)]
 set sdc_text [read $file]
 close $file
-set slew_limit ""
+set slew_limit $::env(CLOCK_SLEW_LIMIT_PS)
+set slew_source "the specification's limit"
 foreach line [split $sdc_text \n] {
   if {![regexp {^\s*set_max_transition\s} $line] || ![string match *-clock_path* $line]} continue
   if {![regexp {set_max_transition\s+(?:-\S+\s+)*([0-9.]+)\s} "$line " -> value]} {
     error "cannot read the clock-path slew limit in: $line"
   }
-  set slew_limit $value
+  if {$value < $slew_limit} {
+    set slew_limit $value
+    set slew_source "the SDC's clock-path limit"
+  }
 }
-if {$corner eq $::env(TYPICAL_CORNER) && ($slew_limit eq "" || $::env(CLOCK_SLEW_LIMIT_PS) < $slew_limit)} {
-  set slew_limit $::env(CLOCK_SLEW_LIMIT_PS)
-  set slew_source "the limit at the typical corner"
-} elseif {$slew_limit ne ""} {
-  set slew_source "the SDC's clock-path limit"
-} else {
-  set slew_source "no limit at this corner"
+
+# slew reserve, second session
+# the leaf nets near the spare islands, read with the load that the first session added
+if {[info exists ::env(RESERVE_TARGETS)]} {
+  unset_timing_derate
+  set file [open $::env(RESERVE_TARGETS)]
+  set rows [split [string trim [read $file]] \n]
+  close $file
+  set failures 0
+  set reserve {}
+  foreach row $rows {
+    lassign $row net_name before driver
+    set net [get_nets -quiet $net_name]
+    if {$net eq ""} { error "no net $net_name" }
+    set slowest 0.0
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} continue
+      set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+    }
+    # a load that the timer did not take leaves the edge as it was
+    if {$slowest < $before + 0.1} {
+      puts "error: $net_name reads [format %.1f $slowest] ps with the load, [format %.1f $before] ps without"
+      incr failures
+    }
+    lappend reserve [list $slowest $before $net_name $driver]
+  }
+  if {![llength $reserve]} {
+    puts "error: no leaf nets in $::env(RESERVE_TARGETS)"
+    incr failures
+  }
+  set reserve [lsort -real -decreasing -index 0 $reserve]
+  set over [llength [lmap item $reserve { if {[lindex $item 0] <= $slew_limit} continue; set item }]]
+  puts "slew reserve: [llength $reserve] leaf nets with $::env(RESERVE_LOAD_FF) fF added, slowest:"
+  foreach item [lrange $reserve 0 [expr {max(4, min($over, 20) - 1)}]] {
+    lassign $item slew before net_name driver
+    set mark [expr {$slew > $slew_limit ? "over" : ""}]
+    puts [string trimright [format "  %8.1f ps (%.1f ps without)  %s (%s) %s" $slew $before $net_name $driver $mark]]
+  }
+  set by_driver [dict create]
+  foreach item $reserve {
+    lassign $item slew before net_name driver
+    set cell [regsub {_ASAP7_75t_[A-Z]+$} $driver {}]
+    if {![dict exists $by_driver $cell]} { dict set by_driver $cell {0 0 0.0} }
+    lassign [dict get $by_driver $cell] count cell_over worst
+    dict set by_driver $cell [list [incr count] [expr {$cell_over + ($slew > $slew_limit)}] [expr {max($worst, $slew)}]]
+  }
+  foreach cell [lsort [dict keys $by_driver]] {
+    lassign [dict get $by_driver $cell] count cell_over worst
+    puts [format "  %-10s %4d nets, %3d over, slowest %.1f ps" $cell $count $cell_over $worst]
+  }
+  puts "slew reserve: $over leaf nets over $slew_limit ps with $::env(RESERVE_LOAD_FF) fF added"
+  incr failures [expr {$over > 0}]
+  if {$failures} {
+    puts "clocks reserve $corner: FAIL"
+    exit 1
+  }
+  puts "clocks reserve $corner: PASS"
+  exit 0
 }
 
 # clock tree
@@ -97,6 +152,7 @@ set latency_limit $::env(LATENCY_LIMIT_PS)
 set skew_limit $::env(SKEW_LIMIT_PS)
 set judged_clock $::env(CLOCK)
 set all_pins {}
+set clock_sinks [dict create]
 set judged 0
 puts "corner $corner, mode $mode"
 puts [format "%-6s %6s %6s %10s %10s %8s  %s" clock pins sinks "min ps" "max ps" "skew ps" result]
@@ -106,6 +162,7 @@ foreach clock [get_clocks *] {
   if {[llength $sources] != 1} { error "clock $name has [llength $sources] sources" }
   lassign [tree [lindex $sources 0]] pins sinks
   lappend all_pins {*}$pins
+  dict set clock_sinks $name $sinks
 
   # with scan_en held high, the timer passes no clock through a gate, so latency is read in
   # the functional mode alone
@@ -182,16 +239,194 @@ foreach pin $all_pins {
   lappend slews [list $slew [get_full_name $pin] $master]
 }
 set slews [lsort -real -decreasing -index 0 $slews]
-set over [llength [lmap item $slews { if {$slew_limit eq "" || [lindex $item 0] <= $slew_limit} continue; set item }]]
+set over [llength [lmap item $slews { if {[lindex $item 0] <= $slew_limit} continue; set item }]]
 puts "clock tree pins [llength $slews], slowest:"
-foreach item [lrange $slews 0 4] {
-  puts [format "  %8.1f ps  %s (%s)" {*}$item]
+foreach item [lrange $slews 0 [expr {max(4, min($over, 20) - 1)}]] {
+  set mark [expr {[lindex $item 0] > $slew_limit ? "over" : ""}]
+  puts [string trimright [format "  %8.1f ps  %s (%s) %s" {*}$item $mark]]
 }
-if {$slew_limit eq ""} {
-  puts "slew: $slew_source, worst [format %.1f [lindex $slews 0 0]] ps not judged"
-} else {
-  puts "slew: $over pins over $slew_limit ps, $slew_source"
-  incr failures [expr {$over > 0}]
+if {$over > 20} { puts "  and [expr {$over - 20}] more pins over the limit" }
+puts "slew: $over pins over $slew_limit ps, $slew_source"
+incr failures [expr {$over > 0}]
+
+# slew reserve near the spare islands
+# Every leaf net of the judged clock with a sink within RESERVE_DISTANCE_UM of a spare island
+# takes RESERVE_LOAD_FF more at the pin node of its slowest sink, in a copy of the parasitics
+# that a second session times, and its slowest pin is held to the limit. Read over the first
+# parasitics in one session, part of the nets kept their old edges. All nets take the load at
+# once, so a net that also drives a buffer passes a slower edge down to the nets below.
+# A leaf net that a gate of RESERVE_GATE drives directly takes no load and keeps
+# RESERVE_GATE_IN_HAND_PS under the limit instead.
+proc plain_name {name} { string map {\\ ""} $name }
+
+proc box_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc reserve_parasitics {spef copy targets load_ff} {
+  set in [open $spef]
+  set out [open $copy w]
+  set names [dict create]
+  set section ""
+  set scale ""
+  set block {}
+  set found 0
+  while {[gets $in line] >= 0} {
+    if {![llength $block] && ![string match {\*D_NET *} $line]} {
+      puts $out $line
+      if {$section ne "nets"} {
+        if {[regexp {^\*([A-Z_]+)\s*} $line -> keyword] && ![string is integer -strict $keyword]} { set section $keyword }
+        if {[regexp {^\*C_UNIT\s+([0-9.]+)\s+(FF|PF)} $line -> value unit]} {
+          set scale [expr {$value * ($unit eq "PF" ? 1e-3 : 1.0)}]
+        }
+        if {$section eq "NAME_MAP" && [regexp {^(\*\d+)\s+(\S+)$} $line -> index name]} {
+          dict set names $index [plain_name $name]
+        }
+      }
+      continue
+    }
+    if {[string match {\*D_NET *} $line]} {
+      set section nets
+      set net_name [lindex $line 1]
+      if {[dict exists $names $net_name]} { set net_name [dict get $names $net_name] }
+      if {[dict exists $targets [plain_name $net_name]]} {
+        set block [list $line]
+      } else {
+        puts $out $line
+      }
+      continue
+    }
+    lappend block $line
+    if {![string match {\*END*} $line]} continue
+
+    # the load at the pin node of the slowest sink
+    if {$scale eq ""} { error "no *C_UNIT in FF or PF in $spef" }
+    set pin_name [dict get $targets [plain_name $net_name]]
+    set node ""
+    foreach entry $block {
+      if {![regexp {^\*I\s+(\S+):(\S+)\s} $entry -> index port]} continue
+      set inst_name [expr {[dict exists $names $index] ? [dict get $names $index] : [plain_name $index]}]
+      if {"$inst_name/$port" eq $pin_name} { set node "$index:$port" }
+    }
+    if {$node eq ""} { error "no node of $pin_name in the parasitics of $net_name" }
+    set added [expr {$load_ff * $scale}]
+    set last 0
+    set cap_end -1
+    set in_cap 0
+    for {set i 0} {$i < [llength $block]} {incr i} {
+      set entry [lindex $block $i]
+      if {[string match {\*CAP*} $entry]} { set in_cap 1; continue }
+      if {$in_cap && [regexp {^(\d+)\s} $entry -> number]} { set last [expr {max($last, $number)}]; set cap_end $i; continue }
+      if {$in_cap && [string match {\**} $entry]} { set in_cap 0 }
+    }
+    if {$cap_end < 0} { error "no capacitance section in the parasitics of $net_name" }
+    set block [linsert $block [expr {$cap_end + 1}] "[expr {$last + 1}] $node $added"]
+    set header [lindex $block 0]
+    lset block 0 "[lrange $header 0 1] [expr {[lindex $header 2] + $added}]"
+    puts $out [join $block \n]
+    set block {}
+    incr found
+  }
+  close $in
+  close $out
+  return $found
+}
+
+if {$corner eq $::env(RESERVE_CORNER) && $mode eq $::env(LATENCY_MODE)} {
+  set block [ord::get_db_block]
+  set prefix $::env(SPARE_PREFIX)
+  lassign $::env(SPARE_GRID) columns rows
+  set reserve_distance $::env(RESERVE_DISTANCE_UM)
+  set reserve_load $::env(RESERVE_LOAD_FF)
+  set gate_pattern $::env(RESERVE_GATE)
+  set gate_limit [expr {$slew_limit - $::env(RESERVE_GATE_IN_HAND_PS)}]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+  # islands
+  set island_boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp "^${prefix}(\\d+)_(\\d+)_" [$inst getName] -> column row]} continue
+    set box [$inst getBBox]
+    set key "$column $row"
+    if {[dict exists $island_boxes $key]} {
+      lassign [dict get $island_boxes $key] x0 y0 x1 y1
+      dict set island_boxes $key [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set island_boxes $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[dict size $island_boxes] != $columns * $rows} {
+    puts "error: [dict size $island_boxes] spare islands ($prefix) found, the grid has [expr {$columns * $rows}]"
+    incr failures
+  }
+  set islands [lmap {key box} $island_boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]
+  }]
+
+  # leaf nets near an island, each with its slowest load
+  set targets [dict create]
+  set reserve_rows [dict create]
+  set near_nets [dict create]
+  foreach pin [dict get $clock_sinks $judged_clock] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || $inst eq ""} { error "no instance of [get_full_name $pin] in the layout" }
+    lassign [box_centre $inst] x y
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
+    set near 0
+    foreach island $islands {
+      if {abs($x - [lindex $island 0]) + abs($y - [lindex $island 1]) <= $reserve_distance} { set near 1; break }
+    }
+    if {!$near} continue
+    set net [get_nets -of_objects $pin]
+    dict set near_nets [get_full_name $net] $net
+  }
+  set gate_nets {}
+  foreach {net_name net} $near_nets {
+    set slowest {-1 ""}
+    set driver "port"
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} { set driver [get_property [$pin instance] ref_name]; continue }
+      set slew [get_property $pin slew_max]
+      if {$slew > [lindex $slowest 0]} { set slowest [list $slew $pin] }
+    }
+    if {[string match $gate_pattern $driver]} {
+      lappend gate_nets [list [lindex $slowest 0] $net_name $driver]
+      dict unset near_nets $net_name
+      continue
+    }
+    dict set targets [plain_name $net_name] [plain_name [get_full_name [lindex $slowest 1]]]
+    dict set reserve_rows $net_name [list [lindex $slowest 0] $driver]
+  }
+
+  # the same nets with the load added, timed in a session of their own (RESERVE_TARGETS)
+  set copy [file join $::env(RESERVE_DIR) reserve.spef]
+  file mkdir $::env(RESERVE_DIR)
+  file delete [file join $::env(RESERVE_DIR) targets.txt]
+  set loaded [reserve_parasitics $::env(SPEF) $copy $targets $reserve_load]
+  if {$loaded != [dict size $targets]} {
+    puts "error: the load was added to $loaded of [dict size $targets] leaf nets"
+    incr failures
+  }
+  set file [open [file join $::env(RESERVE_DIR) targets.txt] w]
+  foreach {net_name row} $reserve_rows { puts $file [list $net_name {*}$row] }
+  close $file
+  puts "slew reserve: [llength $islands] spare islands, [dict size $targets] leaf nets of $judged_clock within\
+    $reserve_distance um take $reserve_load fF in $copy"
+
+  set gate_nets [lsort -real -decreasing -index 0 $gate_nets]
+  set gate_over [llength [lmap item $gate_nets { if {[lindex $item 0] <= $gate_limit} continue; set item }]]
+  puts "slew reserve: [llength $gate_nets] leaf nets driven by $gate_pattern, held to $gate_limit ps, slowest:"
+  foreach item [lrange $gate_nets 0 [expr {max(4, min($gate_over, 20) - 1)}]] {
+    lassign $item slew net_name driver
+    set mark [expr {$slew > $gate_limit ? "over" : ""}]
+    puts [string trimright [format "  %8.1f ps  %s (%s) %s" $slew $net_name $driver $mark]]
+  }
+  puts "slew reserve: $gate_over leaf nets driven by $gate_pattern over $gate_limit ps"
+  incr failures [expr {$gate_over > 0}]
 }
 
 if {$failures} {

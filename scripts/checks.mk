@@ -30,7 +30,7 @@ CHECK_MODES = func shift
 MACRO_MODELS = $(foreach macro,$(MACROS),tb/models/$(macro).sv)
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: checks check-power check-gating check-vt check-clocks check-utilization check-scan
+.PHONY: checks check-power check-gating check-vt check-clocks check-utilization check-scan trunk-report
 
 CHECK_TARGETS += check-power check-gating check-vt check-clocks check-utilization check-scan \
   counters-proof counters-proof-fault powerup powerup-fault
@@ -74,7 +74,14 @@ check-utilization:
 	UTILIZATION_TARGET_PCT=$(UTILIZATION_TARGET_PCT) \
 	$(CHECK_OPENROAD) scripts/check_utilization.tcl 2>&1 | grep -v $(CHECK_QUIET) | tee $(CHECKS_DIR)/utilization.log
 
-# each corner and mode in a session of its own, so no figure mixes corners
+# each corner and mode in a session of its own, so no figure mixes corners; the slew reserve
+# near the spare islands is judged at SS in the functional mode
+RESERVE_LOAD_FF = 2.5
+RESERVE_DISTANCE_UM = 30
+RESERVE_GATE = ICGx1_*
+RESERVE_GATE_IN_HAND_PS = 10
+SPARE_PREFIX = $(shell sed -n 's/^export SPARE_PREFIX = //p' flow/config.mk)
+SPARE_GRID = $(shell sed -n 's/^export SPARE_GRID = //p' flow/config.mk)
 check-clocks:
 	mkdir -p $(CHECKS_DIR)
 	@status=0; \
@@ -82,14 +89,30 @@ check-clocks:
 	  for corner in $(CHECK_CORNERS); do \
 	    case $$corner in SS) libs='$(call check_libs,SS)';; TT) libs='$(call check_libs,TT)';; FF) libs='$(call check_libs,FF)';; esac; \
 	    LIBERTY="$$libs" LEFS='$(LEFS)' DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC=constraints/$$mode.sdc \
-	    CORNER=$$corner MODE=$$mode TYPICAL_CORNER=TT LATENCY_MODE=func CLOCK=clk \
+	    CORNER=$$corner MODE=$$mode LATENCY_MODE=func CLOCK=clk \
 	    LATENCY_LIMIT_PS=$(CLOCK_LATENCY_LIMIT_PS) SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
-	    CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) $(CHECK_OPENROAD) scripts/check_clocks.tcl \
+	    CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) RESERVE_CORNER=SS RESERVE_LOAD_FF=$(RESERVE_LOAD_FF) \
+	    RESERVE_DISTANCE_UM=$(RESERVE_DISTANCE_UM) RESERVE_DIR=$(CHECKS_DIR)/reserve \
+	    RESERVE_GATE='$(RESERVE_GATE)' RESERVE_GATE_IN_HAND_PS=$(RESERVE_GATE_IN_HAND_PS) \
+	    SPARE_PREFIX=$(SPARE_PREFIX) SPARE_GRID='$(SPARE_GRID)' $(CHECK_OPENROAD) scripts/check_clocks.tcl \
 	      > $(CHECKS_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -v $(CHECK_QUIET) $(CHECKS_DIR)/clocks_$${mode}_$$corner.log; \
+	    if [ $$corner = SS ] && [ $$mode = func ]; then \
+	      LIBERTY="$$libs" LEFS='$(LEFS)' DEF=$(CHECK_DEF) SPEF=$(CHECKS_DIR)/reserve/reserve.spef SDC=constraints/$$mode.sdc \
+	      CORNER=$$corner MODE=$$mode CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) RESERVE_LOAD_FF=$(RESERVE_LOAD_FF) \
+	      RESERVE_TARGETS=$(CHECKS_DIR)/reserve/targets.txt $(CHECK_OPENROAD) scripts/check_clocks.tcl \
+	        > $(CHECKS_DIR)/clocks_reserve_$$corner.log 2>&1 || status=1; \
+	      grep -v $(CHECK_QUIET) $(CHECKS_DIR)/clocks_reserve_$$corner.log; \
+	    fi; \
 	  done; \
 	done; \
 	exit $$status
+
+# the clock trunk from the port to the leaf nets, at the slow corner; a record, not a check
+trunk-report:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; LIBERTY='$(call check_libs,SS)' LEFS='$(LEFS)' DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC=$(FUNC_SDC) \
+	CORNER=SS CLOCK=clk $(CHECK_OPENROAD) scripts/clock_trunk.tcl 2>&1 | grep -v $(CHECK_QUIET) | tee $(CHECKS_DIR)/clock_trunk.txt
 
 check-scan:
 	mkdir -p $(CHECKS_DIR)/scan

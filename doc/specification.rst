@@ -1072,10 +1072,25 @@ Clock slew reserve near the islands
 
 A spare flop whose CLK pin a fix moves onto a gated leaf net adds its pin (0.46 fF at
 SS) and a wire of up to about 10 um (M2 to M4 have 0.15 to 0.19 fF/um), about 2.5 fF
-in all. Every leaf net of the tree with a sink within 30 um of an island must stay
-within the 60 ps clock slew limit at SS with that load added, and the clock check reads
-it on the final layout. The reserve holds at once for every such net, which is
-stricter than a fix needs, since a fix adds one flop to one net.
+in all. Every leaf net of the tree that a clock buffer or an SRAM gate drives, and that
+has a sink within 30 um of an island, must stay within the 60 ps clock slew limit at SS
+with that load added at its slowest sink. The reserve is judged for every such net at
+once, which is stricter than a fix needs, since a fix adds one flop to one net.
+
+A leaf net that an ICGx1 gate drives directly is held instead to 50 ps at SS, 10 ps in
+hand. The same 2.5 fF would cost such a net about 30 ps, because the ICGx1 output
+slows by about 11 ps per fF at SS against 3 to 4 ps per fF for a BUFx4f leaf buffer.
+On the release 1.3 development layout the 11 nets of this kind read 41.4 ps at most
+and all were within the 60 ps limit, but two of them read 71.8 and 70.5 ps with the
+load added. Keeping them to 50 ps only asks what the tree builder's slew target gives.
+The 10 ps allow a spare flop's pin with about 2 um of wire, so a fix moves a spare flop
+onto such a net only from an island beside it. Elsewhere it uses the hold term of the
+previous section, or takes a flop onto a buffered leaf net of the same region.
+
+The clock check (``make check-clocks``) finds the islands by the prefix ``spare_`` and
+the grid of ``flow/config.mk``, and reads the reserve on the final layout. The added
+load goes into a copy of the net's parasitics at the slowest sink's node. On that layout
+444 buffered leaf nets read 57.0 ps at most with the load, and the ICGx1 nets 41.4 ps.
 
 Checks
 ------
@@ -1157,17 +1172,20 @@ Clock tree
 
 The clock enters at the centre of the south edge on M5. Insertion delay must be at
 most 350 ps and skew at most 80 ps at each corner, measured at all registers and
-macro clock pins by the project's clock check. The clock slew must stay under 60 ps
-at TT at every pin of the tree. The tree is built with a skew target of 40 ps and a
+macro clock pins by the project's clock check. From release 1.3 the clock slew must stay
+within 60 ps at every pin of the tree (buffers, gates, and register and SRAM clock pins)
+at SS, TT and FF in both modes, so SS binds. The tree is built with a skew target of 40 ps and a
 slew target of 50 ps, a BUFx16f root buffer, BUFx12f trunk buffers and BUFx4f to
 BUFx12f leaf buffers. Clock wires are planned with M5's resistance and routed on M4
 to M7.
 
 The SRAM clock pins stay on their ICGx4 gates while the tree is built, and the tree
 builder balances them through the gates with the registers, rather than on a separate
-macro tree. Leaf ICGx1 gates drive at most about 8 fF directly, which is what keeps
-their output within the clock slew limit, and the tree builder buffers below them. A
-fakeram clock pin is 25 fF, so the SRAM gates are ICGx4. In flow run pd-1 the SRAM
+macro tree. A leaf ICGx1 gate drives its registers directly only up to about 4.8 fF of
+pins and wire, where its output edge reaches 60 ps at SS (the Liberty's rise transition
+at an input slew of 20 to 80 ps, against about 7.7 fF at TT and 11 fF at FF). The tree's
+50 ps aim is reached at about 3.9 fF at SS, and the tree builder buffers below a gate
+with more load. A fakeram clock pin is 25 fF, so the SRAM gates are ICGx4. In flow run pd-1 the SRAM
 clock pins were taken off for the tree and put back after it. The SRAMs were then
 clocked 66 ps after the register mean, with 362 ps of insertion at the SRAMs, because
 each gate's own delay came on top of a leaf arrival.
@@ -1183,6 +1201,22 @@ than the tree's 50 ps aim at SS, or which would come more than 55 ps ahead of th
 latest register. Moving the gates' inputs up the tree instead gained more, but each
 upper net gained a gate and its wire, and its edge at TT reached 74.5 ps against the
 60 ps limit.
+
+The tree builder groups the clock gates and the upper buffers by the delay that each
+still needs, not by place, and can leave one trunk buffer driving loads from opposite
+sides of the core. In release 1.2 one trunk net carried five BUFx12f and two gates on
+211 um of wire, and four of its loads read 60.6 to 68.1 ps at SS. In the first release
+1.3 layout one BUFx12f at the core centre drove both originals SRAM gates on the north
+edge and both result capture gates on the east edge on 167 um of wire. Sized up to
+ICGx8DC, whose CLK pin is 5.7 fF against 2.1 fF, the two SRAM gates read 74.7 and
+69.2 ps at SS. Once the tree is built, a trunk net whose slowest load reads over 55 ps
+at SS on the placement estimate therefore has its loads parted in two by place. The
+far group gets a copy of the driver, fed from the driver's own input net and placed
+halfway between the driver and that group, so the tree keeps its depth. Placed at the
+group, the copy moved the slow wire onto its own input net. The estimate read 1.3 ps
+under to 14 ps over the routed slew at the tree's pins, so the 55 ps aim keeps the
+routed tree under 60 ps. The SRAM gates are then sized up only where no load of the net
+above the gate would see more than 55 ps.
 
 .. list-table:: Clock tree figures of clk
    :header-rows: 1
@@ -1228,8 +1262,41 @@ pd-4 carried the tree settings that release 1.1 still uses; its tree had 627 clo
 buffers, and the margin to the insertion limit was 80 ps at SS. In release 1.1 the SRAM
 pins are the earliest sinks on purpose, so the clock check's skew, which counts them,
 grew to 43.8 ps while sign-off's, at the registers, fell to 18.4 ps. Its slowest tree pin
-at TT is the input of a trunk buffer on a net that the tree builder loaded with five
-BUFx12f and two gates; it is within the limit by 1.8 ps.
+at TT is the input of a trunk buffer on the 211 um net of five BUFx12f and two gates
+described above, within the limit by 1.8 ps at TT and over it by 8.1 ps at SS.
+
+.. list-table:: Clock tree of the release 1.3 development layout, by the clock check
+   :header-rows: 1
+   :widths: 40 10 16 16 16
+
+   * - figure
+     - limit
+     - SS
+     - TT
+     - FF
+   * - arrival, earliest to latest
+     - 350
+     - 219.4 to 275.5 ps
+     - 162.0 to 202.4 ps
+     - 130.0 to 162.6 ps
+   * - skew with the SRAM pins
+     - 80
+     - 56.1 ps
+     - 40.4 ps
+     - 32.6 ps
+   * - slowest pin of the tree, both modes
+     - 60
+     - 53.6 ps
+     - 41.9 ps
+     - 37.6 ps
+
+In that layout the trunk step copied four drivers, among them the one above the
+originals SRAM gates, whose new net reads 24.4 ps at SS on 57.5 um. Those two gates
+now arrive earlier and would come 66 to 69 ps ahead of the latest register if sized
+up, so they keep ICGx4 and the tree's buffer, and the originals SRAMs stay the earliest
+sinks. The slowest pins are the CLK pins of 15 ICGx1 slot gates on one BUFx12f net of
+48.6 um, which the placement estimate put at 52.3 ps. Hold repair placed 1,001 hold
+cells. Sign-off has not been run on this layout.
 
 Timing budgets
 ==============

@@ -14,6 +14,11 @@ export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 export PROJECT_FLOW_DIR = $(PROJECT_DIR)/flow
+# a trunk net whose slowest load is over the aim at the slow corner gets a copy of its driver for
+# its far loads (flow/clock_trunk.tcl); the placement estimate read 1.3 ps under to 14 ps over the
+# routed slew on the tree's pins of the first 1.3 layout, so 55 ps keeps the routed tree under 60
+export CLOCK_TRUNK_MAX_SLEW_PS = 55
+export CLOCK_TRUNK_ROUNDS = 3
 # each SRAM gate drives its SRAM's clock pin without the tree's buffer, sized up, while the SRAM
 # stays within the skew budget of the latest register and the tree's slew aim at the slow corner
 # (flow/sram_clock.tcl)

@@ -4,7 +4,8 @@ source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM clock arrival and scan order, both set by the built tree
+# trunk nets, SRAM clock arrival and scan order, all set by the built tree
+source $::env(PROJECT_FLOW_DIR)/clock_trunk.tcl
 source $::env(PROJECT_FLOW_DIR)/sram_clock.tcl
 source $::env(PROJECT_FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement

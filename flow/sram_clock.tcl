@@ -9,7 +9,10 @@
 # the read path gains, and the setup into the SRAM pays. The change is taken back for an SRAM
 # whose clock edge at the pin would be slower than the tree's aim at the slow corner
 # (SRAM_CLOCK_MAX_SLEW_PS), or which would come more than SRAM_CLOCK_SKEW_PS ahead of the latest
-# register, which leaves room under the specification's 80 ps of skew for the routed wires. Moving
+# register, which leaves room under the specification's 80 ps of skew for the routed wires. The
+# stronger gate's CLK pin is 5.7 fF against 2.1, so the change is also taken back where a load of
+# the net above the gate would then see a slower edge than the trunk's aim (CLOCK_TRUNK_MAX_SLEW_PS);
+# release 1.3's first layout left that net at 74.7 ps at the slow corner. Moving
 # the gate's input up the tree instead loaded the upper nets, whose edge at the slow corner then
 # reached 79 ps. The clock check holds the routed tree, SRAM pins included, to the insertion, skew
 # and slew limits at every corner.
@@ -17,6 +20,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set budget $::env(SRAM_CLOCK_SKEW_PS)
 set max_slew $::env(SRAM_CLOCK_MAX_SLEW_PS)
+set max_upper_slew $::env(CLOCK_TRUNK_MAX_SLEW_PS)
 set strong_gate [$db findMaster $::env(SRAM_CLOCK_GATE)]
 if {$strong_gate eq "NULL"} { utl::error FLW 920 "SRAM clock: no cell $::env(SRAM_CLOCK_GATE)" }
 
@@ -37,6 +41,18 @@ proc sram_clock_timer_pin {inst pin_name} {
 
 proc sram_clock_pin {inst} {
   sram_clock_timer_pin $inst clk
+}
+
+# the slowest load of a net and its pin
+proc sram_clock_slowest_load {net} {
+  set slowest {0.0 -}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sram_clock_timer_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew > [lindex $slowest 0]} { set slowest [list $slew [get_full_name $pin]] }
+  }
+  return $slowest
 }
 
 set srams {}
@@ -76,13 +92,15 @@ foreach inst $srams {
   set pin [sram_clock_pin $inst]
   set after [get_property $pin arrival_max_rise]
   set slew [get_property $pin slew_max_rise]
-  if {$latest - $after > $budget || $slew > $max_slew} {
+  lassign [sram_clock_slowest_load [[$gate findITerm CLK] getNet]] upper_slew upper_pin
+  if {$latest - $after > $budget || $slew > $max_slew || $upper_slew > $max_upper_slew} {
     $clock disconnect
     $clock connect $buffer_net
     $gate swapMaster $old_master
     estimate_parasitics -placement
     utl::report "SRAM clock: [$inst getName] keeps [$buffer getName]: without it the pin would see\
-      [format %.1f $slew] ps of slew and [format %.1f [expr {$latest - $after}]] ps ahead of the latest register"
+      [format %.1f $slew] ps of slew and [format %.1f [expr {$latest - $after}]] ps ahead of the latest register,\
+      and $upper_pin above the gate [format %.1f $upper_slew] ps"
     continue
   }
   # the buffer now drives nothing
@@ -95,6 +113,7 @@ foreach inst $srams {
     odb::dbNet_destroy $buffer_net
   }
   utl::report "SRAM clock: [$inst getName] clocked by [$gate getName] ([$strong_gate getName]) directly,\
-    arrival [format %.1f $before] to [format %.1f $after] ps, slew [format %.1f $slew] ps"
+    arrival [format %.1f $before] to [format %.1f $after] ps, slew [format %.1f $slew] ps,\
+    [format %.1f $upper_slew] ps above the gate"
 }
 estimate_parasitics -placement

@@ -712,6 +712,13 @@ when the inversions along it are odd in number, and the scan shift simulation
 accounts for it. ``scan_out`` is tied low in the RTL and connected by the scan
 stitching.
 
+The last flop of a chain in tree order can stand anywhere in the core, and its QN also
+feeds logic. Connected straight to its port buffer at the south edge, that flop drove over
+100 um of wire that placement never saw: in the first release 1.3 layout the tail of chain
+0 saw 24.7 fF and a clock-to-output of 158 ps instead of 66 ps, and all nine endpoints
+that failed setup before the repair after the tree were reached from it. Each chain's
+tail therefore drives its port buffer through a buffer of its own placed beside it.
+
 .. list-table:: Scan chains on the routed netlist (scan check, pd-3 and release 1.1)
    :header-rows: 1
    :widths: 25 25 25 25
@@ -1391,8 +1398,20 @@ about 6 ps of hold at sign-off for the top level's flat timing.
 
 LVT is the base library. SLVT may be used on at most 25% of the cells, for the
 product's leakage budget, and is counted by the project's Vt check, which read 5.47%
-(2,693 of 49,273 cells) on the routed netlist of pd-3 and 8.33% (3,600 of 43,204) on
-release 1.1. SLVT leakage also counts in the idle power ratio.
+(2,693 of 49,273 cells) on the routed netlist of pd-3, 3.44% on release 1.0 and 8.33%
+(3,600 of 43,204) on release 1.1. SLVT leakage also counts in the idle power ratio.
+
+Synthesis maps about 7 to 8.5% of the cells to SLVT, and timed global placement and the
+repairs after it swap cells between LVT and SLVT in both directions. How many end as SLVT
+moved by several points with small changes that had nothing to do with the paths: on one
+placement of release 1.3, setup margins of 4, 5 and 6 ps in the repair after the tree
+left 11.80, 8.95 and 12.20%. The rise from 1.0 to 1.1 came from the same repair taking
+back 928 SLVT cells instead of 2,721, and no single change of 1.1 explains it. An SLVT
+cell leaks about ten times its LVT twin at TT and one drive step up about twice, so from
+release 1.3 sizing takes no cell that leaks more than twice the one it replaces, from
+placement on. Sizing can still step up a drive or swap back to LVT, but SLVT comes only
+from synthesis and from new cells of the repairs. The figures of the release layout are in
+its run record.
 
 The block is one flat level. Flat timing across a hierarchy therefore does not apply,
 and sign-off times the block as it stands.

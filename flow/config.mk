@@ -57,6 +57,10 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/grt.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# from placement on, sizing takes no cell that leaks over twice the one it replaces, which lets
+# it step up a drive but never swap to SLVT, ten times the leakage of LVT (flow/sizing.tcl)
+export SIZING_LEAKAGE_LIMIT = 2
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sizing.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan.tcl
 
 # later stages

@@ -10,6 +10,10 @@
 # comes first, which keeps the hops short. The chains keep their ports and port buffers.
 # Spare flops (prefix SPARE_PREFIX) hang on the tree like any register but stay out of the
 # chains, since their outputs are open; the walk passes them by and counts them apart.
+# The last flop of a chain can stand anywhere in the core, and its QN also feeds logic. Its wire to
+# the scan_out port buffer at the south edge can run over 100 um on a net that placement never saw,
+# which slowed the tail's clock-to-output by some 90 ps, so each tail drives the port buffer
+# through a buffer of its own beside it.
 set block [ord::get_db_block]
 
 proc scan_order_spare {inst} {
@@ -201,9 +205,17 @@ proc scan_order_stitch {index chain} {
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
+  set block [ord::get_db_block]
+  set tail [lindex $chain end]
+  set buffer [odb::dbInst_create $block [$tail_buffer getMaster] "[$tail_buffer getName]_tail"]
+  $buffer setLocation {*}[$tail getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set net [odb::dbNet_create $block "[$buffer getName]_out"]
+  [$buffer findITerm Y] connect $net
   set input [$tail_buffer findITerm A]
   $input disconnect
-  $input connect $previous
+  $input connect $net
 }
 
 # the flops of each clock, in tree order
@@ -252,3 +264,6 @@ for {set index 0} {$index < $groups} {incr index} {
 set chain [scan_order_avoid_sync_tail $pclk_order]
 scan_order_stitch 8 $chain
 utl::report "Scan order: chain 8 on pclk, [llength $chain] flops, tail [[lindex $chain end] getName]"
+
+# the tail buffers stand on their flops until legalized
+detailed_placement

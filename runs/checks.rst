@@ -40,19 +40,21 @@ hand-off constraints        setup uncertainty 27.5 ps in place of 28 ps         
 (``check-handoff-timing``)  the project's SDC, which sources sign-off's procedures     refused, and every func figure off
 timing models               the slow func model in place of the fast one              1,490 arcs outside the tolerance, exit 1
 (``check-handoff-models``)
-counter proof               the 1.1 RTL, whose ERRORS wraps                           the prove job fails on errors_saturate alone, a
-(``make eco-formal``)                                                                 leg of the target; also planted by sign-off as
-                            the ECO's RTL patch without the saturation                a fault (``tests/faults/errors_wrap.patch``)
-                            (``tests/faults/errors_wrap.patch``)                      FORMAL FAIL
-power-up starts             the 1.1 design                                            19 of 200 starts fail, a leg of the target
-(``make eco-powerup``)
-ECO stage's timing stop     the stop set at 100 ps of slack through the new cells     the stage stops before writing the database
-(``eco/eco.tcl``)                                                                     (+35.5 ps setup), exit 2
-ECO equivalence             the 1.1 netlist against the patched RTL                   no answer within 263 s, exit 2, a failure
-(``make equiv-eco``)
-freeze check on the         the min-tree stage that ignores the stall, in ``rtl/``,   FREEZE FAIL, planted by sign-off as a fault of
-patched copy                under the ECO's patches                                   ``signoff/rce-eco.toml``
-(``make eco-freeze-check``)
+counter proof               a copy of ``rtl/`` whose ERRORS wraps as in release 1.1   the prove job fails on errors_saturate alone,
+(``make counters-proof``)   (``tests/faults/errors_wrap.patch``,                      ``make counters-proof-fault``; also planted by
+                            ``make counters-proof-fault``)                            sign-off as a fault: FORMAL FAIL
+power-up starts             a copy of ``rtl/`` whose load gate ignores rst_sync       5 of 200 starts fail on TREADY in core reset,
+(``make powerup``)          (``tests/faults/load_gate_no_rst_sync.patch``)            ``make powerup-fault``
+spare check                 a spare flop moved onto an SRAM; a tie input left open;   each fails the check, ``make check-spares-fault``
+(``make check-spares``)     a spare gate removed (``tests/faults/spare_layout.py``)
+scan chains, spare flops    a final DEF with one spare flop's SI taken off its tie    FAIL on that flop, exit 1
+clock slew at every corner  the release 1.2 layout, rebuilt at commit 98a1a9e         four trunk buffer inputs over 60 ps at SS
+(``make check-clocks``)                                                               (68.1 to 60.6 ps)
+                            the first release 1.3 layout, before the trunk split      two SRAM gates at 74.7 and 69.2 ps at SS
+clock slew reserve          a SPEF with one buffered leaf net's capacitance x1.6      66.9 ps with the reserve, over 60 ps
+                            a SPEF with one ICGx1 leaf net's capacitance x2.0         51.5 ps, over the 50 ps held for ICGx1 nets
 =========================== ========================================================= =================================================
 
-A missing tool, file or report section fails each of these checks rather than passing it.
+A missing tool, file or report section fails each of these checks rather than passing it. The
+checks of the release 1.2 ECO (its timing stop, its equivalence and the freeze check of the
+patched copy) left with the ECO flow and stand at commit 98a1a9e.

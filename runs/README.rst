@@ -34,9 +34,18 @@ eco-1           (36fbc1b)  sign-off     +23.2 s 0         +6.3 s    \-     0 / 0
 eco record      8929e0d    sign-off     +28.9 s 0         +6.5 s    \-     0 / 0            6,826 um2, 55.9%
 release 1.2     98a1a9e    sign-off     +28.9 s 0         +6.5 s    \-     0 / 0            6,826 um2, 55.9%
 base of 1.2     98a1a9e    sign-off     +28.9 s 0         +6.1 s    0      0 / 0            6,825 um2, 55.9%
+spares-1        (d9549cb)  sign-off     +35.7 s 0         +5.0 s    0      0 / \-           6,916 um2, 56.4%
+trunk           4b250fc    sign-off     +35.7 s 0         +4.4 s    0      0 / 0            6,920 um2, 56.4%
+sizing          (53ddf5a)  sign-off     +40.1 s 0         +4.6 s    0      0 / 0            7,071 um2, 57.1%
+record 1.3      f481ad9    sign-off     +40.1 s 0         +4.6 s    0      0 / 0            7,071 um2, 57.1%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
-``s`` marks sign-off's figures. The ``eco`` runs are ECOs on the routed layout of release 1.1,
+``s`` marks sign-off's figures. spares-1, trunk and sizing are trial layouts of release 1.3
+at 8 threads: spares-1 ran on the working tree that led to commit d9549cb, with the spare islands
+and the first clock check at every corner, which it failed (74.7 ps at SS), and was signed off for
+timing, placement, power and the netlist checks only; trunk is commit 4b250fc with the trunk split,
+SIGNOFF PASS; sizing ran on commit 53ddf5a's flow with a comment of ``flow/config.mk`` still in its
+earlier wording, SIGNOFF PASS but for the record check, whose figures were still 1.1's. The ``eco`` runs are ECOs on the routed layout of release 1.1,
 which route only the nets that they change, so they have no global-route overflow of their own.
 eco-1 ran on a working tree that led to commit 36fbc1b, with the ERRORS cells alone, and failed
 the gate-level check (``errors_eco.rst``). ``base of 1.2`` is ``make signoff-base THREADS=4`` in a
@@ -62,9 +71,9 @@ Records
 - ``checks.rst``: the bad input on which each of the project's checks was seen to fail.
 - ``signoff.rst``: the sign-off runs of commits 4bfa43c, 64d3ce3 and 75ce19d.
 - ``signoff.csv``: the recorded main figures, which later sign-off runs are held to (2%),
-  written by the run of commit 4bfa43c, again, unchanged, by that of 75ce19d, and for release
-  1.1 by that of 7be2efc; the rows named ``rce-eco`` hold release 1.2's, written by the record
-  run of commit 8929e0d.
+  written by the run of commit 4bfa43c, again, unchanged, by that of 75ce19d, for release 1.1 by
+  that of 7be2efc, and for release 1.3 by that of commit f481ad9. Release 1.2's rows, named
+  ``rce-eco``, stand at its commit 98a1a9e.
 - ``release.rst``: the release run of commit 1beb08f under the release bars, with its worst
   paths and what it did not check.
 - ``hold_buffers.rst``: the 6,396 hold buffers of release 1.0 by the endpoint class that each
@@ -75,3 +84,6 @@ Records
 - ``errors_eco.rst``: the ECO of release 1.2 on the 1.1 layout, its cells and nets, the frozen
   figures, timing and power against 1.1, and what failed on the way.
 - ``release-1.2.rst``: the release run of commit 98a1a9e under the release bars.
+- ``release-1.3.rst``: the release run of release 1.3 under the release bars, against 1.2: cells
+  and spares, hold cells, timing at every corner, power, the clock tree by corner and its trunk,
+  and the traces of the SLVT share and of setup before the repair after the tree.

@@ -4,34 +4,16 @@ rce,bench_busy_start_ns,164.554
 rce,bench_chunk_cycles,1581
 rce,bench_idle_end_ns,1195.25
 rce,bench_idle_start_ns,252.253
-rce,cell_area_um2,6825.23
+rce,cell_area_um2,7071.23
 rce,core_area_um2,21265.8
 rce,die_area_um2,22581.5
 rce,excepted_endpoints,436
 rce,exceptions,22
-rce,hold_slack_ns,0.006145
+rce,hold_slack_ns,0.004632
 rce,max_delays_ns,0.943
 rce,period_ns,0.943
-rce,power_mw,31.5577
-rce,setup_slack_ns,0.028924
-rce,synth_cells,40141
+rce,power_mw,31.6222
+rce,setup_slack_ns,0.040063
+rce,synth_cells,40346
 rce,timed_endpoints,36480
-rce,wire_length_um,230316
-rce-eco,bench_busy_end_ns,9308.83
-rce-eco,bench_busy_start_ns,164.554
-rce-eco,bench_chunk_cycles,1581
-rce-eco,bench_idle_end_ns,1195.25
-rce-eco,bench_idle_start_ns,252.253
-rce-eco,cell_area_um2,6825.93
-rce-eco,core_area_um2,21265.8
-rce-eco,die_area_um2,22581.5
-rce-eco,excepted_endpoints,436
-rce-eco,exceptions,22
-rce-eco,hold_slack_ns,0.00645
-rce-eco,max_delays_ns,0.943
-rce-eco,period_ns,0.943
-rce-eco,power_mw,31.558
-rce-eco,setup_slack_ns,0.028911
-rce-eco,synth_cells,40346
-rce-eco,timed_endpoints,36480
-rce-eco,wire_length_um,230388
+rce,wire_length_um,228194

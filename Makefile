@@ -41,7 +41,7 @@ SYNTH_HASH := $(call hash,$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools
 
 PNR_DIR = $(abspath $(BUILD)/pnr)
 RESULTS = $(PNR_DIR)/results/asap7/$(TOP)/base
-FLOORPLAN_HASH := $(call hash,flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/spares.tcl flow/pdn.tcl \
+FLOORPLAN_HASH := $(call hash,flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pin_positions.txt flow/macros.tcl flow/taps.tcl flow/spares.tcl flow/pdn.tcl \
   flow/scan.tcl flow/grt.tcl scripts/write_def.tcl $(FUNC_SDC),$(SYNTH_HASH))
 PLACE_HASH := $(call hash,flow/config.mk flow/sizing.tcl flow/scan.tcl scripts/write_def.tcl $(FUNC_SDC),$(FLOORPLAN_HASH))
 CTS_HASH := $(call hash,flow/cts.mk flow/cts.tcl flow/repair.tcl flow/clock_trunk.tcl flow/sram_clock.tcl flow/scan_order.tcl \

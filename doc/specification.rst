@@ -839,7 +839,7 @@ placer keeps its logic out of the strip and hold repair may still use it. Routin
 Pins
 ----
 
-.. list-table:: Pin sides (final DEF, pd-3 and pd-4)
+.. list-table:: Pin sides (pin file, releases 1.1 to 1.3)
    :header-rows: 1
    :widths: 30 12 10 48
 
@@ -850,15 +850,15 @@ Pins
    * - s_orig_* (67 pins)
      - west
      - M4
-     - north half (y 103.9 to 110.2 um)
+     - north half (y 109.7 to 116.1 um)
    * - s_recon_* (67 pins)
      - west
      - M4
-     - south half (y 27.5 to 33.8 um)
+     - south half (y 47.1 to 53.4 um)
    * - m_color_* (35 pins)
      - east
      - M4
-     - below the result SRAMs and their halo (y 8.5 to 11.7 um)
+     - below the result SRAMs and their halo (y 13.4 to 16.6 um)
    * - clk
      - south
      - M5
@@ -870,15 +870,21 @@ Pins
    * - pclk, presetn, apb_* (83 pins)
      - south
      - M5
-     - west of the centre (x 70.9 to 78.7 um)
+     - west of the centre (x 70.1 to 78.0 um)
    * - scan_en, scan_in, scan_out (19 pins)
      - south
      - M5
-     - east of the centre (x 107.0 to 108.7 um)
+     - east of the centre (x 101.1 to 102.8 um)
 
-Positions are in die coordinates. Each group is kept together and in order, at least
-0.5 um apart and 2 um from the corners. Each placement, pin and grid step finds its
-objects by query.
+Positions are in die coordinates, pin centres. The pins were placed by region: each group
+is kept together and in order, at least 0.5 um apart and 2 um from the corners, where the
+pin placer finds the shortest wires to the placed logic. Within its region a group then
+moved from build to build, by up to 17 um between releases 1.0, 1.1 and a first layout of
+release 1.3. The top level connects to the pins of the last release, so from release 1.3
+the flow places every signal pin from a pin file, ``flow/pin_positions.txt``, written by
+``scripts/pin_positions.py`` from the final DEF of release 1.2, whose pins are those of 1.1.
+The regions remain the rule for a new port list, with PIN_POSITIONS set empty. Each
+placement, pin and grid step finds its objects by query.
 
 Spare cells
 ===========
@@ -1087,17 +1093,18 @@ once, which is stricter than a fix needs, since a fix adds one flop to one net.
 A leaf net that an ICGx1 gate drives directly is held instead to 50 ps at SS, 10 ps in
 hand. The same 2.5 fF would cost such a net about 30 ps, because the ICGx1 output
 slows by about 11 ps per fF at SS against 3 to 4 ps per fF for a BUFx4f leaf buffer.
-On the release 1.3 development layout the 11 nets of this kind read 41.4 ps at most
-and all were within the 60 ps limit, but two of them read 71.8 and 70.5 ps with the
-load added. Keeping them to 50 ps only asks what the tree builder's slew target gives.
+On a trial layout of release 1.3 the 11 nets of this kind read 41.4 ps at most and
+all were within the 60 ps limit, but two of them read 71.8 and 70.5 ps with the load
+added. Keeping them to 50 ps only asks what the tree builder's slew target gives.
 The 10 ps allow a spare flop's pin with about 2 um of wire, so a fix moves a spare flop
 onto such a net only from an island beside it. Elsewhere it uses the hold term of the
 previous section, or takes a flop onto a buffered leaf net of the same region.
 
 The clock check (``make check-clocks``) finds the islands by the prefix ``spare_`` and
 the grid of ``flow/config.mk``, and reads the reserve on the final layout. The added
-load goes into a copy of the net's parasitics at the slowest sink's node. On that layout
-444 buffered leaf nets read 57.0 ps at most with the load, and the ICGx1 nets 41.4 ps.
+load goes into a copy of the net's parasitics at the slowest sink's node. On the release
+1.3 layout 438 buffered leaf nets read 57.0 ps at most with the load, and the 12 ICGx1
+leaf nets 40.8 ps.
 
 Checks
 ------
@@ -1272,7 +1279,7 @@ grew to 43.8 ps while sign-off's, at the registers, fell to 18.4 ps. Its slowest
 at TT is the input of a trunk buffer on the 211 um net of five BUFx12f and two gates
 described above, within the limit by 1.8 ps at TT and over it by 8.1 ps at SS.
 
-.. list-table:: Clock tree of the release 1.3 development layout, by the clock check
+.. list-table:: Clock tree of release 1.3, by the clock check on the record run of commit f481ad9
    :header-rows: 1
    :widths: 40 10 16 16 16
 
@@ -1283,27 +1290,27 @@ described above, within the limit by 1.8 ps at TT and over it by 8.1 ps at SS.
      - FF
    * - arrival, earliest to latest
      - 350
-     - 219.4 to 275.5 ps
-     - 162.0 to 202.4 ps
-     - 130.0 to 162.6 ps
+     - 203.6 to 268.7 ps
+     - 152.5 to 198.4 ps
+     - 123.6 to 159.9 ps
    * - skew with the SRAM pins
      - 80
-     - 56.1 ps
-     - 40.4 ps
-     - 32.6 ps
+     - 65.1 ps
+     - 45.9 ps
+     - 36.4 ps
    * - slowest pin of the tree, both modes
      - 60
-     - 53.6 ps
-     - 41.9 ps
-     - 37.6 ps
+     - 48.9 ps
+     - 38.3 ps
+     - 37.4 ps
 
-In that layout the trunk step copied four drivers, among them the one above the
-originals SRAM gates, whose new net reads 24.4 ps at SS on 57.5 um. Those two gates
-now arrive earlier and would come 66 to 69 ps ahead of the latest register if sized
-up, so they keep ICGx4 and the tree's buffer, and the originals SRAMs stay the earliest
-sinks. The slowest pins are the CLK pins of 15 ICGx1 slot gates on one BUFx12f net of
-48.6 um, which the placement estimate put at 52.3 ps. Hold repair placed 1,001 hold
-cells. Sign-off has not been run on this layout.
+In that layout the trunk step copied six drivers, whose nets had read 55.1 to 74.2 ps
+at SS on the placement estimate, among them the two above the originals and the
+result SRAM gates. With their gates earlier, all six SRAMs would come 63 to 86 ps
+ahead of the latest register if sized up, so all keep ICGx4 and the tree's buffer, and
+they stay the earliest sinks by their place in the tree. The slowest pin at SS is the
+input of the BUFx16f below a clock gate, at 48.9 ps. Hold repair placed 922 hold cells
+(run record Release 1.3).
 
 Timing budgets
 ==============

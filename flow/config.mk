@@ -29,6 +29,8 @@ export CORE_MARGIN = 2.16
 # core width and height frozen at RTL freeze (die 190.08 x 118.80 um)
 export FROZEN_CORE = 185.760 114.480
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+# the pins of releases 1.1 and 1.2, kept for the top level; empty, flow/pins.tcl places them anew
+export PIN_POSITIONS = $(PROJECT_DIR)/flow/pin_positions.txt
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/taps.tcl

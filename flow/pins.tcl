@@ -13,6 +13,28 @@ proc ports {pattern} {
   lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]
 }
 
+# frozen pins
+# the top level connects to the pins of the last release, so a pin file, where one is given,
+# places every signal pin where it stood there, and the regions below serve only a new port list
+if {$::env(PIN_POSITIONS) ne ""} {
+  set file [open $::env(PIN_POSITIONS)]
+  set placed [dict create]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[llength $line] != 6} { utl::error FLW 940 "Pins: cannot read the line: $line" }
+    lassign $line name layer x y width height
+    if {[get_ports -quiet $name] eq ""} { utl::error FLW 941 "Pins: the design has no port $name" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    dict set placed $name 1
+  }
+  close $file
+  foreach port [ports *] {
+    if {![dict exists $placed $port]} { utl::error FLW 942 "Pins: $::env(PIN_POSITIONS) does not place $port" }
+  }
+  utl::report "Pins: [dict size $placed] pins placed from $::env(PIN_POSITIONS)"
+  return
+}
+
 # result SRAMs
 # flush with the north core edge, so the color pins stay below their height and halo
 set result_height 0.0

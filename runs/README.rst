@@ -37,7 +37,9 @@ base of 1.2     98a1a9e    sign-off     +28.9 s 0         +6.1 s    0      0 / 0
 spares-1        (d9549cb)  sign-off     +35.7 s 0         +5.0 s    0      0 / \-           6,916 um2, 56.4%
 trunk           4b250fc    sign-off     +35.7 s 0         +4.4 s    0      0 / 0            6,920 um2, 56.4%
 sizing          (53ddf5a)  sign-off     +40.1 s 0         +4.6 s    0      0 / 0            7,071 um2, 57.1%
-record 1.3      f481ad9    sign-off     +40.1 s 0         +4.6 s    0      0 / 0            7,071 um2, 57.1%
+record          f481ad9    sign-off     +40.1 s 0         +4.6 s    0      0 / 0            7,071 um2, 57.1%
+pins            80768b5    sign-off     +45.0 s 0         +4.4 s    0      0 / \-           7,049 um2, 57.0%
+record 1.3      80768b5    sign-off     +45.0 s 0         +4.4 s    0      0 / 0            7,049 um2, 57.0%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
 ``s`` marks sign-off's figures. spares-1, trunk and sizing are trial layouts of release 1.3
@@ -45,7 +47,11 @@ at 8 threads: spares-1 ran on the working tree that led to commit d9549cb, with 
 and the first clock check at every corner, which it failed (74.7 ps at SS), and was signed off for
 timing, placement, power and the netlist checks only; trunk is commit 4b250fc with the trunk split,
 SIGNOFF PASS; sizing ran on commit 53ddf5a's flow with a comment of ``flow/config.mk`` still in its
-earlier wording, SIGNOFF PASS but for the record check, whose figures were still 1.1's. The ``eco`` runs are ECOs on the routed layout of release 1.1,
+earlier wording, SIGNOFF PASS but for the record check, whose figures were still 1.1's. The
+record run of f481ad9 passed every check, but its pin placer had moved 271 of the 275 pins
+from where 1.1 and 1.2 had them, which led to the pin file of commit 80768b5; pins is that
+commit's trial build, signed off for timing, placement, routing, equivalence, structure and
+power only. The ``eco`` runs are ECOs on the routed layout of release 1.1,
 which route only the nets that they change, so they have no global-route overflow of their own.
 eco-1 ran on a working tree that led to commit 36fbc1b, with the ERRORS cells alone, and failed
 the gate-level check (``errors_eco.rst``). ``base of 1.2`` is ``make signoff-base THREADS=4`` in a
@@ -72,7 +78,7 @@ Records
 - ``signoff.rst``: the sign-off runs of commits 4bfa43c, 64d3ce3 and 75ce19d.
 - ``signoff.csv``: the recorded main figures, which later sign-off runs are held to (2%),
   written by the run of commit 4bfa43c, again, unchanged, by that of 75ce19d, for release 1.1 by
-  that of 7be2efc, and for release 1.3 by that of commit f481ad9. Release 1.2's rows, named
+  that of 7be2efc, and for release 1.3 by that of commit 80768b5. Release 1.2's rows, named
   ``rce-eco``, stand at its commit 98a1a9e.
 - ``release.rst``: the release run of commit 1beb08f under the release bars, with its worst
   paths and what it did not check.

@@ -4,16 +4,16 @@ rce,bench_busy_start_ns,164.554
 rce,bench_chunk_cycles,1581
 rce,bench_idle_end_ns,1195.25
 rce,bench_idle_start_ns,252.253
-rce,cell_area_um2,7071.23
+rce,cell_area_um2,7049.37
 rce,core_area_um2,21265.8
 rce,die_area_um2,22581.5
 rce,excepted_endpoints,436
 rce,exceptions,22
-rce,hold_slack_ns,0.004632
+rce,hold_slack_ns,0.004433
 rce,max_delays_ns,0.943
 rce,period_ns,0.943
-rce,power_mw,31.6222
-rce,setup_slack_ns,0.040063
+rce,power_mw,31.6504
+rce,setup_slack_ns,0.044987
 rce,synth_cells,40346
 rce,timed_endpoints,36480
-rce,wire_length_um,228194
+rce,wire_length_um,230203

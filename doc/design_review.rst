@@ -19,7 +19,9 @@ release run of commit 1beb08f, and the record run of commit 7be2efc and the rele
 of commit 9947449 (release 1.1), whose layout flow differs after the clock tree. In the
 record run of commit 8929e0d and the release run of commit 98a1a9e (release 1.2) the
 same twelve runs of the patched bench passed on the patched RTL, its synthesized netlist
-and the ECO'd netlist. The freeze check (``make freeze-check``, eleven bench runs)
+and the ECO'd netlist, and in the record run of commit 80768b5 and the release run of
+commit 2d055d8 (release 1.3, with that bench and RTL in the tree) on the RTL, its
+synthesized netlist and the final netlist of the new layout. The freeze check (``make freeze-check``, eleven bench runs)
 and the four-state reset check (``make reset-xcheck``) passed on the same RTL. Mutant
 testing passed sign-off's bar in those runs at 93.3% of all mutants and 85.0% of control
 mutants, with five survivors, which the freeze check or a proof answers (see Surviving
@@ -217,7 +219,8 @@ mutants). Where a survivor touches a fix, the status says so.
      - ``make powerup``: the bench's idle run from 200 random power-up states of
        the RTL, and ``make powerup-fault`` on a copy whose load gate ignores
        rst_sync, on which some must fail; sign-off's gate-level check
-     - passed on release 1.2 (0 of 200 starts fail). On the 1.1 RTL 19 of 200
+     - passed on release 1.2 and on the RTL of release 1.3 (0 of 200 starts fail; 5 of
+       200 fail on the fault copy, all on TREADY). On the 1.1 RTL 19 of 200
        starts fail, 5 of them on TREADY and 15 on a beat that the color sink took at
        the third edge, one edge before the bench's other port checks begin, which the
        1.2 test patch corrects in the sink
@@ -253,7 +256,9 @@ rules, drive and utilization) were answered in the same section.
      - the spare check (each spare flop's clock driven by a tree cell); the scan order
        step's count of spare flops reached by the tree; sign-off's clocks and structure
        checks
-     - see the run record of release 1.3
+     - passed on the release 1.3 layout: the tree reaches 80 of 80 spare flops, the
+       spare check finds each one clocked from the tree, and sign-off's clocks and
+       structure checks pass
    * - S2
      - A spare flop in a scan chain, with its output open, breaks the shift. One left
        out and later used is a register outside the scan test.
@@ -262,7 +267,8 @@ rules, drive and utilization) were answered in the same section.
        uses a spare flop stitches it into its neighbours' chain in metal and runs the
        shift simulation again.
      - the scan check (8,765 flops in the chains); the scan order step's count
-     - see the run record of release 1.3
+     - passed on the release 1.3 layout: 8,765 flops on the nine chains and 80 spare
+       flops off them with SI tied low, and the shift passes on every chain
    * - S3
      - The 1.2 ECO itself did not fit one island: its 16-bit all-ones detect on QN
        outputs needs five OR4 gates, and an active-low enable term needs an inverter.
@@ -270,15 +276,19 @@ rules, drive and utilization) were answered in the same section.
      - Two OR4x1 per island, so two islands and a neighbour build the detect, and the
        INVx2 ahead of the OR2x2 is written into the mix.
      - the spare check's count by cell type and island contents
-     - see the run record of release 1.3
+     - passed on the release 1.3 layout: 80 OR4x1 and 80 INVx2, two of each in every
+       island
    * - S4
      - The clock slew reserve for a spare flop hooked onto a leaf net was stated at TT
        and without a load, so a fix could push a leaf net over the limit at SS.
      - serious
-     - The reserve is judged at SS with the pin and wire load of one spare flop added
-       (Clock slew reserve near the islands).
+     - The reserve is judged at SS with the pin and wire load of one spare flop added,
+       and leaf nets driven straight by an ICGx1 keep 10 ps in hand instead (Clock
+       slew reserve near the islands).
      - the clock check on the final layout
-     - see the run record of release 1.3
+     - passed on the release 1.3 layout: 462 buffered leaf nets read 53.6 ps at most
+       with the load, and the 12 ICGx1 leaf nets, which 2.5 fF would take about 30 ps
+       slower, are held to 50 ps instead and read 39.3 ps at most
    * - S5
      - A fix makes new short paths, and the mix had no delay cell to mend their hold
        in metal.
@@ -286,7 +296,7 @@ rules, drive and utilization) were answered in the same section.
      - One HB1xp67, the hold repair's delay cell, in each island, with the BUFx4f as a
        second stage.
      - the spare check's count by cell type
-     - see the run record of release 1.3
+     - passed on the release 1.3 layout: 40 HB1xp67, one in every island
 
 Surviving mutants
 =================

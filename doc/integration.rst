@@ -10,17 +10,25 @@ attribute coder on its east side. The function is given in the Perlis-RCE
 specification and the ports and registers in the Perlis-RCE interface. These notes
 give what the encoder's top level needs to place, connect, time and power the block.
 Figures name the run that produced them. The released run is the release run of
-commit 98a1a9e (run record Release 1.2), whose ``build/handoff`` holds the views
-described here. Release 1.2 is an ECO on the layout of release 1.1 (commit 9947449):
-seven cells and 27 nets changed, with the same ports, pins, outline, clock tree and
-constraints (run record Release 1.2 ECO). Releases 1.0 (commit 1beb08f) and 1.1 had the
-same ports, constraints and outline; their views differ in the layout and in some of the
-figures below.
+release 1.3 (run record Release 1.3), whose ``build/handoff`` holds the views described
+here. Release 1.3 is a new layout built from RTL, with spare cells inside the block for
+later metal-only fixes (see Spare cells). It keeps the ports, outline, pins and
+constraints of release 1.2 (commit 98a1a9e). The PINS sections of the two final DEFs
+list the same 275 pins with the same direction, layer, shape, position and orientation,
+to the database unit. They differ only in the placement status, which reads FIXED for
+every pin in release 1.3, where release 1.2 had PLACED for all but ``clk``, VDD and VSS.
+A top level built on release 1.2 therefore keeps its floorplan and its connections to
+the block, and takes the release 1.3 views in place of the 1.2 ones (see Pins).
+Release 1.2 was an ECO on the layout of release 1.1 (commit 9947449) with the same
+pins, and release 1.0 is commit 1beb08f. Their views differ from these in the layout
+and in some of the figures below.
 
-Software sees one change in release 1.2. ERRORS saturates at 65,535 instead of wrapping
-at 65,536, so a driver that reads it once per frame and clears it can trust a nonzero
-count. The block also holds both TREADY outputs low from the third clk edge of ``rst_n``
-low from any power-up state, which release 1.1 missed by one edge from some states.
+Software sees no change in release 1.3. Its RTL holds the logic that release 1.2 made
+by ECO, so both changes of 1.2 against 1.1 remain. ERRORS saturates at 65,535 instead
+of wrapping at 65,536, so a driver that reads it once per frame and clears it can trust
+a nonzero count. The block also holds both TREADY outputs low from the third clk edge
+of ``rst_n`` low from any power-up state, which release 1.1 missed by one edge from some
+states.
 
 Hand-off views
 ==============
@@ -47,8 +55,8 @@ sign-off report holds, and it never rebuilds the layout.
      - Timing models for func and shift mode at SS (0.63 V, 100 C), TT and FF, six in
        all, each written in a session of its own (see Timing models).
    * - rce.v
-     - The final netlist, with the scan chains stitched and the hold and clock
-       buffers in place.
+     - The final netlist, with the scan chains stitched, the hold and clock buffers
+       in place and the spare cells (see Spare cells).
    * - rce_slow.spef, rce_typical.spef, rce_fast.spef
      - Sign-off's extraction of the final layout at SS, TT and FF, the parasitics
        that sign-off timed. One set of RC rules serves all three corners, so the
@@ -66,25 +74,28 @@ The hand-off constraints are written from the final layout, with the slow, typic
 fast parasitics loaded and the clock tree built, after the block's own constraints have
 been read. The block's constraints place each port budget at the register nearest the
 mean clock arrival through procedures of the sign-off installation. The written files
-name those registers as reference pins (``u_apb.enable$_DFF_P_/CLK`` for ``pclk`` and a
-register of the backward array for ``clk``), so they read in plain OpenSTA without any
-procedure or installation path. Times are in ps and capacitances in fF, the units of
-the kit's libraries.
+name those registers as reference pins, so they read in plain OpenSTA without any
+procedure or installation path. In the released run these are
+``u_apb.enable$_DFF_P_/CLK`` for ``pclk`` and
+``u_sequencer.head_a1_key[6]$_DFF_P_/CLK``, a register of the walk heads, for
+``clk``. Times are in ps and capacitances in fF, the units of the kit's libraries.
 
 The hand-off check times ``rce.v`` with each SPEF and constraint file in plain OpenSTA
-and requires every worst setup and hold slack to equal sign-off's to 1 fs, or to
-within 1 ps where a port path comes within 1 ps of the worst. In the released run four
-of the twelve figures were equal (setup at SS in func mode and at every corner in shift
-mode), and the other eight were port paths within 0.47 ps: hold at each corner in
-both modes, whose worst path starts at ``scan_in[6]``, and func setup at TT and FF.
-Sign-off chose the reference register per corner, and one file per mode can hold only
-one.
+and requires every worst setup and hold slack to equal sign-off's to 1 fs, or to within
+1 ps where a port path comes within 1 ps of the worst. In the released run ten of the
+twelve figures were equal (setup at SS in func mode, setup at every corner in shift
+mode, and hold at every corner in both modes). The other two were func setup at TT and
+FF, port paths that read 0.05 and 0.24 ps less than in sign-off, whose worst paths there
+start at ``s_recon_tvalid`` and ``m_color_tready``. Sign-off chose the reference
+register per corner, and one file per mode can hold only one.
 
 The kit's clock gates pass CLK to GCLK only under the condition ``(ENA) + (!ENA * SE)``.
 With ``scan_en`` held high the timer then clocks no register behind a gate, and shift
-mode would read 0.826 ns of setup slack at SS instead of 0.171 ns. Sign-off, the views
-and their checks use the clock gate's arcs without that condition, and the top level
-must do the same.
+mode reads far more setup slack than it has. On the layout of release 1.0 it read
+0.826 ns at SS against sign-off's 0.171 ns. That comparison was not repeated on release
+1.3, whose shift setup slack at SS is 0.106 ns in sign-off. Sign-off, the views and
+their checks use the clock gate's arcs without that condition, and the top level must
+do the same.
 
 Timing models
 -------------
@@ -102,9 +113,9 @@ BUFx2_ASAP7_75t_R driver, for every port, edge and clock, at two operating point
 each table. The check allows a model's port slack to fall up to 15 ps below the flat
 value and to rise at most 2 ps above it. A model of the wrong corner misses by tens of
 picoseconds. The func and shift models have the same port arcs, and their differences
-agree to 0.01 ps, so the table gives the func models.
+from flat timing agree to 0.01 ps on every arc, so the table gives the func models.
 
-.. list-table:: Model slack minus flat slack, released run (ps, most pessimistic and most optimistic)
+.. list-table:: Func model slack minus flat slack, released run (ps, most pessimistic and most optimistic)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -113,27 +124,30 @@ agree to 0.01 ps, so the table gives the func models.
      - input hold
      - clock to output
    * - slow
-     - -12.0 to +0.1
-     - -5.3 to +0.1
-     - -0.9 to +0.1
+     - -3.49 to +0.01
+     - -4.69 to +0.49
+     - -0.84 to +0.06
    * - typical
-     - -8.5 to +0.2
-     - -3.5 to +0.1
-     - -0.6 to +0.2
+     - -0.96 to +0.10
+     - -3.16 to +0.65
+     - -0.56 to +0.18
    * - fast
-     - -6.7 to +0.2
-     - -2.8 to +0.1
-     - -0.7 to +0.3
+     - -1.05 to +0.18
+     - -2.42 to +0.66
+     - -0.57 to +0.23
 
-The widest differences are on the falling arcs of ``m_color_tready``, an input that
-reaches many registers, and on the hold arc of ``apb_psel``. Their cause was not
-found. The slow func model gives 386.4 ps from ``clk`` to ``m_color_tvalid`` at its
-smallest slew and load (365.2 ps in release 1.0, whose register ``rst_out`` stood
-20 to 22 um from its loads against 27 to 30 um now), with a mean insertion delay of
-253.9 ps inside the block. The models give ``rst_n`` and ``presetn`` setup and hold
-arcs to both clocks, because the model writer leaves out exceptions with ``-to``. These
-arcs have no meaning: the top level must time both pins as asynchronous inputs, with
-the block's 943 ps maximum delay to the synchronizers or a false path.
+Every model stayed within the check's limits. The widest differences are on the rising
+hold arc of ``apb_psel`` and the falling setup arc of ``apb_pwrite``, and the most
+optimistic ones on the hold arcs of ``m_color_tready``. Their cause was not found. At
+zero input slew and the smallest load of its tables (6.21 fF), the slow func model
+gives 394.5 ps (rising) and 397.9 ps (falling) from ``clk`` to ``m_color_tvalid`` on its
+late arc, and 341.4 and 344.5 ps on its early arc. The late arc is the one that, with
+the 5% derate, gives the setup figure of the model check for this port. The mean
+insertion delay of ``clk`` inside the block is 246.0 ps at SS (sign-off). The models
+give ``rst_n`` and ``presetn`` setup and hold arcs to both clocks, because the model
+writer leaves out exceptions with ``-to``. These arcs have no meaning: the top level
+must time both pins as asynchronous inputs, with the block's 943 ps maximum delay to
+the synchronizers or a false path.
 
 The SRAMs are fakeram views. Their LEF is an abstract that obstructs M1 to M4, and
 their Liberty view is typical only and serves all three corners. The block's
@@ -147,6 +161,7 @@ SRAM cells in the GDS
 
 The kit's fakeram memories have an abstract and a Liberty view only, so the block's GDS
 holds the three SRAM cells as empty cells, each placed twice by the top cell ``rce``.
+The placements are those of release 1.2.
 
 .. list-table:: SRAM instances (routed DEF, released run)
    :header-rows: 1
@@ -197,7 +212,9 @@ VSS are horizontal M4 straps across the memory. The memory's own layout must sta
 M4 and below, because the block routes M5 to M9 over it. Inside a memory outline the
 block draws nothing on M1 to M3, and on M4 only within the pin shapes (its signal wire
 ends and the landings of its V4 vias on the supply straps), so the supplied pins must
-lie exactly at the LEF positions.
+lie exactly at the LEF positions. A read of the released run's GDS in KLayout found the
+three SRAM cells empty, no M1 to M3 shape inside the six memory outlines, and no M4 shape
+there outside the LEF pin shapes.
 
 The memory layout is merged by reading it into the same layout as the block's GDS, so
 that the existing empty cell of the same name takes its shapes, which is KLayout's
@@ -210,8 +227,13 @@ Pins
 ====
 
 All signal pins are on the die edge, on M4 on the west and east edges and on M5 on
-the south edge. The north edge carries no pin. Positions are in block coordinates,
-from the final DEF of the released run.
+the south edge. The north edge carries no pin. Positions are pin centres in block
+coordinates, from the final DEF of the released run. The flow places every signal pin
+from a pin file written from the final DEF of release 1.2 (specification, section
+Pins), so the pins no longer move with a new layout from RTL. In the released run the
+PINS section of the final DEF matched that of release 1.2 in the name, direction,
+layer, shape, position and orientation of every one of the 275 pins, and the abstract
+check found the hand-off LEF equal to the DEF.
 
 .. list-table:: Pin placement
    :header-rows: 1
@@ -224,15 +246,15 @@ from the final DEF of the released run.
    * - s_orig_* (67)
      - west
      - M4
-     - y 103.9 to 110.2 um, facing the geometry coder
+     - y 109.7 to 116.1 um, facing the geometry coder
    * - s_recon_* (67)
      - west
      - M4
-     - y 27.5 to 33.8 um
+     - y 47.1 to 53.4 um
    * - m_color_* (35)
      - east
      - M4
-     - y 8.5 to 11.7 um, below the result SRAMs, towards the attribute coder
+     - y 13.4 to 16.6 um, below the result SRAMs, towards the attribute coder
    * - clk
      - south
      - M5
@@ -244,22 +266,25 @@ from the final DEF of the released run.
    * - pclk, presetn, apb_* (83)
      - south
      - M5
-     - x 70.9 to 78.7 um
+     - x 70.1 to 78.0 um
    * - scan_en, scan_in, scan_out (19)
      - south
      - M5
-     - x 107.0 to 108.7 um
+     - x 101.1 to 102.8 um
+
+The scan group runs from ``scan_out[8]`` in the west down to ``scan_out[0]``, then from
+``scan_in[8]`` to ``scan_in[0]``, and ends with ``scan_en`` in the east.
 
 Supply
 ======
 
 VDD and VSS are pins on M9, nine vertical straps of 1.6 um for each net, running from
 y 2.151 to 116.649 um. The VSS straps start at x 5.36 um and the VDD straps at
-x 7.96 um, each repeating every 21.6 um. The top level's grid connects to these
-straps on M9 or through V9 from the Pad layer above. The abstract has no obstruction on
-M9 and above, so top-level M9 may also cross the block between the straps at the
-layer's spacing, and it obstructs M1 to M8 over the whole outline apart from the pin
-channels.
+x 7.96 um, each repeating every 21.6 um, exactly as in release 1.2. The top level's grid
+connects to these straps on M9 or through V9 from the Pad layer above. The abstract
+has no obstruction on M9 and above, so top-level M9 may also cross the block between
+the straps at the layer's spacing, and it obstructs M1 to M8 over the whole outline
+apart from the pin channels.
 
 The abstract check (``make check-abstract``) compares the hand-off LEF with the final
 DEF. Every pin must match in name, direction, layer, die edge and rectangle, to the
@@ -271,14 +296,14 @@ pin. End-of-line and wide-metal spacing and track alignment are not checked, and
 top-level route has read the abstract.
 
 Static IR drop must stay within 3% of 0.7 V (21 mV) per rail at TT, and the drops of
-the block and the top level add. Sign-off read 7.09 mV (1.01%) inside the block in the
-released run (5.50 mV in release 1.0), with ideal supplies at the M9 pins, the power of
-the workload's busy window and 2.0 mW added to each macro. The top level's grid may
-therefore drop at most 1.9% (13.9 mV) to the block's M9 pins at that load, unless the
-encoder's budget shares the 3% out otherwise. The block draws 31.6 mW at TT in the
-workload's busy window (sign-off power, released run), of which 20.8 mW is macro power
-(the macros' Liberty power and 2.0 mW each). In the idle run its standard cells draw
-0.747 mW and its macros 0.773 mW (power ratio check, released run).
+the block and the top level add. Sign-off read 7.11 mV (1.02%) inside the block in the
+released run, with ideal supplies at the M9 pins, the power of the workload's busy
+window and 2.0 mW added to each macro. The top level's grid may therefore drop at most
+13.9 mV (21 mV less the block's 7.11 mV, 1.98%) to the block's M9 pins at that load,
+unless the encoder's budget shares the 3% out otherwise. The block draws 31.7 mW at TT
+in the workload's busy window (sign-off power, released run), of which 20.8 mW is macro
+power (the macros' Liberty power and 2.0 mW each). In the idle run its standard cells
+draw 0.897 mW and its macros 0.773 mW (power ratio check, released run).
 
 Clocks
 ======
@@ -286,9 +311,12 @@ Clocks
 ``clk`` enters at the centre of the south edge on M5 and ``pclk`` west of it. Inside
 the block the tree is balanced to the registers and to the SRAM clock pins, and the
 requirement on the block is at most 350 ps of insertion delay and 80 ps of skew at
-every corner. The SRAM pins are the earliest sinks on purpose: each SRAM gate drives its
-pin without a buffer between, so the SRAMs sample their inputs ahead of the registers
-that launch them. The top level balances the encoder's engines against these figures.
+every corner. The SRAM clock pins come early on purpose, so that the SRAMs sample their
+inputs ahead of the registers that launch them. In release 1.3 the three SRAMs of bank 1
+are clocked straight from their gate, an ICGx8DC, and the three of bank 0 through a
+clock buffer below an ICGx4 gate. The clock pin of ``g_bank[1].u_orig_ram.u_ram`` is the
+earliest sink at every corner (clock check). The top level balances the encoder's
+engines against these figures.
 
 .. list-table:: Clock arrival inside the block
    :header-rows: 1
@@ -299,17 +327,17 @@ that launch them. The top level balances the encoder's engines against these fig
      - TT
      - FF
    * - clk, mean arrival at the registers (sign-off, released run)
-     - 253.9 ps
-     - 188.2 ps
-     - 151.6 ps
+     - 246.0 ps
+     - 181.6 ps
+     - 145.9 ps
    * - clk, earliest to latest arrival, SRAM pins included (clock check, released run)
-     - 228.9 to 272.5 ps
-     - 168.9 to 201.5 ps
-     - 135.1 to 162.0 ps
+     - 211.0 to 266.9 ps
+     - 156.0 to 196.0 ps
+     - 125.9 to 157.7 ps
    * - pclk, mean arrival at the registers (sign-off, released run)
-     - 87.2 ps
-     - 63.3 ps
-     - 49.9 ps
+     - 84.4 ps
+     - 61.3 ps
+     - 48.5 ps
 
 The clock pins see the input slew that the top level's tree gives them. The block was
 timed with a BUFx2_ASAP7_75t_R driving every port, ``clk`` and ``pclk`` included.
@@ -322,7 +350,8 @@ from the clock pin. The neighbour's share is the outside delay below. It runs fr
 the edge at the mean arrival of this block's registers to the pin, so a neighbour
 whose registers are clocked at the same arrival has the whole outside delay for its
 clock-to-output and the wire. Sign-off's port skew, which compares the clock
-arrival at the port registers with that mean, read 10.8 ps in the released run.
+arrival at the port registers with that mean, read 25.8 ps in the released run
+(10.8 ps in release 1.2).
 
 .. list-table:: Port budgets, func mode
    :header-rows: 1
@@ -387,7 +416,8 @@ high, which also opens every clock gate. In func mode ``scan_en`` must be held l
 The chains are stitched in the order of the built clock tree (see the specification's
 scan section), so their membership, their order, their lengths within one flop and
 their polarity can change with each layout. The project's scan check reads them
-from the final layout and shifts a pattern through every chain in simulation.
+from the final layout and shifts a pattern through every chain in simulation. The
+spare flops are on no chain (see Spare cells).
 
 .. list-table:: Scan chains (scan check, released run)
    :header-rows: 1
@@ -412,3 +442,32 @@ from the final layout and shifts a pattern through every chain in simulation.
 
 Equivalence is proved with ``scan_en`` held low only, so the scan chains rest on the
 scan shift simulation alone.
+
+Spare cells
+===========
+
+The block carries 720 spare cells for metal-only fixes, in 40 islands of 18 cells on an
+8 by 5 grid over the core (specification, section Spare cells). They lie inside the
+outline under the abstract's obstructions, so the top level sees them only in the
+netlist, the GDS and the block's figures. Each spare is named
+``spare_<column>_<row>_<n>_<cell>`` and its island's tie nets
+``spare_<column>_<row>_tie_lo0``, ``_tie_lo1`` and ``_tie_hi``. Every input is tied to
+one of the island's two TIELOx1 cells, and the outputs of the other 640 cells drive
+nothing (the TIEHIx1 drives a tie net without loads). A top-level lint, LVS or
+equivalence run that reads ``rce.v`` will therefore find 640 cells with open outputs. In
+the released run the spare check found the count, the islands and every tie-off as
+planned.
+
+A later fix that uses the spares changes only metal and vias inside the block. It keeps
+the block's outline, pins and LEF, so the top level's floorplan and its routes to the
+block stand. It comes with a new GDS, netlist, parasitics, constraints and timing
+models, which the top level takes together.
+
+The 80 spare flops (SDFHx1) are on ``clk`` through the tree, with D, SI and SE tied low
+and QN open. They are among the 8,801 sinks of ``clk`` in the clock check and are
+clocked in every cycle, idle ones included, so they count in the block's clock load and
+in its clock and idle power. The clock gating check counts them as ungated (8,717 of
+8,845 flops behind a gate in the released run). The scan chains hold the 8,765 flops of
+the logic as before. A fix that puts a spare flop to use also stitches it into a chain,
+which lengthens that chain by one flop, and the scan check of the fixed layout gives
+the new lengths.

@@ -1103,8 +1103,8 @@ previous section, or takes a flop onto a buffered leaf net of the same region.
 The clock check (``make check-clocks``) finds the islands by the prefix ``spare_`` and
 the grid of ``flow/config.mk``, and reads the reserve on the final layout. The added
 load goes into a copy of the net's parasitics at the slowest sink's node. On the release
-1.3 layout 438 buffered leaf nets read 57.0 ps at most with the load, and the 12 ICGx1
-leaf nets 40.8 ps.
+1.3 layout 462 buffered leaf nets read 53.6 ps at most with the load, and the 12 ICGx1
+leaf nets 39.3 ps.
 
 Checks
 ------
@@ -1279,7 +1279,7 @@ grew to 43.8 ps while sign-off's, at the registers, fell to 18.4 ps. Its slowest
 at TT is the input of a trunk buffer on the 211 um net of five BUFx12f and two gates
 described above, within the limit by 1.8 ps at TT and over it by 8.1 ps at SS.
 
-.. list-table:: Clock tree of release 1.3, by the clock check on the record run of commit f481ad9
+.. list-table:: Clock tree of release 1.3, by the clock check on the record run of commit 80768b5
    :header-rows: 1
    :widths: 40 10 16 16 16
 
@@ -1290,26 +1290,26 @@ described above, within the limit by 1.8 ps at TT and over it by 8.1 ps at SS.
      - FF
    * - arrival, earliest to latest
      - 350
-     - 203.6 to 268.7 ps
-     - 152.5 to 198.4 ps
-     - 123.6 to 159.9 ps
+     - 211.0 to 266.9 ps
+     - 156.0 to 196.0 ps
+     - 125.9 to 157.7 ps
    * - skew with the SRAM pins
      - 80
-     - 65.1 ps
-     - 45.9 ps
-     - 36.4 ps
+     - 55.9 ps
+     - 40.0 ps
+     - 31.8 ps
    * - slowest pin of the tree, both modes
      - 60
-     - 48.9 ps
-     - 38.3 ps
-     - 37.4 ps
+     - 51.3 ps
+     - 41.0 ps
+     - 37.6 ps
 
-In that layout the trunk step copied six drivers, whose nets had read 55.1 to 74.2 ps
-at SS on the placement estimate, among them the two above the originals and the
-result SRAM gates. With their gates earlier, all six SRAMs would come 63 to 86 ps
-ahead of the latest register if sized up, so all keep ICGx4 and the tree's buffer, and
-they stay the earliest sinks by their place in the tree. The slowest pin at SS is the
-input of the BUFx16f below a clock gate, at 48.9 ps. Hold repair placed 922 hold cells
+In that layout the trunk step copied three drivers, whose nets had read 66.9 to 70.8 ps
+at SS on the placement estimate. Bank 1's three SRAMs are clocked straight from their
+sized-up gates. Bank 0's keep ICGx4 and the tree's buffer, since its originals and
+result SRAMs would come 56.9 and 55.9 ps ahead of the latest register and the net above
+its reconstructed SRAM's gate would see 55.2 ps. The slowest pins are the CLK pins of
+the slot ring's ICGx1 gates on one BUFx12f leaf net. Hold repair placed 928 hold cells
 (run record Release 1.3).
 
 Timing budgets

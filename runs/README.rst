@@ -40,6 +40,7 @@ sizing          (53ddf5a)  sign-off     +40.1 s 0         +4.6 s    0      0 / 0
 record          f481ad9    sign-off     +40.1 s 0         +4.6 s    0      0 / 0            7,071 um2, 57.1%
 pins            80768b5    sign-off     +45.0 s 0         +4.4 s    0      0 / \-           7,049 um2, 57.0%
 record 1.3      80768b5    sign-off     +45.0 s 0         +4.4 s    0      0 / 0            7,049 um2, 57.0%
+release 1.3     2d055d8    sign-off     +45.0 s 0         +4.4 s    0      0 / 0            7,049 um2, 57.0%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
 ``s`` marks sign-off's figures. spares-1, trunk and sizing are trial layouts of release 1.3

@@ -58,7 +58,7 @@ Against release 1.2
 
 Release 1.2 figures are those of its release run (commit 98a1a9e, ``release-1.2.rst``), but for
 the clock check at every corner and the leakage, which were read on its ECO'd layout rebuilt at
-that commit (THREADS=4) with the clock check and the power check of this commit.
+that commit at 8 threads with the clock check and the power check of this commit.
 
 ======================================== =========================== ===========================
 Figure                                   1.2 (ECO on 1.1)            1.3
@@ -88,14 +88,15 @@ router and DRC deck violations           0, 0                        0, 0
 The 720 spares and about 1,410 more cells from the repairs make up the 2,132 cells added. With
 sizing kept off SLVT, setup repair buffers and sizes up where it used to swap to SLVT: on the trial
 layout of commit 4b250fc, with the spares and the trunk split but without the sizing rule or the
-pin file, the area was 6,920 um2, and the spares take 85 um2 of the 223 um2 added. Standard-cell leakage at TT
-fell by about a third (the sign-off total is mostly the SRAMs' 0.773 mW). The idle share rose
-because the 80 spare flops and their leaf wires are clocked in every window. Hold cells fell from
-1,138 to 928 (600 HB1xp67, 112 HB2xp67, 67 HB3xp67, 38 HB4xp67, 64 BUFx2 and 47 BUFx4). In the
-trial builds the trunk split took 94 (1,095 to 1,001) and the sizing rule with the scan tail
-buffers another 79; ``make hold-breakdown`` gives the release layout's by class, and the cause of
-each step was not traced further. Sign-off's clock skew rose from 18.5 to 40.7 ps and its port skew
-from 10.8 to 25.8 ps; both are within the clocks check, and their cause was not traced.
+pin file, the area was 6,920 um2, and the spares take 85 um2 of the 223 um2 added. Standard-cell
+leakage at TT fell by about a sixth, from 0.089 to 0.073 mW (sign-off's total less the SRAMs' 0.773
+mW). The idle share rose; the 80 spare flops and their leaf wires are clocked in every window, as
+the plan expected, and the rise was not broken down further. Hold cells fell from 1,138 to 928 (600
+HB1xp67, 112 HB2xp67, 67 HB3xp67, 38 HB4xp67, 64 BUFx2 and 47 BUFx4). In the trial builds the trunk
+split took 94 (1,095 to 1,001) and the sizing rule with the scan tail buffers another 79; ``make
+hold-breakdown`` gives the release layout's by class, and the cause of each step was not traced
+further. Sign-off's clock skew rose from 18.5 to 40.7 ps and its port skew from 10.8 to 25.8 ps;
+both are within the clocks check, and their cause was not traced.
 
 Spare cells
 -----------
@@ -172,13 +173,13 @@ clknet_leaf_2_clk           66.9 ps, 4 loads  3 loads, and 1 on the copy (40 um,
 =========================== ================= ============================================
 
 The "before" figures are the flow's placement estimates at SS, and the copies' figures are the
-routed wire and the slowest load at SS from the trunk report, which lists 321 trunk nets above
-474 leaf nets and a slowest trunk load of 51.3 ps. Three SRAMs, bank 1's originals, reconstructed
-and result SRAMs, are clocked straight from a gate sized up to ICGx8DC; bank 0's three keep the
-tree's buffer below their gate (``flow/sram_clock.tcl``): the originals and result SRAMs would
-come 56.9 and 55.9 ps ahead of the latest register, over the 55 ps budget, and the net above the
-reconstructed SRAM's gate would see 55.2 ps, over the trunk aim. The earliest sink at SS is bank 1's originals SRAM at 211.0 ps, against
-the registers' mean of 246.0 ps.
+routed wire and the slowest load at SS from the trunk report, which lists 321 trunk nets above 474
+leaf nets and a slowest trunk load of 51.3 ps. Three SRAMs, bank 1's originals, reconstructed and
+result SRAMs, are clocked straight from a gate sized up to ICGx8DC; bank 0's three keep the tree's
+buffer below their gate (``flow/sram_clock.tcl``): the originals and result SRAMs would come 56.9
+and 55.9 ps ahead of the latest register, over the 55 ps budget, and the net above the
+reconstructed SRAM's gate would see 55.2 ps, over the trunk aim. The earliest sink at SS is bank
+1's originals SRAM at 211.0 ps, against the registers' mean of 246.0 ps.
 
 SLVT share and setup before repair
 ----------------------------------
@@ -237,5 +238,5 @@ Not checked
   holds the SRAM cells empty. One set of RC rules serves all three corners. No top-level router has
   read the abstract.
 - The armed-bit mutant still rests on the bounded proofs of the core handshake.
-- The leakage of release 1.2 was read on its layout rebuilt at 4 threads, whose workload power
+- The leakage of release 1.2 was read on its layout rebuilt at 8 threads, whose workload power
   (31.558 mW) matched its release run.

@@ -1,17 +1,16 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit 2d055d8, a new layout from RTL at the outline, limits and targets of
-release 1.2. Its RTL is the RTL freeze 83f58b9, which holds the two changes that 1.2 made by ECO.
-The layout carries 720 spare cells in 40 islands (specification, section Spare cells), its clock
-tree has the trunk split after the tree, sizing no longer swaps cells to SLVT, and every signal pin
-stands where it stood in 1.1 and 1.2. In a fresh clone
-of the release commit, with ``build`` linked to an empty folder, ``make signoff THREADS=8
-SIGNOFF_FLAGS=--release`` built the layout from RTL to GDS, signed it off under the release bars
-with ``signoff/rce.toml``, wrote the hand-off views from that run and ran every project check, the
-counter proof and the power-up starts among them, 36 minutes in all. Every file in
-``build/handoff`` and every figure below comes from this run unless the row says otherwise. The
-verdict:
+Release 1.3 is commit 2d055d8, a new layout from RTL at the outline, limits and targets of release
+1.2. Its RTL is the RTL freeze 83f58b9, which holds the two changes that 1.2 made by ECO. The
+layout carries 720 spare cells in 40 islands (specification, section Spare cells), its clock tree
+has the trunk split after the tree, sizing no longer swaps cells to SLVT, and every signal pin
+stands where it stood in 1.1 and 1.2. In a fresh clone of the release commit, with ``build`` linked
+to an empty folder, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` built the layout from RTL to
+GDS, signed it off under the release bars with ``signoff/rce.toml``, wrote the hand-off views from
+that run and ran every project check, the counter proof and the power-up starts among them, 36
+minutes in all. Every file in ``build/handoff`` and every figure below comes from this run unless
+the row says otherwise. The verdict:
 
 ::
 

@@ -207,3 +207,4 @@ include $(TOOLS_DIR)/equiv.mk
 include scripts/checks.mk
 include scripts/abstract.mk
 include scripts/spares.mk
+include eco/eco.mk

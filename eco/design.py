@@ -1,0 +1,24 @@
+#!/usr/bin/env python3
+"""Write the design description of the patched copy, with its paths from the project root."""
+import argparse
+import json
+
+parser = argparse.ArgumentParser()
+parser.add_argument("design")
+parser.add_argument("copy", help="folder of the patched copy, relative to the project root")
+parser.add_argument("-o", "--output", required=True)
+args = parser.parse_args()
+
+with open(args.design) as handle:
+    design = json.load(handle)
+
+def moved(path):
+    return f"{args.copy.rstrip('/')}/{path}"
+
+design["files"] = [moved(path) for path in design["files"]]
+design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["model"] = moved(design["model"])
+
+with open(args.output, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")

@@ -1,0 +1,97 @@
+# release 1.4: CORE[3:2] tells which stream sent an overlength list, as a metal-only ECO on the
+# routed database of release 1.3
+# The frozen RTL, bench and model stay as they are. The patches are applied to a copy under
+# the build folder, which holds its own design description.
+
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/tests.patch)
+ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)) design.json
+ECO_SRC_HASH := $(call hash,$(ECO_SOURCES) $(ECO_PATCHES) eco/design.py,)
+ECO_RTL_FILES = $(foreach file,$(RTL_FILES),$(ECO_SRC)/$(file))
+ECO_BENCH_FILES := $(foreach file,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'),$(ECO_SRC)/$(file))
+
+.PHONY: eco-src
+eco-src: $(STAMPS)/eco-src-$(ECO_SRC_HASH)
+
+$(STAMPS)/eco-src-$(ECO_SRC_HASH): $(call missing,$(ECO_SRC)/design.json)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC) $(STAMPS)
+	cp -r rtl tb model $(ECO_SRC)/
+	set -e; for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch; done
+	python3 eco/design.py design.json $(ECO_SRC) -o $(ECO_SRC)/design.json
+	rm -f $(STAMPS)/eco-src-*
+	touch $@
+
+# the patched RTL, synthesized as the base was; sign-off compares the ECO'd netlist with it
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_SYNTH_HASH := $(call hash,$(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(FUNC_SDC),$(ECO_SRC_HASH) $(DONT_USE) $(SS_LIBS) $(MACRO_LIBS) $(LEFS) $(THREADS) $(TOOL_VERSIONS))
+
+.PHONY: eco-synth eco eco-final
+eco-synth: $(STAMPS)/eco-synth-$(ECO_SYNTH_HASH)
+
+$(STAMPS)/eco-synth-$(ECO_SYNTH_HASH): $(STAMPS)/eco-src-$(ECO_SRC_HASH) $(call missing,$(ECO_SYNTH_NETLIST))
+	mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) SYNTH_REPORTS=$(ECO_SYNTH_DIR)/reports \
+	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE='$(DONT_USE)' SYNTH_LIBS='$(SS_LIBS)' \
+	SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_LEFS='$(LEFS)' SYNTH_FILES='$(ECO_RTL_FILES)' \
+	SYNTH_SDC=$(FUNC_SDC) TMPDIR=/tmp $(SYNTH_CMD) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log; exit $${PIPESTATUS[0]}
+	rm -f $(STAMPS)/eco-synth-*
+	touch $@
+
+# the layout ECO, a flow variant of its own that starts from the final database of the base:
+# rewiring, routing of the changed nets alone, the splice into the base DEF, and the flow's own
+# final report and GDS steps
+ECO_RESULTS = $(PNR_DIR)/results/asap7/$(TOP)/eco
+ECO_REPORTS = $(PNR_DIR)/reports/asap7/$(TOP)/eco
+ECO_FINAL_DIR = $(ECO_DIR)/final
+ECO_HASH := $(call hash,eco/eco.tcl eco/route.tcl eco/splice.py eco/finish.tcl eco/spares.txt eco/eco.mk,$(FINAL_HASH))
+ECO_FLOW = $(ORFS) FLOW_VARIANT=eco ECO_SPARES=$(abspath eco/spares.txt)
+
+eco: $(STAMPS)/eco-layout-$(ECO_HASH)
+
+$(STAMPS)/eco-layout-$(ECO_HASH): $(STAMPS)/final-$(FINAL_HASH) $(call missing,$(ECO_FINAL_DIR)/$(TOP).gds)
+	rm -rf $(ECO_RESULTS) $(PNR_DIR)/logs/asap7/$(TOP)/eco $(ECO_REPORTS) $(PNR_DIR)/objects/asap7/$(TOP)/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_FLOW) RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	$(ECO_FLOW) RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route run
+	python3 eco/splice.py --base $(FINAL_DIR)/$(TOP).def --open $(ECO_RESULTS)/6_0_eco_open.def \
+	  --routed $(ECO_RESULTS)/6_0_eco_routed.def --nets $(ECO_RESULTS)/6_0_eco_nets.txt \
+	  -o $(ECO_RESULTS)/6_0_eco.def | tee $(ECO_REPORTS)/6_0_eco_splice.log; exit $${PIPESTATUS[0]}
+	$(ECO_FLOW) RUN_SCRIPT=$(abspath eco/finish.tcl) RUN_LOG_NAME_STEM=6_0_eco_finish run
+	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
+	mkdir -p $(ECO_FINAL_DIR)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DIR)/$(TOP).def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/$(TOP).v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL_DIR)/$(TOP).spef
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/$(TOP).gds
+	rm -f $(STAMPS)/eco-layout-*
+	touch $@
+
+# the router's design-rule check of the whole ECO'd layout, and setup and hold through the ECO's
+# cells at every corner in both modes, each in a session of its own
+.PHONY: eco-drc eco-timing
+eco-drc: eco
+	mkdir -p $(ECO_DIR)/reports
+	set -o pipefail; LEFS='$(LEFS)' DEF=$(ECO_FINAL_DIR)/$(TOP).def REPORT=$(ECO_DIR)/reports/drc.rpt \
+	  $(PNR_CMD) $(TOOLS_DIR)/eco_drc.tcl 2>&1 | grep -v $(CHECK_QUIET) | tail -3
+
+eco-timing: eco
+	mkdir -p $(ECO_DIR)/reports
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    case $$corner in SS) libs='$(call check_libs,SS)';; TT) libs='$(call check_libs,TT)';; FF) libs='$(call check_libs,FF)';; esac; \
+	    LIBERTY="$$libs" LEFS='$(LEFS)' DEF=$(ECO_FINAL_DIR)/$(TOP).def SPEF=$(ECO_FINAL_DIR)/$(TOP).spef \
+	    SDC=constraints/$$mode.sdc CORNER=$$corner MODE=$$mode ECO_SPARES=eco/spares.txt \
+	    REPORT=$(ECO_DIR)/reports/timing_$${mode}_$$corner.rpt $(CHECK_OPENROAD) eco/timing.tcl \
+	      > $(ECO_DIR)/reports/timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -v $(CHECK_QUIET) $(ECO_DIR)/reports/timing_$${mode}_$$corner.log | tail -2; \
+	  done; \
+	done; \
+	exit $$status

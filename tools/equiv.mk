@@ -69,3 +69,9 @@ equiv-place: place
 
 equiv-final: synth
 	$(call equiv_job,final,$(FINAL_NETLIST))
+
+# the ECO'd netlist against the patched RTL, with the hints of the patched RTL's synthesis; those
+# of the base synthesis left the 1.2 proof without a relation between the registers after 265 s
+.PHONY: equiv-eco
+equiv-eco: eco-synth eco
+	$(call equiv_job,eco,$(ECO_FINAL_DIR)/$(TOP).v,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)/stages)

@@ -377,7 +377,8 @@ Registers
    * - COMMAND
      - [0]
      - 
-     - clear_counters. Writing 1 sets CHUNKS, ERRORS and LATENCY to 0. Writing 0 is
+     - clear_counters. Writing 1 sets CHUNKS, ERRORS and LATENCY to 0, and from
+       release 1.4 CORE[3:2]. Writing 0 is
        a core access with no effect.
    * - CHUNKS
      - [15:0]
@@ -401,6 +402,16 @@ Registers
      - 
      - CTRL.enable as seen through the clk synchronizer, 0 while the APB reset is
        seen in clk
+   * - CORE
+     - [2]
+     - 0 (rst_n)
+     - orig_overlength, 1 once ERRORS has taken an overlength list of the originals
+       stream since the last clear_counters (from release 1.4, 0 before)
+   * - CORE
+     - [3]
+     - 0 (rst_n)
+     - recon_overlength, the same for the reconstructed stream (from release 1.4, 0
+       before)
    * - PARAMS
      - [4:0]
      - 
@@ -431,6 +442,31 @@ In every release a clear sets ERRORS to 0 before an overlength list of the same 
 cycle counts, so ERRORS reads 1 after a clear that meets an overlength list, also in
 1.2 and 1.3 when ERRORS stood at 65,535. CHUNKS wraps at 65,536 in every release.
 
+ERRORS takes an overlength list, counting it or holding at 65,535, in the second clk
+cycle after the cycle in which the stream's loader drops the list's 513th beat. A
+loader drops a beat as the beat leaves its two-beat input buffer, at the earliest in the
+cycle after the beat's handshake. When both loaders drop their 513th beats in the same
+cycle, ERRORS takes the originals list in the second cycle after and the reconstructed
+list in the third.
+
+From release 1.4, CORE[2] and CORE[3] tell the firmware which stream overran, so that
+it can restart that stream of the geometry coder. Each bit is set at the clk edge at
+which ERRORS takes an overlength list of its stream, and only then. clear_counters and
+rst_n clear both bits as they clear ERRORS, and a list taken in the cycle of a clear
+sets its bit after the clear, as it counts in ERRORS after it. From the end of the first
+core reset, CORE[3:2] reads 0 exactly when ERRORS reads 0.
+
+.. list-table:: CORE[3:2] by release
+   :header-rows: 1
+   :widths: 16 84
+
+   * - release
+     - CORE[3:2]
+   * - 1.0 to 1.3
+     - reads 0
+   * - 1.4
+     - the overlength source bits above; 1.4 has them as an ECO on the 1.3 layout
+
 Resets
 ======
 
@@ -449,7 +485,7 @@ Resets
        the synchronizer acting complete as usual, and any input beats among them
        belong to the aborted chunk. After reset the next beat on each input begins a
        new chunk, so the neighbours must restart at a packet boundary. CHUNKS, ERRORS,
-       LATENCY and CORE.busy read zero. On pclk, STATUS.core_in_reset is 1 from two or
+       LATENCY and CORE.busy read zero, and from release 1.4 CORE[3:2] too. On pclk, STATUS.core_in_reset is 1 from two or
        three pclk edges after rst_n falls until two or three pclk edges after it
        rises, and core accesses fail with apb_pslverr meanwhile. CTRL keeps its value.
    * - presetn

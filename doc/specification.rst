@@ -1553,3 +1553,259 @@ sign-off's frozen check, which compares the ECO'd layout with the routed 1.1 DEF
 The ``[frozen]`` table keeps the ports, the pin shapes and their order on each edge,
 the outline, the clock tree (its cells, places and sinks) and the placement of every
 start cell.
+
+Release 1.4 ECO
+===============
+
+Release 1.4 adds two status bits to CORE, which say which input stream sent an
+overlength list (interface specification, section Registers). It is the first use of
+the spare cells: a metal-only change on the routed layout of release 1.3, in which no
+cell is added, removed, moved or resized, the base layers stay exactly as released, and
+only the wiring of the changed nets on M1 to M4 changes. The RTL change and the bench
+and model changes are patches (``eco/rtl.patch``, ``eco/tests.patch``) applied to a copy
+under the build folder, and ``rtl/`` stays the RTL freeze of release 1.3.
+
+Function
+--------
+
+ERRORS counts the overlength pulse of the sequencer, ``u_sequencer.overlength_q``. That
+register takes an originals list one cycle after the originals loader's pulse, and a
+reconstructed list one cycle after its own loader's pulse, or two cycles after when
+both loaders pulse in the same cycle (``over_pending``). A copy of the originals
+loader's pulse one cycle late, ``orig_taken``, is therefore 1 exactly in the cycles in
+which the sequencer's pulse carries an originals list. Each flag is set from the same
+pulse that ERRORS counts, so that no other register decides it::
+
+   orig_taken' = orig_overlength                          (no reset)
+   orig_over'  = ~rst & ((overlength &  orig_taken) | (orig_over  & ~clear))
+   recon_over' = ~rst & ((overlength & ~orig_taken) | (recon_over & ~clear))
+
+Here rst is the core reset as the register file sees it (``rst_edge``), clear is the
+clear_counters decode, which also clears ERRORS, and CORE reads
+``{recon_over, orig_over, enable_core, busy}`` on bits 3 to 0. All three registers run
+on ``clk`` without a gate. From the end of the first core reset the flags are both 0
+after every reset or clear, and each event that sets one also makes ERRORS non-zero,
+which then stays non-zero until the next clear or reset, since it saturates. So
+CORE[3:2] is 0 exactly when ERRORS is 0. orig_taken needs no reset, since it acts only
+with the pulse, which the reset clears. A flag set from the delayed pulse alone would
+be set while ERRORS stays 0 after a one-cycle core reset (design review case E1).
+
+Netlist
+-------
+
+The ECO script (``eco/eco.tcl``) finds the nets of the 1.3 netlist by register name, and
+two of them by function: it evaluates the Liberty function of every cell in a cone as a
+truth table over the registers named, and takes the one net that matches.
+
+.. list-table:: Nets of the 1.3 netlist that the ECO reads
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - net
+     - signal
+     - found as
+   * - ``_08504_``
+     - ~overlength
+     - QN of ``u_sequencer.overlength_q``
+   * - ``_08657_``
+     - ~orig_overlength
+     - QN of ``u_orig_loader.overlength_q``
+   * - ``_08497_``
+     - ~rst
+     - QN of ``rst_edge``
+   * - ``_11100_``
+     - clear
+     - the net of the ERRORS input cone equal to
+       ``act & req_write & (req_addr == 2) & req_wdata[0]`` over eleven registers
+   * - ``_11031_``
+     - ~(req_addr == CORE)
+     - the net of the CORE[1:0] read cone that is 0 only for address 7
+   * - ``net5137``, ``_11041_``
+     - read mux, bits 2 and 3
+     - D of ``u_core_regs.ack_rdata[2]`` and ``[3]``
+
+The registers give their value on QN only. Each flag is an OR4 pair into a NAND2, and
+an AND2 with ~rst, built from the OR4x1, NAND2x1 and AND2x2 of one island. The read
+mux takes bit 2 as ``mux | (sel & orig_over)``, an OR2x2 of the old mux output and a
+NOR2x1 of ~sel and the flag's QN, and bit 3 as an AO22x1 of ``sel & recon_over`` and the
+old mux output with its second input held at 1 by the island's TIEHIx1. The AO22x1 needs
+both terms in true polarity, which the island's two INVx2 give. ack_rdata is loaded only
+while a core read is handled, so the read path needs no other change.
+
+The cells come from the two islands nearest the register file. Island 3_0
+(x = 81.5 um, y = 13.2 um) is 5 to 12 um from ``rst_edge``, the ERRORS registers and
+``ack_rdata``. Island 3_1 (x = 81.5 um, y = 36.2 um) is 23 um north of it, and its flops
+share the clock leaf of ``u_sequencer.overlength_q``. Both flops of island 3_0 are on
+the leaf of ``rst_edge``.
+
+.. list-table:: Spares that the ECO takes (``eco/spares.txt``)
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - spare
+     - island
+     - role
+   * - spare_3_1_16_INVx2
+     - 3_1
+     - orig_overlength from its QN net
+   * - spare_3_1_1_SDFHx1
+     - 3_1
+     - orig_taken
+   * - spare_3_1_7_INVx2
+     - 3_1
+     - orig_taken in true polarity
+   * - spare_3_1_3_OR4x1, spare_3_1_13_OR4x1
+     - 3_1
+     - ``~(overlength & ~orig_taken)``, ``~(recon_over & ~clear)``
+   * - spare_3_1_14_NAND2x1, spare_3_1_15_AND2x2
+     - 3_1
+     - recon_over set or kept, and with ~rst its next state
+   * - spare_3_1_10_SDFHx1
+     - 3_1
+     - recon_over (CORE[3])
+   * - spare_3_0_3_OR4x1, spare_3_0_13_OR4x1
+     - 3_0
+     - ``~(overlength & orig_taken)``, ``~(orig_over & ~clear)``
+   * - spare_3_0_14_NAND2x1, spare_3_0_15_AND2x2
+     - 3_0
+     - orig_over set or kept, and with ~rst its next state
+   * - spare_3_0_1_SDFHx1
+     - 3_0
+     - orig_over (CORE[2])
+   * - spare_3_0_5_NOR2x1, spare_3_0_6_OR2x2
+     - 3_0
+     - CORE[2] read: ``sel & orig_over``, then OR with the mux into ack_rdata[2]
+   * - spare_3_0_7_INVx2, spare_3_0_16_INVx2
+     - 3_0
+     - sel and recon_over in true polarity
+   * - spare_3_0_11_AO22x1, spare_3_0_8_TIEHIx1
+     - 3_0
+     - CORE[3] read into ack_rdata[3]
+
+The ECO takes 19 of the 720 spares: 3 SDFHx1, 4 INVx2, 4 OR4x1, 2 NAND2x1, 2 AND2x2,
+1 NOR2x1, 1 OR2x2, 1 AO22x1 and 1 TIEHIx1. The other 38 islands are whole. Island 3_0
+keeps its XOR2x1, AND4x1, BUFx4f, HB1xp67, one SDFHx1 and both TIELOx1, and island 3_1
+keeps one of each of TIEHIx1, XOR2x1, AND4x1, NOR2x1, OR2x2, AO22x1, BUFx4f and
+HB1xp67 and both TIELOx1. The mix lacked nothing. The two INVx2 of island 3_0 were
+both needed, so a fix there that needs a third polarity takes it from island 3_1.
+
+Scan
+----
+
+Each new register is stitched into the chain of a neighbour on its own clock leaf:
+SE to the neighbour's scan-enable net, SI from the neighbour's QN, and its QN to the SI
+that the neighbour drove (design review case E3). The neighbours are chosen so that no
+net with wires above M4 loses a pin.
+
+.. list-table:: Stitched flops
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - flop
+     - after
+     - before
+   * - spare_3_1_1_SDFHx1
+     - ``u_sequencer.overlength_q``
+     - spare_3_1_10_SDFHx1
+   * - spare_3_1_10_SDFHx1
+     - spare_3_1_1_SDFHx1
+     - ``u_sequencer.chunk_done_q``
+   * - spare_3_0_1_SDFHx1
+     - ``rst_edge``
+     - ``u_apb_rst_sync.stage2``
+
+The chain positions and lengths as built are in the run record of release 1.4, from the
+scan check.
+
+Routing
+-------
+
+A net whose pins change is routed again on M2 to M4, and its pins are reached through
+V1 from M1. Every other net keeps its wires exactly. The router moves the wires of
+neighbours and clock trunks on a routed database, whatever their wire type, so the
+routing session (``eco/route.tcl``) reads the DEF with every other net held as special
+wiring, which the router never touches. A net that lost a pin is routed afresh, and so
+is a net with wires on M1 to M4 only. Three nets only gained pins and have wires above
+M4, the clear net ``_11100_`` and the scan-enable nets ``net308`` and ``net325``: they keep
+their wires, and a stub net in the routing session joins their new pins to the nearest
+of their own pins. ``eco/splice.py`` puts the new wiring into the base DEF and stops if
+any other net's entry differs from the base. The routing session sees each stub apart
+from its net, so the whole ECO'd layout then passes the router's own design-rule check.
+
+The ECO changes 32 nets: 6 nets of the base netlist routed afresh, 3 joined by stubs,
+5 tie nets of the two islands and 18 new nets. They add about 398 um of wire (49 um on M2,
+219 um on M3, 130 um on M4) and 366 vias (117 V1, 146 V2, 103 V3), with no wire or via
+on M1 or above M4. The longest new connections are the originals pulse to island 3_1
+(52 um), orig_taken to island 3_0 (27 um), recon_over to island 3_0 and the chain
+(35 um), and the stub of the clear net (34 um). ``make eco-nets`` tables every net.
+
+So the change may touch M1 to M4 and V1 to V3: M1 by the via enclosures of V1 on the
+pins, and M2 to M4 and V1 to V3 by wires and vias. V4 to V9 and M5 to M9 stay exactly as
+released, and sign-off's frozen check holds them.
+
+Timing
+------
+
+The new paths were timed on the ECO'd layout's extraction (``make eco-timing``, one
+session a corner and mode). Their slack follows from their length: the flags' inputs
+have three gates and at most about 60 um of wire in a 943 ps cycle, and the read paths
+start on pclk registers under the request payload's 943 ps maximum delay.
+
+.. list-table:: Worst slack through the ECO's cells, functional mode
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - path
+     - setup SS (ps)
+     - hold FF (ps)
+     - hold SS (ps)
+   * - originals pulse to orig_taken
+     - 749.3
+     - 18.2
+     - 57.1
+   * - ~rst, clear or overlength to a flag
+     - 510.1
+     - 47.8
+     - 103.9
+   * - orig_taken to a flag
+     - 669.4
+     - 61.5
+     - 132.5
+   * - a flag or the address to ack_rdata
+     - 518.2
+     - 22.3
+     - 55.6
+   * - scan hops out of the new flops
+     - 
+     - 21.0
+     - 50.6
+
+The block's worst hold slack at FF is 4.4 ps and its worst setup slack at SS 45.0 ps
+(release 1.3), so no new path is near either, and no hold cell was needed. In shift mode
+the scan hops out of the new flops keep 21.0 ps at FF. The hops into them, from the
+neighbours' QN, pass through no new cell and are judged with every other path by
+sign-off's timing. These are the figures of the ECO's own timing on the
+run of commit ce61cca; sign-off's figures stand in the run record.
+
+Targets
+-------
+
+The ECO keeps every limit of the block. Its own targets are goals on the figures of
+sign-off's frozen check, which compares the ECO'd layout with the routed 1.3 DEF, and
+the ``[frozen]`` table keeps the base layers, the placement, the clock tree, the ports,
+the pin shapes and their order, the outline, and the wires and vias of V4 to V9 and M5
+to M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - figure
+     - bound
+     - derivation
+   * - cells_added, cells_removed, cells_resized, cells_moved
+     - 0
+     - a metal-only change
+   * - nets_rerouted
+     - 32
+     - the nets whose pins change, as listed above

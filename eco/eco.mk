@@ -95,3 +95,10 @@ eco-timing: eco
 	  done; \
 	done; \
 	exit $$status
+
+# the changed nets of the ECO with their routing, wire length and vias by layer
+.PHONY: eco-nets
+eco-nets: eco
+	mkdir -p $(ECO_DIR)/reports
+	python3 eco/net_table.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL_DIR)/$(TOP).def \
+	  --nets $(ECO_RESULTS)/6_0_eco_nets.txt | tee $(ECO_DIR)/reports/nets.txt

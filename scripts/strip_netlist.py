@@ -4,6 +4,8 @@
 Each output port named by --remove-port becomes an inner wire of the top module, so that the
 cells that drove it stay and their net is no longer seen outside. Cells with no connection at all
 (taps, fill) are left out, because the check is set to refuse any cell that it would drop itself.
+With --rename, registers that an ECO built from spare flops take the names of the RTL registers
+that they implement, so that the check pairs them by name; the pairing is still proved.
 """
 
 import argparse
@@ -63,10 +65,23 @@ def drop_unconnected(text):
     return text, dropped
 
 
+def rename_instances(text, path):
+    with open(path) as listing:
+        pairs = [line.split()[:2] for line in listing if line.strip() and not line.startswith("#")]
+    for old, new in pairs:
+        pattern = re.compile(r"^([ \t]*[A-Za-z_]\w*[ \t]+)" + re.escape(old) + r"([ \t]*\()", re.M)
+        text, count = pattern.subn(lambda match: f"{match.group(1)}\\{new} {match.group(2)}", text)
+        if count != 1:
+            fail(f"instance {old} found {count} times")
+        print(f"strip_netlist: {old} named {new}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--rename", help="file of lines 'INSTANCE NEW_NAME'")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -75,6 +90,8 @@ def main():
         text = source.read()
     for port in args.remove_port:
         text = remove_port(text, args.top, port)
+    if args.rename:
+        text = rename_instances(text, args.rename)
     text, dropped = drop_unconnected(text)
     for cell, count in sorted(dropped.items()):
         print(f"strip_netlist: {count} unconnected {cell} left out")

@@ -17,7 +17,7 @@ quoted_list = $(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(i
 .PHONY: equiv-place equiv-final
 
 # one job, $(1) its name, $(2) the netlist, and $(3) the RTL and $(4) the synthesis stages if not
-# the design's
+# the design's, and $(5) more options of the netlist copy
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the
 # real path of the job folder and reads everything from inputs/ below it. Listing both clocks
 # needs control_rule off, which leaves pulses on clocks and resets and the crossings unchecked.
@@ -32,7 +32,7 @@ test -s $(or $(4),$(SYNTH_STAGES))/hints.lec || { echo "equivalence $(1): no syn
 realpath -e $(EQUIV_LIBS) > /dev/null
 $(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
   --findings $(EQUIV_DIR)/$(1)/inputs/findings.txt -o $(EQUIV_DIR)/$(1)/inputs/reference.v $(or $(3),$(RTL_FILES))
-python3 scripts/strip_netlist.py --top $(TOP) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+python3 scripts/strip_netlist.py --top $(TOP) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) $(5) \
   $(2) $(EQUIV_DIR)/$(1)/inputs/netlist.v
 cp -r $(or $(4),$(SYNTH_STAGES)) $(EQUIV_DIR)/$(1)/inputs/stages
 printf '%s\n' \
@@ -70,8 +70,9 @@ equiv-place: place
 equiv-final: synth
 	$(call equiv_job,final,$(FINAL_NETLIST))
 
-# the ECO'd netlist against the patched RTL, with the hints of the patched RTL's synthesis; those
-# of the base synthesis left the 1.2 proof without a relation between the registers after 265 s
+# the ECO'd netlist against the patched RTL, with the hints of the patched RTL's synthesis and the
+# spare flops named as the registers that they implement; with their spare names the proof had no
+# answer after 259 s
 .PHONY: equiv-eco
 equiv-eco: eco-synth eco
-	$(call equiv_job,eco,$(ECO_FINAL_DIR)/$(TOP).v,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)/stages)
+	$(call equiv_job,eco,$(ECO_FINAL_DIR)/$(TOP).v,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)/stages,--rename eco/registers.txt)

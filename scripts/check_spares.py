@@ -7,6 +7,10 @@ tie-offs (every input on the TIELO of its own row of its own island, every outpu
 flops' clock on a clock net); that no island overlaps a macro or its halo, a hold strip or a
 pin-access region; and that every register and clock gate has an island within the stated
 distance. It fails on anything that it cannot read.
+
+With --used, the spares that an ECO took (one name a line, with island and role) are held to
+that list instead of the tie-off rule: each must be in use, with an input off its tie net or
+its output loaded. Every other spare is held to the plan as before.
 """
 import argparse
 import collections
@@ -25,6 +29,30 @@ def read_config(path):
     return settings
 
 
+def read_used(path, prefix):
+    """The spares that an ECO took: 'name island role' on each line that is not a comment."""
+    used = {}
+    problems = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        return used, [f"list: the list of spares taken cannot be read: {error}"]
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = line.split()
+        if len(words) < 3 or not words[0].startswith(prefix):
+            problems.append(f"list: line {number} of {path} is not 'name island role': {line.strip()}")
+            continue
+        if words[0] in used:
+            problems.append(f"list: {words[0]} is listed twice, on lines {used[words[0]]['line']} and {number}")
+            continue
+        used[words[0]] = dict(island=words[1], role=" ".join(words[2:]), line=number)
+    if not used and not problems:
+        problems.append(f"list: {path} names no spare")
+    return used, problems
+
+
 def overlaps(a, b):
     return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
 
@@ -35,6 +63,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--max-distance", type=float, required=True, help="um, Manhattan")
     parser.add_argument("--report", help="the islands and distances, as a table")
+    parser.add_argument("--used", help="the spares that an ECO took, with island and role")
     args = parser.parse_args()
 
     problems = []
@@ -100,6 +129,20 @@ def main():
     if not registers:
         problems.append("the dump lists no registers")
 
+    used = {}
+    if args.used:
+        used, list_problems = read_used(args.used, prefix)
+        problems += list_problems
+        for name, entry in sorted(used.items()):
+            match = re.match(rf"^{re.escape(prefix)}(\d+_\d+)_\d+_", name)
+            if name not in spares:
+                problems.append(f"list: {name} is no spare cell of the layout")
+            elif not match or match.group(1) != entry["island"]:
+                problems.append(f"list: {name} is listed in island {entry['island']}")
+
+    # the spare inputs on each net, so that a tie cell's loads can be told from other pins
+    spare_inputs = collections.Counter(pin["net"] for name in spares for pin in pins[name] if pin["dir"] == "in")
+
     # count by cell type
     islands_expected = grid_x * grid_y
     count = collections.Counter(s["master"] for s in spares.values())
@@ -144,6 +187,7 @@ def main():
                 problems.append(f"status: {name} is {spares[name]['status']}, not fixed")
 
     # tie-offs and open outputs
+    uses = {}
     for name, spare in spares.items():
         match = re.match(rf"^{re.escape(prefix)}(\d+)_(\d+)_", name)
         if not match:
@@ -152,12 +196,27 @@ def main():
         master = spare["master"]
         if not pins[name]:
             problems.append(f"pins: {name} has no signal pins in the dump")
+        if name in used:
+            uses[name] = spare_use(master, pins[name], spares, island, spare_inputs)
+            if not uses[name]:
+                problems.append(f"use: {name} is taken for '{used[name]['role']}' but has every input tied "
+                                f"and its output open")
+            for pin in pins[name]:
+                if pin["dir"] == "in" and pin["net"] == "-":
+                    problems.append(f"input: {name}/{pin['pin']} is open")
+                if master.startswith("SDFH") and pin["pin"] == "CLK" and \
+                        (pin["net"] == "-" or pin["driver"] == "-" or pin["driver"].startswith(prefix)):
+                    problems.append(f"clock: {name}/CLK is on {pin['net']} driven by {pin['driver']}, not on the clock")
+            continue
         for pin in pins[name]:
             where = f"{name}/{pin['pin']}"
             if pin["dir"] == "out":
                 if master.startswith("TIELO"):
                     if pin["net"] == "-" or pin["loads"] < 1:
                         problems.append(f"tie: {where} ties nothing")
+                    elif pin["loads"] > spare_inputs[pin["net"]]:
+                        problems.append(f"tie: {where} drives {pin['loads'] - spare_inputs[pin['net']]} pins on "
+                                        f"{pin['net']} that are no spare inputs")
                 elif pin["loads"] != 0:
                     problems.append(f"output: {where} drives {pin['loads']} pins on {pin['net']}, the plan leaves it open")
                 continue
@@ -229,6 +288,11 @@ def main():
                      f"({worst[1]}, island {worst[2][0]}_{worst[2][1]}), limit {args.max_distance} um")
     for key, box in sorted(island_boxes.items(), key=lambda item: (item[0][1], item[0][0])):
         lines.append(f"  island {key[0]}_{key[1]}: ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) um")
+    if args.used:
+        lines.append(f"taken by the ECO: {len(used)} spares listed in {args.used}, {sum(1 for u in uses.values() if u)} in use")
+        for name in sorted(used, key=lambda n: used[n]["line"]):
+            use = ", ".join(uses.get(name) or ["not in use"]) if name in spares else "no such cell"
+            lines.append(f"  {name} ({used[name]['island']}, {used[name]['role']}): {use}")
     text = "\n".join(lines)
     print(text)
     if args.report:
@@ -238,6 +302,25 @@ def main():
         print("FAIL " + problem)
     print(f"check_spares: {len(problems)} problems")
     return 1 if problems else 0
+
+
+def spare_use(master, cell_pins, spares, island, spare_inputs):
+    """How a spare is in use: its inputs off the tie net and its loaded outputs, or nothing."""
+    use = []
+    for pin in cell_pins:
+        # a spare flop's clock is on the tree from the start, so it shows no use
+        if master.startswith("SDFH") and pin["pin"] == "CLK":
+            continue
+        if pin["dir"] == "in":
+            driver = pin["driver"]
+            tied = driver.startswith(island) and spares.get(driver, {}).get("master", "").startswith("TIELO")
+            if pin["net"] != "-" and not tied:
+                use.append(f"{pin['pin']} on {pin['net']}")
+        elif pin["net"] != "-":
+            loads = pin["loads"] - spare_inputs[pin["net"]] if master.startswith("TIELO") else pin["loads"]
+            if loads > 0:
+                use.append(f"{pin['pin']} drives {pin['loads']} on {pin['net']}")
+    return use
 
 
 def count_flops(spares):

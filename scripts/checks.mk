@@ -118,7 +118,7 @@ check-scan:
 	mkdir -p $(CHECKS_DIR)/scan
 	$(CELL_MODELS)
 	set -o pipefail; LEFS='$(LEFS)' DEF=$(CHECK_DEF) CHAINS=$(CHECKS_DIR)/scan/chains.txt CHAIN_COUNT=9 SPARE_PREFIX=spare_ \
-	$(CHECK_OPENROAD) scripts/scan_chains.tcl 2>&1 | grep -v $(CHECK_QUIET) | tee $(CHECKS_DIR)/scan.log
+	SPARE_USED=$(SPARE_USED) $(CHECK_OPENROAD) scripts/scan_chains.tcl 2>&1 | grep -v $(CHECK_QUIET) | tee $(CHECKS_DIR)/scan.log
 	set -o pipefail; python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --chains $(CHECKS_DIR)/scan/chains.txt \
 	  --models $(CHECKS_DIR)/cells.v $(MACRO_MODELS) --bench scripts/scan_shift_tb.sv --work $(CHECKS_DIR)/scan \
 	  --seed $(CHECK_SEED) --threads $(THREADS) --verilator $(VERILATOR_EXE) | tee -a $(CHECKS_DIR)/scan.log

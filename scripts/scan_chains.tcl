@@ -33,19 +33,39 @@ proc trace_back {net} {
   return [list open "" $inversions]
 }
 
+# spares taken by an ECO
+# a spare flop that the ECO's list names is a register of the design and is traced as a chain
+# member; every other spare flop stays off the chains
+set failures 0
+set spare_prefix $::env(SPARE_PREFIX)
+set taken {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set listing [open $::env(SPARE_USED)]
+  foreach line [split [read $listing] \n] {
+    if {![regexp {^\s*([^#\s]\S*)} $line -> name]} continue
+    set inst [$block findInst $name]
+    if {![string match $spare_prefix* $name] || $inst eq "NULL"} {
+      puts "error: the list of spares taken names $name, which is no spare cell of the layout"
+      incr failures
+      continue
+    }
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} { dict set taken $name 1 }
+  }
+  close $listing
+  puts "[dict size $taken] spare flops taken by the ECO ($::env(SPARE_USED))"
+}
+
 # predecessors
 set heads {}
 set next {}
 set flops {}
-set failures 0
-set spare_prefix $::env(SPARE_PREFIX)
 set spares 0
 foreach inst [$block getInsts] {
   if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
   lassign [trace_back [[$inst findITerm SI] getNet]] kind source inversions
 
   # spare flops stay off the chains with SI tied low
-  if {[string match $spare_prefix* [$inst getName]]} {
+  if {[string match $spare_prefix* [$inst getName]] && ![dict exists $taken [$inst getName]]} {
     incr spares
     if {$kind ne "cell" || ![string match {* (TIELO*)} $source]} {
       puts "error: SI of spare flop [$inst getName] is not tied low: $kind $source"
@@ -54,6 +74,11 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend flops [$inst getName]
+  lassign [trace_back [[$inst findITerm SE] getNet]] se_kind se_source se_inversions
+  if {$se_kind ne "port" || $se_source ne "scan_en" || $se_inversions % 2} {
+    puts "error: SE of [$inst getName] is not on scan_en: $se_kind $se_source ($se_inversions inversions)"
+    incr failures
+  }
   switch $kind {
     port {
       if {![regexp {^scan_in\[(\d+)\]$} $source -> chain]} {
@@ -134,7 +159,93 @@ if {$unchained} {
   puts "error: $unchained scan flops are on no chain from scan_in to scan_out"
   incr failures
 }
+foreach name [dict keys $taken] {
+  if {![dict exists $seen $name]} {
+    puts "error: spare flop $name is taken by the ECO but on no chain"
+    incr failures
+  }
+}
+
+# tree-order count
+# the clock trees from clk and pclk must reach every chain member and every spare flop, and each
+# chain must stay on one clock; the hops that stay within one leaf net are counted
+set leaf {}
+set root {}
+foreach port {clk pclk} {
+  set queue [list [[$block findBTerm $port] getNet]]
+  set visited {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^SDF} $master]} {
+        if {$pin eq "CLK"} {
+          dict set leaf [$inst getName] [$net getName]
+          dict set root [$inst getName] $port
+        }
+      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+set reached 0
+foreach name $flops {
+  if {[dict exists $root $name]} { incr reached }
+}
+set spares_reached [expr {[dict size $root] - $reached}]
+puts "tree order: the trees of clk and pclk reach $reached of [llength $flops] scan flops, and\
+  $spares_reached of $spares spare flops, which stay off the chains"
+if {$reached != [llength $flops] || $spares_reached != $spares} {
+  puts "error: the clock trees miss [expr {[llength $flops] - $reached}] scan flops and\
+    [expr {$spares - $spares_reached}] spare flops"
+  incr failures
+}
+set file [open $::env(CHAINS)]
+set chain ""
+set members {}
+foreach line [split [read $file] \n] {
+  if {[regexp {^chain (\d+) } $line -> number]} {
+    set chain $number
+  } elseif {[string trim $line] ne ""} {
+    dict lappend members $chain [string trim $line]
+  }
+}
+close $file
+dict for {chain order} $members {
+  set clocks [lsort -unique [lmap inst $order {expr {[dict exists $root $inst] ? [dict get $root $inst] : "none"}}]]
+  if {[llength $clocks] != 1} {
+    puts "error: chain $chain runs on the clocks $clocks"
+    incr failures
+  }
+  set shared 0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set here [lindex $order $index]
+    set before [lindex $order [expr {$index - 1}]]
+    if {[dict exists $leaf $here] && [dict exists $leaf $before] && [dict get $leaf $here] eq [dict get $leaf $before]} {
+      incr shared
+    }
+  }
+  puts "tree order: chain $chain on $clocks, $shared of [expr {[llength $order] - 1}] hops within one leaf net"
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set inst [lindex $order $index]
+    if {![dict exists $taken $inst]} continue
+    set before [expr {$index ? [lindex $order [expr {$index - 1}]] : "scan_in\[$chain\]"}]
+    set after [expr {$index < [llength $order] - 1 ? [lindex $order [expr {$index + 1}]] : "scan_out\[$chain\]"}]
+    set here [expr {[dict exists $leaf $inst] ? [dict get $leaf $inst] : "no leaf"}]
+    puts "tree order: spare flop $inst at position [expr {$index + 1}] of chain $chain, after $before and\
+      before $after, on $here"
+  }
+}
 if {$failures} {
   puts "scan chains: FAIL ($failures errors)"
   exit 1
 }
+puts "scan chains: PASS"

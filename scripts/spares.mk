@@ -7,6 +7,12 @@ SPARE_CHECK = LEFS='$(LEFS)' SPARE_PREFIX=spare_ $(CHECK_OPENROAD) scripts/check
 SPARE_JUDGE = python3 scripts/check_spares.py --config flow/config.mk --max-distance $(SPARE_MAX_DISTANCE_UM)
 SPARE_FAULTS = moved_into_macro tie_opened missing_cell
 
+# the spares that an ECO took (for example SPARE_USED=eco/spares.txt) are held to that list and
+# traced as chain members by the scan check; empty for a layout without an ECO
+SPARE_USED ?=
+SPARE_USED_OPTION = $(if $(SPARE_USED),--used $(SPARE_USED))
+SPARE_ECO_FAULTS = used_left_tied unused_rewired unused_tie_taken
+
 .PHONY: check-spares check-spares-place check-spares-fault
 
 check-spares-place: place
@@ -18,9 +24,11 @@ check-spares:
 	mkdir -p $(CHECKS_DIR)
 	set -o pipefail; DEF=$(CHECK_DEF) DUMP=$(CHECKS_DIR)/spares.txt $(SPARE_CHECK) 2>&1 | grep -v $(CHECK_QUIET)
 	set -o pipefail; $(SPARE_JUDGE) --dump $(CHECKS_DIR)/spares.txt --report $(CHECKS_DIR)/spare_islands.txt \
-	  | tee $(CHECKS_DIR)/spares.log
+	  $(SPARE_USED_OPTION) | tee $(CHECKS_DIR)/spares.log
 
-# each fault is a copy of the placed DEF with one planted error; the check must fail on each
+# each fault is a copy of the placed DEF with one planted error; the check must fail on each.
+# With SPARE_USED, the final layout of the ECO must pass first, and each of its faults must fail
+# on the cell that it names
 check-spares-fault: place
 	mkdir -p $(BUILD)/spares/faults
 	@status=0; \
@@ -33,6 +41,23 @@ check-spares-fault: place
 	    echo "caught fault $$fault: $$(grep -m1 '^FAIL' $(BUILD)/spares/faults/$$fault.log)"; \
 	  fi; \
 	done; \
+	if [ -n "$(SPARE_USED)" ]; then \
+	  DEF=$(CHECK_DEF) DUMP=$(BUILD)/spares/faults/eco.txt $(SPARE_CHECK) > /dev/null 2>&1 || exit 1; \
+	  if ! $(SPARE_JUDGE) --dump $(BUILD)/spares/faults/eco.txt $(SPARE_USED_OPTION) > $(BUILD)/spares/faults/eco.log 2>&1; then \
+	    echo "FAIL the spare check fails on $(CHECK_DEF) itself, so its faults prove nothing"; exit 1; \
+	  fi; \
+	  for fault in $(SPARE_ECO_FAULTS); do \
+	    cell=$$(python3 tests/faults/spare_layout.py $$fault $(CHECK_DEF) $(BUILD)/spares/faults/$$fault.def $(SPARE_USED)) || exit 1; \
+	    DEF=$(BUILD)/spares/faults/$$fault.def DUMP=$(BUILD)/spares/faults/$$fault.txt $(SPARE_CHECK) > /dev/null 2>&1 || exit 1; \
+	    if $(SPARE_JUDGE) --dump $(BUILD)/spares/faults/$$fault.txt $(SPARE_USED_OPTION) > $(BUILD)/spares/faults/$$fault.log 2>&1; then \
+	      echo "FAIL fault $$fault: the spare check passed"; status=1; \
+	    elif ! grep -q "^FAIL .*$$cell" $(BUILD)/spares/faults/$$fault.log; then \
+	      echo "FAIL fault $$fault: the spare check failed, but on no problem of $$cell"; status=1; \
+	    else \
+	      echo "caught fault $$fault: $$(grep -m1 "^FAIL .*$$cell" $(BUILD)/spares/faults/$$fault.log)"; \
+	    fi; \
+	  done; \
+	fi; \
 	exit $$status
 
 check-place: check-spares-place

@@ -6,7 +6,18 @@ fault runs (make check-spares-fault). Each fault must make the check fail:
   tie_opened        the last input on the first tie net of island 0_0 taken off it
   missing_cell      the first spare gate of island 1_1 removed from the layout
 
-Usage: spare_layout.py FAULT IN.def OUT.def
+and, on the final DEF of an ECO with its list of spares taken (USED):
+
+  used_left_tied    the first listed spare gate cut off its new nets and tied as the plan ties it
+  unused_rewired    the first unlisted gate of that spare's island with its A input moved off
+                    the tie net onto the spare's output net
+  unused_tie_taken  a functional input from that spare's input net moved onto the tie net of
+                    its row, whose TIELO is unlisted
+
+An ECO fault writes the name of the spare that it planted the error on, which the check's
+report must name.
+
+Usage: spare_layout.py FAULT IN.def OUT.def [USED]
 """
 import re
 import sys
@@ -17,13 +28,127 @@ def fail(message):
     sys.exit(2)
 
 
-def main():
-    if len(sys.argv) != 4:
-        fail(__doc__)
-    fault, source, target = sys.argv[1:]
-    text = open(source).read()
+OUTPUTS = {"Y", "QN", "H", "L"}
 
-    if fault == "moved_into_macro":
+
+def read_used(path):
+    names = []
+    for line in open(path):
+        if line.strip() and not line.lstrip().startswith("#"):
+            names.append(line.split()[0])
+    return names
+
+
+def nets_section(text):
+    start = re.search(r"^NETS \d+ ;", text, re.M)
+    end = re.search(r"^END NETS", text, re.M)
+    if not start or not end:
+        fail("no NETS section in the DEF")
+    return start.end(), end.start()
+
+
+def net_span(text, name):
+    """The start and end of a net's connection list, up to its first '+' or ';'."""
+    low, high = nets_section(text)
+    match = re.compile(r"^\s*- " + re.escape(name) + r" (.*?)(\+ |;)", re.M | re.S).search(text, low, high)
+    if not match:
+        fail(f"no net {name} in the DEF")
+    return match.start(1), match.end(1)
+
+
+def pin_nets(text, inst):
+    """The nets of an instance's pins, as {pin: net}."""
+    low, high = nets_section(text)
+    nets = {}
+    token = f"( {inst} "
+    at = text.find(token, low, high)
+    while at >= 0:
+        pin = text[at + len(token):text.index(" ", at + len(token))]
+        start = text.rfind("\n    - ", low, at) + len("\n    - ")
+        nets[pin] = text[start:text.index(" ", start)]
+        at = text.find(token, at + 1, high)
+    return nets
+
+
+def disconnect(text, inst, pin, net):
+    start, end = net_span(text, net)
+    token = f"( {inst} {pin} ) "
+    body = text[start:end]
+    if token not in body:
+        fail(f"{inst}/{pin} is not on {net}")
+    return text[:start] + body.replace(token, "", 1) + text[end:]
+
+
+def connect(text, inst, pin, net):
+    start, _ = net_span(text, net)
+    return text[:start] + f"( {inst} {pin} ) " + text[start:]
+
+
+def row_tie(text, spare):
+    """The tie net of the TIELO that stands in the spare's row of its island."""
+    island = re.match(r"^(spare_\d+_\d+)_", spare).group(1)
+    place = re.compile(r"^\s*- (\S+) \S+ \+ \w+ \( (\d+) (\d+) \)", re.M)
+    rows = {m.group(1): int(m.group(3)) for m in place.finditer(text) if m.group(1).startswith(island + "_")}
+    if spare not in rows:
+        fail(f"{spare} is not placed in the DEF")
+    ties = [name for name, y in rows.items() if "_TIELO" in name and y == rows[spare]]
+    if len(ties) != 1:
+        fail(f"{len(ties)} TIELO cells in the row of {spare}")
+    return ties[0], pin_nets(text, ties[0])["L"]
+
+
+def main():
+    if len(sys.argv) not in (4, 5):
+        fail(__doc__)
+    fault, source, target = sys.argv[1:4]
+    text = open(source).read()
+    used = read_used(sys.argv[4]) if len(sys.argv) == 5 else None
+    if fault in ("used_left_tied", "unused_rewired", "unused_tie_taken"):
+        if not used:
+            fail(f"fault {fault} needs the list of spares that the ECO took")
+        gates = [name for name in used if not re.search(r"_(TIE|SDF)", name)]
+        if not gates:
+            fail("the list holds no spare gate")
+        spare = gates[0]
+        nets = pin_nets(text, spare)
+        inputs = {pin: net for pin, net in nets.items() if pin not in OUTPUTS}
+        outputs = {pin: net for pin, net in nets.items() if pin in OUTPUTS}
+        tie, tie_net = row_tie(text, spare)
+
+    if fault == "used_left_tied":
+        for pin, net in nets.items():
+            text = disconnect(text, spare, pin, net)
+        for pin in inputs:
+            text = connect(text, spare, pin, tie_net)
+        print(spare)
+    elif fault == "unused_rewired":
+        island = re.match(r"^(spare_\d+_\d+)_", spare).group(1)
+        candidates = re.findall(r"^\s*- (" + island + r"_\d+_(?:NAND2|NOR2|AND2|OR2|INV)\w*) ", text, re.M)
+        victim = next((name for name in candidates if name not in used
+                       and pin_nets(text, name).get("A", "").startswith(island + "_tie_lo")), None)
+        if victim is None or not outputs:
+            fail(f"no unlisted gate with a tied A input in island {island}, or {spare} drives nothing")
+        text = disconnect(text, victim, "A", pin_nets(text, victim)["A"])
+        text = connect(text, victim, "A", next(iter(outputs.values())))
+        print(victim)
+    elif fault == "unused_tie_taken":
+        if tie in used:
+            fail(f"{tie} is listed")
+        functional = None
+        for net in inputs.values():
+            start, end = net_span(text, net)
+            for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text[start:end]):
+                if not inst.startswith("spare_") and pin not in OUTPUTS and inst != "PIN":
+                    functional = (inst, pin, net)
+                    break
+            if functional:
+                break
+        if functional is None:
+            fail(f"no functional input on the input nets of {spare}")
+        text = disconnect(text, *functional)
+        text = connect(text, functional[0], functional[1], tie_net)
+        print(tie)
+    elif fault == "moved_into_macro":
         macro = re.search(r"^\s*- \S+ fakeram\S* \+ (?:FIXED|FIRM|PLACED) \( (\d+) (\d+) \)", text, re.M)
         flop = re.search(r"^(\s*- spare_0_0_\d+_SDFH\w* \S+ \+ \w+ \( )(\d+) (\d+)( \))", text, re.M)
         if not macro or not flop:

@@ -7,12 +7,16 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("copy", help="folder of the patched copy, relative to the project root")
 parser.add_argument("-o", "--output", required=True)
+parser.add_argument("--local", action="store_true",
+                    help="keep the paths as they are, for a folder that holds the copy under the project's names")
 args = parser.parse_args()
 
 with open(args.design) as handle:
     design = json.load(handle)
 
 def moved(path):
+    if args.local:
+        return path
     return f"{args.copy.rstrip('/')}/{path}"
 
 design["files"] = [moved(path) for path in design["files"]]

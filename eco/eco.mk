@@ -88,12 +88,17 @@ eco-timing: eco
 	  for corner in SS TT FF; do \
 	    case $$corner in SS) libs='$(call check_libs,SS)';; TT) libs='$(call check_libs,TT)';; FF) libs='$(call check_libs,FF)';; esac; \
 	    LIBERTY="$$libs" LEFS='$(LEFS)' DEF=$(ECO_FINAL_DIR)/$(TOP).def SPEF=$(ECO_FINAL_DIR)/$(TOP).spef \
-	    SDC=constraints/$$mode.sdc CORNER=$$corner MODE=$$mode ECO_SPARES=eco/spares.txt \
+	    SDC=constraints/$$mode.sdc CORNER=$$corner MODE=$$mode ECO_SPARES=eco/spares.txt ECO_NETS=$(ECO_RESULTS)/6_0_eco_nets.txt \
 	    REPORT=$(ECO_DIR)/reports/timing_$${mode}_$$corner.rpt $(CHECK_OPENROAD) eco/timing.tcl \
 	      > $(ECO_DIR)/reports/timing_$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -v $(CHECK_QUIET) $(ECO_DIR)/reports/timing_$${mode}_$$corner.log | tail -2; \
+	    LIBERTY="$$libs" LEFS='$(LEFS)' DEF=$(FINAL_DIR)/$(TOP).def SPEF=$(FINAL_DIR)/$(TOP).spef \
+	    SDC=constraints/$$mode.sdc CORNER=$$corner MODE=$$mode ECO_NETS=$(ECO_RESULTS)/6_0_eco_nets.txt \
+	    REPORT=$(ECO_DIR)/reports/timing_base_$${mode}_$$corner.rpt $(CHECK_OPENROAD) eco/timing.tcl \
+	      > $(ECO_DIR)/reports/timing_base_$${mode}_$$corner.log 2>&1 || status=1; \
 	  done; \
 	done; \
+	python3 eco/timing_table.py $(ECO_DIR)/reports | tee $(ECO_DIR)/reports/timing.txt; \
 	exit $$status
 
 # the changed nets of the ECO with their routing, wire length and vias by layer
@@ -102,3 +107,9 @@ eco-nets: eco
 	mkdir -p $(ECO_DIR)/reports
 	python3 eco/net_table.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL_DIR)/$(TOP).def \
 	  --nets $(ECO_RESULTS)/6_0_eco_nets.txt | tee $(ECO_DIR)/reports/nets.txt
+
+include eco/tests.mk
+
+# the project's checks of release 1.4 that judge the ECO itself, run with the layout checks on the
+# ECO'd layout in place of the function checks of rtl/
+ECO_CHECKS = equiv-eco eco-drc eco-timing eco-formal eco-formal-faults eco-powerup

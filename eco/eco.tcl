@@ -224,29 +224,35 @@ connect spare_3_1_3_OR4x1 A $overlength_n
 connect spare_3_1_3_OR4x1 B eco_orig_taken
 connect spare_3_1_3_OR4x1 Y eco_recon_set_n
 connect spare_3_1_13_OR4x1 A eco_recon_over_n
-connect spare_3_1_13_OR4x1 B $clear
+connect spare_3_1_13_OR4x1 B eco_clear
 connect spare_3_1_13_OR4x1 Y eco_recon_keep_n
 connect spare_3_1_14_NAND2x1 A eco_recon_set_n
 connect spare_3_1_14_NAND2x1 B eco_recon_keep_n
 connect spare_3_1_14_NAND2x1 Y eco_recon_over_next
 connect spare_3_1_15_AND2x2 A eco_recon_over_next
-connect spare_3_1_15_AND2x2 B $rst_n
+connect spare_3_1_15_AND2x2 B eco_rst_n
 connect spare_3_1_15_AND2x2 Y eco_recon_over_d
 connect spare_3_1_10_SDFHx1 D eco_recon_over_d
 connect spare_3_1_10_SDFHx1 QN eco_recon_over_n
 
-# CORE[2] and the read of both bits, island 3_0
+# CORE[2] and the read of both bits, island 3_0; the flags take ~rst and clear through a buffer
+# and a delay cell, since both nets are on the block's path from the reset through clear into
+# ERRORS, which the loads of the flags would slow
 connect spare_3_0_3_OR4x1 A $overlength_n
 connect spare_3_0_3_OR4x1 B eco_orig_taken_n
 connect spare_3_0_3_OR4x1 Y eco_orig_set_n
 connect spare_3_0_13_OR4x1 A eco_orig_over_n
-connect spare_3_0_13_OR4x1 B $clear
+connect spare_3_0_13_OR4x1 B eco_clear
 connect spare_3_0_13_OR4x1 Y eco_orig_keep_n
 connect spare_3_0_14_NAND2x1 A eco_orig_set_n
 connect spare_3_0_14_NAND2x1 B eco_orig_keep_n
 connect spare_3_0_14_NAND2x1 Y eco_orig_over_next
 connect spare_3_0_15_AND2x2 A eco_orig_over_next
-connect spare_3_0_15_AND2x2 B $rst_n
+connect spare_3_0_12_BUFx4f A $rst_n
+connect spare_3_0_12_BUFx4f Y eco_rst_n
+connect spare_3_0_17_HB1xp67 A $clear
+connect spare_3_0_17_HB1xp67 Y eco_clear
+connect spare_3_0_15_AND2x2 B eco_rst_n
 connect spare_3_0_15_AND2x2 Y eco_orig_over_d
 connect spare_3_0_1_SDFHx1 D eco_orig_over_d
 connect spare_3_0_1_SDFHx1 QN eco_orig_over_n

@@ -14,6 +14,8 @@ spare_3_0_3_OR4x1        3_0     ~(overlength & orig_taken)
 spare_3_0_13_OR4x1       3_0     ~(orig_over & ~clear)
 spare_3_0_14_NAND2x1     3_0     orig_over set or kept
 spare_3_0_15_AND2x2      3_0     orig_over next state, with ~rst
+spare_3_0_12_BUFx4f      3_0     ~rst to both flags
+spare_3_0_17_HB1xp67     3_0     clear to both flags
 spare_3_0_1_SDFHx1       3_0     orig_over (CORE[2])
 spare_3_0_5_NOR2x1       3_0     CORE read of orig_over
 spare_3_0_6_OR2x2        3_0     ack_rdata[2] next state

@@ -1,5 +1,6 @@
-# setup and hold of the paths through the cells of the release 1.4 ECO, at one corner and mode
-# a session, on the ECO'd layout's extraction; it fails if any of them misses
+# setup and hold of the paths through the cells of the release 1.4 ECO, and of every path through
+# the driver of a base net that the ECO changed, at one corner and mode a session; it fails if any
+# of them misses. On the base layout (no ECO_SPARES) it reads the same base nets, for comparison.
 
 foreach lib $::env(LIBERTY) { read_liberty $lib }
 foreach lef $::env(LEFS) { read_lef $lef }
@@ -9,12 +10,30 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
-set listing [open $::env(ECO_SPARES)]
 set cells {}
-foreach line [split [read $listing] \n] {
-  if {[regexp {^(spare_\S+)} $line -> name] && ![string match *TIE* $name]} {
-    lappend cells $name
+if {[info exists ::env(ECO_SPARES)]} {
+  set listing [open $::env(ECO_SPARES)]
+  foreach line [split [read $listing] \n] {
+    if {[regexp {^(spare_\S+)} $line -> name] && ![string match *TIE* $name]} {
+      lappend cells $name
+    }
   }
+  close $listing
+}
+
+# the base nets that the ECO changed, by their drivers
+set drivers {}
+set listing [open $::env(ECO_NETS)]
+foreach line [split [read $listing] \n] {
+  set name [lindex $line 1]
+  if {$name eq "" || [string match eco_* $name] || [string match spare_* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+  if {[llength $pin] != 1} {
+    error "no single driver of $name"
+  }
+  lappend drivers [list $name $pin]
 }
 close $listing
 
@@ -44,7 +63,30 @@ foreach cell $cells {
     }
   }
 }
+foreach driver $drivers {
+  lassign $driver name pin
+  foreach delay {max min} {
+    set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} {
+      puts $report [format "net %-20s %-5s unconstrained" $name $delay]
+      continue
+    }
+    lassign [lindex [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]] 0] slack path
+    set end [get_full_name [get_property $path endpoint]]
+    puts $report [format "net %-20s %-5s %8.1f ps  %s -> %s" $name $delay $slack [get_full_name $pin] $end]
+    if {$slack < 0} {
+      set missed 1
+    }
+  }
+}
 close $report
+if {![llength $cells]} {
+  if {$missed} {
+    error "a path through a changed net misses at $corner in $mode mode; see $::env(REPORT)"
+  }
+  puts "ECO timing $corner $mode: the changed nets' paths read; see $::env(REPORT)"
+  exit
+}
 set through [get_pins [lmap cell $cells {string cat $cell /*}] -filter "direction == output"]
 report_checks -through $through -path_delay max -format full_clock_expanded -fields {slew cap} -digits 1 >> $::env(REPORT)
 report_checks -through $through -path_delay min -format full_clock_expanded -fields {slew cap} -digits 1 >> $::env(REPORT)

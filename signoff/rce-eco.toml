@@ -35,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 32
+max = 34
 
 [[macro]]
 name = "fakeram_256x64"

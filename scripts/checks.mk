@@ -32,8 +32,10 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 .PHONY: checks check-power check-gating check-vt check-clocks check-utilization check-scan trunk-report
 
-CHECK_TARGETS += check-power check-gating check-vt check-clocks check-utilization check-scan \
-  counters-proof counters-proof-fault powerup powerup-fault
+# the function checks of the RTL that the layout implements; the ECO's sign-off names those of
+# the patched copy instead
+FUNCTION_CHECKS ?= counters-proof counters-proof-fault powerup powerup-fault
+CHECK_TARGETS += check-power check-gating check-vt check-clocks check-utilization check-scan $(FUNCTION_CHECKS)
 project-checks: checks
 checks:
 	@failed=""; \

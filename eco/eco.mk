@@ -5,7 +5,7 @@
 
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/tests.patch)
+ECO_PATCHES = eco/rtl.patch eco/tests.patch
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)) design.json
 ECO_SRC_HASH := $(call hash,$(ECO_SOURCES) $(ECO_PATCHES) eco/design.py,)
 ECO_RTL_FILES = $(foreach file,$(RTL_FILES),$(ECO_SRC)/$(file))
@@ -75,11 +75,21 @@ $(STAMPS)/eco-layout-$(ECO_HASH): $(STAMPS)/final-$(FINAL_HASH) $(call missing,$
 
 # the router's design-rule check of the whole ECO'd layout, and setup and hold through the ECO's
 # cells at every corner in both modes, each in a session of its own
-.PHONY: eco-drc eco-timing
+.PHONY: eco-drc eco-drc-fault eco-timing
 eco-drc: eco
 	mkdir -p $(ECO_DIR)/reports
 	set -o pipefail; LEFS='$(LEFS)' DEF=$(ECO_FINAL_DIR)/$(TOP).def REPORT=$(ECO_DIR)/reports/drc.rpt \
 	  $(PNR_CMD) $(TOOLS_DIR)/eco_drc.tcl 2>&1 | grep -v $(CHECK_QUIET) | tail -3
+
+# the same check on a copy of the ECO'd DEF with a planted short, on which it must fail
+eco-drc-fault: eco
+	mkdir -p $(ECO_DIR)/faults/short
+	python3 tests/faults/eco_short.py $(ECO_FINAL_DIR)/$(TOP).def $(ECO_DIR)/faults/short/$(TOP).def $(ECO_RESULTS)/6_0_eco_nets.txt
+	@if LEFS='$(LEFS)' DEF=$(ECO_DIR)/faults/short/$(TOP).def REPORT=$(ECO_DIR)/faults/short/drc.rpt \
+	    $(PNR_CMD) $(TOOLS_DIR)/eco_drc.tcl > $(ECO_DIR)/faults/short/drc.log 2>&1; then \
+	  echo "FAIL the design-rule check passed a planted short"; exit 1; \
+	fi; \
+	echo "caught the planted short: $$(grep -m1 'design-rule violations' $(ECO_DIR)/faults/short/drc.log)"
 
 eco-timing: eco
 	mkdir -p $(ECO_DIR)/reports
@@ -112,4 +122,4 @@ include eco/tests.mk
 
 # the project's checks of release 1.4 that judge the ECO itself, run with the layout checks on the
 # ECO'd layout in place of the function checks of rtl/
-ECO_CHECKS = equiv-eco eco-drc eco-timing eco-formal eco-formal-faults eco-powerup
+ECO_CHECKS = equiv-eco eco-drc eco-drc-fault eco-timing eco-formal eco-formal-faults eco-powerup

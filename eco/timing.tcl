@@ -63,6 +63,27 @@ foreach cell $cells {
     }
   }
 }
+# the scan hops into the new flops pass through no new cell
+foreach cell $cells {
+  set pin [get_pins -quiet $cell/SI]
+  if {![llength $pin]} {
+    continue
+  }
+  foreach delay {max min} {
+    set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} {
+      puts $report [format "%-24s %-5s unconstrained (to SI)" $cell $delay]
+      continue
+    }
+    lassign [lindex [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]] 0] slack path
+    puts $report [format "%-24s %-5s %8.1f ps  %s -> %s" $cell/SI $delay $slack \
+      [get_full_name [get_property $path startpoint]] [get_full_name $pin]]
+    if {$slack < 0} {
+      set missed 1
+    }
+  }
+}
+
 foreach driver $drivers {
   lassign $driver name pin
   foreach delay {max min} {

@@ -329,3 +329,130 @@ with the expected message, after it has passed on the unchanged copy.
    * - ``u_core_regs.u_handshake_gate.enable`` stuck at 1
      - caught by the idle clock rule in each run, and equivalent at the ports by the
        same proofs
+
+Release 1.4 ECO
+===============
+
+The change request for release 1.4 named three faults of a first plan of the ECO, E1 to
+E3. The plan of the specification (section Release 1.4 ECO) was then read against the
+requirements and the specification, with the layout of a first run of the ECO script,
+since the script had been written and run before the plan section was committed. F1 to
+F3 are the serious findings of that reading, and F4 to F12 the minor ones, each answered
+in the plan or in the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 22 22 16
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - E1
+     - A flag set from its own delayed copy of the loader pulse, rather than with the
+       count, is set while ERRORS stays 0 after a one-cycle core reset.
+     - serious
+     - Each flag is set only with the sequencer's overlength pulse, which the reset
+       clears; the delayed pulse only tells the streams apart.
+     - the flag proof (invariant and next-state assertions) and its fault copy
+       ``flags_from_pulse``; the bench cannot make a one-cycle core reset
+     - the proof passes on the patched RTL, and fails on the fault copy at the second
+       rising clk edge
+   * - E2
+     - A case in which the two lists' tlasts meet never makes ``over_pending`` 1, so
+       the order of two meeting lists went untested.
+     - serious
+     - The errors run holds both lists at 512 beats and releases them in one cycle, so
+       that the 513th beats meet, with a clear one cycle earlier at each of six steps.
+     - the errors run (each outcome reached, ERRORS 0, 0, 1, 2, 2, 2); the meeting
+       cover of the proof (``over_pending``); the fault copy ``flags_swapped``
+     - passed on the patched RTL and the ECO'd netlist; the proof fails on the fault
+       copy
+   * - E3
+     - New registers left out of scan break the full-scan target.
+     - serious
+     - Each used spare flop is stitched beside a neighbour on its own clock leaf (SE
+       from the neighbour's scan enable, SI from its QN, its QN to the next SI).
+     - the scan check and shift simulation with the ECO's list of spares
+     - 8,768 flops on the chains and 77 spare flops off them; the shift passes on every
+       chain
+   * - F1
+     - The plan timed only paths through the new cells, but the ECO adds pins and wire
+       to nets that start old paths; the path from the reset through clear into
+       ERRORS lost 40 ps (70.4 to 30.5 ps at SS, open timer).
+     - serious
+     - The flags take ~rst and clear through a spare BUFx4f and HB1xp67, so each net
+       gains one pin beside its driver (56.0 ps).
+     - ``make eco-timing``: every path through the driver of each changed base net on
+       both layouts, at every corner in both modes; sign-off's slack check
+     - met on the release layout (figures in the run record of release 1.4)
+   * - F2
+     - The function checks of the request (flag proof, fault copies, power-up starts on
+       the patched RTL) were not in the plan, and the test patch could be missing
+       without notice.
+     - serious
+     - ``eco/tests.patch`` is required by make, and the ECO's project checks run the
+       flag proof, its fault copies and the power-up starts of the patched copy.
+     - ``make eco-formal``, ``eco-formal-faults``, ``eco-powerup`` among the project
+       checks of ``make signoff``
+     - passed (0 of 200 power-up starts fail)
+   * - F3
+     - All three stitched flops join chain 6, which changes its length and polarity
+       as handed off, and the plan gave no chain positions.
+     - serious
+     - None to the stitching, which the leaves decide; the specification and the
+       integration notes give chain 6 by release (1,092 flops, not inverted) and the
+       places 38, 39 and 42.
+     - the scan check and shift simulation, which take each chain as built
+     - passed; the chains now range from 1,089 to 1,092 flops
+   * - F4
+     - The spares left near the register file were misstated.
+     - minor
+     - Corrected: both islands gave all their INVx2.
+     - the spare check's island contents
+     - corrected
+   * - F5
+     - The wire figure was the total of the changed nets, not the addition.
+     - minor
+     - Both are given (399.8 um after, 65.0 um before).
+     - ``make eco-nets``
+     - corrected
+   * - F6, F8, F12
+     - A distance, the names of the nets broken and made, and two sentences of the
+       function were not exact.
+     - minor
+     - Corrected in the plan; every changed net is listed with what it loses and gains.
+     - 
+     - corrected
+   * - F7
+     - The scan hops into the new flops pass through no new cell, so the ECO's own
+       timing left them out, and a hold figure was labelled with the wrong path.
+     - minor
+     - ``eco-timing`` times the paths into each new flop's SI; the label is corrected.
+     - ``make eco-timing``
+     - 41.6 ps of hold at FF from the neighbours
+   * - F9
+     - The interface text left the core reset out of CORE[2], named the field like a
+       loader signal, and did not state CORE[3:2] under presetn or for meeting lists.
+     - minor
+     - The fields are orig_over and recon_over; the presetn row and two rows of the
+       requests that meet state CORE[3:2].
+     - the E2 bench case checks the meeting row's outcomes
+     - corrected
+   * - F10
+     - The plan was committed after the script, no row stood for E1 to E3, and the
+       request's note that every touched net of the 1.3 DEF is on M1 to M4 does not
+       hold: the clear net reaches M5 and the two scan-enable nets M5 to M7.
+     - minor
+     - Recorded here and in the run record. Those three nets keep every wire and are
+       joined by stubs, so no wire above M4 changes.
+     - sign-off's frozen check of V4 to V9 and M5 to M9
+     - passed: 0 changes on every held layer
+   * - F11
+     - The router's design-rule check of the ECO'd layout had not been seen to fail.
+     - minor
+     - ``make eco-drc-fault`` plants a short in a copy of the ECO'd DEF.
+     - ``make eco-drc-fault``
+     - the check fails on it (3 violations)

@@ -417,20 +417,24 @@ The chains are stitched in the order of the built clock tree (see the specificat
 scan section), so their membership, their order, their lengths within one flop and
 their polarity can change with each layout. The project's scan check reads them
 from the final layout and shifts a pattern through every chain in simulation. The
-spare flops are on no chain (see Spare cells).
+spare flops are on no chain until a fix uses them (see Spare cells).
 
-.. list-table:: Scan chains (scan check, released run)
+.. list-table:: Scan chains (scan check, released run of 1.3 and of 1.4)
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 12 28 40
 
    * - chains
      - clock
      - flops
      - scan_out
-   * - 0, 1, 3, 4, 6
+   * - 0, 1, 3, 4
      - clk
      - 1,089 each
      - inverted
+   * - 6
+     - clk
+     - 1,089 (1.3), 1,092 (1.4)
+     - inverted (1.3), not inverted (1.4)
    * - 2, 5, 7
      - clk
      - 1,090 each
@@ -439,6 +443,9 @@ spare flops are on no chain (see Spare cells).
      - pclk
      - 50
      - not inverted
+
+The release 1.4 ECO stitched its three new flops into chain 6 at places 38, 39 and 42,
+so a top-level test of 1.4 shifts that chain with 1,092 flops and no inversion.
 
 Equivalence is proved with ``scan_en`` held low only, so the scan chains rest on the
 scan shift simulation alone.

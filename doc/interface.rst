@@ -378,8 +378,7 @@ Registers
      - [0]
      - 
      - clear_counters. Writing 1 sets CHUNKS, ERRORS and LATENCY to 0, and from
-       release 1.4 CORE[3:2]. Writing 0 is
-       a core access with no effect.
+       release 1.4 CORE[3:2]. Writing 0 is a core access with no effect.
    * - CHUNKS
      - [15:0]
      - 0 (rst_n)
@@ -405,12 +404,12 @@ Registers
    * - CORE
      - [2]
      - 0 (rst_n)
-     - orig_overlength, 1 once ERRORS has taken an overlength list of the originals
-       stream since the last clear_counters (from release 1.4, 0 before)
+     - orig_over, 1 once ERRORS has taken an overlength list of the originals stream
+       since the last clear_counters or core reset (from release 1.4, 0 before)
    * - CORE
      - [3]
      - 0 (rst_n)
-     - recon_overlength, the same for the reconstructed stream (from release 1.4, 0
+     - recon_over, the same for the reconstructed stream (from release 1.4, 0
        before)
    * - PARAMS
      - [4:0]
@@ -491,8 +490,8 @@ Resets
    * - presetn
      - CTRL.enable becomes 0 and STATUS[1] becomes 0. A core access in progress is
        abandoned without completing. The core half of the handshake is cleared, and
-       CHUNKS, ERRORS and LATENCY keep their values. A chunk in progress finishes
-       normally, with its outputs and counters, and no new one begins until
+       CHUNKS, ERRORS, LATENCY and CORE[3:2] keep their values. A chunk in progress
+       finishes normally, with its outputs and counters, and no new one begins until
        CTRL.enable is written with 1.
    * - both
      - Both effects. CTRL.enable is 0 afterwards.
@@ -531,6 +530,12 @@ Where requests meet
        overlength list is counted
      - The counters are cleared and that event is counted after the clear, so its
        counter reads 1. A chunk done in that cycle also sets LATENCY to its latency.
+       From release 1.4, the CORE bit of the list's stream reads 1 and the other 0.
+   * - the 513th beats of both lists dropped in the same cycle
+     - ERRORS takes the originals list in the second cycle after and the
+       reconstructed list in the third. A clear_counters in the third cycle leaves
+       ERRORS at 1 with CORE[3:2] at 10, one in the second cycle leaves 2 and 11, and
+       one after the third leaves 0 and 00.
    * - command or core read while the core is in reset, or before STATUS.core_in_reset
        has fallen after rst_n rose
      - apb_pslverr, no effect

@@ -704,7 +704,8 @@ Consecutive flops then share a leaf net or the nearest branch, so a hop from one
 the next SI sees almost no clock path that the two flops do not share, and the 5%
 derate on such a path no longer costs the hop its hold slack (in release 1.0, stitched
 by location only, 3,823 of 8,756 hops needed hold repair). The chains are balanced to
-within one flop. Chain 8 holds the flops on pclk. Because each chain is on one clock,
+within one flop as built; the release 1.4 ECO adds three flops to chain 6 (see Release 1.4
+ECO). Chain 8 holds the flops on pclk. Because each chain is on one clock,
 no lockup latch is needed. No chain ends on the first
 stage of a synchronizer. Each scan port has a buffer of its own at the core edge
 next to its pin. The ASAP7 scan flop has an inverting output, so a chain inverts
@@ -719,18 +720,22 @@ feeds logic. Connected straight to its port buffer at the south edge, that flop 
 that failed setup before the repair after the tree were reached from it. Each chain's
 tail therefore drives its port buffer through a buffer of its own placed beside it.
 
-.. list-table:: Scan chains on the routed netlist (scan check, pd-3 and release 1.1)
+.. list-table:: Scan chains on the routed netlist (scan check, releases 1.1 to 1.3, and 1.4)
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 12 28 40
 
    * - chains
      - clock
      - flops
      - scan_out
-   * - 0, 1, 3, 4, 6
+   * - 0, 1, 3, 4
      - clk
      - 1,089 each
      - inverted
+   * - 6
+     - clk
+     - 1,089 (1.1 to 1.3), 1,092 (1.4)
+     - inverted (1.1 to 1.3), not inverted (1.4)
    * - 2, 5, 7
      - clk
      - 1,090 each
@@ -1114,7 +1119,12 @@ with the placement checks) holds the layout to this plan: the count by cell type
 island's contents, rows and fixed status, every tie-off and open output, the flops'
 clock, the keep-outs, and the distance from every register and clock gate to its
 nearest island. It failed on three bad layouts (a spare flop moved onto a macro, a tie
-input left open, a spare gate missing), ``make check-spares-fault``. Sign-off's
+input left open, a spare gate missing), ``make check-spares-fault``. After an ECO the check
+takes the ECO's list of the spares that it took (``SPARE_USED``): each listed spare must be
+in use and is excepted from the tie-off rule, every other spare is held to this plan, and
+a tie cell may tie spare inputs only. With the list it also failed on a listed spare left
+tied, an unlisted spare rewired and a functional pin moved onto a spare tie net. The scan
+check takes the same list and traces the listed spare flops as chain members. Sign-off's
 equivalence, structure and gate-level checks run on the final netlist with the spares
 in. A metal-only fix can add no antenna diode, and the ASAP7 library has none; its
 rewired nets are kept short by the grid, and a long one changes layer to meet the
@@ -1562,8 +1572,8 @@ overlength list (interface specification, section Registers). It is the first us
 the spare cells: a metal-only change on the routed layout of release 1.3, in which no
 cell is added, removed, moved or resized, the base layers stay exactly as released, and
 only the wiring of the changed nets on M1 to M4 changes. The RTL change and the bench
-and model changes are patches (``eco/rtl.patch``, ``eco/tests.patch``) applied to a copy
-under the build folder, and ``rtl/`` stays the RTL freeze of release 1.3.
+and model changes are patches (``eco/rtl.patch``, ``eco/tests.patch``) that make applies
+to a copy under the build folder, and ``rtl/`` stays the RTL freeze of release 1.3.
 
 Function
 --------
@@ -1572,9 +1582,9 @@ ERRORS counts the overlength pulse of the sequencer, ``u_sequencer.overlength_q`
 register takes an originals list one cycle after the originals loader's pulse, and a
 reconstructed list one cycle after its own loader's pulse, or two cycles after when
 both loaders pulse in the same cycle (``over_pending``). A copy of the originals
-loader's pulse one cycle late, ``orig_taken``, is therefore 1 exactly in the cycles in
-which the sequencer's pulse carries an originals list. Each flag is set from the same
-pulse that ERRORS counts, so that no other register decides it::
+loader's pulse one cycle late, ``orig_taken``, tells the two apart in every cycle in
+which the sequencer's pulse is high. Each flag is set from the same pulse that ERRORS
+counts, so that no other register decides it::
 
    orig_taken' = orig_overlength                          (no reset)
    orig_over'  = ~rst & ((overlength &  orig_taken) | (orig_over  & ~clear))
@@ -1583,12 +1593,13 @@ pulse that ERRORS counts, so that no other register decides it::
 Here rst is the core reset as the register file sees it (``rst_edge``), clear is the
 clear_counters decode, which also clears ERRORS, and CORE reads
 ``{recon_over, orig_over, enable_core, busy}`` on bits 3 to 0. All three registers run
-on ``clk`` without a gate. From the end of the first core reset the flags are both 0
-after every reset or clear, and each event that sets one also makes ERRORS non-zero,
-which then stays non-zero until the next clear or reset, since it saturates. So
-CORE[3:2] is 0 exactly when ERRORS is 0. orig_taken needs no reset, since it acts only
-with the pulse, which the reset clears. A flag set from the delayed pulse alone would
-be set while ERRORS stays 0 after a one-cycle core reset (design review case E1).
+on ``clk`` without a gate. A reset clears both flags, a clear clears both unless a list
+is taken in the same cycle, and each event that sets a flag also makes ERRORS non-zero,
+which then stays non-zero until the next clear or reset, since it saturates. So from the
+end of the first core reset CORE[3:2] is 0 exactly when ERRORS is 0. orig_taken needs no
+reset, since it acts only with the sequencer's pulse, which the reset clears. A flag set
+from the delayed pulse alone would be set while ERRORS stays 0 after a one-cycle core
+reset (design review case E1).
 
 Netlist
 -------
@@ -1622,21 +1633,26 @@ truth table over the registers named, and takes the one net that matches.
      - the net of the CORE[1:0] read cone that is 0 only for address 7
    * - ``net5137``, ``_11041_``
      - read mux, bits 2 and 3
-     - D of ``u_core_regs.ack_rdata[2]`` and ``[3]``
+     - D of ``u_core_regs.ack_rdata[2]`` (the output of hold cell ``hold6988``) and
+       ``[3]``
 
 The registers give their value on QN only. Each flag is an OR4 pair into a NAND2, and
 an AND2 with ~rst, built from the OR4x1, NAND2x1 and AND2x2 of one island. The read
 mux takes bit 2 as ``mux | (sel & orig_over)``, an OR2x2 of the old mux output and a
 NOR2x1 of ~sel and the flag's QN, and bit 3 as an AO22x1 of ``sel & recon_over`` and the
-old mux output with its second input held at 1 by the island's TIEHIx1. The AO22x1 needs
-both terms in true polarity, which the island's two INVx2 give. ack_rdata is loaded only
-while a core read is handled, so the read path needs no other change.
+old mux output, with its second input held at 1 by the island's TIEHIx1. The AO22x1
+needs both terms in true polarity, which the island's two INVx2 give. ack_rdata is loaded
+only while a core read is handled, so the read path needs no other change.
+
+~rst and clear both lie on the block's path from the synchronized reset through clear into
+ERRORS. The flags take them through the BUFx4f and the HB1xp67 of island 3_0, so that each
+of the two nets gains one pin a few um from its driver (see Timing).
 
 The cells come from the two islands nearest the register file. Island 3_0
-(x = 81.5 um, y = 13.2 um) is 5 to 12 um from ``rst_edge``, the ERRORS registers and
-``ack_rdata``. Island 3_1 (x = 81.5 um, y = 36.2 um) is 23 um north of it, and its flops
-share the clock leaf of ``u_sequencer.overlength_q``. Both flops of island 3_0 are on
-the leaf of ``rst_edge``.
+(x = 81.5 um, y = 13.2 um) is 6 um from ``rst_edge``, 11 to 19 um from the ERRORS
+registers and 15 to 17 um from ``ack_rdata[2]`` and ``[3]``. Island 3_1 (x = 81.5 um,
+y = 36.2 um) is 23 um north of it, and its flops share the clock leaf of
+``u_sequencer.overlength_q``. Both flops of island 3_0 are on the leaf of ``rst_edge``.
 
 .. list-table:: Spares that the ECO takes (``eco/spares.txt``)
    :header-rows: 1
@@ -1669,6 +1685,9 @@ the leaf of ``rst_edge``.
    * - spare_3_0_14_NAND2x1, spare_3_0_15_AND2x2
      - 3_0
      - orig_over set or kept, and with ~rst its next state
+   * - spare_3_0_12_BUFx4f, spare_3_0_17_HB1xp67
+     - 3_0
+     - ~rst and clear to both flags
    * - spare_3_0_1_SDFHx1
      - 3_0
      - orig_over (CORE[2])
@@ -1682,12 +1701,13 @@ the leaf of ``rst_edge``.
      - 3_0
      - CORE[3] read into ack_rdata[3]
 
-The ECO takes 19 of the 720 spares: 3 SDFHx1, 4 INVx2, 4 OR4x1, 2 NAND2x1, 2 AND2x2,
-1 NOR2x1, 1 OR2x2, 1 AO22x1 and 1 TIEHIx1. The other 38 islands are whole. Island 3_0
-keeps its XOR2x1, AND4x1, BUFx4f, HB1xp67, one SDFHx1 and both TIELOx1, and island 3_1
-keeps one of each of TIEHIx1, XOR2x1, AND4x1, NOR2x1, OR2x2, AO22x1, BUFx4f and
-HB1xp67 and both TIELOx1. The mix lacked nothing. The two INVx2 of island 3_0 were
-both needed, so a fix there that needs a third polarity takes it from island 3_1.
+The ECO takes 21 of the 720 spares: 3 SDFHx1, 4 INVx2, 4 OR4x1, 2 NAND2x1, 2 AND2x2,
+1 NOR2x1, 1 OR2x2, 1 AO22x1, 1 BUFx4f, 1 HB1xp67 and 1 TIEHIx1. The other 38 islands
+are whole. Island 3_0 keeps its XOR2x1, AND4x1, one SDFHx1 and both TIELOx1, and island
+3_1 keeps one each of TIEHIx1, XOR2x1, AND4x1, NOR2x1, OR2x2, AO22x1, BUFx4f and HB1xp67
+and both TIELOx1. The mix lacked nothing, but both islands gave all their INVx2, so a
+later fix here that needs a polarity takes an XOR2x1 with a TIEHIx1 or an island farther
+away.
 
 Scan
 ----
@@ -1695,27 +1715,37 @@ Scan
 Each new register is stitched into the chain of a neighbour on its own clock leaf:
 SE to the neighbour's scan-enable net, SI from the neighbour's QN, and its QN to the SI
 that the neighbour drove (design review case E3). The neighbours are chosen so that no
-net with wires above M4 loses a pin.
+net with wires above M4 loses a pin. Both leaves belong to chain 6, so all three flops
+join it: chain 6 grows from 1,089 to 1,092 flops and its scan_out, with three more
+inversions, is no longer inverted. The chains then range from 1,089 to 1,092 flops, so
+the balance to within one flop of Modes and scan no longer holds, and a shift takes two
+more cycles. Keeping the balance would have needed spare flops on leaves of three other
+chains, in islands away from the register file.
 
-.. list-table:: Stitched flops
+.. list-table:: Stitched flops (scan check on the ECO'd layout)
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 26 8 10 28 28
 
    * - flop
+     - chain
+     - place
      - after
      - before
    * - spare_3_1_1_SDFHx1
+     - 6
+     - 38
      - ``u_sequencer.overlength_q``
      - spare_3_1_10_SDFHx1
    * - spare_3_1_10_SDFHx1
+     - 6
+     - 39
      - spare_3_1_1_SDFHx1
      - ``u_sequencer.chunk_done_q``
    * - spare_3_0_1_SDFHx1
+     - 6
+     - 42
      - ``rst_edge``
      - ``u_apb_rst_sync.stage2``
-
-The chain positions and lengths as built are in the run record of release 1.4, from the
-scan check.
 
 Routing
 -------
@@ -1726,18 +1756,66 @@ neighbours and clock trunks on a routed database, whatever their wire type, so t
 routing session (``eco/route.tcl``) reads the DEF with every other net held as special
 wiring, which the router never touches. A net that lost a pin is routed afresh, and so
 is a net with wires on M1 to M4 only. Three nets only gained pins and have wires above
-M4, the clear net ``_11100_`` and the scan-enable nets ``net308`` and ``net325``: they keep
-their wires, and a stub net in the routing session joins their new pins to the nearest
-of their own pins. ``eco/splice.py`` puts the new wiring into the base DEF and stops if
-any other net's entry differs from the base. The routing session sees each stub apart
-from its net, so the whole ECO'd layout then passes the router's own design-rule check.
+M4, the clear net ``_11100_`` and the scan-enable nets ``net308`` and ``net325``. They keep
+every wire, and a stub net in the routing session joins their new pins to the nearest of
+their own pins. ``eco/splice.py`` puts the new wiring into the base DEF and stops if any
+other net's entry differs from the base, or if a stub net's own wires do. The routing
+session sees each stub apart from its net, so the ECO'd layout as a whole must pass the
+router's own design-rule check (``make eco-drc``, seen to fail on a planted short).
 
-The ECO changes 32 nets: 6 nets of the base netlist routed afresh, 3 joined by stubs,
-5 tie nets of the two islands and 18 new nets. They add about 398 um of wire (49 um on M2,
-219 um on M3, 130 um on M4) and 366 vias (117 V1, 146 V2, 103 V3), with no wire or via
-on M1 or above M4. The longest new connections are the originals pulse to island 3_1
-(52 um), orig_taken to island 3_0 (27 um), recon_over to island 3_0 and the chain
-(35 um), and the stub of the clear net (34 um). ``make eco-nets`` tables every net.
+.. list-table:: Nets that the ECO changes (``make eco-nets``)
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - nets
+     - routing
+     - change
+   * - ``_08497_`` (~rst)
+     - afresh
+     - loses the SI of ``u_apb_rst_sync.stage2``, gains the buffer and the SI of
+       spare_3_0_1
+   * - ``_08504_`` (~overlength)
+     - afresh
+     - loses the SI of ``u_sequencer.chunk_done_q``, gains two OR4 inputs and the SI of
+       spare_3_1_1
+   * - ``_08657_`` (~orig_overlength)
+     - afresh
+     - gains spare_3_1_16
+   * - ``_11031_`` (~sel)
+     - afresh
+     - gains spare_3_0_5 and spare_3_0_7
+   * - ``net5137``, ``_11041_`` (read mux)
+     - afresh
+     - lose the D of ``ack_rdata[2]`` and ``[3]``, gain spare_3_0_6 and spare_3_0_11
+   * - ``_11100_`` (clear)
+     - stub
+     - gains spare_3_0_17
+   * - ``net308``, ``net325`` (scan enable)
+     - stub
+     - gain the SE of the flops of islands 3_1 and 3_0
+   * - ``spare_3_0_tie_lo0``, ``_tie_lo1``, ``_tie_hi``, ``spare_3_1_tie_lo0``,
+       ``_tie_lo1``
+     - afresh
+     - the tie nets of the two islands lose the taken inputs, and the TIEHI gains
+       the AO22 input
+   * - ``eco_orig_overlength``, ``eco_orig_taken_n``, ``eco_orig_taken``,
+       ``eco_orig_set_n``, ``eco_orig_keep_n``, ``eco_orig_over_next``,
+       ``eco_orig_over_d``, ``eco_orig_over_n``, ``eco_orig_over_read``,
+       ``eco_recon_set_n``, ``eco_recon_keep_n``, ``eco_recon_over_next``,
+       ``eco_recon_over_d``, ``eco_recon_over_n``, ``eco_recon_over``,
+       ``eco_core_select``, ``eco_rst_n``, ``eco_clear``, ``eco_ack_rdata_2_d``,
+       ``eco_ack_rdata_3_d``
+     - afresh
+     - the 20 new nets, named after the signals of the equations above
+
+The ECO changes 34 nets. After it, the changed nets carry 399.8 um of wire (60.0 um on
+M2, 219.1 um on M3, 120.7 um on M4) and 366 vias (119 V1, 146 V2, 106 V3), the stubs
+counted alone. Before it, the same nets had 65.0 um and 180 vias, so the ECO adds about
+335 um of wire and 186 vias. No wire segment is on M1: M1 takes only the enclosures of
+the V1 vias on the pins, and the stubs' joins at their anchor pins. The longest
+connections are the originals pulse to island 3_1 (52 um), the overlength pulse to both
+islands and the chain (48 um), recon_over to island 3_0 and the chain (37 um) and
+orig_taken to island 3_0 (27 um).
 
 So the change may touch M1 to M4 and V1 to V3: M1 by the via enclosures of V1 on the
 pins, and M2 to M4 and V1 to V3 by wires and vias. V4 to V9 and M5 to M9 stay exactly as
@@ -1746,46 +1824,153 @@ released, and sign-off's frozen check holds them.
 Timing
 ------
 
-The new paths were timed on the ECO'd layout's extraction (``make eco-timing``, one
-session a corner and mode). Their slack follows from their length: the flags' inputs
-have three gates and at most about 60 um of wire in a 943 ps cycle, and the read paths
-start on pclk registers under the request payload's 943 ps maximum delay.
+The new paths and every path through the driver of a changed base net were timed on the
+ECO'd layout's extraction, and the base nets on the 1.3 layout too (``make eco-timing``,
+one session a corner and mode, ``eco/timing_table.py``). The flags' inputs have three gates
+and at most about 60 um of wire in a 943 ps cycle, and the read paths start on pclk
+registers under the request payload's 943 ps maximum delay, so the new paths keep several
+hundred ps of setup slack. The old paths through the changed nets lose what their added
+load costs.
 
-.. list-table:: Worst slack through the ECO's cells, functional mode
+.. list-table:: Worst slack through the changed base nets, 1.3 and 1.4 (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - net
+     - setup SS, func
+     - hold FF, func
+     - setup SS, shift
+     - hold FF, shift
+   * - ``_08497_`` (~rst)
+     - 70.4, 56.0
+     - 36.8, 41.6
+     - 9,547.6, 9,531.8
+     - 36.8, 41.6
+   * - ``_11100_`` (clear)
+     - 70.4, 56.0
+     - 80.1, 81.5
+     - unconstrained, 9,531.8
+     - unconstrained, 109.2
+   * - ``_08504_`` (~overlength)
+     - 267.4, 235.7
+     - 25.8, 42.3
+     - 9,719.3, 9,682.8
+     - 25.8, 42.3
+   * - ``_08657_`` (~orig_overlength)
+     - 714.4, 671.9
+     - 15.7, 18.2
+     - unconstrained
+     - unconstrained
+   * - ``_11031_`` (~sel)
+     - 657.8, 633.3
+     - unconstrained
+     - unconstrained
+     - unconstrained
+   * - ``net5137``, ``_11041_``
+     - 575.5, 515.7
+     - 13.1, 35.6
+     - unconstrained
+     - unconstrained
+
+The path from ``rst_edge`` through clear into ERRORS bit 15 is the one that the ECO
+touches most. With the flags on ~rst and clear directly, it fell from 70.4 to 30.5 ps in
+the open timer (37.5 ps in sign-off, below the 45.0 ps of the worst 1.3 path); the
+buffer and the delay cell bring it to 56.0 ps. The hold slack of the read mux rises,
+because the OR2x2 and the AO22x1 now stand before the D pins.
+
+.. list-table:: Worst slack of the new paths (ps)
    :header-rows: 1
    :widths: 46 18 18 18
 
    * - path
-     - setup SS (ps)
-     - hold FF (ps)
-     - hold SS (ps)
+     - setup SS
+     - hold FF
+     - hold SS
    * - originals pulse to orig_taken
      - 749.3
      - 18.2
      - 57.1
    * - ~rst, clear or overlength to a flag
-     - 510.1
-     - 47.8
-     - 103.9
+     - 474.8
+     - 57.4
+     - 121.6
+   * - a flag through its own keep term
+     - 
+     - 47.9
+     - 104.2
    * - orig_taken to a flag
-     - 669.4
-     - 61.5
-     - 132.5
+     - 671.8
+     - 60.9
+     - 131.1
    * - a flag or the address to ack_rdata
-     - 518.2
-     - 22.3
-     - 55.6
+     - 515.7
+     - 23.1
+     - 57.2
+   * - scan hops into the new flops, from their neighbours
+     - 
+     - 41.6
+     - 84.0
    * - scan hops out of the new flops
      - 
-     - 21.0
-     - 50.6
+     - 21.1
+     - 50.9
 
 The block's worst hold slack at FF is 4.4 ps and its worst setup slack at SS 45.0 ps
-(release 1.3), so no new path is near either, and no hold cell was needed. In shift mode
-the scan hops out of the new flops keep 21.0 ps at FF. The hops into them, from the
-neighbours' QN, pass through no new cell and are judged with every other path by
-sign-off's timing. These are the figures of the ECO's own timing on the
-run of commit ce61cca; sign-off's figures stand in the run record.
+(release 1.3), so no new path is near either, and no hold cell was needed. The figures
+are those of ``make eco-timing`` on the layout of this section; sign-off's figures stand
+in the run record of release 1.4.
+
+Verification
+------------
+
+The bench keeps the expected flags beside ERRORS: a chunk sets the flag of each list
+longer than 512 beats when it is done, and a clear_counters or a core reset clears both.
+Every read of CORE checks CORE[3:2] against them, and wherever the bench reads both ERRORS
+and CORE, CORE[3:2] must be 0 exactly when ERRORS is 0. The errors run adds two parts.
+Chunk 0 and then chunk 1 of the overlength case, each after a clear, show CORE[3:2] at 01
+and 10, so each list sets the flag of its own stream. The meeting sweep then runs chunk 2
+of that case (530 and 515 beats) six times: both lists are held at 512 beats and released
+in one clk cycle, the bench checks at the ports that the two 513th beats are accepted in
+the same cycle, and a clear_counters lands one cycle earlier in each step (design review
+case E2).
+
+.. list-table:: Outcomes of a clear around two meeting lists
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - clear in the cycle
+     - ERRORS
+     - CORE[3:2]
+     - bench expectation
+   * - after both lists are taken
+     - 0
+     - 00
+     - in the first steps
+   * - in which the reconstructed list is taken
+     - 1
+     - 10
+     - in exactly one step
+   * - in which the originals list is taken, or before
+     - 2
+     - 11
+     - in the remaining steps
+
+ERRORS must not fall from one step to the next, and each outcome must be reached. The
+bench also runs on netlists, so it cannot see the sequencer's ``over_pending``; the
+proof covers it. The model gives the flags' next state, the order in which ERRORS takes
+lists and a cycle model of the sequencer and register file, and its unit tests include a
+clear in each cycle around a meeting and 300 random sequences, which fail on a model whose
+CORE[2] is set from the delayed pulse and on one whose set terms are swapped.
+
+``tests/formal/flags.sh`` proves the flags and the invariant on the patched register file
+with its inputs free and from any state, and the meeting case on the sequencer and the
+register file as connected, where the two loader pulses are free but never high in two
+clk cycles running (a loader pulses once a list). It reaches every cover, ``over_pending``
+among them. With CORE[2] set from the delayed pulse alone, the invariant fails at the
+second rising clk edge, after a one-cycle core reset in which the originals pulse is high;
+with the set terms swapped, the next-value assertions fail and the meeting job fails too.
+The bench cannot catch the first fault, since it needs a core reset of one clk cycle, far
+shorter than the 40 ns that the interface allows, so the proof stands for it.
 
 Targets
 -------
@@ -1807,5 +1992,5 @@ to M9.
      - 0
      - a metal-only change
    * - nets_rerouted
-     - 32
+     - 34
      - the nets whose pins change, as listed above

@@ -122,4 +122,4 @@ include eco/tests.mk
 
 # the project's checks of release 1.4 that judge the ECO itself, run with the layout checks on the
 # ECO'd layout in place of the function checks of rtl/
-ECO_CHECKS = equiv-eco eco-drc eco-drc-fault eco-timing eco-formal eco-formal-faults eco-powerup
+ECO_CHECKS = equiv-eco eco-drc eco-drc-fault check-spares-fault eco-timing eco-formal eco-formal-faults eco-powerup

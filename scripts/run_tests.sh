@@ -41,6 +41,18 @@ step counters_fault make BUILD="$BUILD" counters-proof-fault
 step powerup make BUILD="$BUILD" THREADS="$THREADS" powerup
 step powerup_fault make BUILD="$BUILD" THREADS="$THREADS" powerup-fault
 
+# release 1.4: the patches apply to a copy, and the patched model, proofs and bench pass
+eco_config=signoff/rce-eco.toml
+if [ "$BUILD" != build ]; then
+  eco_config=$BUILD/rce-eco.toml
+  make BUILD="$BUILD" "$eco_config" > /dev/null
+fi
+step eco_patch make BUILD="$BUILD" THREADS="$THREADS" eco-src
+step eco_model make BUILD="$BUILD" THREADS="$THREADS" eco-model
+step eco_formal make BUILD="$BUILD" THREADS="$THREADS" eco-formal
+step eco_formal_faults make BUILD="$BUILD" THREADS="$THREADS" eco-formal-faults
+step eco_bench signoff run "$eco_config" --only design,bench -j "$THREADS" --out "$BUILD/signoff/eco-function"
+
 # flow through global placement
 step place make BUILD="$BUILD" THREADS="$THREADS" place
 step place_checks make BUILD="$BUILD" check-place
@@ -48,6 +60,15 @@ step spare_faults make BUILD="$BUILD" check-spares-fault
 step floorplan make BUILD="$BUILD" check-floorplan
 step equivalence make BUILD="$BUILD" THREADS="$THREADS" equiv-place
 step early signoff run signoff/rce.toml --early "$BUILD/place.def" -j "$THREADS" --out "$BUILD/signoff/early"
+
+# the ECO on the routed base: no change on the held layers, the router's check with its fault,
+# the spare check with the ECO's list and its faults, and the proof against the patched RTL
+step eco_layout make BUILD="$BUILD" THREADS="$THREADS" eco
+step eco_frozen signoff run "$eco_config" --only frozen -j "$THREADS" --out "$BUILD/signoff/eco-frozen"
+step eco_drc make BUILD="$BUILD" THREADS="$THREADS" eco-drc eco-drc-fault
+step eco_spares make BUILD="$BUILD" THREADS="$THREADS" SPARE_USED=eco/spares.txt \
+  CHECK_DEF="$BUILD/eco/final/rce.def" CHECKS_DIR="$BUILD/eco/checks" check-spares check-spares-fault
+step eco_equivalence make BUILD="$BUILD" THREADS="$THREADS" equiv-eco
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -118,8 +118,49 @@ eco-nets: eco
 	python3 eco/net_table.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL_DIR)/$(TOP).def \
 	  --nets $(ECO_RESULTS)/6_0_eco_nets.txt | tee $(ECO_DIR)/reports/nets.txt
 
+# single stuck-at faults on every pin of the spare flops that the ECO stitched into chain 6 and on
+# the outputs of its new gates before their D inputs, by chain flush and by capture patterns
+# written from the flags' equations; like check-scan it builds nothing and reads the ECO's final
+# netlist and DEF as they stand
+STUCK_AT_DIR = $(CHECKS_DIR)/stuck_at
+STUCK_AT = python3 scripts/stitched_faults.py --netlist $(CHECK_NETLIST) --chains $(STUCK_AT_DIR)/chains.txt \
+  --spares $(SPARE_USED) --registers eco/registers.txt --models $(CHECKS_DIR)/cells.v $(MACRO_MODELS) \
+  --bench scripts/stitched_faults_tb.sv --work $(STUCK_AT_DIR) --seed $(CHECK_SEED) --threads $(THREADS) \
+  --verilator $(VERILATOR_EXE)
+STUCK_AT_FLUSH_FAULTS = spare_*_SDFHx1/D
+
+.PHONY: eco-stuck-at eco-stuck-at-fault
+eco-stuck-at eco-stuck-at-fault: CHECK_NETLIST = $(ECO_FINAL_DIR)/$(TOP).v
+eco-stuck-at eco-stuck-at-fault: CHECK_DEF = $(ECO_FINAL_DIR)/$(TOP).def
+eco-stuck-at eco-stuck-at-fault: SPARE_USED = eco/spares.txt
+
+eco-stuck-at:
+	mkdir -p $(STUCK_AT_DIR)
+	$(CELL_MODELS)
+	set -o pipefail; LEFS='$(LEFS)' DEF=$(CHECK_DEF) CHAINS=$(STUCK_AT_DIR)/chains.txt CHAIN_COUNT=9 SPARE_PREFIX=spare_ \
+	SPARE_USED=$(SPARE_USED) $(CHECK_OPENROAD) scripts/scan_chains.tcl 2>&1 | grep -v $(CHECK_QUIET) > $(STUCK_AT_DIR)/chains.log
+	tail -1 $(STUCK_AT_DIR)/chains.log
+	set -o pipefail; $(STUCK_AT) | tee $(STUCK_AT_DIR)/stuck_at.log
+
+# a shift never loads D, so a flush alone must leave every D pin fault undetected and fail
+eco-stuck-at-fault: eco-stuck-at
+	@rm -f $(STUCK_AT_DIR)/flush_only.txt; \
+	if $(STUCK_AT) --patterns flush --faults '$(STUCK_AT_FLUSH_FAULTS)' --report $(STUCK_AT_DIR)/flush_only.txt \
+	    > $(STUCK_AT_DIR)/flush_only.log 2>&1; then \
+	  echo "FAIL the stuck-at run passed D pin faults on a flush alone"; exit 1; \
+	fi; \
+	listed=$$(grep -c '/D ' $(STUCK_AT_DIR)/flush_only.txt); \
+	missed=$$(grep '/D ' $(STUCK_AT_DIR)/flush_only.txt | grep -c ' undetected '); \
+	if [ "$$listed" -eq 0 ] || [ "$$missed" -ne "$$listed" ] || ! grep -q "FAIL ($$listed of $$listed faults undetected)" \
+	    $(STUCK_AT_DIR)/flush_only.log; then \
+	  echo "FAIL the flush-only run did not report its $$listed D pin faults undetected, see $(STUCK_AT_DIR)/flush_only.log"; \
+	  exit 1; \
+	fi; \
+	echo "the flush-only run left $$missed of $$listed D pin faults undetected and failed, as it must"
+
 include eco/tests.mk
 
 # the project's checks of release 1.4 that judge the ECO itself, run with the layout checks on the
 # ECO'd layout in place of the function checks of rtl/
-ECO_CHECKS = equiv-eco eco-drc eco-drc-fault check-spares-fault eco-timing eco-formal eco-formal-faults eco-powerup
+ECO_CHECKS = equiv-eco eco-drc eco-drc-fault check-spares-fault eco-stuck-at-fault eco-timing eco-formal eco-formal-faults \
+  eco-powerup

@@ -207,7 +207,7 @@ layout-picture: eco
 	DEF=$(abspath $(ECO_FINAL_DIR))/$(TOP).def LEFS='$(LEFS)' IMAGE=$(abspath $(BUILD))/eco.png RESOLUTION=0.04 \
 	AREA='$(ECO_AREA)' LAYERS='M5' QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 	python3 scripts/mark_islands.py --def $(ECO_FINAL_DIR)/$(TOP).def --resolution 0.04 --area $(ECO_AREA) \
-	  --used eco/spares.txt --nets $(ECO_RESULTS)/6_0_eco_nets.txt --base $(FINAL_DIR)/$(TOP).def \
+	  --used eco/spares.txt --nets $(ECO_RESULTS)/6_0_eco_nets.txt --base $(BASE_FINAL_DIR)/$(TOP).def \
 	  $(BUILD)/eco.png $(BUILD)/eco_marked.png
 	convert $(BUILD)/eco_marked.png -resize 900x -quality 80 doc/eco.jpg
 

@@ -46,6 +46,8 @@ $(STAMPS)/eco-synth-$(ECO_SYNTH_HASH): $(STAMPS)/eco-src-$(ECO_SRC_HASH) $(call 
 ECO_RESULTS = $(PNR_DIR)/results/asap7/$(TOP)/eco
 ECO_REPORTS = $(PNR_DIR)/reports/asap7/$(TOP)/eco
 ECO_FINAL_DIR = $(ECO_DIR)/final
+# the base stays in build/final when the project checks run with FINAL_DIR on the ECO'd layout
+BASE_FINAL_DIR = $(BUILD)/final
 ECO_HASH := $(call hash,eco/eco.tcl eco/route.tcl eco/splice.py eco/finish.tcl eco/spares.txt eco/eco.mk,$(FINAL_HASH))
 ECO_FLOW = $(ORFS) FLOW_VARIANT=eco ECO_SPARES=$(abspath eco/spares.txt)
 
@@ -59,7 +61,7 @@ $(STAMPS)/eco-layout-$(ECO_HASH): $(STAMPS)/final-$(FINAL_HASH) $(call missing,$
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_FLOW) RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	$(ECO_FLOW) RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route run
-	python3 eco/splice.py --base $(FINAL_DIR)/$(TOP).def --open $(ECO_RESULTS)/6_0_eco_open.def \
+	python3 eco/splice.py --base $(BASE_FINAL_DIR)/$(TOP).def --open $(ECO_RESULTS)/6_0_eco_open.def \
 	  --routed $(ECO_RESULTS)/6_0_eco_routed.def --nets $(ECO_RESULTS)/6_0_eco_nets.txt \
 	  -o $(ECO_RESULTS)/6_0_eco.def | tee $(ECO_REPORTS)/6_0_eco_splice.log; exit $${PIPESTATUS[0]}
 	$(ECO_FLOW) RUN_SCRIPT=$(abspath eco/finish.tcl) RUN_LOG_NAME_STEM=6_0_eco_finish run
@@ -92,6 +94,9 @@ eco-drc-fault: eco
 	echo "caught the planted short: $$(grep -m1 'design-rule violations' $(ECO_DIR)/faults/short/drc.log)"
 
 eco-timing: eco
+	@if cmp -s $(BASE_FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).def; then \
+	  echo "FAIL the base layout $(BASE_FINAL_DIR)/$(TOP).def is the ECO'd layout, so nothing compares"; exit 1; \
+	fi
 	mkdir -p $(ECO_DIR)/reports
 	@status=0; \
 	for mode in func shift; do \
@@ -102,7 +107,7 @@ eco-timing: eco
 	    REPORT=$(ECO_DIR)/reports/timing_$${mode}_$$corner.rpt $(CHECK_OPENROAD) eco/timing.tcl \
 	      > $(ECO_DIR)/reports/timing_$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -v $(CHECK_QUIET) $(ECO_DIR)/reports/timing_$${mode}_$$corner.log | tail -2; \
-	    LIBERTY="$$libs" LEFS='$(LEFS)' DEF=$(FINAL_DIR)/$(TOP).def SPEF=$(FINAL_DIR)/$(TOP).spef \
+	    LIBERTY="$$libs" LEFS='$(LEFS)' DEF=$(BASE_FINAL_DIR)/$(TOP).def SPEF=$(BASE_FINAL_DIR)/$(TOP).spef \
 	    SDC=constraints/$$mode.sdc CORNER=$$corner MODE=$$mode ECO_NETS=$(ECO_RESULTS)/6_0_eco_nets.txt \
 	    REPORT=$(ECO_DIR)/reports/timing_base_$${mode}_$$corner.rpt $(CHECK_OPENROAD) eco/timing.tcl \
 	      > $(ECO_DIR)/reports/timing_base_$${mode}_$$corner.log 2>&1 || status=1; \
@@ -115,7 +120,7 @@ eco-timing: eco
 .PHONY: eco-nets
 eco-nets: eco
 	mkdir -p $(ECO_DIR)/reports
-	python3 eco/net_table.py --base $(FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL_DIR)/$(TOP).def \
+	python3 eco/net_table.py --base $(BASE_FINAL_DIR)/$(TOP).def --eco $(ECO_FINAL_DIR)/$(TOP).def \
 	  --nets $(ECO_RESULTS)/6_0_eco_nets.txt | tee $(ECO_DIR)/reports/nets.txt
 
 # single stuck-at faults on every pin of the spare flops that the ECO stitched into chain 6 and on

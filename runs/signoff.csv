@@ -17,3 +17,21 @@ rce,setup_slack_ns,0.044987
 rce,synth_cells,40346
 rce,timed_endpoints,36480
 rce,wire_length_um,230203
+rce-eco,bench_busy_end_ns,9308.83
+rce-eco,bench_busy_start_ns,164.554
+rce-eco,bench_chunk_cycles,1581
+rce-eco,bench_idle_end_ns,1195.25
+rce-eco,bench_idle_start_ns,252.253
+rce-eco,cell_area_um2,7049.37
+rce-eco,core_area_um2,21265.8
+rce-eco,die_area_um2,22581.5
+rce-eco,excepted_endpoints,444
+rce-eco,exceptions,22
+rce-eco,hold_slack_ns,0.004432
+rce-eco,max_delays_ns,0.943
+rce-eco,period_ns,0.943
+rce-eco,power_mw,31.651
+rce-eco,setup_slack_ns,0.044987
+rce-eco,synth_cells,39921
+rce-eco,timed_endpoints,36492
+rce-eco,wire_length_um,230538

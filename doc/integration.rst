@@ -10,25 +10,34 @@ attribute coder on its east side. The function is given in the Perlis-RCE
 specification and the ports and registers in the Perlis-RCE interface. These notes
 give what the encoder's top level needs to place, connect, time and power the block.
 Figures name the run that produced them. The released run is the release run of
-release 1.3 (run record Release 1.3), whose ``build/handoff`` holds the views described
-here. Release 1.3 is a new layout built from RTL, with spare cells inside the block for
-later metal-only fixes (see Spare cells). It keeps the ports, outline, pins and
-constraints of release 1.2 (commit 98a1a9e). The PINS sections of the two final DEFs
-list the same 275 pins with the same direction, layer, shape, position and orientation,
-to the database unit. They differ only in the placement status, which reads FIXED for
-every pin in release 1.3, where release 1.2 had PLACED for all but ``clk``, VDD and VSS.
-A top level built on release 1.2 therefore keeps its floorplan and its connections to
-the block, and takes the release 1.3 views in place of the 1.2 ones (see Pins).
-Release 1.2 was an ECO on the layout of release 1.1 (commit 9947449) with the same
-pins, and release 1.0 is commit 1beb08f. Their views differ from these in the layout
-and in some of the figures below.
+release 1.4 (run record Release 1.4), whose ``build/handoff`` holds the views described
+here. Release 1.4 is a metal-only ECO on the layout of release 1.3. It takes 21 of the
+block's spare cells and changes the wires of 34 nets on M2 to M4 with their vias, and
+sign-off's frozen check found the placement, the clock tree, the ports, the pin shapes
+and their order, the outline and every shape on V4 to V9 and M5 to M9 unchanged from
+release 1.3. A top level built on release 1.3 therefore keeps its floorplan and its
+connections to the block, and takes the release 1.4 views, which are written from the
+ECO'd layout, in place of the 1.3 ones.
 
-Software sees no change in release 1.3. Its RTL holds the logic that release 1.2 made
-by ECO, so both changes of 1.2 against 1.1 remain. ERRORS saturates at 65,535 instead
-of wrapping at 65,536, so a driver that reads it once per frame and clears it can trust
-a nonzero count. The block also holds both TREADY outputs low from the third clk edge
-of ``rst_n`` low from any power-up state, which release 1.1 missed by one edge from some
-states.
+Release 1.3 (commit 2d055d8) was a new layout built from RTL, with the spare cells, and
+kept the ports, outline, pins and constraints of release 1.2 (commit 98a1a9e). The PINS
+sections of the 1.2 and 1.3 final DEFs list the same 275 pins with the same direction,
+layer, shape, position and orientation, to the database unit. They differ only in the
+placement status, which reads FIXED for every pin from release 1.3, where release 1.2
+had PLACED for all but ``clk``, VDD and VSS. Release 1.2 was an ECO on the layout of
+release 1.1 (commit 9947449) with the same pins, and release 1.0 is commit 1beb08f.
+Their views differ from these in the layout and in some of the figures below.
+
+Software sees one change in release 1.4. CORE[2] reads 1 once ERRORS has taken an
+overlength list of the originals stream since the last clear_counters or core reset, and
+CORE[3] the same for the reconstructed stream, so the firmware can restart the geometry
+coder's stream that overran. From the end of the first core reset, CORE[3:2] reads 0
+exactly when ERRORS reads 0. Releases 1.0 to 1.3 read 0 there (interface specification,
+section Registers). The logic that release 1.2 made by ECO stays: ERRORS saturates at
+65,535 instead of wrapping at 65,536, so a driver that reads it once per frame and
+clears it can trust a nonzero count. The block also holds both TREADY outputs low from
+the third clk edge of ``rst_n`` low from any power-up state, which release 1.1 missed by
+one edge from some states.
 
 Hand-off views
 ==============
@@ -85,15 +94,17 @@ and requires every worst setup and hold slack to equal sign-off's to 1 fs, or to
 1 ps where a port path comes within 1 ps of the worst. In the released run ten of the
 twelve figures were equal (setup at SS in func mode, setup at every corner in shift
 mode, and hold at every corner in both modes). The other two were func setup at TT and
-FF, port paths that read 0.05 and 0.24 ps less than in sign-off, whose worst paths there
-start at ``s_recon_tvalid`` and ``m_color_tready``. Sign-off chose the reference
-register per corner, and one file per mode can hold only one.
+FF, port paths that read 0.69 and 0.33 ps less than in sign-off (0.224 and 0.291 ns in
+plain OpenSTA). Sign-off chose the reference register per corner, and one file per mode
+can hold only one.
 
 The kit's clock gates pass CLK to GCLK only under the condition ``(ENA) + (!ENA * SE)``.
 With ``scan_en`` held high the timer then clocks no register behind a gate, and shift
 mode reads far more setup slack than it has. On the layout of release 1.0 it read
-0.826 ns at SS against sign-off's 0.171 ns. That comparison was not repeated on release
-1.3, whose shift setup slack at SS is 0.106 ns in sign-off. Sign-off, the views and
+0.826 ns at SS against sign-off's 0.171 ns. That comparison was not repeated on releases
+1.3 and 1.4, whose shift setup slack at SS is 0.106 and 0.102 ns in sign-off. The
+project's own timing of the ECO shows the same effect: with ``scan_en`` held at 1 it
+leaves the D pins of the core registers unconstrained in shift mode. Sign-off, the views and
 their checks use the clock gate's arcs without that condition, and the top level must
 do the same.
 
@@ -124,16 +135,16 @@ from flat timing agree to 0.01 ps on every arc, so the table gives the func mode
      - input hold
      - clock to output
    * - slow
-     - -3.49 to +0.01
+     - -3.50 to +0.01
      - -4.69 to +0.49
-     - -0.84 to +0.06
+     - -0.84 to +0.05
    * - typical
-     - -0.96 to +0.10
-     - -3.16 to +0.65
+     - -0.95 to +0.10
+     - -3.16 to +0.66
      - -0.56 to +0.18
    * - fast
-     - -1.05 to +0.18
-     - -2.42 to +0.66
+     - -1.04 to +0.18
+     - -2.42 to +0.67
      - -0.57 to +0.23
 
 Every model stayed within the check's limits. The widest differences are on the rising
@@ -312,7 +323,7 @@ Clocks
 the block the tree is balanced to the registers and to the SRAM clock pins, and the
 requirement on the block is at most 350 ps of insertion delay and 80 ps of skew at
 every corner. The SRAM clock pins come early on purpose, so that the SRAMs sample their
-inputs ahead of the registers that launch them. In release 1.3 the three SRAMs of bank 1
+inputs ahead of the registers that launch them. Since release 1.3 the three SRAMs of bank 1
 are clocked straight from their gate, an ICGx8DC, and the three of bank 0 through a
 clock buffer below an ICGx4 gate. The clock pin of ``g_bank[1].u_orig_ram.u_ram`` is the
 earliest sink at every corner (clock check). The top level balances the encoder's
@@ -416,8 +427,8 @@ high, which also opens every clock gate. In func mode ``scan_en`` must be held l
 The chains are stitched in the order of the built clock tree (see the specification's
 scan section), so their membership, their order, their lengths within one flop and
 their polarity can change with each layout. The project's scan check reads them
-from the final layout and shifts a pattern through every chain in simulation. The
-spare flops are on no chain until a fix uses them (see Spare cells).
+from the final layout and shifts a pattern through every chain in simulation. A
+spare flop is on no chain until a fix uses it (see Spare cells).
 
 .. list-table:: Scan chains (scan check, released run of 1.3 and of 1.4)
    :header-rows: 1
@@ -458,12 +469,14 @@ The block carries 720 spare cells for metal-only fixes, in 40 islands of 18 cell
 outline under the abstract's obstructions, so the top level sees them only in the
 netlist, the GDS and the block's figures. Each spare is named
 ``spare_<column>_<row>_<n>_<cell>`` and its island's tie nets
-``spare_<column>_<row>_tie_lo0``, ``_tie_lo1`` and ``_tie_hi``. Every input is tied to
-one of the island's two TIELOx1 cells, and the outputs of the other 640 cells drive
-nothing (the TIEHIx1 drives a tie net without loads). A top-level lint, LVS or
-equivalence run that reads ``rce.v`` will therefore find 640 cells with open outputs. In
-the released run the spare check found the count, the islands and every tie-off as
-planned.
+``spare_<column>_<row>_tie_lo0``, ``_tie_lo1`` and ``_tie_hi``. Every input of an unused
+spare is tied to one of the island's two TIELOx1 cells, and the outputs of the unused
+cells other than the TIELOx1 drive nothing (a TIEHIx1 drives a tie net without loads). A
+top-level lint, LVS or equivalence run that reads ``rce.v`` will therefore find 619 cells
+with open outputs in release 1.4 (640 in 1.3). Release 1.4 uses 21 spares in islands 3_0
+and 3_1, listed in the specification's section Release 1.4 ECO. In the released run the
+spare check found the count and the islands as planned, every unused spare tied off, and
+each used spare connected as its role requires.
 
 A later fix that uses the spares changes only metal and vias inside the block. It keeps
 the block's outline, pins and LEF, so the top level's floorplan and its routes to the
@@ -471,10 +484,10 @@ block stand. It comes with a new GDS, netlist, parasitics, constraints and timin
 models, which the top level takes together.
 
 The 80 spare flops (SDFHx1) are on ``clk`` through the tree, with D, SI and SE tied low
-and QN open. They are among the 8,801 sinks of ``clk`` in the clock check and are
-clocked in every cycle, idle ones included, so they count in the block's clock load and
-in its clock and idle power. The clock gating check counts them as ungated (8,717 of
-8,845 flops behind a gate in the released run). The scan chains hold the 8,765 flops of
-the logic as before. A fix that puts a spare flop to use also stitches it into a chain,
-which lengthens that chain by one flop, and the scan check of the fixed layout gives
-the new lengths.
+and QN open until a fix uses them. They are among the 8,801 sinks of ``clk`` in the clock
+check and are clocked in every cycle, idle ones included, so they count in the block's
+clock load and in its clock and idle power. The clock gating check counts them as
+ungated (8,717 of 8,845 flops behind a gate in the released run). A fix that puts a
+spare flop to use also stitches it into a chain, which lengthens that chain by one flop.
+Release 1.4 uses three, in chain 6, so the chains hold 8,768 flops (8,765 in 1.3), and
+77 spare flops stay off them.

@@ -41,6 +41,7 @@ record          f481ad9    sign-off     +40.1 s 0         +4.6 s    0      0 / 0
 pins            80768b5    sign-off     +45.0 s 0         +4.4 s    0      0 / \-           7,049 um2, 57.0%
 record 1.3      80768b5    sign-off     +45.0 s 0         +4.4 s    0      0 / 0            7,049 um2, 57.0%
 release 1.3     2d055d8    sign-off     +45.0 s 0         +4.4 s    0      0 / 0            7,049 um2, 57.0%
+record 1.4      3ab30dd    sign-off     +45.0 s 0         +4.4 s    \-     0 / 0            7,049 um2, 57.0%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
 ``s`` marks sign-off's figures. spares-1, trunk and sizing are trial layouts of release 1.3
@@ -52,7 +53,9 @@ earlier wording, SIGNOFF PASS but for the record check, whose figures were still
 record run of f481ad9 passed every check, but its pin placer had moved 271 of the 275 pins
 from where 1.1 and 1.2 had them, which led to the pin file of commit 80768b5; pins is that
 commit's trial build, signed off for timing, placement, routing, equivalence, structure and
-power only. The ``eco`` runs are ECOs on the routed layout of release 1.1,
+power only. ``record 1.4`` and ``release 1.4`` sign off the release 1.4 ECO on the routed 1.3
+layout, which routes only its 34 changed nets and so has no global-route overflow of its own
+(``release-1.4.rst``). The ``eco`` runs are ECOs on the routed layout of release 1.1,
 which route only the nets that they change, so they have no global-route overflow of their own.
 eco-1 ran on a working tree that led to commit 36fbc1b, with the ERRORS cells alone, and failed
 the gate-level check (``errors_eco.rst``). ``base of 1.2`` is ``make signoff-base THREADS=4`` in a
@@ -79,8 +82,9 @@ Records
 - ``signoff.rst``: the sign-off runs of commits 4bfa43c, 64d3ce3 and 75ce19d.
 - ``signoff.csv``: the recorded main figures, which later sign-off runs are held to (2%),
   written by the run of commit 4bfa43c, again, unchanged, by that of 75ce19d, for release 1.1 by
-  that of 7be2efc, and for release 1.3 by that of commit 80768b5. Release 1.2's rows, named
-  ``rce-eco``, stand at its commit 98a1a9e.
+  that of 7be2efc, for release 1.3 by that of commit 80768b5, and for release 1.4, rows
+  ``rce-eco``, by that of commit 3ab30dd. Release 1.2's own ``rce-eco`` rows stand at its commit
+  98a1a9e.
 - ``release.rst``: the release run of commit 1beb08f under the release bars, with its worst
   paths and what it did not check.
 - ``hold_buffers.rst``: the 6,396 hold buffers of release 1.0 by the endpoint class that each
@@ -94,3 +98,8 @@ Records
 - ``release-1.3.rst``: the release run of release 1.3 under the release bars, against 1.2: cells
   and spares, hold cells, timing at every corner, power, the clock tree by corner and its trunk,
   and the traces of the SLVT share and of setup before the repair after the tree.
+- ``release-1.4.rst``: the release run of release 1.4, the ECO on the 1.3 layout, against 1.3:
+  the spares taken, the changed nets and layers with sign-off's frozen figures, the timing of the
+  new paths and of the changed base nets, power, IR drop and the clock tree, the stuck-at faults
+  of the stitched flops, the trace of the clock and port skew from 1.2 to 1.3, and what failed on
+  the way.

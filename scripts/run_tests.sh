@@ -8,6 +8,9 @@ logs=$BUILD/test
 mkdir -p "$logs"
 passed=0
 failed=0
+lanes=$BUILD/test/lanes
+rm -rf "$lanes"
+mkdir -p "$lanes"
 
 step() {
   local name=$1
@@ -28,47 +31,78 @@ step model python3 -m unittest discover -s model
 step cases python3 model/gen_cases.py --check
 step case_results python3 model/rce_model.py tests/cases/*/
 
-# testbench, coverage and mutants on the RTL
-step function signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$BUILD/signoff/function"
-step bench make BUILD="$BUILD" THREADS="$THREADS" bench
-step freeze make BUILD="$BUILD" THREADS="$THREADS" freeze-check
-step reset_x make BUILD="$BUILD" reset-xcheck
-step formal make BUILD="$BUILD" formal
-
-# the counter proof and the power-up starts on rtl/, each with a fault copy on which it must fail
-step counters_proof make BUILD="$BUILD" counters-proof
-step counters_fault make BUILD="$BUILD" counters-proof-fault
-step powerup make BUILD="$BUILD" THREADS="$THREADS" powerup
-step powerup_fault make BUILD="$BUILD" THREADS="$THREADS" powerup-fault
-
-# release 1.4: the patches apply to a copy, and the patched model, proofs and bench pass
+# release 1.4: the patches apply to a copy, which both lanes below read
 eco_config=signoff/rce-eco.toml
 if [ "$BUILD" != build ]; then
   eco_config=$BUILD/rce-eco.toml
   make BUILD="$BUILD" "$eco_config" > /dev/null
 fi
 step eco_patch make BUILD="$BUILD" THREADS="$THREADS" eco-src
-step eco_model make BUILD="$BUILD" THREADS="$THREADS" eco-model
-step eco_formal make BUILD="$BUILD" THREADS="$THREADS" eco-formal
-step eco_formal_faults make BUILD="$BUILD" THREADS="$THREADS" eco-formal-faults
-step eco_bench signoff run "$eco_config" --only design,bench -j "$THREADS" --out "$BUILD/signoff/eco-function"
 
-# flow through global placement
-step place make BUILD="$BUILD" THREADS="$THREADS" place
-step place_checks make BUILD="$BUILD" check-place
-step spare_faults make BUILD="$BUILD" check-spares-fault
-step floorplan make BUILD="$BUILD" check-floorplan
-step equivalence make BUILD="$BUILD" THREADS="$THREADS" equiv-place
-step early signoff run signoff/rce.toml --early "$BUILD/place.def" -j "$THREADS" --out "$BUILD/signoff/early"
+# two lanes side by side, since the function checks and the layout touch different files; each
+# prints its lines when both are done, and the counts add up
+function_lane() {
+  # testbench, coverage and mutants on the RTL
+  step function signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$BUILD/signoff/function"
+  step bench make BUILD="$BUILD" THREADS="$THREADS" bench
+  step freeze make BUILD="$BUILD" THREADS="$THREADS" freeze-check
+  step reset_x make BUILD="$BUILD" reset-xcheck
 
-# the ECO on the routed base: no change on the held layers, the router's check with its fault,
-# the spare check with the ECO's list and its faults, and the proof against the patched RTL
-step eco_layout make BUILD="$BUILD" THREADS="$THREADS" eco
-step eco_frozen signoff run "$eco_config" --only frozen -j "$THREADS" --out "$BUILD/signoff/eco-frozen"
-step eco_drc make BUILD="$BUILD" THREADS="$THREADS" eco-drc eco-drc-fault
-step eco_spares make BUILD="$BUILD" THREADS="$THREADS" SPARE_USED=eco/spares.txt \
-  CHECK_DEF="$BUILD/eco/final/rce.def" CHECKS_DIR="$BUILD/eco/checks" check-spares check-spares-fault
-step eco_equivalence make BUILD="$BUILD" THREADS="$THREADS" equiv-eco
+  # the counter proof and the power-up starts on rtl/, each with a fault copy on which it must fail
+  step counters_proof make BUILD="$BUILD" counters-proof
+  step counters_fault make BUILD="$BUILD" counters-proof-fault
+  step powerup make BUILD="$BUILD" THREADS="$THREADS" powerup
+  step powerup_fault make BUILD="$BUILD" THREADS="$THREADS" powerup-fault
+
+  # the patched model, proofs and bench
+  step eco_model make BUILD="$BUILD" THREADS="$THREADS" eco-model
+  step eco_formal make BUILD="$BUILD" THREADS="$THREADS" eco-formal
+  step eco_formal_faults make BUILD="$BUILD" THREADS="$THREADS" eco-formal-faults
+  step eco_bench signoff run "$eco_config" --only design,bench -j "$THREADS" --out "$BUILD/signoff/eco-function"
+}
+
+layout_lane() {
+  step formal make BUILD="$BUILD" formal
+
+  # flow through global placement
+  step place make BUILD="$BUILD" THREADS="$THREADS" place
+  step place_checks make BUILD="$BUILD" check-place
+  step spare_faults make BUILD="$BUILD" check-spares-fault
+  step floorplan make BUILD="$BUILD" check-floorplan
+  step equivalence make BUILD="$BUILD" THREADS="$THREADS" equiv-place
+  step early signoff run signoff/rce.toml --early "$BUILD/place.def" -j "$THREADS" --out "$BUILD/signoff/early"
+
+  # the ECO on the routed base: no change on the held layers, the router's check with its fault,
+  # the spare check with the ECO's list and its faults, and the proof against the patched RTL
+  step eco_layout make BUILD="$BUILD" THREADS="$THREADS" eco
+  step eco_frozen signoff run "$eco_config" --only frozen -j "$THREADS" --out "$BUILD/signoff/eco-frozen"
+  step eco_drc make BUILD="$BUILD" THREADS="$THREADS" eco-drc eco-drc-fault
+  step eco_spares make BUILD="$BUILD" THREADS="$THREADS" SPARE_USED=eco/spares.txt \
+    CHECK_DEF="$BUILD/eco/final/rce.def" CHECKS_DIR="$BUILD/eco/checks" check-spares check-spares-fault
+  step eco_equivalence make BUILD="$BUILD" THREADS="$THREADS" equiv-eco
+}
+
+for lane in function layout; do
+  (
+    passed=0
+    failed=0
+    ${lane}_lane > "$lanes/$lane.out"
+    echo "$passed $failed" > "$lanes/$lane.count"
+  ) &
+done
+wait
+
+for lane in function layout; do
+  cat "$lanes/$lane.out"
+  if [ ! -s "$lanes/$lane.count" ]; then
+    echo "FAIL the $lane lane ended without its count"
+    failed=$((failed + 1))
+    continue
+  fi
+  read -r lane_passed lane_failed < "$lanes/$lane.count"
+  passed=$((passed + lane_passed))
+  failed=$((failed + lane_failed))
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

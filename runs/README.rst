@@ -42,6 +42,7 @@ pins            80768b5    sign-off     +45.0 s 0         +4.4 s    0      0 / \
 record 1.3      80768b5    sign-off     +45.0 s 0         +4.4 s    0      0 / 0            7,049 um2, 57.0%
 release 1.3     2d055d8    sign-off     +45.0 s 0         +4.4 s    0      0 / 0            7,049 um2, 57.0%
 record 1.4      3ab30dd    sign-off     +45.0 s 0         +4.4 s    \-     0 / 0            7,049 um2, 57.0%
+release 1.4     e9899f0    sign-off     +45.0 s 0         +4.4 s    \-     0 / 0            7,049 um2, 57.0%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
 ``s`` marks sign-off's figures. spares-1, trunk and sizing are trial layouts of release 1.3

@@ -1,20 +1,20 @@
 Release 1.4
 ===========
 
-Release 1.4 is the first metal-only ECO on the layout of release 1.3. It adds CORE[3:2], which
-tells the firmware which input stream sent an overlength list (interface specification, section
-Registers), from 21 of the block's 720 spare cells. No cell is added, removed, moved or resized,
-and only the wires of the 34 changed nets on M2 to M4, with their V1 to V3 vias and the V1
-enclosures on M1, differ from the 1.3 layout. The plan is the specification's section Release
-1.4 ECO. ``make signoff`` rebuilds 1.3 from the RTL freeze 83f58b9, applies the patches of
-``eco/`` to a copy of the RTL, bench and model, runs the ECO on the routed 1.3 database and signs
-off the ECO'd layout with ``signoff/rce-eco.toml``, then writes the hand-off views from it and
-runs every project check on it.
+Release 1.4 is commit e9899f0, the first metal-only ECO on the layout of release 1.3. It adds
+CORE[3:2], which tells the firmware which input stream sent an overlength list (interface
+specification, section Registers), from 21 of the block's 720 spare cells. No cell is added,
+removed, moved or resized, and only the wires of the 34 changed nets on M2 to M4, with their V1
+to V3 vias and the V1 enclosures on M1, differ from the 1.3 layout. The plan is the
+specification's section Release 1.4 ECO. ``make signoff`` rebuilds 1.3 from the RTL freeze
+83f58b9, applies the patches of ``eco/`` to a copy of the RTL, bench and model, runs the ECO on
+the routed 1.3 database and signs off the ECO'd layout with ``signoff/rce-eco.toml``, then
+writes the hand-off views from it and runs every project check on it.
 
-In a fresh clone of commit 3ab30dd, with ``build`` linked to an empty folder, ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--record`` did all of that in 55 minutes, with CI running beside it, and
-wrote the ``rce-eco`` rows of ``runs/signoff.csv``. Every figure below comes from this run
-unless the row says otherwise. The verdict:
+In a fresh clone of the release commit, with ``build`` linked to an empty folder, ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` did all of that in 60 minutes, with other runs sharing the
+machine. Every file in ``build/handoff`` and every figure below comes from this run unless the
+row says otherwise. The verdict:
 
 ::
 
@@ -31,7 +31,8 @@ unless the row says otherwise. The verdict:
     PASS  ir           2 of 2 items passed
     PASS  goals        8 of 8 items passed
     PASS  faults       2 of 2 items passed
-    SIGNOFF PASS rce-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS rce-eco: 31 passed; not applicable: antenna, rebuilt, levels
     hand-off timing: equal to sign-off
     timing models: within the tolerance
     check-abstract: PASS
@@ -39,15 +40,29 @@ unless the row says otherwise. The verdict:
     clocks reserve SS: PASS
     check_spares: 0 problems
     scan shift: PASS
-    equivalence eco: exit 0, EQUIVALENT 9 s
+    equivalence eco: exit 0, EQUIVALENT 12 s
     caught the planted short: ECO layout: 3 design-rule violations
+    stitched faults: PASS (54 of 54 faults detected)
+    the flush-only run left 6 of 6 D pin faults undetected and failed, as it must
     FORMAL PASS: the proof fails as expected on flags_from_pulse, so the fault is caught
     FORMAL PASS: the proof fails as expected on flags_swapped, so the fault is caught
     0 of 200 random power-up starts of rtl fail
     checks: all passed
 
-The lines are excerpts of the run's log; every other check passed too. The stuck-at check of
-the stitched flops joined the project checks after this run (``make eco-stuck-at``, below).
+The lines are excerpts of the run's log; every other check passed too. The pending list was
+empty, so the release bars allowed nothing open, and ``signoff lock`` passed in the same clone.
+Every recorded figure matched the ``rce-eco`` rows of ``runs/signoff.csv``, written by the record
+run of commit 3ab30dd (``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone, SIGNOFF
+PASS with 30 passed and every project check passing). Both runs built the same ECO'd DEF and
+netlist (``cmp``), and every figure of their sign-off reports but the RTL simulation time was
+equal. Both faults were caught: the min-tree stage that ignores the stall fails the freeze check,
+and an RTL patch that leaves ERRORS wrapping fails the proof of the counters.
+
+CI (``.ci/run``, ``make test``) gained the patched copy's model, proofs and bench, and the ECO on
+the routed base with its frozen, design-rule, spare and equivalence checks, 28 steps in all. In a
+fresh clone of the release commit with an empty environment it passed in 25.2 minutes, over its
+20-minute aim, so commit 3eae052 runs the function checks and the layout steps in two lanes side
+by side. In a fresh clone of that commit it passed in 12.8 minutes.
 
 Against release 1.3
 -------------------
@@ -84,7 +99,7 @@ The ECO added 12 timed endpoints and 8 excepted endpoints, which were not listed
 
 Synthesis of the patched RTL, against which sign-off proves the ECO'd netlist, gave 39,921 cells
 (40,346 for the 1.3 RTL). Sign-off's equivalence and ``make equiv-eco`` both proved the ECO'd
-netlist equal to it, the latter in 9 s with the three spare flops named as their registers
+netlist equal to it, the latter in 12 s with the three spare flops named as their registers
 (``eco/registers.txt``).
 
 Spares
@@ -232,8 +247,7 @@ new gates in the cones of their D inputs, 27 sites and 54 faults. A fault counts
 scan-out bit or a primary output differs from the fault-free run of the same pattern. The
 patterns are a chain flush and five load-capture-unload patterns written from the flags'
 next-state equations (orig_set, recon_set, keep, clear and reset), and the fault-free capture
-must match the equations. On the ECO'd layout rebuilt at commit 5e91668, whose DEF is the
-record run's (``cmp``), all 54 faults were detected:
+must match the equations. All 54 faults were detected:
 
 ================================================ ========================================================
 Faults                                           Detected by
@@ -247,8 +261,8 @@ outputs of the gates before D (24)               capture patterns; a few by one 
 ================================================ ========================================================
 
 ``make eco-stuck-at-fault`` runs the D faults with the flush alone and must see all six
-undetected and the run fail, which it did. A copy of the netlist with an OR4x1 input moved to the
-wrong polarity stopped the run at the fault-free capture check. Not covered: the read path into
+undetected and the run fail, which it did. In a run by hand, a copy of the netlist with an OR4x1
+input moved to the wrong polarity stopped at the fault-free capture check. Not covered: the read path into
 ``ack_rdata[2]`` and ``[3]``, the input pins of the new gates, faults where the changed base nets
 meet the new pins, transition faults, and capture on pclk. No ATPG ran on the block, so the
 block's own stuck-at coverage is not known, in 1.3 or in 1.4.
@@ -267,6 +281,68 @@ The patched model, its unit tests, the bench on the patched RTL and on the ECO'd
 the patched register file, and 200 random power-up starts of the patched RTL (0 failed) all
 passed in the release run. The E1 fault is caught only by the proof: the bench cannot make a
 one-cycle core reset, which the interface does not allow.
+
+Clock and port skew from 1.2 to 1.3
+-----------------------------------
+
+Sign-off's clock skew of ``clk`` rose from 18.5 ps in release 1.2 to 40.7 ps in release 1.3, and
+its port skew from 10.8 to 25.8 ps, which the 1.3 record left untraced. Sign-off gives both at SS.
+The clock skew is the spread of the arrival over the register clock pins of ``clk``, SRAM pins
+left out, and the port skew the largest distance of a port register's arrival from that mean.
+Each commit that changes the layout was cloned, built with ``make final THREADS=8`` (release 1.2
+with ``make eco-synth eco`` too) and judged by ``signoff run`` with ``--only clocks``. A row
+marked "no split" was built with ``CLOCK_TRUNK_ROUNDS=0``, which leaves out the trunk split after
+the tree. Both releases read their recorded figures again.
+
+=================== ============================================================ ======== ========
+Commit              Change to the layout                                         Clock    Port
+                                                                                 skew ps  skew ps
+=================== ============================================================ ======== ========
+035d91d             release 1.2, the 1.2 ECO on the 1.1 layout                   18.5     10.8
+83f58b9             1.2 RTL in ``rtl/``, layout from RTL by the 1.1 flow         21.9     14.4
+d9549cb             720 spare cells, 80 spare flops on the tree                  30.4     16.8
+4b250fc, no split   SRAM gate rule and repair of 4b250fc                         31.4     16.5
+4b250fc             trunk split after the tree (4 drivers copied)                37.6     11.4
+53ddf5a, no split   sizing rule and scan tail buffers                            27.3     17.7
+53ddf5a             the same with the split (6 drivers copied)                   46.4     33.7
+80768b5             pins from the 1.2 positions (3 drivers copied)               40.7     25.8
+2d055d8, no split   release 1.3 without the split                                26.9     16.6
+2d055d8             release 1.3, the layout of 80768b5 (``cmp``)                 40.7     25.8
+=================== ============================================================ ======== ========
+
+The rise is spread over the commits. The rebuild from RTL and the spare islands took the clock
+skew from 18.5 to 30.4 ps before any split. Against the same commit built without it, the split
+added 6.2 ps of clock skew at 4b250fc, 19.1 ps at 53ddf5a and 13.8 ps at 2d055d8, and moved the
+port skew by -5.1, +16.0 and +9.2 ps. So of the 22.2 ps rise from 1.2 to 1.3, 13.8 ps come with
+the split on the 1.3 layout and 8.4 ps are there without it, and of the 15.0 ps port-skew rise
+9.2 ps and 5.8 ps.
+
+The tree builder balances the tree on the placement estimate, and ``flow/clock_trunk.tcl`` runs
+after it, with nothing to balance the tree again. Each copy takes the far loads of a trunk net and
+is fed from the net above the original driver. The loads on the copy, and those left on the
+original, see a lighter net and a sharper edge, so every sink below them comes earlier. The net
+above carries one more buffer input, so its other loads come later. On the 1.3 layout the first
+effect dominates, and the latest register barely moves (255.4 to 256.0 ps). The counter gate
+``u_core_regs.u_counter_gate`` is the only load of one copy, where without the split it shares
+its net with three other loads. Its CLK pin arrives at 157.2 ps with a 16.8 ps edge, against
+178.4 ps and 49.9 ps, and ``u_core_regs.chunks[14]`` below it at 215.3 ps against 240.4 ps, the
+earliest register. ``u_load_gate`` drives two other loads on its copy against four without it,
+and its CLK pin reads 99.2 ps with a 38.9 ps edge, against 108.3 ps and 61.9 ps. The port
+register ``u_orig_loader.state[0]`` below it arrives at 220.1 ps against 234.1 ps, while the
+mean falls only from 248.3 to 246.0 ps. At 4b250fc the second effect shows: a copy hung on the
+output of ``u_load_gate`` slowed its GCLK edge from 13.5 to 31.4 ps and made
+``u_recon_loader.stage_data[15]`` the latest register (257.5 to 265.6 ps), and another delayed
+the port register ``u_out_skid.head_valid`` from 233.8 to 238.4 ps, which lowered that layout's
+port skew.
+
+The split stays. Without it the 1.3 layout fails the clock slew limit, since the project's clock
+check reads 60.6 ps at the ``u_load_gate`` CLK pin at SS against 60 ps (61.9 ps on sign-off's
+extraction with the 5% late derate). Both skews are within the clocks check. The no-split rows
+compare whole flows, since repair, the SRAM gate sizing and routing ran on another tree there.
+Only the clocks check ran on these layouts, and commits that touch no flow input were not built.
+At 83f58b9 and d9549cb the rows are the layout from RTL judged with ``signoff/rce.toml``, since
+the 1.2 ECO's patch was already in ``rtl/`` there. Release 1.2's own commit 98a1a9e differs from
+035d91d by a timing stop in the ECO script and was not built.
 
 What failed on the way
 ----------------------

@@ -58,6 +58,11 @@ netlist (``cmp``), and every figure of their sign-off reports but the RTL simula
 equal. Both faults were caught: the min-tree stage that ignores the stall fails the freeze check,
 and an RTL patch that leaves ERRORS wrapping fails the proof of the counters.
 
+``make signoff-base THREADS=8`` in a fresh clone of commit 8a41474 signed off the 1.3 layout
+alone, as release 1.3 was: ``SIGNOFF PASS rce: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels`` and every project check passed, in 48 minutes. Its DEF is the release run's base
+(``cmp``).
+
 CI (``.ci/run``, ``make test``) gained the patched copy's model, proofs and bench, and the ECO on
 the routed base with its frozen, design-rule, spare and equivalence checks, 28 steps in all. In a
 fresh clone of the release commit with an empty environment it passed in 25.2 minutes, over its

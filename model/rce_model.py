@@ -149,6 +149,8 @@ class ChunkResult:
     trace: list
     colors: list
     errors: int
+    orig_over: bool = False
+    recon_over: bool = False
 
 
 def cut_list(beats):
@@ -160,13 +162,75 @@ def next_errors(errors, overlength, clear=False):
     return min((0 if clear else errors) + int(overlength), ERRORS_MAX)
 
 
+# CORE[2] and CORE[3] after one clk edge. A flag is set only with the count of ERRORS, and
+# the originals loader's pulse of the cycle before (orig_taken) tells the streams apart.
+def next_flags(orig_over, recon_over, overlength, orig_taken, clear=False):
+    orig_over = (orig_over and not clear) or (overlength and orig_taken)
+    recon_over = (recon_over and not clear) or (overlength and not orig_taken)
+    return bool(orig_over), bool(recon_over)
+
+
+def core_value(busy, enable, orig_over, recon_over):
+    return int(busy) | int(enable) << 1 | int(orig_over) << 2 | int(recon_over) << 3
+
+
+# from the end of the first core reset, CORE[3:2] is 0 exactly when ERRORS is 0
+def flags_agree(errors, orig_over, recon_over):
+    return (errors != 0) == (orig_over or recon_over)
+
+
+# stream of the list that ERRORS takes in each cycle, from the loaders' overlength pulses: a
+# list is taken in the cycle after its pulse, and a reconstructed list whose pulse meets an
+# originals pulse one cycle later still
+def taken_lists(orig_pulses, recon_pulses):
+    taken = [None] * (len(orig_pulses) + 2)
+    for cycle, (orig, recon) in enumerate(zip(orig_pulses, recon_pulses)):
+        if orig:
+            assert taken[cycle + 1] is None, f"two lists taken in cycle {cycle + 1}"
+            taken[cycle + 1] = "orig"
+        if recon:
+            later = cycle + 2 if orig else cycle + 1
+            assert taken[later] is None, f"two lists taken in cycle {later}"
+            taken[later] = "recon"
+    return taken
+
+
+@dataclass
+class CoreCounters:
+    """The sequencer's overlength register and the core register file, one clk cycle a step."""
+    over_pending: bool = False
+    overlength: bool = False
+    orig_taken: bool = False
+    errors: int = 0
+    orig_over: bool = False
+    recon_over: bool = False
+
+    def step(self, orig_pulse=False, recon_pulse=False, clear=False, reset=False):
+        if reset:
+            self.errors = 0
+            self.orig_over = self.recon_over = False
+        else:
+            self.orig_over, self.recon_over = next_flags(self.orig_over, self.recon_over, self.overlength,
+                                                         self.orig_taken, clear)
+            self.errors = next_errors(self.errors, self.overlength, clear)
+        self.orig_taken = orig_pulse
+        if reset:
+            self.over_pending = self.overlength = False
+        else:
+            self.overlength = orig_pulse or recon_pulse or self.over_pending
+            self.over_pending = orig_pulse and recon_pulse
+
+    def core_flags(self):
+        return core_value(False, False, self.orig_over, self.recon_over) >> 2
+
+
 def run_chunk(originals, recon, width=W):
     assert originals and recon, "a list holds at least one point"
     kept_o, error_o = cut_list(originals)
     kept_r, error_r = cut_list(recon)
     slots, trace = walk(kept_o, kept_r, width)
     colors = blend(slots, kept_o)
-    return ChunkResult(kept_o, kept_r, slots, trace, colors, error_o + error_r)
+    return ChunkResult(kept_o, kept_r, slots, trace, colors, error_o + error_r, bool(error_o), bool(error_r))
 
 
 # beat formats
@@ -307,11 +371,14 @@ def main():
             continue
         steps = " ".join(str(len(result.trace)) for result in results)
         errors = 0
+        flags = (False, False)
         for result in results:
             for _ in range(result.errors):
                 errors = next_errors(errors, True)
+            flags = (flags[0] or result.orig_over, flags[1] or result.recon_over)
         verdict = "FAIL" if problems else "OK"
-        print(f"{directory}: {verdict} chunks {len(chunks)} errors {errors} steps {steps}")
+        core_flags = core_value(False, False, *flags) >> 2
+        print(f"{directory}: {verdict} chunks {len(chunks)} errors {errors} CORE[3:2] {core_flags:02b} steps {steps}")
         for problem in problems:
             print(f"  {problem}")
         failed |= bool(problems)

@@ -197,7 +197,11 @@ class HandChunks(unittest.TestCase):
         cut = model.run_chunk(originals, recon)
         exact = model.run_chunk(originals[:512], recon)
         self.assertEqual(cut.errors, 1)
+        self.assertEqual((cut.orig_over, cut.recon_over), (True, False))
         self.assertEqual(exact.errors, 0)
+        self.assertEqual((exact.orig_over, exact.recon_over), (False, False))
+        recon_long = model.run_chunk(originals[:5], [(5, 5, 5)] * 513)
+        self.assertEqual((recon_long.errors, recon_long.orig_over, recon_long.recon_over), (1, False, True))
         self.assertEqual(cut.slots[0].count, 512)
         self.assertEqual(cut.colors, exact.colors)
 
@@ -217,6 +221,108 @@ class ErrorsRegister(unittest.TestCase):
         self.assertEqual(errors, 1)
         self.assertEqual(model.next_errors(errors, True), 2)
         self.assertEqual(model.next_errors(65535, False, clear=True), 0)
+
+
+class OverlengthFlags(unittest.TestCase):
+    def test_set_only_with_the_count(self):
+        self.assertEqual(model.next_flags(False, False, True, True), (True, False))
+        self.assertEqual(model.next_flags(False, False, True, False), (False, True))
+        # a delayed pulse without the count, as after a one-cycle core reset, sets nothing
+        self.assertEqual(model.next_flags(False, False, False, True), (False, False))
+        self.assertEqual(model.next_flags(True, False, True, False), (True, True))
+
+    def test_clear_acts_before_the_count(self):
+        self.assertEqual(model.next_flags(True, True, False, False, clear=True), (False, False))
+        self.assertEqual(model.next_flags(True, True, True, True, clear=True), (True, False))
+        self.assertEqual(model.next_flags(True, True, True, False, clear=True), (False, True))
+
+    def test_core_value(self):
+        self.assertEqual(model.core_value(True, True, False, False), 0x3)
+        self.assertEqual(model.core_value(False, True, True, False), 0x6)
+        self.assertEqual(model.core_value(False, False, False, True), 0x8)
+
+    def test_lists_taken_in_turn(self):
+        self.assertEqual(model.taken_lists([0, 1, 0, 0], [0, 1, 0, 0]), [None, None, "orig", "recon", None, None])
+        self.assertEqual(model.taken_lists([0, 0, 1, 0], [0, 1, 0, 0]), [None, None, "recon", "orig", None, None])
+        with self.assertRaises(AssertionError):
+            model.taken_lists([1, 1, 0], [1, 0, 0])
+
+    def test_meeting_pulses(self):
+        counters = model.CoreCounters()
+        seen = []
+        for cycle in range(6):
+            counters.step(orig_pulse=cycle == 1, recon_pulse=cycle == 1)
+            seen.append((counters.errors, counters.core_flags(), counters.over_pending))
+        # pending in the cycle after the pulses, originals counted then, reconstructed a cycle later
+        self.assertEqual(seen, [(0, 0b00, False), (0, 0b00, True), (1, 0b01, False), (2, 0b11, False),
+                                (2, 0b11, False), (2, 0b11, False)])
+
+    def test_clear_in_each_cycle_around_a_meeting(self):
+        # pulses in cycle 2: the originals list is taken in cycle 3, the reconstructed in cycle 4
+        outcomes = {}
+        for clear_cycle in range(8):
+            counters = model.CoreCounters(errors=7, orig_over=True, recon_over=True)
+            for cycle in range(10):
+                counters.step(orig_pulse=cycle == 2, recon_pulse=cycle == 2, clear=cycle == clear_cycle)
+            outcomes[clear_cycle] = (counters.errors, counters.core_flags())
+        self.assertEqual(outcomes, {0: (2, 0b11), 1: (2, 0b11), 2: (2, 0b11), 3: (2, 0b11), 4: (1, 0b10),
+                                    5: (0, 0b00), 6: (0, 0b00), 7: (0, 0b00)})
+
+    def test_saturated_errors_still_set_flags(self):
+        counters = model.CoreCounters(errors=model.ERRORS_MAX)
+        for cycle in range(4):
+            counters.step(recon_pulse=cycle == 0)
+        self.assertEqual((counters.errors, counters.core_flags()), (model.ERRORS_MAX, 0b10))
+
+    def run_random(self, rng, cycles):
+        """Random pulses, clears and resets; every list is checked against taken_lists."""
+        orig = [0] * cycles
+        recon = [0] * cycles
+        for pulses in (orig, recon):
+            for cycle in range(1, cycles - 3):
+                # a loader pulses once a list, so never in two cycles running
+                if not pulses[cycle - 1] and rng.random() < 0.15:
+                    pulses[cycle] = 1
+        clears = [rng.random() < 0.1 for _ in range(cycles)]
+        resets = [cycle == 0 or rng.random() < 0.03 for cycle in range(cycles)]
+        taken = model.taken_lists(orig, recon)
+        counters = model.CoreCounters(over_pending=True, overlength=True, orig_taken=True, errors=3,
+                                      orig_over=False, recon_over=True)
+        expected = (False, False)
+        lost = set()
+        for cycle in range(cycles):
+            counters.step(orig[cycle], recon[cycle], clears[cycle], resets[cycle])
+            # a core reset clears the flags, and the lists still in the sequencer are lost
+            if resets[cycle]:
+                lost.update({cycle + 1, cycle + 2} if orig[cycle] and recon[cycle] else {cycle + 1})
+                expected = (False, False)
+                continue
+            stream = taken[cycle] if cycle not in lost else None
+            keep = (expected[0] and not clears[cycle], expected[1] and not clears[cycle])
+            expected = (keep[0] or stream == "orig", keep[1] or stream == "recon")
+            self.assertEqual((counters.orig_over, counters.recon_over), expected, f"cycle {cycle}")
+            self.assertTrue(model.flags_agree(counters.errors, counters.orig_over, counters.recon_over),
+                            f"cycle {cycle}")
+
+    def test_random_sequences(self):
+        rng = random.Random(7)
+        for _ in range(300):
+            self.run_random(rng, 60)
+
+    def test_flag_from_the_pulse_alone_breaks_the_invariant(self):
+        def from_pulse(orig_over, recon_over, overlength, orig_taken, clear=False):
+            return bool((orig_over and not clear) or orig_taken), bool((recon_over and not clear) or
+                                                                       (overlength and not orig_taken))
+
+        # a one-cycle core reset in the cycle of an originals pulse
+        with mock.patch.object(model, "next_flags", from_pulse):
+            counters = model.CoreCounters()
+            counters.step(orig_pulse=True, reset=True)
+            counters.step()
+            self.assertFalse(model.flags_agree(counters.errors, counters.orig_over, counters.recon_over))
+        with self.assertRaises(AssertionError):
+            with mock.patch.object(model, "next_flags", from_pulse):
+                self.test_random_sequences()
 
 
 class MergeRule(unittest.TestCase):

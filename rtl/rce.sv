@@ -633,6 +633,7 @@ module rce
     .enable_core(enable_core),
     .chunk_done(chunk_done),
     .overlength(overlength),
+    .orig_overlength(orig_overlength),
     .latency(latency),
     .latency_valid(latency_valid),
     .busy(busy)

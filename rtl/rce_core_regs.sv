@@ -13,6 +13,7 @@ module rce_core_regs (
   output logic        enable_core,
   input  logic        chunk_done,
   input  logic        overlength,
+  input  logic        orig_overlength,
   input  logic [15:0] latency,
   input  logic        latency_valid,
   input  logic        busy
@@ -96,6 +97,8 @@ module rce_core_regs (
   logic [15:0] chunks;
   logic [15:0] errors;
   logic [15:0] last_latency;
+  logic        orig_over;
+  logic        recon_over;
   logic        rdata_clk;
 
   rce_clock_gate #(.DRIVE(1)) u_rdata_gate (
@@ -110,7 +113,7 @@ module rce_core_regs (
       CHUNKS: ack_rdata <= {16'd0, chunks};
       ERRORS: ack_rdata <= {16'd0, errors};
       LATENCY: ack_rdata <= {16'd0, last_latency};
-      CORE: ack_rdata <= {30'd0, enable_core, busy};
+      CORE: ack_rdata <= {28'd0, recon_over, orig_over, enable_core, busy};
       default: ack_rdata <= '0;
     endcase
   end
@@ -144,6 +147,24 @@ module rce_core_regs (
       end else if (clear) begin
         last_latency <= '0;
       end
+    end
+  end
+
+  // overlength source
+  // Each flag is set with the count of ERRORS, from the sequencer's overlength pulse. The
+  // originals loader's pulse, one cycle late, tells the streams apart: the sequencer takes an
+  // originals list one cycle after its loader's pulse, and a reconstructed list that meets it
+  // one cycle later still. The copy needs no reset, since it acts only with the count.
+  logic orig_taken;
+
+  always_ff @(posedge clk) begin
+    orig_taken <= orig_overlength;
+    if (rst) begin
+      orig_over <= 1'b0;
+      recon_over <= 1'b0;
+    end else begin
+      orig_over <= (orig_over & ~clear) | (overlength & orig_taken);
+      recon_over <= (recon_over & ~clear) | (overlength & ~orig_taken);
     end
   end
 

@@ -341,10 +341,13 @@ module rce_tb;
   bit     track_full [$];
   bit     track_timed [$];
   int     track_overlength [$];
+  logic [1:0] track_sources [$];
   int     track_number [$];
   int     chunks_done = 0;
   int     expect_chunks = 0;
   int     expect_errors = 0;
+  bit     expect_orig_over = 0;
+  bit     expect_recon_over = 0;
   longint last_latency = -1;
   longint worst_full_latency = -1;
   int     timed_chunks = 0;
@@ -368,6 +371,7 @@ module rce_tb;
     track_full.push_back(chunk_full[k]);
     track_timed.push_back(chunk_full[k] && timing_on);
     track_overlength.push_back(int'(orig_length[k] > MAX_POINTS) + int'(recon_length[k] > MAX_POINTS));
+    track_sources.push_back({recon_length[k] > MAX_POINTS, orig_length[k] > MAX_POINTS});
     track_number.push_back(k);
   endtask
 
@@ -378,7 +382,22 @@ module rce_tb;
     track_full.delete();
     track_timed.delete();
     track_overlength.delete();
+    track_sources.delete();
     track_number.delete();
+  endfunction
+
+  // CORE[3:2] as expected, the overlength flags of the reconstructed and the originals stream
+  function automatic logic [31:0] flag_bits();
+    return {28'd0, expect_recon_over, expect_orig_over, 2'b00};
+  endfunction
+
+  // a clear_counters or a core reset, which also clears the flags
+  function automatic void counters_cleared(longint latency);
+    expect_chunks = 0;
+    expect_errors = 0;
+    expect_orig_over = 0;
+    expect_recon_over = 0;
+    last_latency = latency;
   endfunction
 
   // completed chunks and their latency
@@ -390,8 +409,9 @@ module rce_tb;
       end
     end
     while (u_sink.last_cycles.size() != 0) begin
-      longint end_cycle;
-      longint start_cycle;
+      longint     end_cycle;
+      longint     start_cycle;
+      logic [1:0] sources;
 
       end_cycle = u_sink.last_cycles.pop_front();
       last_output_ns = $realtime - 0.2;
@@ -410,6 +430,9 @@ module rce_tb;
         if (expect_errors > SATURATED) begin
           expect_errors = SATURATED;
         end
+        sources = track_sources.pop_front();
+        expect_orig_over |= sources[0];
+        expect_recon_over |= sources[1];
         $display("chunk %0d of %s done at %0t, %0d cycles", track_number.pop_front(), case_name, $realtime,
                  last_latency);
         if (track_full.pop_front()) begin
@@ -475,6 +498,38 @@ module rce_tb;
       end
       if (s_recon_tvalid && s_recon_tready && s_recon_tlast) begin
         recon_closed = 1;
+      end
+    end
+  end
+
+  // cycle in which each stream's list had its 513th beat accepted, the first beat dropped
+  int     orig_list_beats = 0;
+  int     recon_list_beats = 0;
+  longint orig_drop_cycle = -1;
+  longint recon_drop_cycle = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      orig_list_beats = 0;
+      recon_list_beats = 0;
+    end else begin
+      if (s_orig_tvalid && s_orig_tready) begin
+        orig_list_beats++;
+        if (orig_list_beats == MAX_POINTS + 1) begin
+          orig_drop_cycle = cycle;
+        end
+        if (s_orig_tlast) begin
+          orig_list_beats = 0;
+        end
+      end
+      if (s_recon_tvalid && s_recon_tready) begin
+        recon_list_beats++;
+        if (recon_list_beats == MAX_POINTS + 1) begin
+          recon_drop_cycle = cycle;
+        end
+        if (s_recon_tlast) begin
+          recon_list_beats = 0;
+        end
       end
     end
   end
@@ -554,9 +609,33 @@ module rce_tb;
     end
   endtask
 
+  task automatic apb_read_data(logic [11:0] address, logic [31:0] mask, logic [31:0] value,
+                               output logic [31:0] rdata);
+    logic error;
+
+    u_apb.access(0, address, 32'b0, rdata, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("read of %h: pslverr %b, expected 0", address, error));
+    end else if ((rdata & mask) !== (value & mask)) begin
+      fail($sformatf("read of %h gave %h, expected %h under mask %h", address, rdata, value, mask));
+    end
+  endtask
+
+  // from the first core reset on, CORE[3:2] is 0 exactly when ERRORS is 0
+  function automatic void check_invariant(logic [31:0] errors_read, logic [31:0] core_read, string where);
+    if ((errors_read[15:0] != 16'd0) !== (core_read[3:2] != 2'b00)) begin
+      fail($sformatf("%s: ERRORS %0d with CORE[3:2] %b", where, errors_read[15:0], core_read[3:2]));
+    end
+  endfunction
+
   task automatic check_counters();
+    logic [31:0] errors_read;
+    logic [31:0] core_read;
+
     apb_read(CHUNKS, 32'hffff_ffff, expect_chunks, 0);
-    apb_read(ERRORS, 32'hffff_ffff, expect_errors, 0);
+    apb_read_data(ERRORS, 32'hffff_ffff, expect_errors, errors_read);
+    apb_read_data(CORE, 32'hc, flag_bits(), core_read);
+    check_invariant(errors_read, core_read, "counters");
     if (last_latency >= 0) begin
       apb_read(LATENCY, 32'hffff_ffff, core_value(LATENCY), 0);
     end
@@ -622,9 +701,7 @@ module rce_tb;
     repeat (RESET_GRACE) @(posedge clk);
     #0.3;
     flush_all();
-    expect_chunks = 0;
-    expect_errors = 0;
-    last_latency = -1;
+    counters_cleared(-1);
   endtask
 
   task automatic reset_end_wait();
@@ -672,14 +749,14 @@ module rce_tb;
     $display("FIGURE busy_start_ns %0.3f", first_input_ns);
     $display("FIGURE busy_end_ns %0.3f", last_output_ns);
     check_counters();
-    apb_read(CORE, 32'h3, 32'h2, 0);
+    apb_read(CORE, 32'hf, 32'h2 | flag_bits(), 0);
   endtask
 
   task automatic test_idle();
     real idle_start;
 
     load_case("small");
-    apb_read(CORE, 32'h3, 32'h2, 0);
+    apb_read(CORE, 32'hf, 32'h2 | flag_bits(), 0);
     repeat (20) @(posedge clk);
     idle_start = $realtime;
     repeat (1000) begin
@@ -974,12 +1051,11 @@ module rce_tb;
     if (chunks_done != previous) begin
       fail("the chunk ended before the command, so the command cannot be told apart");
     end
-    expect_chunks = 0;
-    expect_errors = 0;
+    counters_cleared(last_latency);
     apb_read(CTRL, 32'h1, 32'h0, 0);
     wait_drained(8000);
     apb_read(CHUNKS, 32'hffff, 32'h1, 0);
-    apb_read(CORE, 32'h3, 32'h0, 0);
+    apb_read(CORE, 32'hf, flag_bits(), 0);
     queue_chunk(1);
     check_no_load(300);
     enable_engine();
@@ -1123,23 +1199,25 @@ module rce_tb;
     // clears, with no acknowledge left over from the read that the reset failed
     wait_core_reset_seen_low();
     u_apb.chain = 1;
-    apb_read(CORE, 32'hffff_ffff, 32'h2, 0);
+    apb_read(CORE, 32'hffff_ffff, 32'h2 | flag_bits(), 0);
   endtask
 
   task automatic test_apb();
     logic [11:0] unmapped [6] = '{12'h00C, 12'h024, 12'h800, 12'hFFC, 12'h001, 12'h013};
     logic [11:0] read_only [6] = '{STATUS, CHUNKS, ERRORS, LATENCY, CORE, PARAMS};
+    logic [31:0] errors_read;
+    logic [31:0] core_read;
 
     load_case("small");
 
     // local registers, whose reserved bits read as zero
     apb_read(PARAMS, 32'hffff_ffff, (S << 8) | W, 0);
     apb_read(STATUS, 32'hffff_ffff, 32'h0, 0);
-    apb_read(CORE, 32'hffff_ffff, 32'h2, 0);
+    apb_read(CORE, 32'hffff_ffff, 32'h2 | flag_bits(), 0);
     apb_write(CTRL, 32'hffff_fffe, 0);
     apb_read(CTRL, 32'hffff_ffff, 32'h0, 0);
     clocks(20);
-    apb_read(CORE, 32'hffff_ffff, 32'h0, 0);
+    apb_read(CORE, 32'hffff_ffff, flag_bits(), 0);
     apb_write(CTRL, 32'hffff_ffff, 0);
     apb_read(CTRL, 32'hffff_ffff, 32'h1, 0);
     apb_write(CTRL, 32'h0, 0);
@@ -1153,18 +1231,21 @@ module rce_tb;
     u_sink.hold = 1;
     queue_chunk(1);
     clocks(300);
-    apb_read(CORE, 32'h3, 32'h3, 0);
+    apb_read(CORE, 32'hf, 32'h3 | flag_bits(), 0);
     u_sink.hold = 0;
     wait_drained(4000);
     check_counters();
-    apb_read(CORE, 32'h3, 32'h2, 0);
+    apb_read(CORE, 32'hf, 32'h2 | flag_bits(), 0);
 
     // back to back, the handshake of a core access is still busy in the next cycle, and a
     // core access right behind another waits for it
     apb_read(CHUNKS, 32'hffff_ffff, expect_chunks, 0);
     u_apb.chain = 1;
     apb_read(STATUS, 32'hffff_ffff, 32'h2, 0);
-    apb_read(ERRORS, 32'hffff_ffff, expect_errors, 0);
+    apb_read_data(ERRORS, 32'hffff_ffff, expect_errors, errors_read);
+    u_apb.chain = 1;
+    apb_read_data(CORE, 32'hffff_ffff, 32'h2 | flag_bits(), core_read);
+    check_invariant(errors_read, core_read, "back to back");
     u_apb.chain = 1;
     apb_read(LATENCY, 32'hffff_ffff, last_latency, 0);
     u_apb.chain = 1;
@@ -1176,9 +1257,7 @@ module rce_tb;
     apb_write(COMMAND, 32'h0, 0);
     check_counters();
     apb_write(COMMAND, 32'h1, 0);
-    expect_chunks = 0;
-    expect_errors = 0;
-    last_latency = 0;
+    counters_cleared(0);
     check_counters();
     run_chunk(0, 4000);
     check_counters();
@@ -1213,6 +1292,93 @@ module rce_tb;
     check_counters();
   endtask
 
+  task automatic clear_counters();
+    apb_write(COMMAND, 32'h1, 0);
+    counters_cleared(0);
+  endtask
+
+  // Chunk 2 of the overlength case with both lists held at 512 beats, then released together,
+  // so that their 513th beats are accepted in one clk cycle. In each step a clear_counters
+  // lands one cycle earlier against them. The originals list is taken first and the
+  // reconstructed list in the next cycle, so ERRORS reads 0 after the first steps, 1 with
+  // CORE[3] alone set after exactly one step, and 2 after the rest. The bench sees only the
+  // ports, so it covers the meeting beats and these outcomes, not the sequencer's pending list.
+  localparam int MEETING_OFFSETS = 6;
+  localparam int MEETING_LEAD = 6;
+  int      meeting_outcomes [3] = '{0, 0, 0};
+  int      meeting_last = 0;
+  realtime clk_edge_ns = 0.0;
+
+  always @(posedge clk) begin
+    clk_edge_ns = $realtime;
+  end
+
+  task automatic meeting_step(int offset);
+    logic [31:0] rdata;
+    logic [31:0] errors_read;
+    logic        error;
+    int          orig_target;
+    int          recon_target;
+    int          request_edge;
+    realtime     request_ns;
+    realtime     phase_ns;
+
+    orig_target = u_orig.accepted + MAX_POINTS;
+    recon_target = u_recon.accepted + MAX_POINTS;
+    u_orig.credits = MAX_POINTS;
+    u_recon.credits = MAX_POINTS;
+    queue_chunk(2);
+    wait_accepted(1, orig_target, 4000);
+    wait_accepted(0, recon_target, 4000);
+    clocks(8);
+
+    // The clear raises its request at the second pclk edge after its setup edge. The setup
+    // edge is chosen so that this edge does not meet a clk edge, which would leave open the
+    // clk edge that takes the request, and the 513th beats go out a fixed number of clk
+    // edges before the first one after it, plus offset.
+    do begin
+      @(posedge pclk);
+      request_ns = $realtime + 30.0;
+      #1;
+      phase_ns = request_ns - clk_edge_ns - period_ns * $floor((request_ns - clk_edge_ns) / period_ns);
+    end while (phase_ns < 0.05 || phase_ns > period_ns - 0.05);
+    fork
+      u_apb.access(1, COMMAND, 32'h1, rdata, error);
+    join_none
+    @(posedge pclk);
+    @(posedge clk);
+    request_edge = int'($ceil((request_ns - $realtime) / period_ns));
+    repeat (request_edge + offset - MEETING_LEAD) @(posedge clk);
+    #0.2;
+    u_orig.credits = -1;
+    u_recon.credits = -1;
+    wait (!u_apb.busy);
+    if (error !== 1'b0) begin
+      fail($sformatf("meeting sweep, offset %0d: the clear ended with pslverr %b", offset, error));
+    end
+    counters_cleared(0);
+    wait_drained(4000);
+    if (orig_drop_cycle != recon_drop_cycle) begin
+      fail($sformatf("meeting sweep, offset %0d: 513th beats in cycles %0d and %0d", offset, orig_drop_cycle,
+                     recon_drop_cycle));
+    end
+
+    // the clear came after both lists, between them or before both
+    apb_read_data(ERRORS, 32'h0, 32'h0, errors_read);
+    $display("meeting sweep, offset %0d: ERRORS %0d", offset, errors_read);
+    if (errors_read > 32'd2 || errors_read < meeting_last) begin
+      fail($sformatf("meeting sweep, offset %0d: ERRORS %0d after a clear and two lists, %0d in the step before",
+                     offset, errors_read, meeting_last));
+    end else begin
+      meeting_outcomes[errors_read]++;
+      meeting_last = errors_read;
+      expect_errors = errors_read;
+      expect_orig_over = errors_read == 32'd2;
+      expect_recon_over = errors_read != 32'd0;
+    end
+    check_counters();
+  endtask
+
   task automatic test_errors();
     string names [4] = '{"edges", "overlength", "saturated", "ties"};
 
@@ -1228,6 +1394,24 @@ module rce_tb;
       wait_drained(12000);
     end
     check_counters();
+
+    // the flag of each stream alone
+    load_case("overlength");
+    clear_counters();
+    run_chunk(0, 4000);
+    check_counters();
+    clear_counters();
+    run_chunk(1, 4000);
+    check_counters();
+
+    for (int offset = 0; offset < MEETING_OFFSETS; offset++) begin
+      meeting_step(offset);
+    end
+    $display("meeting sweep: ERRORS 0 after %0d steps, 1 after %0d, 2 after %0d", meeting_outcomes[0],
+             meeting_outcomes[1], meeting_outcomes[2]);
+    if (meeting_outcomes[0] == 0 || meeting_outcomes[1] != 1 || meeting_outcomes[2] == 0) begin
+      fail("the meeting sweep did not land a clear after, in one step between, and before the two lists");
+    end
   endtask
 
   // stalls in every phase, for the freeze check: random gaps on both inputs, random
@@ -1259,6 +1443,11 @@ module rce_tb;
   int          sweep_abandoned = 0;
   int          sweep_first_failed = 0;
   int          sweep_late = 0;
+  logic [31:0] sweep_errors_read;
+  logic [31:0] sweep_core_read;
+  bit          sweep_errors_seen = 0;
+  bit          sweep_core_seen = 0;
+  bit          sweep_core_due = 0;
 
   always @(posedge pclk) begin
     if (pclk_first_ns < 0.0) begin
@@ -1280,7 +1469,7 @@ module rce_tb;
       CHUNKS:  return 32'(expect_chunks);
       ERRORS:  return 32'(expect_errors);
       LATENCY: return last_latency < 0 ? 32'h0 : last_latency > SATURATED ? 32'(SATURATED) : 32'(last_latency);
-      CORE:    return {30'd0, engine_on, chunk_open};
+      CORE:    return flag_bits() | {30'd0, engine_on, chunk_open};
       default: return 32'h0;
     endcase
   endfunction
@@ -1292,28 +1481,52 @@ module rce_tb;
 
     if (write) begin
       if (address == COMMAND && wdata[0]) begin
-        expect_chunks = 0;
-        expect_errors = 0;
-        last_latency = 0;
+        counters_cleared(0);
         maybe_cleared = 0;
+        sweep_errors_seen = 0;
+        sweep_core_seen = 0;
       end
       return;
     end
     value = core_value(address);
 
     // a clear_counters abandoned in an APB reset may or may not have been carried out,
-    // and the first counter read that can tell decides it
+    // and the first counter read that can tell decides it, CORE by its flags
     if (maybe_cleared && address != CORE && value != 32'h0) begin
       if (rdata === 32'h0) begin
-        expect_chunks = 0;
-        expect_errors = 0;
-        last_latency = 0;
+        counters_cleared(0);
         value = 32'h0;
+        sweep_errors_seen = 0;
+        sweep_core_seen = 0;
+      end
+      maybe_cleared = 0;
+    end
+    if (maybe_cleared && address == CORE && flag_bits() != 32'h0) begin
+      if (rdata[3:2] === 2'b00) begin
+        counters_cleared(0);
+        value = core_value(CORE);
+        sweep_errors_seen = 0;
+        sweep_core_seen = 0;
       end
       maybe_cleared = 0;
     end
     if (rdata !== value) begin
       fail($sformatf("%s: read of %h gave %h, expected %h", where, address, rdata, value));
+    end
+
+    // both read since the reset, with no overlength list in between
+    if (address == ERRORS) begin
+      sweep_errors_read = rdata;
+      sweep_errors_seen = 1;
+      sweep_core_due = 1;
+    end
+    if (address == CORE) begin
+      sweep_core_read = rdata;
+      sweep_core_seen = 1;
+      sweep_core_due = 0;
+    end
+    if (sweep_errors_seen && sweep_core_seen) begin
+      check_invariant(sweep_errors_read, sweep_core_read, where);
     end
   endtask
 
@@ -1380,9 +1593,7 @@ module rce_tb;
       flush_all();
       u_sink.hold = 0;
       chunk_open = 0;
-      expect_chunks = 0;
-      expect_errors = 0;
-      last_latency = 0;
+      counters_cleared(0);
     end else begin
       presetn = 0;
       u_apb.abort();
@@ -1431,6 +1642,9 @@ module rce_tb;
     // back to back until three core accesses are served; after rst_n they may fail only
     // while STATUS.core_in_reset can still be set, and after presetn they wait instead
     served = 0;
+    sweep_errors_seen = 0;
+    sweep_core_seen = 0;
+    sweep_core_due = 0;
     for (int i = 0; i < 8 && served < 3; i++) begin
       logic        next_write;
       logic [11:0] next_address;
@@ -1473,6 +1687,16 @@ module rce_tb;
         fail($sformatf("%s: CHUNKS read failed after the reset", where));
       end else begin
         core_response(0, CHUNKS, 32'h0, rdata, where);
+      end
+    end
+
+    // CORE for its flags, after an ERRORS read that no CORE read followed
+    if (sweep_core_due) begin
+      u_apb.access(0, CORE, 32'h0, rdata, error);
+      if (error !== 1'b0) begin
+        fail($sformatf("%s: CORE read failed after the reset", where));
+      end else begin
+        core_response(0, CORE, 32'h0, rdata, where);
       end
     end
 
@@ -1530,7 +1754,7 @@ module rce_tb;
     while (cycle < start_cycle + SATURATED / 2) begin
       @(posedge clk);
     end
-    apb_read(CORE, 32'h3, 32'h3, 0);
+    apb_read(CORE, 32'hf, 32'h3 | flag_bits(), 0);
     apb_read(LATENCY, 32'hffff_ffff, previous, 0);
     while (cycle < start_cycle + SATURATED + 100) begin
       @(posedge clk);

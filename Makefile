@@ -58,7 +58,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   DONT_USE_CELLS='$(DONT_USE)' FILL_CELLS='$(FILL)'
 
-.PHONY: synth floorplan place cts grt route final hold-breakdown handoff handoff-reports signoff signoff-base signoff-timing eco-signoff-timing project-checks check-floorplan picture layout-picture timing-place clean FORCE
+.PHONY: timing-cts synth floorplan place cts grt route final hold-breakdown handoff handoff-reports signoff signoff-timing project-checks check-floorplan picture layout-picture timing-place clean FORCE
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -131,85 +131,67 @@ $(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/route-$(ROUTE_HASH) $(call missing,$(FI
 include scripts/handoff.mk
 
 # sign-off
-# release 1.4 is the ECO on the 1.3 layout, and the full sign-off judges it; the 1.3 layout keeps
-# its own configuration and target. Sign-off reads the files that a configuration names under
-# build/, so another build folder gets copies of the configurations that point there.
+# the fast grade at 800 ps is the layout that main builds; release 1.4, the 943 ps grade, is
+# rebuilt at its own commit. Sign-off reads the files that a configuration names under build/,
+# so another build folder gets copies of the configurations that point there.
+SIGNOFF_NAME = $(TOP)-fast
 ifeq ($(BUILD),build)
-SIGNOFF_CONFIG = signoff/$(TOP).toml
-ECO_SIGNOFF_CONFIG = signoff/$(TOP)-eco.toml
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 else
-SIGNOFF_CONFIG = $(BUILD)/$(TOP).toml
-ECO_SIGNOFF_CONFIG = $(BUILD)/$(TOP)-eco.toml
+SIGNOFF_CONFIG = $(BUILD)/$(SIGNOFF_NAME).toml
 $(BUILD)/%.toml: signoff/%.toml
 	mkdir -p $(BUILD)
 	sed -e 's#"build/#"$(BUILD)/#g' $< > $@
 endif
 
-# the hand-off views and the project's checks of the ECO'd layout, with the function checks of
-# the patched copy in place of those of rtl/
-ECO_VIEWS = FINAL_DIR=$(ECO_FINAL_DIR) CHECK_DEF=$(ECO_FINAL_DIR)/$(TOP).def CHECK_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v \
-  CHECK_SPEF=$(ECO_FINAL_DIR)/$(TOP).spef BENCH_FILES='$(ECO_BENCH_FILES)' SPARE_USED=eco/spares.txt \
-  FUNCTION_CHECKS='$(ECO_CHECKS)'
-
-# a full sign-off starts from nothing: the 1.3 flow, the ECO, sign-off of the ECO'd layout, its
-# hand-off views, and the project's checks whatever the verdict; SIGNOFF_FLAGS=--record writes
-# the figures to runs/signoff.csv
+# a full sign-off starts from nothing: the flow to GDS, sign-off, the hand-off views, and the
+# project's checks whatever the verdict; SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
-	$(MAKE) final eco-synth eco $(ECO_SIGNOFF_CONFIG)
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/full; verdict=$$?; \
-	$(MAKE) $(ECO_VIEWS) handoff handoff-reports; \
-	$(MAKE) $(ECO_VIEWS) project-checks; checks=$$?; \
-	exit $$(( verdict || checks ))
-
-# the sign-off of release 1.3, the base layout alone, with its views in folders of their own
-BASE_VIEWS = SIGNOFF_OUT=$(BUILD)/signoff/base HANDOFF_DIR=$(BUILD)/handoff-base CHECKS_DIR=$(BUILD)/checks-base \
-  HANDOFF_CHECKS=$(BUILD)/checks-base/handoff
-signoff-base:
-	$(MAKE) clean
 	$(MAKE) final $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/base; verdict=$$?; \
-	$(MAKE) $(BASE_VIEWS) handoff handoff-reports; \
-	$(MAKE) $(BASE_VIEWS) project-checks; checks=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/full; verdict=$$?; \
+	$(MAKE) handoff handoff-reports; \
+	$(MAKE) project-checks; checks=$$?; \
 	exit $$(( verdict || checks ))
 
 signoff-timing: final $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks -j $(THREADS) --out $(BUILD)/signoff/timing
 
-eco-signoff-timing: final eco-synth eco $(ECO_SIGNOFF_CONFIG)
-	signoff run $(ECO_SIGNOFF_CONFIG) --only slack,electrical,clocks -j $(THREADS) --out $(BUILD)/signoff/eco-timing
-
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(PNR_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(ECO_DIR)
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(PNR_DIR) $(FINAL_DIR) $(HANDOFF_DIR)
 
 # reports
 SLOW_LIBS = $(SS_LIBS) $(MACRO_LIBS)
 timing-place: place
 	mkdir -p $(BUILD)/reports
 	DATABASE=$(RESULTS)/3_place.odb SDC=$(FUNC_SDC) SLOW_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
-	REPORT=$(BUILD)/reports/place_setup.rpt $(PNR_CMD) scripts/report_timing.tcl
+	REPORT=$(BUILD)/reports/place_setup.rpt PATH_COUNT=40 $(PNR_CMD) scripts/report_timing.tcl
 	python3 scripts/path_summary.py $(BUILD)/reports/place_setup.rpt | tee $(BUILD)/reports/place_paths.txt
+
+# setup at SS after the tree, before and after its repair, with every failing endpoint sorted
+# into the path classes of the specification (section Fast grade)
+TIMING_CTS_PATHS = 5000
+timing-cts: cts
+	mkdir -p $(BUILD)/reports
+	set -e; for stage in 4_1_before_repair 4_cts; do \
+	  DATABASE=$(RESULTS)/$$stage.odb SDC=$(FUNC_SDC) SLOW_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CLOCK_TREE_BUILT=1 PATH_COUNT=$(TIMING_CTS_PATHS) REPORT=$(BUILD)/reports/$${stage}_setup.rpt \
+	  $(PNR_CMD) scripts/report_timing.tcl > $(BUILD)/reports/$${stage}_setup.log 2>&1; \
+	  python3 scripts/path_classes.py $(BUILD)/reports/$${stage}_setup.rpt | tee $(BUILD)/reports/$${stage}_classes.txt; \
+	done
 
 picture: place
 	DEF=$(abspath $(BUILD))/place.def LEFS='$(LEFS)' IMAGE=$(abspath $(BUILD))/placed.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 
-# the README's pictures of the released block, the ECO'd layout: the whole die with the spare
-# islands boxed (doc/layout.jpg), and the ECO's corner of the core with the spares that it took
-# and its new wires marked (doc/eco.jpg)
-ECO_AREA = 50 0 100 50
-layout-picture: eco
-	DEF=$(abspath $(ECO_FINAL_DIR))/$(TOP).def LEFS='$(LEFS)' IMAGE=$(abspath $(BUILD))/layout.png RESOLUTION=0.2 \
+# the README's picture of the block: the whole die with the spare islands boxed
+layout-picture: final
+	DEF=$(abspath $(FINAL_DIR))/$(TOP).def LEFS='$(LEFS)' IMAGE=$(abspath $(BUILD))/layout.png RESOLUTION=0.2 \
 	LAYERS='M4 M5 M6 M7 M9' QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
-	python3 scripts/mark_islands.py --def $(ECO_FINAL_DIR)/$(TOP).def --resolution 0.2 $(BUILD)/layout.png $(BUILD)/layout_islands.png
+	python3 scripts/mark_islands.py --def $(FINAL_DIR)/$(TOP).def --resolution 0.2 $(BUILD)/layout.png $(BUILD)/layout_islands.png
 	convert $(BUILD)/layout_islands.png -resize 720x -quality 80 doc/layout.jpg
-	DEF=$(abspath $(ECO_FINAL_DIR))/$(TOP).def LEFS='$(LEFS)' IMAGE=$(abspath $(BUILD))/eco.png RESOLUTION=0.04 \
-	AREA='$(ECO_AREA)' LAYERS='M5' QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
-	python3 scripts/mark_islands.py --def $(ECO_FINAL_DIR)/$(TOP).def --resolution 0.04 --area $(ECO_AREA) \
-	  --used eco/spares.txt --nets $(ECO_RESULTS)/6_0_eco_nets.txt --base $(BASE_FINAL_DIR)/$(TOP).def \
-	  $(BUILD)/eco.png $(BUILD)/eco_marked.png
-	convert $(BUILD)/eco_marked.png -resize 900x -quality 80 doc/eco.jpg
 
 # hold need by class: each endpoint's hold slack at the fast corner before repair, and the hold
 # buffers of the finished layout by the endpoints that they serve; it reads the databases that
@@ -239,4 +221,3 @@ include $(TOOLS_DIR)/equiv.mk
 include scripts/checks.mk
 include scripts/abstract.mk
 include scripts/spares.mk
-include eco/eco.mk

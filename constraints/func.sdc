@@ -1,7 +1,7 @@
 # times in ps, loads in fF
 
 # clocks
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -59,9 +59,9 @@ set_output_delay {*}$apb -min 0 $apb_out
 # chains 0 to 7 run on clk and chain 8 on pclk; their ports keep the half-period share of shift mode
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core -max 471 $core_scan_in
+set_input_delay {*}$core -max 400 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 471 $core_scan_out
+set_output_delay {*}$core -max 400 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$apb -max 5000 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
@@ -77,15 +77,15 @@ set sync_first_d [get_pins -of_objects $sync_first -filter {direction == input &
 # stage, so one clk period bounds each port to those stages and hold is not checked there
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to $sync_first_d
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to $sync_first_d
 set_false_path -hold -from [get_ports {rst_n presetn}] -to $sync_first_d
 
 # clk and pclk crossings
 # the levels that cross (enable, req, ack and the reset views) enter only an rce_sync first
 # stage; one clk period bounds their skew and the resolution time they take, and hold is not checked
-set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to $sync_first_d
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to $sync_first_d
 set_false_path -hold -from [get_clocks pclk] -to $sync_first_d
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $sync_first_d
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to $sync_first_d
 set_false_path -hold -from [get_clocks clk] -to $sync_first_d
 
 # handshake payloads
@@ -93,8 +93,8 @@ set_false_path -hold -from [get_clocks clk] -to $sync_first_d
 # next access, and the core holds ack_rdata while ack is high; each is sampled only after its
 # qualifier has passed an rce_sync, so one clk period bounds it and hold does not apply
 set request_payload [get_cells {u_apb.req_write* u_apb.req_addr* u_apb.req_wdata*}]
-set_max_delay 943 -ignore_clock_latency -from $request_payload -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from $request_payload -to [get_clocks clk]
 set_false_path -hold -from $request_payload -to [get_clocks clk]
 set read_payload [get_cells {u_core_regs.ack_rdata*}]
-set_max_delay 943 -ignore_clock_latency -from $read_payload -to [get_clocks pclk]
+set_max_delay 800 -ignore_clock_latency -from $read_payload -to [get_clocks pclk]
 set_false_path -hold -from $read_payload -to [get_clocks pclk]

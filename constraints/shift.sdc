@@ -77,15 +77,15 @@ set sync_first_d [get_pins -of_objects $sync_first -filter {direction == input &
 # stage, so one clk period bounds each port to those stages and hold is not checked there
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to $sync_first_d
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to $sync_first_d
 set_false_path -hold -from [get_ports {rst_n presetn}] -to $sync_first_d
 
 # clk and pclk crossings
 # the levels that cross (enable, req, ack and the reset views) enter only an rce_sync first
 # stage; one clk period bounds their skew and the resolution time they take, and hold is not checked
-set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to $sync_first_d
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to $sync_first_d
 set_false_path -hold -from [get_clocks pclk] -to $sync_first_d
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $sync_first_d
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to $sync_first_d
 set_false_path -hold -from [get_clocks clk] -to $sync_first_d
 
 # handshake payloads
@@ -93,8 +93,8 @@ set_false_path -hold -from [get_clocks clk] -to $sync_first_d
 # next access, and the core holds ack_rdata while ack is high; each is sampled only after its
 # qualifier has passed an rce_sync, so one clk period bounds it and hold does not apply
 set request_payload [get_cells {u_apb.req_write* u_apb.req_addr* u_apb.req_wdata*}]
-set_max_delay 943 -ignore_clock_latency -from $request_payload -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from $request_payload -to [get_clocks clk]
 set_false_path -hold -from $request_payload -to [get_clocks clk]
 set read_payload [get_cells {u_core_regs.ack_rdata*}]
-set_max_delay 943 -ignore_clock_latency -from $read_payload -to [get_clocks pclk]
+set_max_delay 800 -ignore_clock_latency -from $read_payload -to [get_clocks pclk]
 set_false_path -hold -from $read_payload -to [get_clocks pclk]

@@ -32,9 +32,8 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 .PHONY: checks check-power check-gating check-vt check-clocks check-utilization check-scan trunk-report
 
-# the function checks of the RTL that the layout implements; the ECO's sign-off names those of
-# the patched copy instead
-FUNCTION_CHECKS ?= counters-proof counters-proof-fault powerup powerup-fault
+# the function checks of the RTL that the layout implements
+FUNCTION_CHECKS ?= counters-proof counters-proof-fault flags-proof flags-proof-faults powerup powerup-fault
 CHECK_TARGETS += check-power check-gating check-vt check-clocks check-utilization check-scan $(FUNCTION_CHECKS)
 project-checks: checks
 checks:
@@ -56,7 +55,7 @@ check-power:
 	python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --spef $(CHECK_SPEF) \
 	  --models $(CHECKS_DIR)/cells.v $(MACRO_MODELS) --bench $(BENCH_FILES) \
 	  --harness scripts/power_trace.vlt scripts/power_window.sv --power-script scripts/window_power.tcl \
-	  --work $(CHECKS_DIR)/power --limit-pct $(IDLE_POWER_LIMIT_PCT) --period-ns 0.943 \
+	  --work $(CHECKS_DIR)/power --limit-pct $(IDLE_POWER_LIMIT_PCT) --period-ns 0.8 \
 	  --seed $(CHECK_SEED) --threads $(THREADS) --verilator $(VERILATOR_EXE) --openroad $(OPENROAD_EXE) \
 	  | tee $(CHECKS_DIR)/power.log
 

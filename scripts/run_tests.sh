@@ -31,19 +31,17 @@ step model python3 -m unittest discover -s model
 step cases python3 model/gen_cases.py --check
 step case_results python3 model/rce_model.py tests/cases/*/
 
-# release 1.4: the patches apply to a copy, which both lanes below read
-eco_config=signoff/rce-eco.toml
+config=signoff/rce-fast.toml
 if [ "$BUILD" != build ]; then
-  eco_config=$BUILD/rce-eco.toml
-  make BUILD="$BUILD" "$eco_config" > /dev/null
+  config=$BUILD/rce-fast.toml
+  make BUILD="$BUILD" "$config" > /dev/null
 fi
-step eco_patch make BUILD="$BUILD" THREADS="$THREADS" eco-src
 
 # two lanes side by side, since the function checks and the layout touch different files; each
 # prints its lines when both are done, and the counts add up
 function_lane() {
   # testbench, coverage and mutants on the RTL
-  step function signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$BUILD/signoff/function"
+  step function signoff run "$config" --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$BUILD/signoff/function"
   step bench make BUILD="$BUILD" THREADS="$THREADS" bench
   step freeze make BUILD="$BUILD" THREADS="$THREADS" freeze-check
   step reset_x make BUILD="$BUILD" reset-xcheck
@@ -54,11 +52,9 @@ function_lane() {
   step powerup make BUILD="$BUILD" THREADS="$THREADS" powerup
   step powerup_fault make BUILD="$BUILD" THREADS="$THREADS" powerup-fault
 
-  # the patched model, proofs and bench
-  step eco_model make BUILD="$BUILD" THREADS="$THREADS" eco-model
-  step eco_formal make BUILD="$BUILD" THREADS="$THREADS" eco-formal
-  step eco_formal_faults make BUILD="$BUILD" THREADS="$THREADS" eco-formal-faults
-  step eco_bench signoff run "$eco_config" --only design,bench -j "$THREADS" --out "$BUILD/signoff/eco-function"
+  # the flag proof, with the fault copies on which it must fail
+  step flags_proof make BUILD="$BUILD" flags-proof
+  step flags_faults make BUILD="$BUILD" flags-proof-faults
 }
 
 layout_lane() {
@@ -70,16 +66,7 @@ layout_lane() {
   step spare_faults make BUILD="$BUILD" check-spares-fault
   step floorplan make BUILD="$BUILD" check-floorplan
   step equivalence make BUILD="$BUILD" THREADS="$THREADS" equiv-place
-  step early signoff run signoff/rce.toml --early "$BUILD/place.def" -j "$THREADS" --out "$BUILD/signoff/early"
-
-  # the ECO on the routed base: no change on the held layers, the router's check with its fault,
-  # the spare check with the ECO's list and its faults, and the proof against the patched RTL
-  step eco_layout make BUILD="$BUILD" THREADS="$THREADS" eco
-  step eco_frozen signoff run "$eco_config" --only frozen -j "$THREADS" --out "$BUILD/signoff/eco-frozen"
-  step eco_drc make BUILD="$BUILD" THREADS="$THREADS" eco-drc eco-drc-fault
-  step eco_spares make BUILD="$BUILD" THREADS="$THREADS" SPARE_USED=eco/spares.txt \
-    CHECK_DEF="$BUILD/eco/final/rce.def" CHECKS_DIR="$BUILD/eco/checks" check-spares check-spares-fault
-  step eco_equivalence make BUILD="$BUILD" THREADS="$THREADS" equiv-eco
+  step early signoff run "$config" --early "$BUILD/place.def" -j "$THREADS" --out "$BUILD/signoff/early"
 }
 
 for lane in function layout; do

@@ -64,3 +64,16 @@ check-place: place
 .PHONY: bench
 bench:
 	SIM_CMD='$(SIM_CMD)' BENCH_BUILD=$(BUILD)/tb/bench THREADS=$(THREADS) scripts/run_bench.sh
+
+# the proof of CORE[3:2] against ERRORS; each fault copy (flags set from the loader's pulse, the
+# two stream terms swapped) must fail it as tests/formal/flags.sh lists for that fault
+.PHONY: flags-proof flags-proof-faults
+
+flags-proof:
+	FORMAL_BUILD=$(BUILD)/formal/flags tests/formal/flags.sh rtl
+
+flags-proof-faults:
+	$(call fault_copy,flags_from_pulse)
+	FORMAL_BUILD=$(BUILD)/formal/flags_from_pulse tests/formal/flags.sh $(FAULTS_DIR)/flags_from_pulse/rtl flags_from_pulse
+	$(call fault_copy,flags_swapped)
+	FORMAL_BUILD=$(BUILD)/formal/flags_swapped tests/formal/flags.sh $(FAULTS_DIR)/flags_swapped/rtl flags_swapped

@@ -1,4 +1,4 @@
-include = "signoff/rce.limits.toml"
+include = "signoff/rce-fast.limits.toml"
 design = "design.json"
 patience = 3
 
@@ -46,8 +46,8 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.471]
-output_ns = [0.0, 0.471]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

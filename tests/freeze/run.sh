@@ -76,7 +76,7 @@ status=0
 for run in "${runs[@]}"; do
   name=$(echo "${run#+test=}" | tr ' =+' '___')
   rc=0
-  "$build/obj/rce_freeze_tb" $run +vcd="$build/$name.vcd" +period_ns=0.943 > "$build/$name.log" 2>&1 || rc=$?
+  "$build/obj/rce_freeze_tb" $run +vcd="$build/$name.vcd" +period_ns=0.8 > "$build/$name.log" 2>&1 || rc=$?
   if ! grep -q "^BENCH \(PASS\|FAIL\)" "$build/$name.log"; then
     tail -n 10 "$build/$name.log"
     echo "FREEZE FAIL: bench run $run ended without a verdict (exit code $rc)"

@@ -62,7 +62,7 @@ fi
 # each start draws every register and latch of the design, the clock gates' included, at random
 run_start() {
   # shellcheck disable=SC2086
-  $SIM_CMD -f "$build/files.f" ${SIM_RANDOM_START//SEED/$1} +test=idle +period_ns=0.943 \
+  $SIM_CMD -f "$build/files.f" ${SIM_RANDOM_START//SEED/$1} +test=idle +period_ns=0.8 \
     > "$build/start$1.log" 2>&1 || true
 }
 

@@ -68,9 +68,9 @@ module rce_xcheck_tb;
 
   initial begin
     forever begin
-      #0.472;
+      #0.4;
       clk = 1;
-      #0.471;
+      #0.4;
       clk = 0;
     end
   end

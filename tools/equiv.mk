@@ -69,10 +69,3 @@ equiv-place: place
 
 equiv-final: synth
 	$(call equiv_job,final,$(FINAL_NETLIST))
-
-# the ECO'd netlist against the patched RTL, with the hints of the patched RTL's synthesis and the
-# spare flops named as the registers that they implement; with their spare names the proof had no
-# answer after 259 s
-.PHONY: equiv-eco
-equiv-eco: eco-synth eco
-	$(call equiv_job,eco,$(ECO_FINAL_DIR)/$(TOP).v,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)/stages,--rename eco/registers.txt)

@@ -456,3 +456,137 @@ in the plan or in the checks.
      - ``make eco-drc-fault`` plants a short in a copy of the ECO'd DEF.
      - ``make eco-drc-fault``
      - the check fails on it (3 violations)
+
+Release 1.5 fast grade
+======================
+
+The plan of the fast grade (specification, section Fast grade) was read against the
+requirements and the released design, with its specification, run records, RTL,
+constraints and flow, before the RTL was changed. G1 to G4 are the serious findings of that
+reading and G5 and G6 the minor ones, each answered in the plan. The reading found the
+latency margin of 69 cycles, the freeze rule for new registers behind leaf gates, the idle
+power ratio with SLVT at its 25% limit, the region gate enables and the SRAM reads sound at
+800 ps. The status column gives what the runs on the RTL freeze, its timing after the
+clock tree (``make timing-cts``) and the trial layout of the flow showed. A check that
+runs on the fast grade's final layout is marked "first full pass", and its figure stands
+in the run record of that pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 22 22 16
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - G1
+     - A register between the squares and the sum holds about 43 flops per lane, about
+       1,380 for the 32 lanes and about 500 um², 2.4 points of the 21,266 um² core of
+       release 1.4. The floorplan would start near 57.1%, and the floorplan check, which
+       allows one point around 54%, fails.
+     - serious
+     - The fast grade takes its own outline at 1.6:1 and 54% from its RTL freeze, with the
+       pins on the same edges and in the same order as in release 1.4, scaled along their
+       edges. The die-area goal joins the fast grade's sign-off configuration at that
+       freeze.
+     - ``make outline`` on the synthesized netlist of the RTL freeze; the floorplan check
+       (outline, frozen core, utilization, pin file) on the frozen outline
+     - derived outline: core 192.672 × 118.800 um, die 196.992 × 123.120 um, 54.21%; the
+       same netlist in the outline of release 1.4 would start at 58.35%. Floorplan check
+       on the frozen outline: first full pass
+   * - G2
+     - ``match_select`` to ``retire_data`` runs through ``slot_next``, the 21-bit add and
+       the 20-way OR (+31.7 ps at 943 ps, about -111 ps at 800 ps), so a registered select
+       alone leaves the adder on the path. Read one cycle later from ``slot_next``, the
+       slot has been wiped, and a point with matches retires with N = 0.
+     - serious
+     - The retire reads the slot registers through a one-hot select registered with the
+       wipe select, one cycle after the retire. The wipe acts at the end of that cycle, so
+       the read holds the last match and r stays 1, within 1 <= r <= S - W + 1 = 5. The
+       sequencer's read stage and the drain take one more cycle.
+     - the testbench on match-dense chunks (saturated case, edges chunk 2, the workload);
+       the fault copy ``tests/faults/retire_wiped_slot.patch``, on which the testbench
+       must fail, among sign-off's faults; the chunk latency bound derived again
+     - the testbench fails on the fault copy (BENCH FAIL, 0 of 12 items), with wrong beats
+       in every case. The saturated case was generated again so that R[0] of chunks 0
+       and 1 takes the neighbour color, which it did not at W = 16. The sign-off bench
+       passes on the RTL freeze (16 of 16 items), with ``chunk_cycles`` 1,588, the
+       derived sum, 62 cycles under the bound
+   * - G3
+     - The worst func port path at SS had +138.3 ps at 943 ps, about -4.7 ps at 800 ps,
+       and the port skew of 25.8 ps comes off the same budget. Each stall flag copy takes
+       m_color_tready from the east edge and the stream valids from the west, so one input
+       of each crosses the die, where no register may be added.
+     - serious
+     - Port paths are a class of the trial, and the inside budgets are derived with the
+       clock variation and the port skew. Each copy's out_held_q is placed by the m_color
+       pins and its in_gap_q by the stream valid pins, with the OR after them. The latency
+       counter runs from registered chunk flags alone, so no stream port reaches it or
+       its gate. The clk scan ports keep half the period in func mode (400 ps).
+     - the floorplan check's stall_flags item (every flag flop within 10 um of the mean of
+       its pins); the port paths class of the timing after the tree; sign-off's port
+       budgets at 800 ps, and a table of the worst path of each port group in the run
+       record
+     - out_held_q placed 3.0 to 5.3 um from its pin, in_gap_q 34 to 36 um from each valid
+       pin (63 um apart); the flags' D paths +187.2 and +167.3 ps before repair, against
+       +25.3 and +42.2 ps in the trial; port paths 2 failing endpoints before repair
+       (-57.1 ps, m_color_tready into the output skid's head gate) and none after.
+       Sign-off's port budgets at 800 ps: first full pass
+   * - G4
+     - ``rst_edge`` through the clear decode into ERRORS bit 15 had +56.0 ps at 943 ps
+       (about -87 ps at 800 ps), and the release 1.4 flags on the same nets once took
+       40 ps from it. The request payload into ERRORS under the one-period maximum delay
+       had +102.0 ps in both modes (about -41 ps at 800 ps).
+     - serious
+     - Clear and ERRORS is a path class mended in the RTL. The register file takes a
+       request one clk edge before it acts on it, with a registered clear decode that
+       ERRORS and CORE[3:2] take, and ERRORS saturates through a registered all-ones flag
+       set from its next value, so the request payload passes only the decode before a
+       register. Every crossing bound is one clk period, 800 ps, with its reason.
+     - the counter and flag proofs with their fault copies; bench run errors; the timing
+       after the tree; sign-off's constrained and exceptions checks
+     - counter proof passes (8 of 8 covers) and fails on ``errors_wrap``; flag proof
+       passes (9 of 9 and 5 of 5 covers) and fails on ``flags_from_pulse`` and
+       ``flags_swapped``; bench run errors passes, with the meeting sweep at ERRORS 0, 0,
+       0, 1, 2, 2; before repair ``rst_edge`` into ERRORS +381 ps and the request payload
+       into clk +432 ps. Sign-off's constrained and exceptions checks: first full pass
+   * - G5
+     - The handshake proofs assume 10 to 11 clk periods per pclk period, against 12.5 at
+       800 ps. The flag proof and its two fault copies ran only from the release 1.4 ECO
+       flow. The search array's tree depth is LATENCY - 3, so a lane stage added without
+       it retires a slot in the cycle of its last match (r = 0).
+     - minor
+     - The proofs' clock ratio and the minimum reset lengths are derived again for 800 ps,
+       the flag proof and its fault copies join the checks of the RTL, and the tree depth
+       follows from named stage counts whose sum is the search latency.
+     - the handshake proofs at the new ratio; the fault copy
+       ``tests/faults/tree_depth_old.patch`` (the old depth rule with the lane stage),
+       on which the testbench must fail, among sign-off's faults; the reset runs at the
+       minimum length
+     - the handshake proofs at 11 to 13 clk periods per pclk period (8.8 to 10.4 ns) and
+       50 clk edges of reset pass, with every cover reached; the testbench fails on
+       ``tree_depth_old.patch`` (8 of 16 items passed); the reset runs at 40 ns, 50 clk
+       cycles, pass in the sign-off bench, and the four-state reset check passes
+   * - G6
+     - A spare flop behind its island's gate shares no leaf with its chain neighbours. A
+       metal-only fix that stitches it beside a neighbour makes a hop across clock
+       branches, which needed hold repair in 3,823 of 8,756 hops in release 1.0, with one
+       HB1xp67 per island to mend it.
+     - minor
+     - One spare clock gate per island in front of the island's two spare flops, which
+       stand on the scan chains from the start. Its ENA is on ``scan_en`` and its SE tied
+       low, since the timer follows ENA alone and takes the flops behind a gate with ENA
+       tied low for unclocked in both modes. A second hold pass with ``scan_en`` at 1
+       repairs the spare hops. A used spare flop then joins scan with no new hop across
+       clock branches.
+     - hold at FF in shift mode on the spare hops; the spare check with three new faults
+       (``flop_ungated``, ``flop_scan_tied``, ``gate_enable_tied``); sign-off's
+       constrained check; the scan check and shift simulation
+     - on the trial layout, routed: +3.0 ps into a spare flop and +11.8 ps out of one
+       (-19.1 and -12.8 ps before the new hold pass, which placed 9 hold cells after the
+       tree); the spare check fails on each of the three faults; sign-off's early run
+       failed its constrained check on 62 endpoints with ENA tied low and passes with ENA
+       on ``scan_en``. Scan check and shift simulation on the final layout: first full
+       pass

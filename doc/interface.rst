@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 943 ps in func mode, 10 ns in shift mode
+     - core clock, 800 ps in func mode (943 ps in release 1.4), 10 ns in shift mode
    * - rst_n
      - in
      - 1
@@ -295,9 +295,13 @@ the cycle after.
      - then as above
 
 A core access waits for the core's acknowledge through two synchronizers, so it takes
-a few pclk cycles. The next core access does not start its request until the
-acknowledge of the previous one has been seen low, and waits in its access phase
-until then. Reserved bits read as zero and ignore writes.
+a few pclk cycles. The core takes the request at the first clk edge after it sees the
+request through its synchronizer and acknowledges it one clk edge later, which is when
+it acts on it. In release 1.4 it acknowledged at the edge at which it now takes the
+request, so a core access of release 1.5 may complete one pclk cycle later. The next
+core access does not start its request until the acknowledge of the previous one has
+been seen low, and waits in its access phase until then. Reserved bits read as zero and
+ignore writes.
 
 Registers
 ---------
@@ -420,9 +424,9 @@ Registers
      - 
      - S (20), so PARAMS reads 0x00001410
 
-A core register is read at the clk cycle in which the core handles the request. An
-event in that same cycle (a chunk done, an overlength list) is not yet in the value
-read.
+A core register is read at the clk edge at which the core acknowledges the request,
+which is also the edge at which a clear_counters takes effect. An event in the clk cycle
+that ends at that edge (a chunk done, an overlength list) is not yet in the value read.
 
 .. list-table:: ERRORS by release
    :header-rows: 1
@@ -433,13 +437,13 @@ read.
    * - 1.0, 1.1
      - wraps at 65,536, so it reads 0 after exactly 65,536 overlength lists since the
        last clear
-   * - 1.2, 1.3
+   * - 1.2 to 1.5
      - saturates at 65,535 and stays there until a clear or rst_n; 1.2 has it as an
-       ECO on the 1.1 layout, 1.3 in the RTL
+       ECO on the 1.1 layout, 1.3 and later in the RTL
 
 In every release a clear sets ERRORS to 0 before an overlength list of the same clk
-cycle counts, so ERRORS reads 1 after a clear that meets an overlength list, also in
-1.2 and 1.3 when ERRORS stood at 65,535. CHUNKS wraps at 65,536 in every release.
+cycle counts, so ERRORS reads 1 after a clear that meets an overlength list, also from
+1.2 on when ERRORS stood at 65,535. CHUNKS wraps at 65,536 in every release.
 
 ERRORS takes an overlength list, counting it or holding at 65,535, in the second clk
 cycle after the cycle in which the stream's loader drops the list's 513th beat. A
@@ -465,6 +469,8 @@ core reset, CORE[3:2] reads 0 exactly when ERRORS reads 0.
      - reads 0
    * - 1.4
      - the overlength source bits above; 1.4 has them as an ECO on the 1.3 layout
+   * - 1.5
+     - the same bits, in the RTL
 
 Resets
 ======
@@ -496,8 +502,9 @@ Resets
    * - both
      - Both effects. CTRL.enable is 0 afterwards.
 
-Each reset must be held low for at least 40 ns (4 pclk cycles, 42 clk cycles). The
-reasons are given in the Perlis-RCE specification, section Resets.
+Each reset must be held low for at least 40 ns, which is 4 pclk cycles and 50 clk cycles
+at 800 ps (42 at the 943 ps of release 1.4). The reasons are given in the Perlis-RCE
+specification, section Resets.
 
 Modes and scan
 ==============

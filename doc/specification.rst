@@ -13,11 +13,13 @@ one color for each reconstructed point. The colors leave on a 32-bit AXI4-Stream
 reconstructed order. The encoder carries two instances, one per slice stream.
 
 The engine is hardened as one flat block, ``rce``, in ASAP7 with six SRAM macros.
-The core clock ``clk`` runs at 1.06 GHz (943 ps) and the APB clock ``pclk`` at
-100 MHz, asynchronous to it. The ports, registers and transfer rules are specified in
-the interface specification, and the views handed to the encoder's top level are
-described in the Perlis-RCE integration notes. A figure measured on the design names
-the testbench run or the flow run that produced it.
+The core clock ``clk`` runs at 1.25 GHz (800 ps) and the APB clock ``pclk`` at
+100 MHz, asynchronous to it. This is the fast grade of release 1.5, which this
+specification describes. Release 1.4 runs ``clk`` at 1.06 GHz (943 ps), and section
+Fast grade gives what differs between the two. The ports, registers and transfer
+rules are specified in the interface specification, and the views handed to the
+encoder's top level are described in the Perlis-RCE integration notes. A figure
+measured on the design names the testbench run or the flow run that produced it.
 
 Function
 ========
@@ -265,21 +267,22 @@ The latency is the sum of four terms, each counted between two clk edges:
      - N_steps
    * - T_drain
      - The last min(W/2, Nr) retire tokens, one per cycle, the token line of L + 1
-       stages (L = 5, the search latency), the result write, and the turn from flush
-       to blend start.
-     - min(W/2, Nr) + L + 3
+       stages (L = 7, the search latency), the slot read, the result write, and the
+       turn from flush to blend start.
+     - min(W/2, Nr) + L + 4
    * - T_blend
      - One edge to take the start, the Nr - 1 result reads after the first at one
-       per cycle, P_b = 11 unfrozen cycles from the last result read to its beat
-       leaving the blend unit (the issue stage and six more blend stages, then five
+       per cycle, P_b = 15 unfrozen cycles from the last result read to its beat
+       leaving the blend unit (seven blend stages after the issue stage, then eight
        divider stages), the push into the output skid, and the edge that accepts the
        beat.
      - Nr + P_b + 2
 
-For a chunk with Nr of at least W/2 the sum is W + N_steps + Nr + 30. The walk is not
-held after its first step in a chunk without input gaps, because the fill of each
-list advances by at most one element per step while the loader writes one element
-per cycle, and T_fill already covers the margin of two elements.
+For a chunk with Nr of at least W/2 the sum is W + N_steps + Nr + L + P_b + 15, which
+is W + N_steps + Nr + 37. The walk is not held after its first step in a chunk without
+input gaps, because the fill of each list advances by at most one element per step
+while the loader writes one element per cycle, and T_fill already covers the margin of
+two elements.
 
 .. list-table:: Latency of a full chunk at W = 16
    :header-rows: 1
@@ -291,25 +294,25 @@ per cycle, and T_fill already covers the margin of two elements.
      - margin to 1,650
    * - lists interleave
      - 512
-     - 17 + 512 + 16 + 525 = 1,070
-     - 580
+     - 17 + 512 + 19 + 529 = 1,077
+     - 573
    * - lists disjoint
      - 1,023
-     - 17 + 1,023 + 16 + 525 = 1,581
-     - 69
+     - 17 + 1,023 + 19 + 529 = 1,588
+     - 62
 
 The disjoint chunk in either order is the worst case, and the other terms depend
 only on W and the list lengths. At W = 16 the pipeline depths together (the load and
-fill latency in T_fill, L, the token line and P_b) may grow by 69 cycles before a
-disjoint chunk reaches the bound. The bound is recomputed whenever a pipeline depth
-changes.
+fill latency in T_fill, L, the token line, the slot read and P_b) may grow by 62
+cycles before a disjoint chunk reaches the bound. The bound is recomputed whenever a
+pipeline depth changes.
 
 The sustained workload contains full chunks in both disjoint orders, and the
 testbench prints the longest latency of any full chunk as ``FIGURE chunk_cycles N``.
 The table below compares the sum with the testbench's per-chunk latencies in the
-sign-off run of flow run pd-3. Each measured figure equals the sum.
+sign-off run of the fast grade's RTL freeze. Each measured figure equals the sum.
 
-.. list-table:: Measured chunk latency (bench runs workload and errors on the RTL, pd-3)
+.. list-table:: Measured chunk latency (bench runs workload and errors, sign-off run of the RTL freeze)
    :header-rows: 1
    :widths: 34 14 14 19 19
 
@@ -321,26 +324,25 @@ sign-off run of flow run pd-3. Each measured figure equals the sum.
    * - workload 2 and 5 (disjoint, both orders)
      - 512/512
      - 1,023
-     - 1,581
-     - 1,581
+     - 1,588
+     - 1,588
    * - workload 0, 8, 3, 6
      - 512/512
      - 535, 537, 634, 645
-     - 1,093, 1,095, 1,192, 1,203
-     - 1,093, 1,095, 1,192, 1,203
+     - 1,100, 1,102, 1,199, 1,210
+     - 1,100, 1,102, 1,199, 1,210
    * - edges 3
      - 512/512
      - 632
-     - 1,190
-     - 1,190
+     - 1,197
+     - 1,197
    * - saturated 0 and 3
      - 512/1
      - 512
-     - 552
-     - 552
+     - 559
+     - 559
 
-``chunk_cycles`` reads 1,581 in the workload run. At W = 12 the same chunk took
-1,577 cycles.
+``chunk_cycles`` reads 1,588 in the workload run.
 
 Stall and freeze
 ================
@@ -366,6 +368,15 @@ A list of one beat that begins the chunk never counts as loading. Between chunks
 list is loading. The
 output term counts only a beat that is waiting, because a receiver may keep TREADY
 low until it sees TVALID.
+
+Each copy's two flops stand by the pins that they sample. out_held_q is placed at the
+east core edge beside m_color_tready, and in_gap_q at the west edge at the mean of the
+s_orig_tvalid and s_recon_tvalid pins, each with the gates between its pins and its D
+input. The flow moves them there after global placement (``flow/stall_flags.tcl``), and
+the floorplan check on the placed layout holds every flag flop within 10 um of the mean
+of its pins. The OR that forms the stall stays where the placer puts it, so the wire
+across the die lies in the cycle in which the registered stall reaches the leaf gate
+enables, not on a port path.
 
 Freeze rule
 -----------
@@ -469,16 +480,81 @@ in the same cycle, which then belongs to the next occupant. The condition is the
     1 <= r <= S - W + 1
 
 The lower limit makes the retire include the last match. The retire token line has
-L + 1 = 6 stages, so the retire arrives one cycle after the last possible match
-(r = 1), for which S = W would already suffice. S = W + 4 leaves four cycles of slack
-for the retire path. L cancels only if the retire tokens move when the search
-pipelines move. The token line freezes with them and keeps moving during a walk hold.
+L + 1 = 8 stages (L = 7, the search latency), so the retire reaches the ring one cycle
+after the last possible match (r = 1). The smallest ring is S = W + r - 1, so S = W
+would already suffice, and S = W + 4 leaves four cycles of slack for the retire path.
+L cancels only if the retire tokens move when the search pipelines move. The token line
+freezes with them and keeps moving during a walk hold.
+
+The ring registers a one-hot read select, together with the wipe select, at the edge
+that ends the retire's cycle, and reads the slot registers through it in the next
+cycle. By then they hold every match presented before the retire's cycle and none of
+the next occupant's. The wipe acts at the end of the read cycle, at the edge that also
+captures the retire word, so the read returns what the ring's next-value logic showed
+in the retire's cycle and r is as above. A read of the next-value logic in the read
+cycle would find the slot already wiped, and a point with matches would retire with
+N = 0. In the following cycle the sequencer's write stage writes the retire word to
+the result SRAM, which captures it at the end of that cycle.
 
 The retire token of slot j is issued with the step that consumes R[j + W/2], the
 last step whose backward window can still contain j. The forward result of point j
 arrives L cycles after the step that consumes R[j], at least W/2 steps earlier, so it
 is in the slot before the retire. After the last walk step the drain issues the
 tokens of the last min(W/2, Nr) slots, one per cycle.
+
+Blend unit
+==========
+
+The blend unit starts once the walk has retired its last slot and the last result word
+has been written. It issues one result read per cycle, alternating the banks, and each
+item then passes seven stages after the issue stage and the eight stages of the divider,
+P_b = 15 unfrozen cycles in all (section Chunk schedule). Every stage is a register
+group behind a leaf gate of the blend region, whose enable carries the blend unit's
+stall flag copy. The unit is busy while any stage holds a valid item, and a core reset
+clears every valid bit at its first edge through the gate enables.
+
+The unit computes each channel's dividend 2·num + den, so that the divider's quotient
+floor((2·num + den) / (2·den)) is the rounded result of section Function, Blend. With
+T = 2·S + N for each channel, the dividend is 2·Dsum·Cf + Df·T + Dsum, and
+Df·T + Dsum = 2·Df·S + den. Df and Cf enter as digits of two bits, each of which
+selects 0, 1, 2 or 3 times the other operand, so that every product is a sum of
+shifted rows.
+
+.. list-table:: Stages after the issue stage
+   :header-rows: 1
+   :widths: 16 84
+
+   * - stage
+     - content
+   * - read
+     - the result read in flight
+   * - land
+     - the result word on the SRAM's capture register
+   * - word
+     - the result fields, and T for each channel. The Cf read of O[fidx] is issued
+       from this stage.
+   * - delay
+     - Dsum, or 1 when N = 0, 3·T and 3·N, and the six digits of Df as one-hot selects,
+       all zero when N = 0, so that a point without matches divides (2·Cf + 1) by 2
+   * - partial
+     - the products of T and N with the low and the high six bits of Df. This is the
+       waiting stage of section Memories: the item waits here for Cf, which the next
+       stage takes from the capture register or from the hold register.
+   * - product
+     - the four digits of each channel's Cf as one-hot selects, the addend
+       Df·T + Dsum, den, 3·Dsum and one copy of Dsum for each channel
+   * - ratio
+     - the dividend of each channel and den
+
+The divider computes floor(dividend / (2·den)) for the three channels over their shared
+den, one quotient bit per stage, in eight single-bit non-restoring stages. The channels
+share the denominator, the valid bit, the last flag and one clock gate in each stage.
+The remainder is signed and stays between minus and plus the divisor 2·den. Its sign,
+already in the stage register, chooses between adding and subtracting the divisor, and
+no restore step follows. The quotient bits are those of restoring division. Eight bits
+hold the quotient, because the result is a weighted mean of 8-bit colors: num is at most
+255·den, and the dividend stays below 512·den. The beat leaves the last divider stage
+into the output skid in a cycle without a stall.
 
 Clock gating
 ============
@@ -508,6 +584,10 @@ its test enable on ``scan_en`` and a drive parameter).
        load region clock (the input skids)
      - push or pop of that skid, or rst, and for a capture register the read of the
        edge before
+   * - spare island gate
+     - ICGx1, added by the flow on the ungated clock
+     - ENA on scan_en and SE tied low, so that it passes the clock in shift mode only
+       (see Spare cells)
 
 The region gates see an early clock, because the registers behind them are balanced
 with the rest of the tree. In flow run pd-2 they saw the clock about 210 ps before
@@ -522,11 +602,15 @@ the core's read data). The last two hold data that the other clock can still sam
 after a reset.
 
 A register group with an enable is clocked by a gate rather than held by a data
-multiplexer, so that at least 90% of all flops are behind a gate. The gated-flop
-check on the routed netlist of pd-3 counted 8,717 of 8,765 flops behind a gate
-(99.45%). The 48 ungated flops are the synchronizers, the stall flag copies, the
-sequencer's wake and chunk flops, the six reset copies, one read flag in each SRAM
-wrapper, and the APB side's state flops (38 on clk and 10 on pclk).
+multiplexer, so that at least 90% of all flops are behind a gate. The spare flops
+count as gated, since each island's two flops stand behind the island's own gate. The
+ungated flops are the synchronizers, the stall flag copies, the sequencer's wake and
+chunk flops, the six reset copies, one read flag in each SRAM wrapper, the core
+register file's request registers (``taken``, ``clear_command``) and the registers of
+CORE[3:2] with ``orig_taken``, and the APB side's state flops. The gated-flop check
+counted 8,717 of 8,765 flops behind a gate (99.45%) on the routed netlist of pd-3, in
+release 1.3, and 99.42% on the trial layout of the fast grade's flow, which carried the
+RTL of release 1.4 and the spare flops behind their island gates.
 
 Between chunks the walk and blend region gates are closed and no macro is clocked.
 The leaf gates behind them see no enable, apart from the sequencer's control gate,
@@ -537,8 +621,8 @@ so that the loaders can take the next chunk's first beat. Idle power is then lea
 the clock root, the load region's clock up to its closed leaf gates, and the ungated
 flops. The ratio of idle to full-load standard-cell power at TT must be at most 15%.
 It is measured on the routed netlist with activity from the idle run and from the
-busy window of the workload run (first input beat to last output beat). On pd-3 the
-power ratio check read 0.717 mW idle against 11.02 mW busy, 6.51%.
+busy window of the workload run (first input beat to last output beat). On pd-3, at
+943 ps, the power ratio check read 0.717 mW idle against 11.02 mW busy, 6.51%.
 
 The freeze check holds this at the RTL. Once the ports have been quiet for 32 clk
 and 4 pclk edges with no chunk in progress, and throughout the idle run's idle window,
@@ -558,7 +642,7 @@ Clocks and crossings
      - shift mode
      - domain
    * - clk
-     - 943 ps
+     - 800 ps
      - 10 ns
      - everything but the APB side
    * - pclk
@@ -592,16 +676,82 @@ flops.
      - into pclk and clk
      - two flops in each, the clk copy clears the core half of the handshake
 
-Every crossing and both reset ports are timed with a maximum delay of 943 ps (one clk
-period) to the synchronizer's first stage or the payload's sampling register,
-ignoring clock latency, and with the hold check removed. This is one period of the
-receiving clock into clk and a tenth of one into pclk. The payload is stable two
-receiving edges before it is sampled, and 943 ps bounds the skew between payload
-bits with margin. There is no multicycle or false path inside one clock.
+Every crossing and both reset ports are timed with a maximum delay of 800 ps, one clk
+period of func mode, to the synchronizer's first stage or the payload's sampling
+register, ignoring clock latency and with the hold check removed. The constraints of
+both modes carry the same bounds, so in shift mode they hold the netlist to the func
+bound. No bound is longer than one clk period, and there is no multicycle or false path
+inside one clock.
+
+.. list-table:: Maximum delays
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - from
+     - to
+     - reason for 800 ps
+   * - rst_n, presetn
+     - the first stage of each of their synchronizers
+     - Asynchronous inputs, which enter only through an ``rce_sync`` first stage. A fall
+       of rst_n must be captured by the second clk edge after it, so that the stream
+       handshakes are low from the third clk edge of the reset, or the fourth when the
+       first edge comes too close to the fall.
+   * - registers on pclk (CTRL.enable, req) and on clk (ack)
+     - the first stages of their synchronizers on the other clock
+     - Levels that cross into two-flop synchronizers. The handshake proofs model a late
+       first stage for an input that moved within one clk period before the edge, which
+       this bound covers. Into pclk it is 0.08 of a period.
+   * - request payload (write flag, address and data)
+     - registers on clk
+     - Loaded at a pclk edge, with req rising at a later pclk edge, at least Tp after it.
+       The core takes the request more than Tp + 2 Tc (11.6 ns) after the payload was
+       loaded, and one clk period bounds the path and the skew between payload bits. The
+       payload passes only the clear decode, the read select and the read data gate's
+       enable before a register.
+   * - read payload (``u_core_regs.ack_rdata``)
+     - registers on pclk
+     - Held while ack is high and sampled two pclk edges after ack is captured, more
+       than 20 ns after it was loaded.
 
 The core acts on a request only after it has seen req low since its reset ended.
 This keeps a request that was already failed with ``apb_pslverr`` during a core reset
 from being executed afterwards, whatever the reset's length (see Resets).
+
+The bounded proofs of the core handshake (``make formal``) see only the order of the
+clock edges, so a pclk period of r clk periods shows as periods of floor(r) and
+ceil(r) clk periods. The proofs take one step as half a clk period (0.4 ns) and let each
+pclk period last 11, 12 or 13 clk periods, chosen freely period by period and with any
+phase to clk. This covers pclk from 8.8 to 10.4 ns. The specified 10 ns is 12.5 clk
+periods, and the range of 9.43 to 10.37 ns that the proofs covered at 943 ps, with 10 or
+11 clk periods, is 11.79 to 12.96 clk periods at 800 ps. A late first stage is modelled
+for an input that moved within one clk period before the edge, and each reset stays low
+until 50 clk edges and 4 pclk edges have sampled it (see Resets).
+
+Core register file
+==================
+
+The core register file takes a core request in the first clk cycle in which it sees
+req high through both synchronizer stages, while armed and out of reset. At the edge
+that ends that cycle it registers the request as taken, together with the clear decode
+of the payload (``clear_command``). At the next clk edge it raises ack, a
+clear_counters takes effect, and a read samples its register into ``ack_rdata``, all
+three from the taken request while req is still seen high and no reset is seen. A core
+or APB reset, or a req seen low, between the two edges cancels both the ack and the
+clear. The request payload therefore reaches only registers, and the counters and
+CORE[3:2] are cleared from registers.
+
+In the cycle of a clear each counter takes 0, or 1 for an event of that cycle, through
+a select after its incrementer, so the event counts after the clear. ERRORS saturates at
+65,535 through ``errors_full``, a register set at the edge at which the count reaches
+65,535 and cleared by a core reset or a clear. It is loaded from the next value of
+ERRORS, so it is 1 in every cycle in which ERRORS holds 65,535, and ERRORS increments on
+the overlength pulse only while it is 0. A register loaded from the present value would
+lag by one cycle and let ERRORS wrap when it takes two lists in consecutive cycles, as
+it does for two lists whose 513th beats meet.
+
+The request registers run on the ungated clock without a reset of their own, since the
+reset is in their input, and ``errors_full`` is behind the counters' gate. Like the
+counters, they are named exceptions to the freeze (section Freeze rule).
 
 Resets
 ======
@@ -638,8 +788,9 @@ are wiped by the ring's clear during reset.
 Minimum length
 --------------
 
-Each reset must be low for at least 40 ns, which is 4 pclk cycles and 42 clk cycles.
-With Tp = 10 ns and Tc = 0.943 ns the needs are as follows.
+Each reset must be low for at least 40 ns, which is 4 pclk cycles and 50 clk cycles
+(42 at the 943 ps of release 1.4). With Tp = 10 ns and Tc = 0.8 ns the needs are as
+follows.
 
 .. list-table:: Minimum reset length
    :header-rows: 1
@@ -650,7 +801,7 @@ With Tp = 10 ns and Tc = 0.943 ns the needs are as follows.
      - needs
    * - rst_n
      - capture by the clk synchronizer and one edge of reset with all gates open
-     - more than 2 Tc (1.9 ns)
+     - more than 2 Tc (1.6 ns)
    * - rst_n
      - capture by the pclk synchronizer, so that STATUS.core_in_reset is set for at
        least one pclk cycle and a waiting core access is failed
@@ -658,60 +809,64 @@ With Tp = 10 ns and Tc = 0.943 ns the needs are as follows.
    * - presetn
      - capture in pclk, then req cleared at the latest 3 Tp after presetn falls and
        seen low in clk before the core half leaves reset
-     - more than 3 Tp + 2 Tc (31.9 ns)
+     - more than 3 Tp + 2 Tc (31.6 ns)
    * - presetn
      - ack cleared in clk and seen low in pclk before the APB side leaves reset
-     - more than 2 Tp + 3 Tc (22.8 ns)
+     - more than 2 Tp + 3 Tc (22.4 ns)
 
 The core acts only on a request that it has seen low since its reset ended. Without
 this rule, a core access failed during a core reset could still be pending at the core
 when it leaves reset, and be carried out after software was told that it failed. With
 synchronizers that capture on the first edge after a change, req is low in clk about
-3 Tp + 3 Tc after rst_n falls, so a reset of 40 ns never reaches that case. A first
-stage that resolves late adds one period of its clock at each crossing, and the bound
-approaches 4 Tp + 2 Tc (41.9 ns). The bounded proofs of the core handshake model such
-late captures, every phase between the clocks and each reset at 40 ns, and find the
-core never holding a request that it is not armed for (``make formal``). The rule
-therefore keeps a margin at the minimum reset length and keeps a shorter reset safe.
+3 Tp + 3 Tc (32.4 ns) after rst_n falls, so a reset of 40 ns never reaches that case. A
+first stage that resolves late adds one period of its clock at each crossing, and the
+bound approaches 4 Tp + 2 Tc (41.6 ns). The bounded proofs of the core handshake model
+such late captures, every phase between the clocks and each reset at 40 ns (50 clk and
+4 pclk edges), and find the core never holding a request that it is not armed for
+(``make formal``). The rule therefore keeps a margin at the minimum reset length and
+keeps a shorter reset safe.
 
-The testbench applies each reset at 40 ns, alone and together, in mid-traffic, and in
-run reset_sweep at every clk offset across a core read and a clear, from the APB setup
-cycle to past the return of the handshake to idle, with a core access issued in the
-first pclk cycle after the reset ends.
+The testbench applies each reset at 40 ns (50 clk and 4 pclk cycles), alone and
+together, in mid-traffic, and in run reset_sweep at every clk offset across a core read
+and a clear, from the APB setup cycle to past the return of the handshake to idle, with
+a core access issued in the first pclk cycle after the reset ends. Its power-up reset is
+60 ns (75 clk cycles). The four-state reset check (``make reset-xcheck``) runs the RTL
+with 40 ns resets at 800 ps.
 
 The rule relies on the core leaving reset (about 3 Tc after rst_n rises) before the APB
 side sees the reset end (at least Tp after it), so that no new request can be raised
 while the core still holds reset and then be taken for a stale one. With the
-specification's clocks the margin is about 7 ns. A core clock slower than about a third
+specification's clocks the margin is about 7.6 ns. A core clock slower than about a third
 of pclk would break it: a new request would then never be seen low by the core, and
 the access would wait for ever. A unit run with a 30 ns core clock showed exactly that.
 
 Modes and scan
 ==============
 
-In func mode ``clk`` runs at 943 ps, ``pclk`` at 10 ns and ``scan_en`` is held low.
+In func mode ``clk`` runs at 800 ps, ``pclk`` at 10 ns and ``scan_en`` is held low.
 In shift mode both clocks run at 10 ns with ``scan_en`` high. All clock gates pass
 the clock while ``scan_en`` is high.
 
 The design has full scan with nine chains. Every flop is swapped for its scan twin
 after the floorplan, and the chains are stitched by placement location after global
 placement, so that the placer sees them: chains 0 to 7 hold the flops on clk in eight
-column groups from west to east. Once the clock tree stands, the chains are stitched
+column groups from west to east. The spare flops (section Spare cells) are chain
+members like any other flop. Once the clock tree stands, the chains are stitched
 again in the tree's own order: every scan flop is visited depth first from the clock
 port, the flops on one leaf net nearest first and the branches of one driver nearest
 first, and the flops on clk are cut into eight chains of equal length in that order.
 Consecutive flops then share a leaf net or the nearest branch, so a hop from one QN to
 the next SI sees almost no clock path that the two flops do not share, and the 5%
 derate on such a path no longer costs the hop its hold slack (in release 1.0, stitched
-by location only, 3,823 of 8,756 hops needed hold repair). The chains are balanced to
-within one flop as built; the release 1.4 ECO adds three flops to chain 6 (see Release 1.4
-ECO). Chain 8 holds the flops on pclk. Because each chain is on one clock,
-no lockup latch is needed. No chain ends on the first
-stage of a synchronizer. Each scan port has a buffer of its own at the core edge
-next to its pin. The ASAP7 scan flop has an inverting output, so a chain inverts
-when the inversions along it are odd in number, and the scan shift simulation
-accounts for it. ``scan_out`` is tied low in the RTL and connected by the scan
-stitching.
+by location only, 3,823 of 8,756 hops needed hold repair). Chains 0 to 7 are balanced
+to within one flop as built, and the scan check fails when they are not. Their lengths
+as measured on the layout stand in the release's run record. In release 1.4 the ECO
+added three flops to chain 6 (see Release 1.4 ECO). Chain 8 holds the flops on pclk.
+Because each chain is on one clock, no lockup latch is needed. No chain ends on the
+first stage of a synchronizer. Each scan port has a buffer of its own at the core edge
+next to its pin. The ASAP7 scan flop has an inverting output, so a chain inverts when
+the inversions along it are odd in number, and the scan shift simulation accounts for
+it. ``scan_out`` is tied low in the RTL and connected by the scan stitching.
 
 The last flop of a chain in tree order can stand anywhere in the core, and its QN also
 feeds logic. Connected straight to its port buffer at the south edge, that flop drove over
@@ -720,7 +875,7 @@ feeds logic. Connected straight to its port buffer at the south edge, that flop 
 that failed setup before the repair after the tree were reached from it. Each chain's
 tail therefore drives its port buffer through a buffer of its own placed beside it.
 
-.. list-table:: Scan chains on the routed netlist (scan check, releases 1.1 to 1.3, and 1.4)
+.. list-table:: Scan chains of releases 1.1 to 1.4 on the routed netlist (scan check)
    :header-rows: 1
    :widths: 20 12 28 40
 
@@ -753,36 +908,44 @@ Outline
 
 The floorplan script sizes the outline from the synthesized netlist. It sums the
 standard cells, the area that the scan swap adds to every flop, an estimate of the
-tap cells and the macros, and divides by the starting utilization of 54%. The die,
-not the core, takes the 1.6:1 aspect ratio, with a core margin of 2.16 um (eight rows)
-on every side. The core height is then snapped to a multiple of 2.16 um, the common
-step of a row pair and the M4 track pitch, so that both core edges carry the same
-rail and the macros flush with the north edge stay inside the core. The width follows
-from the aspect ratio.
+tap cells, the spare islands and the macros, and divides by the starting utilization
+of 54%. The die, not the core, takes the 1.6:1 aspect ratio, with a core margin of
+2.16 um (eight rows) on every side. The core height is then snapped to a multiple of
+2.16 um, the common step of a row pair and the M4 track pitch, so that both core edges
+carry the same rail and the macros flush with the north edge stay inside the core. The
+width follows from the aspect ratio and is snapped to the site grid.
 
-.. list-table:: Outline from the synthesized netlist (floorplan log, pd-3 and pd-4)
+The outline is derived once, from the synthesized netlist of the RTL freeze
+(``make outline`` prints it), and then frozen in the flow's configuration
+(``FROZEN_CORE``). Later netlists change only the utilization. With ``FROZEN_CORE``
+empty, the floorplan takes the outline that it derives. The floorplan check holds the
+core to the frozen outline and the utilization on the floorplan within one point of
+54%.
+
+.. list-table:: Outline from the synthesized netlist of the RTL freeze (make outline)
    :header-rows: 1
    :widths: 60 40
 
    * - item
      - area
    * - standard cells of the synthesized netlist
-     - 5,823.0 um²
-   * - scan swap on 8,765 flops
-     - 639.0 um²
-   * - tap cells (3,825 estimated)
-     - 111.5 um²
+     - 6,440.0 um²
+   * - scan swap on 10,894 flops
+     - 794.2 um²
+   * - tap cells (3,969 estimated)
+     - 115.7 um²
+   * - spare islands (40, see Spare cells)
+     - 95.1 um²
    * - macros (2 × 16.72 × 42 + 2 × 8.93 × 42 + 2 × 16.72 × 84)
      - 4,963.6 um²
    * - total
-     - 11,537.1 um²
+     - 12,408.6 um²
    * - core area at 54% utilization
-     - 21,365 um²
+     - 22,979 um²
 
-On the row and site grid this gives a core of 185.76 × 114.48 um (3,440 sites by 424
-rows) and a die of 190.08 × 118.80 um, at 54.25% utilization. The utilization check
-reads 54.24% on the floorplan and 58.24% on the routed design of pd-3 (58.0% on
-pd-4, 55.9% on release 1.1, with 1,138 hold cells in place of 6,396). The hold buffers on the SRAM inputs are not in the outline's sum. They are
+On the row and site grid this gives a core of 192.672 × 118.800 um (3,568 sites by 440
+rows) and a die of 196.992 × 123.120 um (1.6:1, 24,253.7 um²), at 54.21% utilization.
+The hold buffers on the SRAM inputs are not in the outline's sum. They are
 placed in the strips and channels reserved for them below, and with the clock tree and
 the other repair buffers they raise the utilization after placement. Data flows from
 west to east.
@@ -810,7 +973,7 @@ two halos and the inner macro's hold strip.
    * - originals, fakeram_256x64
      - north-west, flush with the north edge
      - MY
-     - (30.00, 72.48), (63.72, 72.48)
+     - (30.00, 76.80), (63.72, 76.80)
      - 17.0
    * - reconstructed, fakeram7_256x34
      - south-west, flush with the south edge
@@ -820,16 +983,17 @@ two halos and the inner macro's hold strip.
    * - results, fakeram_256x128
      - north-east, bank 1 flush with the north and east edges
      - R0
-     - (135.32, 30.48), (169.04, 30.48)
+     - (142.23, 34.80), (175.95, 34.80)
      - 17.0
 
 The die coordinates are 2.16 um larger in x and y. The originals and reconstructed
 pairs face east towards the search arrays, and the results pair faces west towards
 the slot ring, with the blend unit below it. The west column of macros is set back
 from the west edge by a 30 um loader channel, which holds the input buffers, the
-loader skids and tapped rows. Between the two west pairs, 30.48 um of rows remain for
-the loader and the paths to the centre, and 30.48 um of rows lie below the result
-pair.
+loader skids and tapped rows. Between the two west pairs, 34.80 um of rows remain for
+the loader and the paths to the centre, and 34.80 um of rows lie below the result
+pair. The corners follow from the core edges, the macro sizes and the channels, and are
+given here for the core of the fast grade.
 
 Each macro keeps a 1 um halo, in which rows are cut and taps end. Along each pin edge
 a soft placement blockage reserves a hold strip for one HB1xp67 delay cell per macro
@@ -844,7 +1008,7 @@ placer keeps its logic out of the strip and hold repair may still use it. Routin
 Pins
 ----
 
-.. list-table:: Pin sides (pin file, releases 1.1 to 1.3)
+.. list-table:: Pin sides (pin file, on the die of releases 1.1 to 1.4)
    :header-rows: 1
    :widths: 30 12 10 48
 
@@ -881,7 +1045,8 @@ Pins
      - M5
      - east of the centre (x 101.1 to 102.8 um)
 
-Positions are in die coordinates, pin centres. The pins were placed by region: each group
+Positions are in die coordinates of the pin file's die (190.080 × 118.800 um), pin
+centres. The pins were placed by region: each group
 is kept together and in order, at least 0.5 um apart and 2 um from the corners, where the
 pin placer finds the shortest wires to the placed logic. Within its region a group then
 moved from build to build, by up to 17 um between releases 1.0, 1.1 and a first layout of
@@ -890,6 +1055,13 @@ the flow places every signal pin from a pin file, ``flow/pin_positions.txt``, wr
 ``scripts/pin_positions.py`` from the final DEF of release 1.2, whose pins are those of 1.1.
 The regions remain the rule for a new port list, with PIN_POSITIONS set empty. Each
 placement, pin and grid step finds its objects by query.
+
+On another die each pin keeps its edge, its layer and its order along the edge, and its
+centre is scaled along the edge by the ratio of the die's side to the pin file's and
+moved to the nearest free track of its layer. The fast grade's die is 1.0364 times the
+pin file's in both directions, so a pin at y 109.7 um on the west edge stands near
+y 113.7 um. The floorplan check holds every pin to its edge, layer and order, and to
+within 0.5 um of its scaled place.
 
 Spare cells
 ===========
@@ -929,7 +1101,8 @@ the base flavour, and the flop is the block's own scan flop.
    * - select between two values
      - AO22x1, with one INVx2 for the complement of the select
    * - add a register
-     - SDFHx1 (see Spare flops below); an INVx2 gives Q from QN
+     - SDFHx1 behind the island's ICGx1 (see Spare flops below); an INVx2 gives Q
+       from QN
    * - mend hold on a new short path
      - HB1xp67, the delay cell that hold repair uses; BUFx4f as a second stage
    * - drive a longer rewired net
@@ -999,27 +1172,29 @@ spare logic ahead of it, or takes the BUFx4f.
      - 2
      - 1.350 each
      - add a register
+   * - ICGx1
+     - 1
+     - 0.972
+     - clock gate of the island's two flops
    * - island
-     - 18
-     - 7.830
-     - 2.11 um² in two rows of 0.27 um
+     - 19
+     - 8.802
+     - 2.38 um² in two rows of 0.27 um
 
 Count and area
 --------------
 
-An island on each cell of an 8 by 5 grid gives 40 islands, 720 cells and 80 flops,
-about 1.6% of the placed cells (release 1.1 placed 43,204), within the 1 to 2% that
-blocks of this kind carry. The islands take 84.6 um², 1.2% of the release 1.1
-standard-cell area of 6,825 um², and 0.4% of the core. The outline, the 54% starting
-utilization and the die area goal stay as they are: the outline is frozen, the floorplan
-script sizes it from the synthesized netlist alone, and the spares raise the routed
-utilization by about 0.4 points.
+An island on each cell of an 8 by 5 grid gives 40 islands, 760 cells and 80 flops,
+about 1.8% of the 42,045 cells of the synthesized netlist, within the 1 to 2% that
+blocks of this kind carry. The islands take 95.1 um², 1.5% of the netlist's
+standard-cell area of 6,440.0 um², and 0.4% of the core. The floorplan counts them in
+the outline's sum (section Floorplan, Outline).
 
 Places
 ------
 
 The islands stand on a regular grid over the core, derived from the floorplan. The
-core of 185.76 × 114.48 um is cut into 8 columns and 5 rows of 23.22 × 22.90 um, close
+core of 192.672 × 118.800 um is cut into 8 columns and 5 rows of 24.08 × 23.76 um, close
 to square, and one island stands in each cell, at the legal position nearest the
 cell's centre. A position is legal when both rows of the island lie on whole sites of
 one row segment each, clear of tap cells, of every macro and its 1 um halo, of every
@@ -1037,10 +1212,10 @@ results; that is more than the channel's logic needs, and is left so to keep the
 regular. Every register and every clock gate, and so every gate enable, must have an
 island within 30 um, measured from the register's or gate's centre to the island's
 centre along x and y (Manhattan). A rewired net of 30 um adds about 5 fF and a few ps,
-little against a 943 ps cycle. The loader channel, the slot ring, the blend unit and
+little against an 800 ps cycle. The loader channel, the slot ring, the blend unit and
 the core register file at the south edge, where the 1.2 ECO placed its cells, lie
-within that distance. The figures measured on the release layout are in the run record
-of release 1.3.
+within that distance. The figures measured on the release layout are in the release's
+run record.
 
 Netlist
 -------
@@ -1048,51 +1223,62 @@ Netlist
 The spares are created after the tap cells and before the power grid, with the
 floorplan's other fixed cells, so that placement, the tree and repair all see them as
 they are. Each spare is named ``spare_<column>_<row>_<n>_<cell>`` and its tie nets
-``spare_<column>_<row>_tie_lo0``, ``_tie_lo1`` and ``_tie_hi``, so that scripts and a
-later frozen-layout comparison find them by the one prefix ``spare_``. Every input is
-tied to the TIELOx1 of its own row of the island, which gives each tie cell at most
-about 16 inputs within 4 um, and every output is left open. A fix frees an input by
-cutting its stub from the tie net and routing it again. The gates and tie cells are
-placed fixed and marked dont_touch, which keeps them out of repair and sizing, and
-filler cells fill around them.
+``spare_<column>_<row>_tie_lo0``, ``_tie_lo1`` and ``_tie_hi`` and the island's clock
+net ``spare_<column>_<row>_clock``, so that scripts and a later frozen-layout comparison
+find them by the one prefix ``spare_``. Every input is tied to the TIELOx1 of its own
+row of the island, which gives each tie cell at most about 16 inputs within 4 um, and
+every output is left open, except for the clock and scan pins of the island's gate and
+flops (see Spare flops). A fix frees an input by cutting its stub from the tie net and
+routing it again. The logic gates and tie cells are placed fixed and marked dont_touch,
+which keeps them out of repair and sizing, and filler cells fill around them.
 
 Spare flops
 -----------
 
-The spare flops are on ``clk`` through the tree: each SDFHx1 has its CLK pin on the
-clock root net before the tree is built, D, SI and SE tied low, and QN open. They are
-placed fixed but not dont_touch, because a dont_touch flop stops the tree builder, and
-the tree builder hangs them on its leaf nets like any register.
+Each island's two SDFHx1 are clocked by the island's ICGx1. The gate's CLK pin is on
+the clock root net of ``clk`` before the tree is built, and the tree builder hangs it on
+a leaf net like any clock gate. Its output drives the CLK pins of the two flops alone.
+The gate's ENA pin is on ``scan_en`` and its SE pin is tied low through the island's
+TIELOx1. The cell opens on either pin, but the timer follows ENA only: with ENA tied
+low it takes the flops for unclocked in both modes, and leaves the scan hops into and
+out of them untimed. In func mode the gate is shut, so the spare flops take no clock
+and are not timed. In shift mode it passes the clock and the flops shift like any other.
+The gate and the flops are placed fixed but not dont_touch, because a dont_touch cell
+stops the tree builder.
 
-A fix that adds a register rewires a spare flop's data pins only and leaves the tree as
-it is. A flop on ``clk`` runs free, so a register that must hold its value with a
-region, or freeze with the stall, takes a hold term: an AO22x1 with the region's enable
-as select and the flop's own value (QN through an INVx2) as the held input. Where that
-is too much logic for the path, or the register should count among the gated flops, the
-fix moves the spare flop's CLK pin onto the nearest leaf net of that region's gate
-instead, which changes one clock wire and no cell, and the clock slew reserve below
-allows for it.
+Each spare flop has D tied low, SE on ``scan_en``, and SI and QN on a scan chain from
+the start. The scan steps stitch the spare flops by location and then in tree order
+like every flop, and the two flops of an island, which share their gate's leaf net,
+follow one another in their chain. The hops into and out of each spare flop are thus
+built, timed in shift mode and repaired for hold with the layout. Since the func
+constraints do not time them, the hold repair after the tree and the one after global
+routing each run a second pass with ``scan_en`` at 1, which times every hop as shift
+mode clocks it. Hold does not depend on the clock period.
 
-The scan steps skip the prefix in their walk and their count: the chains hold the
-8,765 flops of the netlist, balanced as before, and no spare flop is in a chain, since
-a flop whose output is open would break the shift. A fix that puts a spare flop to use
-also stitches it into the chain of its neighbours, which is metal only too: SE to
-``scan_en``, SI from the QN of the flop before it, and its QN to the SI of the flop
-after it, with the shift simulation run again. A spare flop left out of the chains
-leaves its register outside the scan test, and the fix's record says so.
+A fix that puts a spare flop to use rewires its D pin and the enable of the island's
+gate, and nothing else. The enable takes either the island's TIEHIx1, for a register
+that runs on every clk edge, or the enable of the region that the register joins, which
+also freezes it with the stall. In the second case the gate's SE pin moves from the
+TIELOx1 to ``scan_en``, so that the gate still passes the clock in shift mode. SI, SE
+and the hop from QN stay as stitched, so a used spare flop joins scan with no new hop
+across clock branches and the chains stay as built. The two flops of an island share
+the gate's enable. Where the island's other flop already uses the gate with another
+enable, the register takes a hold term instead: an AO22x1 with its enable as select and
+the flop's own value (QN through an INVx2) as the held input.
 
-The clock gating check and the idle power check count the spare flops as ungated flops
-on ``clk``: 80 of them lower the gated share by about 0.9 points, and their clock pins
-and the leaf wires to them add to the power of every window, the idle ones included.
+The spare flops count among the gated flops (section Clock gating), and with their gates
+shut in func mode their clock costs only the gates' own clock pins.
 
 Clock slew reserve near the islands
 -----------------------------------
 
-A spare flop whose CLK pin a fix moves onto a gated leaf net adds its pin (0.46 fF at
-SS) and a wire of up to about 10 um (M2 to M4 have 0.15 to 0.19 fF/um), about 2.5 fF
-in all. Every leaf net of the tree that a clock buffer or an SRAM gate drives, and that
-has a sink within 30 um of an island, must stay within the 60 ps clock slew limit at SS
-with that load added at its slowest sink. The reserve is judged for every such net at
+A fix of the fast grade moves no CLK pin, since each spare flop has its island's gate.
+The reserve of release 1.3, in which a fix could move a spare flop's CLK pin onto a
+gated leaf net, is kept as a margin for a fix that needs a flop on a particular leaf.
+Such a flop adds its pin (0.46 fF at SS) and a wire of up to about 10 um (M2 to M4 have
+0.15 to 0.19 fF/um), about 2.5 fF in all. Every leaf net of the tree that a clock buffer
+or an SRAM gate drives, and that has a sink within 30 um of an island, must stay within
+the 60 ps clock slew limit at SS with that load added at its slowest sink. The reserve is judged for every such net at
 once, which is stricter than a fix needs, since a fix adds one flop to one net.
 
 A leaf net that an ICGx1 gate drives directly is held instead to 50 ps at SS, 10 ps in
@@ -1116,19 +1302,25 @@ Checks
 
 The spare check (``make check-spares`` on the final layout, and on the placed layout
 with the placement checks) holds the layout to this plan: the count by cell type, each
-island's contents, rows and fixed status, every tie-off and open output, the flops'
-clock, the keep-outs, and the distance from every register and clock gate to its
-nearest island. It failed on three bad layouts (a spare flop moved onto a macro, a tie
-input left open, a spare gate missing), ``make check-spares-fault``. After an ECO the check
-takes the ECO's list of the spares that it took (``SPARE_USED``): each listed spare must be
-in use and is excepted from the tie-off rule, every other spare is held to this plan, and
-a tie cell may tie spare inputs only. With the list it also failed on a listed spare left
-tied, an unlisted spare rewired and a functional pin moved onto a spare tie net. The scan
-check takes the same list and traces the listed spare flops as chain members. Sign-off's
-equivalence, structure and gate-level checks run on the final netlist with the spares
-in. A metal-only fix can add no antenna diode, and the ASAP7 library has none; its
-rewired nets are kept short by the grid, and a long one changes layer to meet the
-antenna rule.
+island's contents, rows and fixed status, every tie-off and open output, the island's
+gate (ENA on ``scan_en``, SE tied, CLK from the tree of ``clk``, its output on the
+island's flops alone), the flops (D tied, SE on ``scan_en``, CLK from their island's
+gate, SI and QN on a scan chain and nowhere else), the keep-outs, and the distance from
+every register and clock gate to its nearest island. ``make check-spares-fault`` runs it
+on six bad layouts, and it must fail on each: a spare flop moved onto a macro, a tie
+input left open, a spare gate missing (the faults of release 1.3), a spare flop clocked
+past its island's gate, a spare flop's SI taken off its chain onto the tie net, and an
+island gate's ENA taken off ``scan_en`` onto the tie net. It failed on each of the last
+three when the island gates were added. After an ECO the check takes the ECO's list of
+the spares that it took (``SPARE_USED``): each listed spare must be in use and is
+excepted from the tie-off rule, every other spare is held to this plan, and a tie cell
+may tie spare inputs only. With the list it also failed on a listed spare left tied, an
+unlisted spare rewired and a functional pin moved onto a spare tie net. The scan check
+counts the spare flops among the chain members and reports the listed ones with their
+place in the chain. Sign-off's equivalence, structure and gate-level checks run on the
+final netlist with the spares in. A metal-only fix can add no antenna diode, and the
+ASAP7 library has none; its rewired nets are kept short by the grid, and a long one
+changes layer to meet the antenna rule.
 
 
 Power grid
@@ -1328,54 +1520,63 @@ Timing budgets
 Setup and hold are met at SS (0.63 V, 100 C) and at FF, with 28 ps of setup and
 8 ps of hold uncertainty and 5% on-chip variation as early and late derates on cells
 and nets. The fakeram views are typical only. The macros' cell delays therefore take
-a 10% derate, and every path through an SRAM is an estimate. Sign-off read a worst
-setup slack of +42.5 ps at SS and a worst hold slack of +6.9 ps at FF on pd-3, and
-+32.6 ps and +6.9 ps on pd-4.
+a 10% derate, and every path through an SRAM is an estimate. At 943 ps sign-off read a
+worst setup slack of +42.5 ps at SS and a worst hold slack of +6.9 ps at FF on pd-3,
+and +32.6 ps and +6.9 ps on pd-4.
 
 Port delays count from the mean clock arrival at the block's registers. A budget
 therefore does not depend on where its register sits in the tree. The port registers
-must arrive within sign-off's window around that mean. Sign-off's port skew read
-15.4 ps on pd-3 and 16.4 ps on pd-4. Each input goes straight into a register (an
-input skid, a stall flag or an APB register). Each output comes from a register,
+must arrive within sign-off's window around that mean. Each input reaches a register,
+or the enable of the clock gate in front of one, through a few gates at most (an input
+or output skid, a stall flag or an APB register). Each output comes from a register,
 through at most one gate that masks it with a reset copy or a valid bit
 (m_color_tvalid, m_color_tlast, apb_pready and apb_pslverr).
 
+The inside share of a port path is the period less the outside delay, the setup
+uncertainty, the on-chip variation of the clock paths and the port skew. The launch
+clock is taken late and the capture clock early, by 5% each, so the clock paths cost
+about a tenth of the mean arrival, 24.6 ps at the 246.0 ps of the release 1.4 layout at
+SS (Perlis-RCE integration notes, section Clocks). The port skew is the largest distance
+of a port register's arrival from that mean, and read 25.8 ps in release 1.4 (run record
+of release 1.4), against 15.4 ps on pd-3. The inside path itself takes the 5% late
+derate, so its delay at SS may be at most the share divided by 1.05. Sign-off measures
+the mean arrival and the port skew again on each layout.
+
 .. list-table:: Port budgets
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 30 14 14 42
 
    * - ports
      - outside delay
      - clock
-     - inside the block
+     - inside share
    * - s_orig_*, s_recon_* (in and out)
      - 380 ps
      - clk
-     - 943 - 380 - 28 = 535 ps
+     - 800 - 380 - 28 - 24.6 - 25.8 = 341.6 ps
    * - m_color_* (in and out)
      - 420 ps
      - clk
-     - 943 - 420 - 28 = 495 ps
-   * - apb_*
+     - 800 - 420 - 28 - 24.6 - 25.8 = 301.6 ps
+   * - scan_in and scan_out of chains 0 to 7, func mode
+     - 400 ps
+     - clk
+     - 800 - 400 - 28 - 24.6 - 25.8 = 321.6 ps
+   * - apb_*, and scan_in and scan_out of chain 8 in func mode
      - 5 ns
      - pclk
      - 10 - 5 - 0.028 = 4.97 ns
-   * - scan_in and scan_out of chains 0 to 7, func mode
-     - 471 ps
-     - clk
-     - 943 - 471 - 28 = 444 ps
-   * - scan_in and scan_out of chain 8, func mode
-     - 5 ns
-     - pclk
-     - 4.97 ns
    * - scan_* (shift mode)
      - 5 ns
      - clk or pclk, 10 ns
      - 4.97 ns
 
-The stream and APB ports keep their func budgets in shift mode. rst_n and presetn have
-no budget and are timed only by the 943 ps maximum delay to their synchronizers.
-Drivers are BUFx2_ASAP7_75t_R, and loads are 4 fF, 8 fF on the color stream.
+The shares of 10 ns leave out the clock paths and the port skew, which are small against
+them. The clk scan ports take half the clk period in func mode, as in shift mode. The
+stream and APB ports keep their func budgets in shift mode. rst_n and presetn have no
+budget and are timed only by the 800 ps maximum delay to their synchronizers (section
+Clocks and crossings). Drivers are BUFx2_ASAP7_75t_R, and loads are 4 fF, 8 fF on the
+color stream.
 
 .. list-table:: Internal paths named by the requirements
    :header-rows: 1
@@ -1384,12 +1585,16 @@ Drivers are BUFx2_ASAP7_75t_R, and loads are 4 fF, 8 fF on the color stream.
    * - path
      - measure
    * - stall flags to all leaf gate enables
-     - one flag copy per region, and only a small OR between the copy and the enables
+     - one flag copy per region, its flops placed by the pins that they sample, and only
+       a small OR between the copy and the enables
    * - query broadcast to W lanes
      - a registered copy of the query for each half of the array
    * - accumulator update
      - slot chosen by index mod S so that the ring does not shift, one-hot registered
        select, and the add as the only logic before the slot register
+   * - retire read
+     - the slot registers read through a one-hot select registered with the wipe
+       select, one cycle after the retire (section Accumulator slots)
    * - walk step loop
      - heads in dedicated registers, and the compare drives only the pointers, the
        window shift and the head enables
@@ -1418,9 +1623,13 @@ product's leakage budget, and is counted by the project's Vt check, which read 5
 (2,693 of 49,273 cells) on the routed netlist of pd-3, 3.44% on release 1.0 and 8.33%
 (3,600 of 43,204) on release 1.1. SLVT leakage also counts in the idle power ratio.
 
-Synthesis maps about 7 to 8.5% of the cells to SLVT, and timed global placement and the
-repairs after it swap cells between LVT and SLVT in both directions. How many end as SLVT
-moved by several points with small changes that had nothing to do with the paths: on one
+Synthesis estimates the timing with the 5% late derate of the constraints and prices
+SLVT at 0.3 over LVT, against a default of 0.04, so that it takes SLVT only for paths
+that LVT cannot meet. On the fast grade's RTL this gave 569 SLVT cells of 42,045 (1.4%),
+against 3,797 of 41,568 without the price. At 943 ps and without the price, synthesis
+mapped about 7 to 8.5% of the cells to SLVT. Timed global placement and the repairs
+after it swap cells between LVT and SLVT in both directions. How many end as SLVT moved
+by several points with small changes that had nothing to do with the paths: on one
 placement of release 1.3, setup margins of 4, 5 and 6 ps in the repair after the tree
 left 11.80, 8.95 and 12.20%. The rise from 1.0 to 1.1 came from the same repair taking
 back 928 SLVT cells instead of 2,721, and no single change of 1.1 explains it. An SLVT
@@ -1432,6 +1641,398 @@ its run record.
 
 The block is one flat level. Flat timing across a hierarchy therefore does not apply,
 and sign-off times the block as it stands.
+
+Fast grade
+==========
+
+Release 1.5 is the fast grade of the block. It has the function of release 1.4, CORE[3:2]
+included, with ``clk`` at 800 ps (1.25 GHz) in func mode, and a layout of its own from RTL.
+Release 1.4 remains the 943 ps grade and is rebuilt at its own commit (e9899f0). The fast
+grade is signed off with ``signoff/rce-fast.toml`` and its limits. The sections above
+describe the fast grade. This section gives its targets, the trial at 800 ps that set its
+changes, and what differs from release 1.4.
+
+Targets
+-------
+
+.. list-table:: Targets of the fast grade
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - limit
+   * - clk, func mode
+     - 800 ps at SS (0.63 V, 100 C), hold met at FF, with 28 ps of setup and 8 ps of hold
+       uncertainty and 5% on-chip variation
+   * - pclk, and clk in shift mode
+     - 10 ns
+   * - port budgets (outside delay)
+     - 380 ps on s_orig_* and s_recon_*, 420 ps on m_color_*, 5 ns on apb_* in both modes
+       and on scan_* in shift mode, and half the clk period (400 ps) on the scan ports of
+       chains 0 to 7 in func mode
+   * - clock tree of clk
+     - insertion at most 350 ps, skew at most 80 ps, and slew at most 60 ps at every pin of
+       the tree at SS, TT and FF
+   * - SLVT share
+     - at most 25% of the cells
+   * - idle to full-load standard-cell power at TT
+     - at most 15% at 1.25 GHz, with the idle run and the workload run
+   * - flops behind a clock gate
+     - at least 90%
+   * - static IR drop
+     - at most 3% per rail
+   * - signal layers
+     - M1 to M7
+   * - chunk latency
+     - at most 1,650 cycles for a full 512/512 chunk, with bit-exact output and every
+       register frozen one cycle after the registered stall
+   * - outline
+     - 1.6:1 at 54% starting utilization from the fast grade's RTL freeze, with the pins
+       on the same edges and in the same order as in release 1.4
+
+Only the clk period, the func-mode budget of the clk scan ports (471 ps at 943 ps) and the
+outline differ from release 1.4. At 943 ps the inside shares of the port paths were taken
+as the period less the outside delay and the setup uncertainty alone (535 ps on the input
+streams, 495 ps on the color stream, 444 ps on the clk scan ports). The shares of section
+Timing budgets also take off the clock paths and the port skew, 50.4 ps in all.
+
+Trial at 800 ps
+---------------
+
+The trial placed the RTL of release 1.4, CORE[3:2] folded in, with the outline and flow
+of release 1.4, and timed it at SS after the clock tree with propagated clocks,
+placement parasitics, scan flops and clock gates (``make timing-cts``, which sorts every
+failing endpoint into the classes below with ``scripts/path_classes.py``). Synthesis had
+estimated the period missed by 27 ps on 40,001 cells. Before the repair after the tree
+392 endpoints failed. After it none failed, with a worst setup slack of +6.8 ps, from
+``u_apb.req_addr[1]`` to ``u_core_regs.errors[15]``, and a worst hold slack of +24.4 ps.
+Every class but the window registers is mended in the RTL or in the flow.
+
+.. list-table:: Path classes of the trial at 800 ps, before the repair after the tree
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - class
+     - failing endpoints
+     - worst slack (ps)
+     - means
+   * - min-tree
+     - 65
+     - -102.9
+     - one more register level in the tree of each search array
+   * - divider stages
+     - 125
+     - -96.4
+     - eight single-bit non-restoring divider stages in place of five stages of two
+       restoring bits
+   * - blend
+     - 108
+     - -75.2
+     - a partial product stage that splits the multiply by Df, and Cf taken as digit
+       selects (worst paths from ``u_blend.delay_count`` into ``product_color``, and from
+       the originals read data into ``ratio_num`` at -64.9 ps)
+   * - port paths
+     - 16
+     - -63.3
+     - the latency counter run from registered chunk flags alone (worst path from
+       m_color_tready into the enable of its output register's gate), and the stall flag
+       flops placed by their own pins
+   * - slot retire read
+     - 20
+     - -52.8
+     - a one-hot read select registered with the wipe select, and the slot registers read
+       one cycle later
+   * - distance lane
+     - 57
+     - -44.0
+     - a register between the squares and the saturating sum
+   * - window registers
+     - 1
+     - -25.7
+     - none in the RTL. The repair after the tree met the path from
+       ``u_sequencer.head_b_key`` into the backward array's pending data gate.
+   * - clear and ERRORS
+     - 0
+     - +6.8 after the repair
+     - a registered request and clear decode and a registered all-ones flag in the core
+       register file
+
+The walk step loop, the SRAM reads into their capture registers and the region gate
+enables had no failing endpoint.
+
+The same timing on the RTL freeze, with the stall flags placed by their pins, left 7
+failing endpoints before the repair after the tree, and none after it, with a worst setup
+slack of +27.8 ps and a worst hold slack of +10.0 ps. No endpoint failed in the classes
+min-tree, divider stages, blend, slot retire read, window registers, clear and ERRORS,
+and walk step loop.
+
+.. list-table:: Failing endpoints on the RTL freeze, before the repair after the tree
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - class
+     - failing endpoints
+     - worst slack (ps)
+     - worst path
+   * - port paths
+     - 2
+     - -57.1
+     - m_color_tready into the enable of the output skid's head gate
+   * - loaders
+     - 1
+     - -40.7
+     - ``u_walk_flags.out_held_q`` into the enable of a stage gate of the originals
+       loader. The flag now stands at the east edge, and its stall crosses the die in
+       the next cycle.
+   * - distance lane
+     - 4
+     - -33.4
+     - a window position register into ``far_q``, the differences stage
+
+.. list-table:: Paths named by the design review, on the RTL freeze before repair (ps)
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - path
+     - RTL freeze
+     - release 1.4 RTL at 800 ps
+   * - D of the stall flag flops from their ports
+     - +187.2, +167.3
+     - +25.3, +42.2 (trial)
+   * - ``rst_edge`` into ERRORS
+     - +381
+     - about -87 (estimate)
+   * - request payload into its first registers on clk
+     - +431.7 into ``ack_rdata``, +509.7 into ``clear_command``
+     - about -41 into ERRORS (estimate)
+
+The estimates were made from the 943 ps slacks of release 1.4 (design review case G4).
+
+Pipeline stages
+---------------
+
+Every new register of the walk, search, slot and blend regions stands behind a leaf gate of
+its region, whose enable carries the region's stall flag copy. A stall in cycle c holds the
+register at the edge that ends cycle c, together with the registers before and after it, so
+the stage keeps its item until the stall ends. The stall is forced low in reset and the
+synchronized reset is in the enable of each gate in front of a control register, so the
+stage's valid bits are reset at the first edge of reset (section Clock gating). A new
+register therefore adds one unfrozen cycle to the latency of its pipeline and nothing to the
+freeze rule, and the freeze check reads it with no new exception.
+
+.. list-table:: Changes to the RTL of release 1.4
+   :header-rows: 1
+   :widths: 32 16 26 26
+
+   * - change
+     - unit
+     - latency
+     - freeze
+   * - squares registered (three squares of 11 bits, since bit 1 of a square is always
+       0), with the lane's far, valid and tag bits
+     - distance lane, both arrays
+     - one cycle more search latency
+     - the lane gates of its array
+   * - a third tree stage, registering levels 2, 3 and 4 of the four levels
+     - min-tree, both arrays
+     - one cycle more search latency
+     - the tree gates of its array
+   * - read select registered with the wipe select, and the read stage of the retire
+     - slot ring, sequencer
+     - one cycle more drain
+     - the slot ring's gates and the sequencer's walk control gate
+   * - partial product stage
+     - blend unit
+     - seven blend stages after the issue stage (six in release 1.4)
+     - the blend unit's gates
+   * - eight single-bit non-restoring divider stages, one divider for the three
+       channels
+     - blend unit
+     - eight divider stages (five in release 1.4)
+     - the blend unit's gates
+   * - latency counter run from the registered chunk flags, its output register and gate
+       removed
+     - sequencer
+     - none to the chunk
+     - not frozen, with the latency counter
+   * - request taken one edge before it is acted on, with a registered clear decode, and
+       a registered all-ones flag of ERRORS
+     - core register file
+     - none to the chunk
+     - not frozen, with the counters
+
+The stages add 1,516 flops to the search (1,344 in the lanes' square stage, 111 in the
+min-trees, 31 in the arrays' payload and 30 in the sequencer's token line) and 592 to the
+blend unit (165 in the divider). The Cf read is still issued two stages ahead of the
+stage that waits for Cf, now the partial stage, so the hold logic of section Memories
+compares the banks of the delay and partial stages, and two words remain enough. Nothing
+else depends on the depth of the blend unit: its busy flag takes every stage's valid, and
+the argument for the two-beat output skid is unchanged.
+
+In release 1.4 the latency counter started from the accepted first input beat, taken from
+the stream ports through logic, and an output register under its own gate took the count
+at the accepted last output beat, whose gate enable came from m_color_tready. The fast
+grade's counter runs while the registered chunk flag is set, holds its value in the done
+cycle and is cleared after it, and LATENCY reads the counter itself. Its gate's enable is
+the registered chunk and done flags, or the reset. Start and stop are both seen one edge
+later than before, so LATENCY keeps its value and is read in the same cycle. An
+equivalence run of the old and the new sequencer (abc pdr, not among the project's checks)
+found latency and latency_valid equal.
+
+In release 1.4 the core register file acted on a request at the first clk edge after the
+one at which it saw req through the synchronizer, and the request payload passed the clear
+decode into ERRORS and the read select into ``ack_rdata`` in that cycle. The fast grade
+takes the request at that edge and acts at the next (section Core register file), so ack,
+the clear and the read sample all move one clk edge, 800 ps, later, and a core access may
+complete one pclk cycle later. ERRORS and both flags of CORE[3:2] are cleared by the same
+clear, so the invariant of section Release 1.4 ECO holds as before. In the errors run the
+meeting sweep read ERRORS 0, 0, 0, 1, 2, 2 over its six steps, against 0, 0, 1, 2, 2, 2
+with the register file of release 1.4, since the clear lands one clk edge later against
+the APB access. Exactly one step still leaves ERRORS at 1, with CORE[3] alone set.
+
+Search latency and slots
+------------------------
+
+The search latency is L = 7 unfrozen cycles (5 in release 1.4), the sum of named stage
+counts of the package: one broadcast stage (the query registers), three lane stages
+(differences, squares, sum) and three tree stages. The search array takes the depth of its
+tree as L less the broadcast and lane stages, and elaboration stops if the distance lane's
+stage count is not 3 or the broadcast count not 1. In release 1.4 the depth was L - 3, a
+rule that holds only with two lane stages. The retire token line keeps L + 1 stages, so a
+retire still reaches the ring one cycle after the last possible match (r = 1), and S = 20
+meets the condition of section Accumulator slots.
+
+Both faults below are run by sign-off as fault copies of the fast grade's configuration,
+and the testbench must print BENCH FAIL on each.
+
+``tests/faults/retire_wiped_slot.patch`` reads the ring's next-value logic in the read
+cycle, where the slot has already been wiped. The testbench failed on it (BENCH FAIL, 0 of
+12 items) with wrong beats in every case, from 2 of 515 in the saturated case to 3,380 of
+3,815 in the workload. The match-dense chunks are those of the saturated case (512 matches
+on R[0]), chunk 2 of the edges case and the workload's point with 467 matches. The
+saturated case as first generated for W = 16 left R[0] of chunks 0 and 1 at the common
+color, so the fault showed there in chunks 2 and 3 only. The case is now generated with
+the neighbour color at the start of R[0]'s window, and the generator checks that R[0]'s
+output differs from the common color.
+
+``tests/faults/tree_depth_old.patch`` takes the tree depth from the old rule with the
+third lane stage in place. The tree then has four stages, each result arrives 8 cycles
+after its query, one cycle later than L, and a slot retires in the cycle of its last
+possible match (r = 0), which the ring gives to the next occupant. The testbench failed on
+it (8 of 16 items passed). In the workload run the color sink found beat 578 as 00780bb7
+where 007809b7 was expected, and the runs gaps, backpressure, the reset runs, errors and
+reset_sweep failed too. The freeze check passes on it, since it does not judge function.
+
+Chunk latency
+-------------
+
+.. list-table:: Terms of the chunk latency against release 1.4
+   :header-rows: 1
+   :widths: 14 28 28 30
+
+   * - term
+     - fast grade
+     - release 1.4
+     - change
+   * - T_fill
+     - W/2 + 9
+     - W/2 + 9
+     - none
+   * - T_walk
+     - N_steps
+     - N_steps
+     - none
+   * - T_drain
+     - min(W/2, Nr) + L + 4, with L = 7
+     - min(W/2, Nr) + L + 3, with L = 5
+     - the slot read, and L
+   * - T_blend
+     - Nr + P_b + 2, with P_b = 15
+     - Nr + P_b + 2, with P_b = 11
+     - P_b
+
+Against release 1.4 the fast grade adds L - 5 = 2 cycles of search, one cycle of slot
+read and P_b - 11 = 4 cycles of blend, 7 in all. A disjoint full chunk takes
+17 + 1,023 + (12 + L) + (514 + P_b) = 1,566 + L + P_b = 1,588 cycles against 1,581, and the
+margin to 1,650 falls from 69 to 62 cycles. Every chunk of the measured table of section
+Chunk schedule took exactly 7 cycles more than in release 1.4.
+
+Stall flags
+-----------
+
+In release 1.4 the placer put each stall flag copy near the region that it stalls, so one
+input of each copy crossed the die within the port budget (design review case G3). The
+fast grade places the flag flops at their pins (section Stall and freeze). In the layout
+of the RTL freeze each out_held_q stood 3.0 to 5.3 um from the m_color_tready pin, and
+each in_gap_q 34 to 36 um from each of the two valid pins, which are 63 um apart. The
+flags' D paths from their ports kept +187.2 and +167.3 ps before the repair after the
+tree, against +25.3 and +42.2 ps in the trial. The loaders path of the table above is the
+cost: the wire across the die now lies in the stall's cycle.
+
+Crossings, resets and proofs
+----------------------------
+
+Every maximum delay of the constraints is one clk period, 943 ps in release 1.4 and 800 ps
+in the fast grade (section Clocks and crossings). In the timing after the tree of the RTL
+freeze the reset ports into their first stages kept +448 to +643 ps, the levels into
+first stages +664 to +685 ps, the request payload into clk +432 ps and the read payload
+into pclk +666 ps.
+
+The minimum reset length stays 40 ns, which is 50 clk cycles at 800 ps against 42 at
+943 ps, and each of the needs of section Resets falls by the shorter clk period. The
+testbench's mid-traffic and sweep resets are 40 ns (50 clk and 4 pclk cycles) and its
+power-up reset 60 ns (75 clk cycles). The four-state reset check with a 0.8 ns clock and
+40 ns resets checked 1,180 clk cycles and passed. Of 200 random power-up starts none
+failed, and 5 failed on the power-up fault copy.
+
+The handshake proofs of release 1.4 let each pclk period last 10 or 11 clk periods and
+held each reset for 42 clk edges. At 800 ps they take 11 to 13 clk periods and 50 clk
+edges (section Clocks and crossings), with depths of 1,200 steps for power-up and 180 for
+a reset exit. apb_side, power_up (224 s) and reset_exit passed, and the covers were
+reached as expected: reach_power_up at step 519, reach_reset_exit at step 104,
+short_reset (a reset of 25 clk edges with 2 pclk edges) at step 54 and slow_clock at
+step 192.
+
+The flag proof and its two fault copies of section Release 1.4 ECO, Verification, run on
+the RTL among the project's checks (``make flags-proof flags-proof-faults``), with the
+counter proof and its fault. The register file's proofs run to a depth of 6 in place of
+4, with a new assertion on the all-ones flag (``full_detect``). The flag proof passed
+(flags, invariant, meeting, 9 of 9 covers and 5 of 5 meeting covers). It failed
+on ``flags_from_pulse`` (orig_set and the invariant at step 4, orig_flag at step 7) and on
+``flags_swapped`` (orig_set and recon_set at step 4, orig_flag and recon_flag at step 7).
+The counter proof passed with 8 of 8 covers and failed on ``errors_wrap`` at
+errors_saturate alone.
+
+Outline
+-------
+
+The fast grade's outline is derived as in section Floorplan, Outline, from the synthesized
+netlist of its RTL freeze: a core of 192.672 × 118.800 um and a die of
+196.992 × 123.120 um, at 54.21%. In the core of release 1.4 (185.760 × 114.480 um) the
+same netlist would start at 58.35%, outside the one point around 54% that the floorplan check
+allows (design review case G1). The die grows by 7.4%, from 22,581.5 to 24,253.7 um², and
+its area is a goal of the fast grade's sign-off configuration from the freeze. The pins
+keep their edges, layers and order, scaled along their edges (section Pins), and the
+macros keep their sides, orientations and channels.
+
+Spare flops and scan
+--------------------
+
+In releases 1.3 and 1.4 the spare flops hung on leaf nets of the tree with SI tied low
+and stood off the chains. A fix stitched a used flop into the chain of a neighbour on its
+own leaf, or moved its CLK pin onto a gated leaf net, and a flop that a fix put behind a
+gate would have joined scan with a hop across clock branches (design review case G6).
+The fast grade gives each island an ICGx1 and puts the spare flops on the chains from
+the start (section Spare cells). An island holds 19 cells and the block 760 spares.
+
+With the gate's ENA tied low, an early sign-off run failed its constrained check on 62
+endpoints, since the timer took the spare flops for unclocked in both modes. With ENA on
+``scan_en`` the check passes. On the trial layout of the flow with the island gates, the
+shift-mode hold at FF on the spare hops read +3.0 ps into a spare flop (``scan_in[0]`` to
+``spare_0_0_1``) and +11.8 ps out of one after routing, against -19.1 and -12.8 ps before
+the hold pass with ``scan_en`` at 1, which placed 9 hold cells after the tree. The chains
+there held 1,099 and 1,100 flops (8,848 scan flops with the 80 spare flops, on the RTL of
+release 1.4), and the gated share read 99.42%.
 
 Release 1.2 ECO
 ===============

@@ -113,12 +113,14 @@ module rce_blend (
 
   // result fields, forward color read
   // Consecutive items read alternate result banks, so the read behind this one never
-  // overwrites its capture register before it is taken here, frozen or not.
+  // overwrites its capture register before it is taken here, frozen or not. The sum term
+  // 2 * S + N gives Df * (2 * S + N) + dsum = 2 * Df * S + den, the part of each
+  // dividend without Cf.
   logic         word_clk;
   logic [102:0] result_word;
   logic         word_valid;
   logic         word_last;
-  logic [16:0]  word_sum [3];
+  logic [18:0]  word_sum_term [3];
   logic [9:0]   word_count;
   logic [20:0]  word_dsum;
   logic [8:0]   word_fidx;
@@ -143,9 +145,9 @@ module rce_blend (
 
   always_ff @(posedge word_clk) begin
     word_last <= land_last;
-    word_sum[0] <= result_word[16:0];
-    word_sum[1] <= result_word[33:17];
-    word_sum[2] <= result_word[50:34];
+    for (int c = 0; c < 3; c++) begin
+      word_sum_term[c] <= {result_word[17*c +: 17], 1'b0} + 19'(result_word[60:51]);
+    end
     word_count <= result_word[60:51];
     word_dsum <= result_word[81:61];
     word_fidx <= result_word[90:82];
@@ -158,14 +160,23 @@ module rce_blend (
   assign reads_done = word_valid & word_last & ~stall;
 
   // fields wait for the forward color
-  logic        delay_clk;
-  logic        delay_valid;
-  logic        delay_last;
-  logic        delay_bank;
-  logic [16:0] delay_sum [3];
-  logic [9:0]  delay_count;
-  logic [20:0] delay_dsum;
-  logic [11:0] delay_fdist;
+  // A point without backward matches takes dsum = 1 and a zero forward distance, so
+  // that the divider sees Cf / 1 and no divide by zero. Df is taken two bits at a time,
+  // each pair choosing 0, 1, 2 or 3 times the sum term or N, decoded one-hot here, with
+  // the triples formed here too.
+  logic            delay_clk;
+  logic            no_match;
+  logic            delay_valid;
+  logic            delay_last;
+  logic            delay_bank;
+  logic [5:0][2:0] delay_fdist_select;
+  logic [18:0]     delay_sum_term [3];
+  logic [20:0]     delay_sum_term_triple [3];
+  logic [9:0]      delay_count;
+  logic [11:0]     delay_count_triple;
+  logic [20:0]     delay_dsum;
+
+  assign no_match = word_count == 10'd0;
 
   rce_clock_gate #(.DRIVE(1)) u_delay_gate (
     .clk(clk),
@@ -185,54 +196,75 @@ module rce_blend (
   always_ff @(posedge delay_clk) begin
     delay_last <= word_last;
     delay_bank <= word_fidx[0];
-    delay_sum <= word_sum;
     delay_count <= word_count;
-    delay_dsum <= word_dsum;
-    delay_fdist <= word_fdist;
-  end
-
-  // products
-  // A point without backward matches takes dsum = 1 and a zero forward distance, so
-  // that the dividers see Cf / 1 and no divide by zero.
-  logic        product_clk;
-  logic        no_match;
-  logic [20:0] effective_dsum;
-  logic [11:0] effective_fdist;
-  logic        product_valid;
-  logic        product_last;
-  logic        product_bank;
-  logic [28:0] product_color [3];
-  logic [22:0] product_den;
-  logic [20:0] product_dsum;
-  logic [21:0] fdist_count;
-
-  assign no_match = delay_count == 10'd0;
-  assign effective_dsum = no_match ? 21'd1 : delay_dsum;
-  assign effective_fdist = no_match ? 12'd0 : delay_fdist;
-  assign fdist_count = effective_fdist * delay_count;
-
-  rce_clock_gate #(.DRIVE(1)) u_product_gate (
-    .clk(clk),
-    .enable(((delay_valid | product_valid) & ~stall) | rst),
-    .scan_en(scan_en),
-    .gated_clk(product_clk)
-  );
-
-  always_ff @(posedge product_clk) begin
-    if (rst) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= delay_valid;
+    delay_count_triple <= {1'b0, word_count, 1'b0} + 12'(word_count);
+    delay_dsum <= no_match ? 21'd1 : word_dsum;
+    for (int k = 0; k < 6; k++) begin
+      delay_fdist_select[k] <= {3{~no_match}} & {word_fdist[2*k +: 2] == 2'd3,
+                                                 word_fdist[2*k +: 2] == 2'd2,
+                                                 word_fdist[2*k +: 2] == 2'd1};
+    end
+    for (int c = 0; c < 3; c++) begin
+      delay_sum_term[c] <= word_sum_term[c];
+      delay_sum_term_triple[c] <= {1'b0, word_sum_term[c], 1'b0} + 21'(word_sum_term[c]);
     end
   end
 
-  always_ff @(posedge product_clk) begin
-    product_last <= delay_last;
-    product_bank <= delay_bank;
-    product_dsum <= effective_dsum;
-    product_den <= fdist_count + {1'b0, effective_dsum};
+  // partial products
+  // The products with Df are split at Df bit 6 and summed in the next stage, so that
+  // each half adds three rows.
+  logic             partial_clk;
+  logic             partial_valid;
+  logic             partial_last;
+  logic             partial_bank;
+  logic [20:0]      partial_dsum;
+  logic [24:0]      partial_term_low [3];
+  logic [24:0]      partial_term_high [3];
+  logic [21:0]      partial_den_low;
+  logic [15:0]      partial_den_high;
+  logic [5:0][20:0] term_rows [3];
+  logic [5:0][11:0] count_rows;
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      count_rows[k] = ({12{delay_fdist_select[k][0]}} & 12'(delay_count))
+                    | ({12{delay_fdist_select[k][1]}} & {1'b0, delay_count, 1'b0})
+                    | ({12{delay_fdist_select[k][2]}} & delay_count_triple);
+      for (int c = 0; c < 3; c++) begin
+        term_rows[c][k] = ({21{delay_fdist_select[k][0]}} & 21'(delay_sum_term[c]))
+                        | ({21{delay_fdist_select[k][1]}} & {1'b0, delay_sum_term[c], 1'b0})
+                        | ({21{delay_fdist_select[k][2]}} & delay_sum_term_triple[c]);
+      end
+    end
+  end
+
+  rce_clock_gate #(.DRIVE(1)) u_partial_gate (
+    .clk(clk),
+    .enable(((delay_valid | partial_valid) & ~stall) | rst),
+    .scan_en(scan_en),
+    .gated_clk(partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    if (rst) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= delay_valid;
+    end
+  end
+
+  always_ff @(posedge partial_clk) begin
+    partial_last <= delay_last;
+    partial_bank <= delay_bank;
+    partial_dsum <= delay_dsum;
+    partial_den_low <= 22'(count_rows[0]) + 22'({count_rows[1], 2'd0}) + 22'({count_rows[2], 4'd0})
+                     + 22'(delay_dsum);
+    partial_den_high <= 16'(count_rows[3]) + 16'({count_rows[4], 2'd0}) + {count_rows[5], 4'd0};
     for (int c = 0; c < 3; c++) begin
-      product_color[c] <= effective_fdist * delay_sum[c];
+      partial_term_low[c] <= 25'(term_rows[c][0]) + 25'({term_rows[c][1], 2'd0})
+                           + {term_rows[c][2], 4'd0};
+      partial_term_high[c] <= 25'(term_rows[c][3]) + 25'({term_rows[c][4], 2'd0})
+                            + {term_rows[c][5], 4'd0};
     end
   end
 
@@ -265,24 +297,81 @@ module rce_blend (
     color_hold <= hold_source;
   end
 
-  assign use_hold = delay_valid & (delay_bank == product_bank) & ~orig_read_done;
+  assign use_hold = delay_valid & (delay_bank == partial_bank) & ~orig_read_done;
 
   always_comb begin
     if (use_hold) begin
       forward_color = color_hold;
-    end else if (product_bank) begin
+    end else if (partial_bank) begin
       forward_color = orig_rdata1[56:33];
     end else begin
       forward_color = orig_rdata0[56:33];
     end
   end
 
-  // numerators and denominator
-  logic        ratio_clk;
-  logic        ratio_valid;
-  logic        ratio_last;
-  logic [29:0] ratio_num [3];
-  logic [22:0] ratio_den;
+  // products and the forward color
+  logic            product_clk;
+  logic            product_valid;
+  logic            product_last;
+  logic [3:0][2:0] product_color_select [3];
+  logic [20:0]     product_dsum [3];
+  logic [22:0]     product_dsum_triple;
+  logic [22:0]     product_den;
+  logic [30:0]     product_addend [3];
+
+  rce_clock_gate #(.DRIVE(1)) u_product_gate (
+    .clk(clk),
+    .enable(((partial_valid | product_valid) & ~stall) | rst),
+    .scan_en(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= partial_valid;
+    end
+  end
+
+  always_ff @(posedge product_clk) begin
+    product_last <= partial_last;
+    for (int c = 0; c < 3; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        product_color_select[c][k] <= {forward_color[8*c + 2*k +: 2] == 2'd3,
+                                       forward_color[8*c + 2*k +: 2] == 2'd2,
+                                       forward_color[8*c + 2*k +: 2] == 2'd1};
+      end
+    end
+    product_dsum_triple <= {partial_dsum, 1'b0} + 23'(partial_dsum);
+    product_den <= {partial_den_high, 6'd0} + partial_den_low;
+    for (int c = 0; c < 3; c++) begin
+      product_dsum[c] <= partial_dsum;
+      product_addend[c] <= {partial_term_high[c], 6'd0} + 31'(partial_term_low[c]) + 31'(partial_dsum);
+    end
+  end
+
+  // dividends 2 * num + den, which round the quotient to nearest
+  // Cf is taken two bits at a time, each pair choosing 0, 1, 2 or 3 times dsum, so that
+  // each dividend adds four such rows to its addend. The choices are decoded one-hot
+  // ahead of the register, to keep the decode off this stage, and each channel has its
+  // own copy of dsum, to keep its fan-out low.
+  logic             ratio_clk;
+  logic             ratio_valid;
+  logic             ratio_last;
+  logic [3:0][22:0] color_rows [3];
+  logic [2:0][31:0] ratio_dividend;
+  logic [22:0]      ratio_den;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        color_rows[c][k] = ({23{product_color_select[c][k][0]}} & 23'(product_dsum[c]))
+                         | ({23{product_color_select[c][k][1]}} & {1'b0, product_dsum[c], 1'b0})
+                         | ({23{product_color_select[c][k][2]}} & product_dsum_triple);
+      end
+    end
+  end
 
   rce_clock_gate #(.DRIVE(1)) u_ratio_gate (
     .clk(clk),
@@ -303,44 +392,47 @@ module rce_blend (
     ratio_last <= product_last;
     ratio_den <= product_den;
     for (int c = 0; c < 3; c++) begin
-      ratio_num[c] <= product_dsum * forward_color[8*c +: 8] + product_color[c];
+      ratio_dividend[c] <= 32'({color_rows[c][3], 7'd0}) + 32'({color_rows[c][2], 5'd0})
+                         + 32'({color_rows[c][1], 3'd0}) + 32'({color_rows[c][0], 1'b0})
+                         + 32'(product_addend[c]);
     end
   end
 
-  // dividers, red carries the last flag
-  logic       divide_valid [3];
-  logic [8:0] divide_quotient [3];
-  logic       divide_last [3];
-  logic       divide_busy [3];
+  // dividers
+  // The result is a weighted mean of 8-bit colors, so num <= 255 * den and eight
+  // quotient bits hold it.
+  logic            divide_valid;
+  logic [2:0][7:0] divide_quotient;
+  logic            divide_last;
+  logic            divide_busy;
 
-  for (genvar c = 0; c < 3; c++) begin : g_divider
-    rce_divider #(
-      .NUMERATOR_W(30),
-      .DENOMINATOR_W(23),
-      .QUOTIENT_W(9),
-      .TAG_W(1)
-    ) u_divider (
-      .clk(clk),
-      .rst(rst),
-      .stall(stall),
-      .scan_en(scan_en),
-      .in_valid(ratio_valid),
-      .numerator(ratio_num[c]),
-      .denominator(ratio_den),
-      .in_tag(c == 0 ? ratio_last : 1'b0),
-      .out_valid(divide_valid[c]),
-      .quotient(divide_quotient[c]),
-      .out_tag(divide_last[c]),
-      .busy(divide_busy[c])
-    );
-  end
+  rce_divider #(
+    .CHANNELS(3),
+    .DIVIDEND_W(32),
+    .DENOMINATOR_W(23),
+    .QUOTIENT_W(8),
+    .TAG_W(1)
+  ) u_divider (
+    .clk(clk),
+    .rst(rst),
+    .stall(stall),
+    .scan_en(scan_en),
+    .in_valid(ratio_valid),
+    .dividend(ratio_dividend),
+    .denominator(ratio_den),
+    .in_tag(ratio_last),
+    .out_valid(divide_valid),
+    .quotient(divide_quotient),
+    .out_tag(divide_last),
+    .busy(divide_busy)
+  );
 
   // output beat
-  assign out_valid = divide_valid[0] & ~stall;
-  assign out_data = {divide_quotient[2][7:0], divide_quotient[1][7:0], divide_quotient[0][7:0]};
-  assign out_last = divide_last[0] & divide_valid[0];
+  assign out_valid = divide_valid & ~stall;
+  assign out_data = {divide_quotient[2], divide_quotient[1], divide_quotient[0]};
+  assign out_last = divide_last & divide_valid;
 
   assign busy = issue_active | read_valid | land_valid | word_valid | delay_valid
-              | product_valid | ratio_valid | divide_busy[0];
+              | partial_valid | product_valid | ratio_valid | divide_busy;
 
 endmodule

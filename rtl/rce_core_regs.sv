@@ -46,9 +46,12 @@ module rce_core_regs (
   assign enable_core = enable_sync & ~apb_rst;
 
   // handshake
-  // The payload is read only in the cycle that raises ack, when req has been seen
-  // high through both synchronizer stages and the payload has been still for a
-  // pclk cycle.
+  // The core takes a request at the first clk edge that sees req high through both
+  // synchronizer stages, and registers its clear decode there. It raises ack one edge later,
+  // at the edge at which a clear takes effect, so the payload reaches only registers.
+  logic take;
+  logic taken;
+  logic clear_command;
   logic act;
   logic clear;
   logic handshake_clk;
@@ -72,8 +75,16 @@ module rce_core_regs (
     end
   end
 
-  assign act = req_sync & ~ack & armed & ~any_rst;
-  assign clear = act & req_write & (req_addr == COMMAND) & req_wdata[0];
+  assign take = req_sync & ~ack & ~taken & armed & ~any_rst;
+
+  always_ff @(posedge clk) begin
+    taken <= take;
+    clear_command <= take & req_write & (req_addr == COMMAND) & req_wdata[0];
+  end
+
+  // a reset or a dropped req between the two edges cancels both the ack and the clear
+  assign act = taken & req_sync & ~any_rst;
+  assign clear = act & clear_command;
 
   rce_clock_gate #(.DRIVE(1)) u_handshake_gate (
     .clk(clk),
@@ -131,21 +142,25 @@ module rce_core_regs (
     .gated_clk(counter_clk)
   );
 
-  // ERRORS saturates at 65,535; an overlength list in the cycle of a clear still counts
-  assign errors_full = (&errors) & ~clear;
-
+  // ERRORS saturates at 65,535. errors_full is its all-ones detect, set with the count that
+  // reaches 65,535, so that neither the detect nor the clear lies ahead of the increment.
   always_ff @(posedge counter_clk) begin
     if (rst) begin
       chunks <= '0;
       errors <= '0;
+      errors_full <= 1'b0;
       last_latency <= '0;
+    end else if (clear) begin
+      chunks <= {15'd0, chunk_done};
+      errors <= {15'd0, overlength};
+      errors_full <= 1'b0;
+      last_latency <= latency_valid ? latency : 16'd0;
     end else begin
-      chunks <= (clear ? 16'd0 : chunks) + {15'd0, chunk_done};
-      errors <= (clear ? 16'd0 : errors) + {15'd0, overlength & ~errors_full};
+      chunks <= chunks + {15'd0, chunk_done};
+      errors <= errors + {15'd0, overlength & ~errors_full};
+      errors_full <= errors_full | (overlength & (errors == 16'hfffe));
       if (latency_valid) begin
         last_latency <= latency;
-      end else if (clear) begin
-        last_latency <= '0;
       end
     end
   end

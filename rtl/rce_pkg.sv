@@ -22,9 +22,13 @@ package rce_pkg;
   parameter int RECON_USED_W = 33;
   parameter int RESULT_WORD_W = 128;
 
-  // pipeline depths in unfrozen cycles
-  // a query presented in cycle t has its result_valid in cycle t + SEARCH_LATENCY
-  parameter int SEARCH_LATENCY = 5;
+  // search pipeline depths in unfrozen cycles
+  // a query presented in cycle t has its result_valid in cycle t + SEARCH_LATENCY; the lane
+  // stages are the differences, the squares and the saturating sum
+  parameter int SEARCH_BROADCAST_STAGES = 1;
+  parameter int SEARCH_LANE_STAGES = 3;
+  parameter int SEARCH_TREE_STAGES = 3;
+  parameter int SEARCH_LATENCY = SEARCH_BROADCAST_STAGES + SEARCH_LANE_STAGES + SEARCH_TREE_STAGES;
 
   // a retire token leaves the step one cycle after the last backward result
   // that can reach its slot has been added

@@ -3,9 +3,7 @@ module rce_search_array #(
   parameter int TAG_W = 9,
   parameter int PAYLOAD_W = 24,
   // query to result in unfrozen cycles
-  // three cycles reach the min-tree, which spreads its compare levels over the rest,
-  // so 5 gives two levels a stage for W = 8 to 16
-  parameter int LATENCY = 5
+  parameter int LATENCY = rce_pkg::SEARCH_LATENCY
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -28,11 +26,22 @@ module rce_search_array #(
 );
 
   localparam int HALF = W / 2;
-  localparam int TREE_STAGES = LATENCY - 3;
+
+  // stages of the query copy, the lanes and the min-tree
+  // the tree takes what the copy and the lanes leave of LATENCY, and the retire tokens
+  // are timed by LATENCY, so a lane stage must be counted in SEARCH_LANE_STAGES
+  localparam int BROADCAST_STAGES = rce_pkg::SEARCH_BROADCAST_STAGES;
+  localparam int LANE_STAGES = rce_pkg::SEARCH_LANE_STAGES;
+  localparam int TREE_STAGES = LATENCY - BROADCAST_STAGES - LANE_STAGES;
 
   // the halves and the head tap need an even W of at least 6
   if (W % 2 != 0 || W < 6) begin : g_width_unsupported
     rce_search_array_width_unsupported u_error ();
+  end
+
+  // the query copies below are the one broadcast stage
+  if (BROADCAST_STAGES != 1) begin : g_stages_unsupported
+    rce_search_array_stages_unsupported u_error ();
   end
 
   logic                    pending_shift;
@@ -58,15 +67,12 @@ module rce_search_array #(
   logic [1:0]              valid_clk;
   logic [1:0]              data_clk;
 
-  logic                    control_clk;
-  logic                    diff_valid;
-  logic                    dist_valid;
-  logic                    tree_valid;
-  logic                    diff_payload_clk;
-  logic                    dist_payload_clk;
-  logic [PAYLOAD_W-1:0]    diff_payload;
-  logic [PAYLOAD_W-1:0]    dist_payload;
-  logic [PAYLOAD_W-1:0]    tree_payload;
+  logic                                control_clk;
+  logic [LANE_STAGES:1]                stage_valid;
+  logic                                tree_valid;
+  logic [LANE_STAGES:1][PAYLOAD_W-1:0] stage_payload;
+  logic                                tree_payload_clk;
+  logic [PAYLOAD_W-1:0]                tree_payload;
 
   logic [W-1:0]            lane_valid;
   logic [W-1:0][11:0]      lane_dist;
@@ -173,63 +179,72 @@ module rce_search_array #(
   end
 
   // stage valids
+  // stage_valid[s] marks the query in lane stage s, and tree_valid the query entering the tree
   rce_clock_gate u_control_gate (
     .clk(clk),
-    .enable(((query_valid | diff_valid | dist_valid | tree_valid) & ~stall) | rst),
+    .enable(((query_valid | (|stage_valid) | tree_valid) & ~stall) | rst),
     .scan_en(scan_en),
     .gated_clk(control_clk)
   );
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
-      diff_valid <= 1'b0;
-      dist_valid <= 1'b0;
-      tree_valid <= 1'b0;
+      stage_valid <= '0;
+      tree_valid  <= 1'b0;
     end else begin
-      diff_valid <= query_valid;
-      dist_valid <= diff_valid;
-      tree_valid <= dist_valid;
+      stage_valid <= {stage_valid[LANE_STAGES-1:1], query_valid};
+      tree_valid  <= stage_valid[LANE_STAGES];
     end
   end
 
   // payload alongside the lanes
-  always_ff @(posedge query_clk[0]) begin
-    diff_payload <= query_payload;
+  for (genvar s = 1; s <= LANE_STAGES; s++) begin : g_payload
+    logic [PAYLOAD_W-1:0] payload_q;
+
+    if (s == 1) begin : g_query
+      always_ff @(posedge query_clk[0]) begin
+        payload_q <= query_payload;
+      end
+    end else begin : g_stage
+      logic payload_clk;
+
+      rce_clock_gate u_payload_gate (
+        .clk(clk),
+        .enable((stage_valid[s-1] & ~stall) | rst),
+        .scan_en(scan_en),
+        .gated_clk(payload_clk)
+      );
+
+      always_ff @(posedge payload_clk) begin
+        payload_q <= stage_payload[s-1];
+      end
+    end
+
+    assign stage_payload[s] = payload_q;
   end
 
-  rce_clock_gate u_diff_payload_gate (
+  rce_clock_gate u_tree_payload_gate (
     .clk(clk),
-    .enable((diff_valid & ~stall) | rst),
+    .enable((stage_valid[LANE_STAGES] & ~stall) | rst),
     .scan_en(scan_en),
-    .gated_clk(diff_payload_clk)
+    .gated_clk(tree_payload_clk)
   );
 
-  always_ff @(posedge diff_payload_clk) begin
-    dist_payload <= diff_payload;
-  end
-
-  rce_clock_gate u_dist_payload_gate (
-    .clk(clk),
-    .enable((dist_valid & ~stall) | rst),
-    .scan_en(scan_en),
-    .gated_clk(dist_payload_clk)
-  );
-
-  always_ff @(posedge dist_payload_clk) begin
-    tree_payload <= dist_payload;
+  always_ff @(posedge tree_payload_clk) begin
+    tree_payload <= stage_payload[LANE_STAGES];
   end
 
   // lanes
   for (genvar i = 0; i < W; i++) begin : g_lane
     rce_distance_lane #(
-      .TAG_W(TAG_W)
+      .TAG_W(TAG_W),
+      .STAGES(LANE_STAGES)
     ) u_lane (
       .clk(clk),
       .rst(rst),
       .stall(stall),
       .scan_en(scan_en),
-      .diff_load(diff_valid),
-      .dist_load(dist_valid),
+      .stage_load(stage_valid),
       .entry_valid(entry_valid[i]),
       .entry_pos(entry_pos[i]),
       .entry_tag(entry_tag[i]),

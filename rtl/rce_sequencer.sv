@@ -110,10 +110,8 @@ module rce_sequencer
   logic                over_pending;
   logic                overlength_q;
   logic [15:0]         latency_count;
-  logic [15:0]         latency_q;
   logic                chunk_done_q;
   logic                latency_clk;
-  logic                latency_out_clk;
 
   // a chunk runs from its first accepted input beat to its last accepted output beat,
   // and the loaders take no beat of the next chunk before that
@@ -142,30 +140,23 @@ module rce_sequencer
   end
 
   // latency
+  // The counter starts from the registered chunk flag and is taken with the registered
+  // done flag, so that no stream port reaches it or its gate. Both ends move one cycle
+  // later, which leaves the count unchanged. It holds its value in the done cycle and
+  // clears at the end of it.
   rce_clock_gate u_latency_gate (
     .clk(clk),
-    .enable(chunk_active_q | chunk_start | rst),
+    .enable(chunk_active_q | chunk_done_q | rst),
     .scan_en(scan_en),
     .gated_clk(latency_clk)
   );
 
   always_ff @(posedge latency_clk) begin
-    if (rst | chunk_start) begin
-      latency_count <= 16'd1;
+    if (rst | ~chunk_active_q) begin
+      latency_count <= '0;
     end else if (latency_count != 16'hffff) begin
       latency_count <= latency_count + 1'b1;
     end
-  end
-
-  rce_clock_gate u_latency_out_gate (
-    .clk(clk),
-    .enable(out_last_accept | rst),
-    .scan_en(scan_en),
-    .gated_clk(latency_out_clk)
-  );
-
-  always_ff @(posedge latency_out_clk) begin
-    latency_q <= latency_count;
   end
 
   assign chunk_active = chunk_active_q;
@@ -174,7 +165,7 @@ module rce_sequencer
   assign blend_wake = blend_wake_q;
   assign overlength = overlength_q;
   assign chunk_done = chunk_done_q;
-  assign latency = latency_q;
+  assign latency = latency_count;
   assign latency_valid = chunk_done_q;
   assign busy = chunk_active_q;
 
@@ -272,6 +263,8 @@ module rce_sequencer
   logic [RETIRE_DELAY-1:0]   token_valid;
   logic [SLOT_W-1:0]         token_slot [RETIRE_DELAY];
   logic [INDEX_W-1:0]        token_index [RETIRE_DELAY];
+  logic                      read_valid;
+  logic [INDEX_W-1:0]        read_index;
   logic                      write_valid;
   logic [INDEX_W-1:0]        write_index;
   logic                      retire_clk;
@@ -312,7 +305,7 @@ module rce_sequencer
           end
         end
         FLUSH: begin
-          if (~|token_valid & ~write_valid) begin
+          if (~|token_valid & ~read_valid & ~write_valid) begin
             phase <= IDLE;
             start_q <= 1'b1;
           end
@@ -682,13 +675,17 @@ module rce_sequencer
     end
   end
 
+  // the slot ring reads the slot in the cycle after the retire, and the result write
+  // follows the read
   always_ff @(posedge ctl_clk) begin
     if (rst) begin
       token_valid <= '0;
+      read_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
       token_valid <= {token_valid[RETIRE_DELAY-2:0], token};
-      write_valid <= token_valid[RETIRE_DELAY-1];
+      read_valid <= token_valid[RETIRE_DELAY-1];
+      write_valid <= read_valid;
     end
   end
 
@@ -699,13 +696,14 @@ module rce_sequencer
       token_slot[k] <= token_slot[k-1];
       token_index[k] <= token_index[k-1];
     end
-    write_index <= token_index[RETIRE_DELAY-1];
+    read_index <= token_index[RETIRE_DELAY-1];
+    write_index <= read_index;
   end
 
   assign retire_valid = token_valid[RETIRE_DELAY-1];
   assign retire_slot = token_slot[RETIRE_DELAY-1];
 
-  // result write, one cycle after the retire read of the slot
+  // result write
   assign result_write_en[0] = write_valid & ~write_index[0] & ~stall;
   assign result_write_en[1] = write_valid & write_index[0] & ~stall;
   assign result_write_addr = write_index[INDEX_W-1:1];

@@ -37,7 +37,9 @@ module rce_slot_ring #(
   logic [8:0]        forward_index_q;
   logic [11:0]       forward_dist_q;
 
-  logic [S-1:0][102:0] slot_next;
+  logic [S-1:0]        read_select;
+  logic                read_valid;
+  logic [S-1:0][102:0] slot_word;
   logic [102:0]        retire_word;
   logic                retire_clk;
 
@@ -57,15 +59,21 @@ module rce_slot_ring #(
       match_select      <= '0;
       forward_select    <= '0;
       wipe_select       <= '1;
+      read_select       <= '0;
+      read_valid        <= 1'b0;
       retire_data_valid <= 1'b0;
     end else begin
-      busy              <= match_valid | forward_valid | retire_valid | clear;
+      // busy keeps the gate open for one more edge, which returns every select and valid
+      // to zero, retire_data_valid included
+      busy              <= match_valid | forward_valid | retire_valid | clear | read_valid;
       for (int k = 0; k < S; k++) begin
         match_select[k]   <= match_valid & (match_slot == SLOT_W'(k));
         forward_select[k] <= forward_valid & (forward_slot == SLOT_W'(k));
         wipe_select[k]    <= clear | (retire_valid & (retire_slot == SLOT_W'(k)));
+        read_select[k]    <= retire_valid & (retire_slot == SLOT_W'(k));
       end
-      retire_data_valid <= retire_valid;
+      read_valid        <= retire_valid;
+      retire_data_valid <= read_valid;
     end
   end
 
@@ -116,8 +124,6 @@ module rce_slot_ring #(
 
     logic [8:0]  forward_index_r;
     logic [11:0] forward_dist_r;
-    logic [8:0]  forward_index_next;
-    logic [11:0] forward_dist_next;
     logic        forward_slot_clk;
 
     assign add  = match_select[k];
@@ -156,27 +162,24 @@ module rce_slot_ring #(
       forward_dist_r  <= forward_dist_q & {12{forward_select[k]}};
     end
 
-    // value after this cycle's edge, read by a retire
-    assign forward_index_next = forward_select[k] ? forward_index_q : forward_index_r & {9{keep}};
-    assign forward_dist_next  = forward_select[k] ? forward_dist_q : forward_dist_r & {12{keep}};
-
-    assign slot_next[k] = {forward_dist_next, forward_index_next, dist_sum_next, count_next,
-                           sum_blue_next, sum_green_next, sum_red_next};
+    assign slot_word[k] = {forward_dist_r, forward_index_r, dist_sum, count,
+                           sum_blue, sum_green, sum_red};
   end
 
   // retire read
-  // the word includes the match or forward still on its way into the slot, and an
-  // index outside the ring reads zero
+  // The slot registers are read in the cycle after the retire, through a select registered
+  // with the wipe select. The wipe acts at the end of that cycle, so the read still sees the
+  // slot's last match and none of its next occupant.
   always_comb begin
     retire_word = '0;
     for (int k = 0; k < S; k++) begin
-      retire_word = retire_word | (slot_next[k] & {103{retire_slot == SLOT_W'(k)}});
+      retire_word = retire_word | (slot_word[k] & {103{read_select[k]}});
     end
   end
 
   rce_clock_gate u_retire_gate (
     .clk(clk),
-    .enable((retire_valid & ~stall) | rst),
+    .enable((read_valid & ~stall) | rst),
     .scan_en(scan_en),
     .gated_clk(retire_clk)
   );

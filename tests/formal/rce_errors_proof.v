@@ -51,8 +51,9 @@ module rce_errors_proof;
     .busy(busy)
   );
 
-  // counters, connected by the proof script after flattening
+  // counters and the all-ones register of ERRORS, connected by the proof script after flattening
   wire [15:0] errors;
+  wire        errors_full;
   wire [15:0] chunks;
   wire [15:0] last_latency;
 
@@ -70,6 +71,7 @@ module rce_errors_proof;
   reg        latency_valid_before;
   reg        ack_before;
   reg [15:0] errors_before;
+  reg        errors_full_before;
   reg [15:0] chunks_before;
   reg [15:0] last_latency_before;
 
@@ -86,18 +88,45 @@ module rce_errors_proof;
     latency_valid_before <= latency_valid;
     ack_before <= ack;
     errors_before <= errors;
+    errors_full_before <= errors_full;
     chunks_before <= chunks;
     last_latency_before <= last_latency;
   end
 
   // core accesses
-  // the core acts on a request at the clk edge that raises ack, and takes the
-  // payload of the cycle before it
+  // the core takes a request at one clk edge, with the payload of the cycle before it, and
+  // acts on it at the next, the edge that raises ack
   wire clk_edge = stepped & clk & ~clk_before;
-  wire acted = clk_edge & ack & ~ack_before;
-  wire clear = acted & write_before & (addr_before == COMMAND) & wdata_before;
+  reg  taken_write;
+  reg  [3:0] taken_addr;
+  reg  taken_wdata;
+  reg  taken_valid = 1'b0;
+
+  always @($global_clock) begin
+    if (clk_edge) begin
+      taken_write <= write_before;
+      taken_addr <= addr_before;
+      taken_wdata <= wdata_before;
+      taken_valid <= 1'b1;
+    end
+  end
+
+  // from the second clk edge on, when the payload of the edge before is known
+  wire checked = clk_edge & taken_valid;
+  wire acted = checked & ack & ~ack_before;
+  wire clear = acted & taken_write & (taken_addr == COMMAND) & taken_wdata;
   wire read = acted & ~write_before;
-  wire counting = clk_edge & ~rst_before & ~clear;
+  wire counting = checked & ~rst_before & ~clear;
+
+  // ERRORS and its all-ones register agree from every start in which they agree and from
+  // every core reset; the count and the saturation are checked from such a state
+  wire agree = errors_full == (&errors);
+  reg  agreed = 1'b0;
+  wire consistent = agreed | (~stepped & agree) | (clk_edge & rst_before);
+
+  always @($global_clock) begin
+    agreed <= consistent;
+  end
 
   always @* begin
     if (clk_edge && rst_before) begin
@@ -107,18 +136,21 @@ module rce_errors_proof;
     end
 
     // ERRORS
-    if (clk_edge && !rst_before && clear) begin
+    if (consistent) begin
+      full_detect: assert (agree);
+    end
+    if (checked && !rst_before && clear) begin
       errors_clear: assert (errors == {15'd0, overlength_before});
     end
-    if (counting && errors_before != FULL) begin
+    if (counting && agreed && errors_before != FULL) begin
       errors_count: assert (errors == errors_before + {15'd0, overlength_before});
     end
-    if (counting && errors_before == FULL) begin
+    if (counting && agreed && errors_before == FULL) begin
       errors_saturate: assert (errors == FULL);
     end
 
     // CHUNKS, which wraps
-    if (clk_edge && !rst_before) begin
+    if (checked && !rst_before) begin
       chunks_count: assert (chunks == (clear ? 16'd0 : chunks_before) + {15'd0, chunk_done_before});
     end
     if (counting && chunks_before == FULL && chunk_done_before) begin
@@ -126,16 +158,17 @@ module rce_errors_proof;
     end
 
     // LATENCY, where a chunk done in the cycle of a clear still sets it
-    if (clk_edge && !rst_before && latency_valid_before) begin
+    if (checked && !rst_before && latency_valid_before) begin
       latency_load: assert (last_latency == latency_before);
     end
-    if (clk_edge && !rst_before && !latency_valid_before) begin
+    if (checked && !rst_before && !latency_valid_before) begin
       latency_keep: assert (last_latency == (clear ? 16'd0 : last_latency_before));
     end
 
     // no counter moves between rising clk edges
     if (stepped && !clk_edge) begin
-      counters_hold: assert ({errors, chunks, last_latency} == {errors_before, chunks_before, last_latency_before});
+      counters_hold: assert ({errors, errors_full, chunks, last_latency} ==
+                             {errors_before, errors_full_before, chunks_before, last_latency_before});
     end
 
     // a read gives the value from before the events of its own cycle
@@ -152,7 +185,7 @@ module rce_errors_proof;
 
   // scenarios
   always @* begin
-    if (counting) begin
+    if (counting && agreed) begin
       reach_full: cover (errors_before == FULL - 16'd1 && overlength_before && errors == FULL);
       overlength_at_full: cover (errors_before == FULL && overlength_before);
       chunk_at_full: cover (chunks_before == FULL && chunk_done_before);

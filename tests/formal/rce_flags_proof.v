@@ -58,6 +58,7 @@ module rce_flags_proof;
 
   // design registers, connected by the proof script after flattening
   wire [15:0] errors;
+  wire        errors_full;
   wire        orig_over;
   wire        recon_over;
 
@@ -94,11 +95,12 @@ module rce_flags_proof;
     recon_over_before <= recon_over;
   end
 
-  // core accesses, as in the proof of the counters
+  // core accesses, as in the proof of the counters: the payload is taken at the clk edge
+  // before the one that raises ack
   wire clk_edge = stepped & clk & ~clk_before;
-  wire acted = clk_edge & ack & ~ack_before;
-  wire clear = acted & write_before & (addr_before == COMMAND) & wdata_before;
-  wire read = acted & ~write_before;
+  reg  taken_write;
+  reg  [3:0] taken_addr;
+  reg  taken_wdata;
 
   // the originals pulse of the cycle before the last edge, which tells the stream of a list
   // that ERRORS takes at the next edge
@@ -109,6 +111,9 @@ module rce_flags_proof;
 
   always @($global_clock) begin
     if (clk_edge) begin
+      taken_write <= write_before;
+      taken_addr <= addr_before;
+      taken_wdata <= wdata_before;
       pulse_copy <= orig_overlength_before;
       pulse_copy_valid <= 1'b1;
       one_cycle_reset <= rst_before;
@@ -117,6 +122,10 @@ module rce_flags_proof;
       end
     end
   end
+
+  wire acted = clk_edge & pulse_copy_valid & ack & ~ack_before;
+  wire clear = acted & taken_write & (taken_addr == COMMAND) & taken_wdata;
+  wire read = acted & ~write_before;
 
   wire orig_list = overlength_before & pulse_copy;
   wire recon_list = overlength_before & ~pulse_copy;
@@ -143,9 +152,11 @@ module rce_flags_proof;
       end
     end
 
-    // from the end of the first core reset, at every step
+    // from the end of the first core reset, at every step; the all-ones register of ERRORS
+    // agrees with it there, as the proof of the counters shows
     if (INVARIANT && reset_seen) begin
       invariant: assert ((errors != 16'd0) == (orig_over | recon_over));
+      full_detect: assert (errors_full == (&errors));
     end
   end
 
@@ -242,6 +253,7 @@ module rce_meeting_proof;
   // design registers, connected by the proof script after flattening
   wire        over_pending;
   wire [15:0] errors;
+  wire        errors_full;
   wire        orig_over;
   wire        recon_over;
 
@@ -264,8 +276,23 @@ module rce_meeting_proof;
     errors_before <= errors;
   end
 
-  wire acted = clk_edge & ack & ~ack_before;
-  wire clear = acted & write_before & (addr_before == COMMAND) & wdata_before;
+  // the payload is taken at the clk edge before the one that raises ack
+  reg  taken_write;
+  reg  [3:0] taken_addr;
+  reg  taken_wdata;
+  reg  taken_valid = 1'b0;
+
+  always @($global_clock) begin
+    if (clk_edge) begin
+      taken_write <= write_before;
+      taken_addr <= addr_before;
+      taken_wdata <= wdata_before;
+      taken_valid <= 1'b1;
+    end
+  end
+
+  wire acted = clk_edge & taken_valid & ack & ~ack_before;
+  wire clear = acted & taken_write & (taken_addr == COMMAND) & taken_wdata;
 
   // lists taken by ERRORS, from the rule of the specification: a list in the cycle after its
   // loader's pulse, and a reconstructed list that meets an originals list one cycle later
@@ -304,6 +331,7 @@ module rce_meeting_proof;
   // it, so the two are compared between edges, and the count at the edge
   always @* begin
     if (reset_seen && pulse_valid && stepped && !clk_edge) begin
+      full_detect: assert (errors_full == (&errors));
       orig_flag: assert (orig_over == expect_orig);
       recon_flag: assert (recon_over == expect_recon);
       pending: assert (over_pending == recon_waiting);

@@ -3,10 +3,10 @@ module rce_handshake_proof;
   // one step is half a clk period in the specified clocks; the bad-input jobs change
   // the step and the lengths below
   parameter CLK_HALF = 1;
-  parameter PCLK_PERIOD_MIN = 20;
-  parameter PCLK_PERIOD_MAX = 22;
-  parameter PCLK_HIGH = 11;
-  parameter RESET_CLK_EDGES = 42;
+  parameter PCLK_PERIOD_MIN = 22;
+  parameter PCLK_PERIOD_MAX = 26;
+  parameter PCLK_HIGH = 13;
+  parameter RESET_CLK_EDGES = 50;
   parameter RESET_PCLK_EDGES = 4;
 
   // 0: power-up, both resets low from the first step and the design in any state

@@ -22,6 +22,11 @@ set_design_rules -same_polarity -keep_macros
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# the estimate takes the 5% late derate of the constraints, which it leaves out by default, and
+# prices SLVT well above its 4% default so that it serves only paths that LVT cannot meet; at
+# 800 ps this kept 569 of 42,045 cells in SLVT against 3,797, for 0.4% more area
+set_layout_estimate -figures {derate 0.05 leak_price 0.3}
+
 # eqcheck needs the inner stages as hints to prove the placed netlist against the RTL within its
 # budget, and writing them leaves the netlist as it is
 synthesize -stages [file dirname $netlist]/stages

@@ -43,7 +43,7 @@ PNR_DIR = $(abspath $(BUILD)/pnr)
 RESULTS = $(PNR_DIR)/results/asap7/$(TOP)/base
 FLOORPLAN_HASH := $(call hash,flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pin_positions.txt flow/macros.tcl flow/taps.tcl flow/spares.tcl flow/pdn.tcl \
   flow/scan.tcl flow/grt.tcl scripts/write_def.tcl $(FUNC_SDC),$(SYNTH_HASH))
-PLACE_HASH := $(call hash,flow/config.mk flow/sizing.tcl flow/scan.tcl scripts/write_def.tcl $(FUNC_SDC),$(FLOORPLAN_HASH))
+PLACE_HASH := $(call hash,flow/config.mk flow/sizing.tcl flow/scan.tcl flow/stall_flags.tcl scripts/write_def.tcl $(FUNC_SDC),$(FLOORPLAN_HASH))
 CTS_HASH := $(call hash,flow/cts.mk flow/cts.tcl flow/repair.tcl flow/clock_trunk.tcl flow/sram_clock.tcl flow/scan_order.tcl \
   flow/hold_cells.tcl $(FUNC_SDC),$(PLACE_HASH))
 GRT_HASH := $(call hash,flow/config.mk flow/grt_repair.tcl flow/hold_cells.tcl,$(CTS_HASH))
@@ -58,7 +58,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   DONT_USE_CELLS='$(DONT_USE)' FILL_CELLS='$(FILL)'
 
-.PHONY: timing-cts synth floorplan place cts grt route final hold-breakdown handoff handoff-reports signoff signoff-timing project-checks check-floorplan picture layout-picture timing-place clean FORCE
+.PHONY: outline timing-cts synth floorplan place cts grt route final hold-breakdown handoff handoff-reports signoff signoff-timing project-checks check-floorplan picture layout-picture timing-place clean FORCE
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -207,6 +207,12 @@ hold-breakdown:
 	  BUFFERS=$(BUILD)/reports/hold_buffers.tsv $(PNR_CMD) scripts/hold_breakdown.tcl
 	set -o pipefail; python3 scripts/hold_breakdown.py $(BUILD)/reports/hold_endpoints.tsv $(BUILD)/reports/hold_buffers.tsv \
 	  $(HOLD_MARGIN) | tee $(BUILD)/reports/hold_breakdown.rst
+
+# the outline that the floorplan derives from the synthesized netlist at the starting utilization
+# and aspect ratio, with the FROZEN_CORE line that fixes it
+outline: synth
+	set -o pipefail; FLOW_CONFIG=flow/config.mk LEFS='$(LEFS)' NETLIST=$(SYNTH_NETLIST) TOP=$(TOP) \
+	  openroad -no_splash -exit scripts/outline.tcl 2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING'
 
 check-floorplan: place
 	FLOW_CONFIG=flow/config.mk LEFS='$(LEFS)' DEF=$(BUILD)/floorplan.def STAGE=floorplan \

@@ -26,11 +26,15 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 2.16
-# core width and height frozen at RTL freeze (die 190.08 x 118.80 um)
-export FROZEN_CORE = 185.760 114.480
+# core width and height frozen at the fast grade's RTL freeze (die 196.992 x 123.120 um); empty,
+# the floorplan takes the outline that it derives from the netlist (make outline prints it)
+export FROZEN_CORE = 192.672 118.800
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
-# the pins of releases 1.1 and 1.2, kept for the top level; empty, flow/pins.tcl places them anew
+# the pins of releases 1.1 and 1.2, kept for the top level; empty, flow/pins.tcl places them anew.
+# The file's centres are on a die of PIN_POSITIONS_DIE, and another outline scales them along
+# their edges
 export PIN_POSITIONS = $(PROJECT_DIR)/flow/pin_positions.txt
+export PIN_POSITIONS_DIE = 190.080 118.800
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/taps.tcl
@@ -41,13 +45,14 @@ export HOLD_CELLS_PER_SRAM_INPUT = 1
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 # spare cells (flow/spares.tcl): one island on each cell of an 8 x 5 grid over the core, kept
-# out of hold strips with a margin, and out of the pin-access region of each pin group
+# out of hold strips with a margin, and out of the pin-access region of each pin group. The
+# island's flops sit behind its own clock gate, which scan_en opens in shift alone
 export SPARE_PREFIX = spare_
 export SPARE_GRID = 8 5
 export SPARE_SUFFIX = ASAP7_75t_L
 export SPARE_CLOCK = clk
 export SPARE_MIX = TIELOx1 2 TIEHIx1 1 INVx2 2 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 OR4x1 2 AND4x1 1 \
-  AO22x1 1 XOR2x1 1 BUFx4f 1 HB1xp67 1 SDFHx1 2
+  AO22x1 1 XOR2x1 1 BUFx4f 1 HB1xp67 1 SDFHx1 2 ICGx1 1
 export SPARE_STRIP_MARGIN = 0.5
 export SPARE_PIN_DEPTH = 8
 export SPARE_PIN_WIDEN = 4
@@ -64,6 +69,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SIZING_LEAKAGE_LIMIT = 2
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sizing.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan.tcl
+# each stall flag copy's flops stand by the pins that they sample, moved there after global
+# placement and legalized with the rest (flow/stall_flags.tcl)
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/stall_flags.tcl
+export STALL_FLAG_PLACES = *_flags.out_held_q* {m_color_tready} *_flags.in_gap_q* {s_orig_tvalid s_recon_tvalid}
 
 # later stages
 # each has a file of its own, so that a change there leaves the earlier stages' results standing

@@ -42,11 +42,20 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set tap_distance 25.0
 
+# spare islands, one of SPARE_MIX on each cell of SPARE_GRID
+lassign $::env(SPARE_GRID) grid_x grid_y
+set spare_area 0.0
+foreach {cell count} $::env(SPARE_MIX) {
+  set master [$db findMaster ${cell}_$::env(SPARE_SUFFIX)]
+  if {$master eq "NULL"} { utl::error FLW 945 "Outline: no cell ${cell}_$::env(SPARE_SUFFIX) for the spares" }
+  set spare_area [expr {$spare_area + $count * $grid_x * $grid_y * [master_area $master $dbu]}]
+}
+
 # the die, not the core, takes the aspect ratio, so the margin is solved for here
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
-set fixed_area [expr {$cell_area + $scan_area + $macro_area}]
+set fixed_area [expr {$cell_area + $scan_area + $spare_area + $macro_area}]
 set core_area [expr {$fixed_area / $utilization}]
 for {set pass 0} {$pass < 4} {incr pass} {
   set b [expr {2.0 * $margin * (1.0 + $aspect)}]
@@ -68,18 +77,23 @@ set height [expr {double($step) / $dbu * round($height * $dbu / $step)}]
 set die_width [expr {($height + 2.0 * $margin) / $aspect}]
 set width [expr {$site_width * round(($die_width - 2.0 * $margin) / $site_width)}]
 
+utl::report "Outline: cells [format %.1f $cell_area] um2, scan swap [format %.1f $scan_area] um2 on $flops flops,\
+  taps [format %.1f [expr {$taps * $tap_area}]] um2 ($taps), spares [format %.1f $spare_area] um2\
+  ([expr {$grid_x * $grid_y}] islands), macros [format %.1f $macro_area] um2"
+utl::report "Outline: derived core [format %.3f $width] x [format %.3f $height] um, die\
+  [format %.3f [expr {$width + 2 * $margin}]] x [format %.3f [expr {$height + 2 * $margin}]] um"
+
 # frozen outline
 # from RTL freeze on the outline stays as the frozen netlist gave it, and only the utilization
-# follows the netlist
-if {[info exists ::env(FROZEN_CORE)]} {
-  utl::report "Outline: computed core [format %.3f $width] x [format %.3f $height] um, frozen core $::env(FROZEN_CORE) um"
+# follows the netlist; an empty FROZEN_CORE takes the derived one
+if {[info exists ::env(FROZEN_CORE)] && [llength $::env(FROZEN_CORE)]} {
+  if {[llength $::env(FROZEN_CORE)] != 2} { utl::error FLW 946 "Outline: FROZEN_CORE is not a width and a height" }
   lassign $::env(FROZEN_CORE) width height
+  utl::report "Outline: frozen core $width x $height um"
 }
-
-utl::report "Outline: cells [format %.1f $cell_area] um2, scan swap [format %.1f $scan_area] um2 on $flops flops,\
-  taps [format %.1f [expr {$taps * $tap_area}]] um2 ($taps), macros [format %.1f $macro_area] um2"
 utl::report "Outline: core [format %.3f $width] x [format %.3f $height] um, die\
-  [format %.3f [expr {$width + 2 * $margin}]] x [format %.3f [expr {$height + 2 * $margin}]] um, utilization\
+  [format %.3f [expr {$width + 2 * $margin}]] x [format %.3f [expr {$height + 2 * $margin}]] um, aspect\
+  [format %.3f [expr {($width + 2 * $margin) / ($height + 2 * $margin)}]]:1, utilization\
   [format %.2f [expr {100.0 * ($fixed_area + $taps * $tap_area) / ($width * $height)}]] %"
 
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]

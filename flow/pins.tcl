@@ -15,23 +15,75 @@ proc ports {pattern} {
 
 # frozen pins
 # the top level connects to the pins of the last release, so a pin file, where one is given,
-# places every signal pin where it stood there, and the regions below serve only a new port list
+# places every signal pin on the edge and layer where it stood there, in the same order; the
+# regions below serve only a new port list. The file holds centres on the die of
+# PIN_POSITIONS_DIE, and on another outline each pin keeps its edge and its share of the edge's
+# length, moved to the nearest free track of its layer
 if {$::env(PIN_POSITIONS) ne ""} {
+  lassign $::env(PIN_POSITIONS_DIE) file_width file_height
   set file [open $::env(PIN_POSITIONS)]
-  set placed [dict create]
+  set pins {}
   foreach line [split [read $file] \n] {
     if {[regexp {^\s*(#|$)} $line]} continue
     if {[llength $line] != 6} { utl::error FLW 940 "Pins: cannot read the line: $line" }
     lassign $line name layer x y width height
     if {[get_ports -quiet $name] eq ""} { utl::error FLW 941 "Pins: the design has no port $name" }
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
-    dict set placed $name 1
+    set edge_tolerance 0.001
+    if {abs($x - $width / 2.0) < $edge_tolerance} {
+      set edge west
+    } elseif {abs($x + $width / 2.0 - $file_width) < $edge_tolerance} {
+      set edge east
+    } elseif {abs($y - $height / 2.0) < $edge_tolerance} {
+      set edge south
+    } elseif {abs($y + $height / 2.0 - $file_height) < $edge_tolerance} {
+      set edge north
+    } else {
+      utl::error FLW 943 "Pins: $name at ($x, $y) is on no edge of the $file_width x $file_height um die"
+    }
+    lappend pins [list $name $layer $x $y $width $height $edge]
   }
   close $file
+
+  set scale_x [expr {$die_width / $file_width}]
+  set scale_y [expr {$die_height / $file_height}]
+  set tech [[ord::get_db] getTech]
+  set placed [dict create]
+  foreach edge {west east south north} {
+    set along [expr {$edge in {west east} ? 3 : 2}]
+    set previous {}
+    foreach pin [lsort -real -index $along [lsearch -all -inline -index 6 $pins $edge]] {
+      lassign $pin name layer x y width height
+      set grid [$block findTrackGrid [$tech findLayer $layer]]
+      if {$edge in {west east}} {
+        set tracks [$grid getGridY]
+        set target [expr {round($y * $scale_y * $dbu)}]
+      } else {
+        set tracks [$grid getGridX]
+        set target [expr {round($x * $scale_x * $dbu)}]
+      }
+      set best {}
+      foreach track $tracks {
+        if {[dict exists $previous $layer] && $track <= [dict get $previous $layer]} continue
+        if {$best eq {} || abs($track - $target) < abs($best - $target)} { set best $track }
+      }
+      if {$best eq {}} { utl::error FLW 944 "Pins: no free $layer track left for $name on the $edge edge" }
+      dict set previous $layer $best
+      set centre [expr {double($best) / $dbu}]
+      switch $edge {
+        west  { set location [list [expr {$width / 2.0}] $centre] }
+        east  { set location [list [expr {$die_width - $width / 2.0}] $centre] }
+        south { set location [list $centre [expr {$height / 2.0}]] }
+        north { set location [list $centre [expr {$die_height - $height / 2.0}]] }
+      }
+      place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height]
+      dict set placed $name 1
+    }
+  }
   foreach port [ports *] {
     if {![dict exists $placed $port]} { utl::error FLW 942 "Pins: $::env(PIN_POSITIONS) does not place $port" }
   }
-  utl::report "Pins: [dict size $placed] pins placed from $::env(PIN_POSITIONS)"
+  utl::report "Pins: [dict size $placed] pins placed from $::env(PIN_POSITIONS), edges scaled by\
+    [format %.4f $scale_x] in x and [format %.4f $scale_y] in y"
   return
 }
 

@@ -5,12 +5,11 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 
-# spare flops (prefix SPARE_PREFIX) stay out of the chains: their outputs are open, so a chain
-# through one would break the shift
+# the spare flops (prefix SPARE_PREFIX) are chain members like any register, so a fix that takes
+# one adds no scan hop
 proc scan_flops {} {
   lmap inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
     set inst
   }
 }
@@ -165,11 +164,14 @@ proc scan_output {name net buffer_master} {
   }
 }
 
+# a spare flop's QN is open until its chain takes it
 proc stitch {index chain buffer_master} {
   set previous [scan_input "scan_in\[$index\]" $buffer_master]
   foreach inst $chain {
     [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
+    set qn [$inst findITerm QN]
+    if {[$qn getNet] eq "NULL"} { $qn connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_qn"] }
+    set previous [$qn getNet]
   }
   scan_output "scan_out\[$index\]" $previous $buffer_master
 }
@@ -205,7 +207,8 @@ for {set index 0} {$index < $groups} {incr index} {
   set last [expr {($index + 1) * $count / $groups - 1}]
   set chain [avoid_sync_tail [serpentine [lrange $by_x $first $last]]]
   stitch $index $chain $buffer_master
-  utl::report "Scan: chain $index on clk, [llength $chain] flops, tail [[lindex $chain end] getName]"
+  set chain_spares [llength [lsearch -all [lmap inst $chain { $inst getName }] $::env(SPARE_PREFIX)*]]
+  utl::report "Scan: chain $index on clk, [llength $chain] flops ($chain_spares spare), tail [[lindex $chain end] getName]"
 }
 set chain [avoid_sync_tail [serpentine $apb_flops]]
 stitch 8 $chain $buffer_master

@@ -8,17 +8,13 @@
 # into eight chains of equal length in that order, and the pclk flops make the ninth. Within a
 # leaf net the flops are taken nearest first, and among the branches of one driver the nearest
 # comes first, which keeps the hops short. The chains keep their ports and port buffers.
-# Spare flops (prefix SPARE_PREFIX) hang on the tree like any register but stay out of the
-# chains, since their outputs are open; the walk passes them by and counts them apart.
+# The spare flops (prefix SPARE_PREFIX) are chain members too. Each island's pair hangs on its own
+# gate, a branch like any other, so the two follow one another in their chain.
 # The last flop of a chain can stand anywhere in the core, and its QN also feeds logic. Its wire to
 # the scan_out port buffer at the south edge can run over 100 um on a net that placement never saw,
 # which slowed the tail's clock-to-output by some 90 ps, so each tail drives the port buffer
 # through a buffer of its own beside it.
 set block [ord::get_db_block]
-
-proc scan_order_spare {inst} {
-  string match $::env(SPARE_PREFIX)* [$inst getName]
-}
 
 proc scan_order_centre {inst} {
   set box [$inst getBBox]
@@ -55,7 +51,7 @@ proc scan_order_walk {net last} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      if {[[$iterm getMTerm] getName] eq "CLK" && ![scan_order_spare $inst]} { lappend sinks $inst }
+      if {[[$iterm getMTerm] getName] eq "CLK"} { lappend sinks $inst }
       continue
     }
     set output [scan_order_tree_output $iterm]
@@ -125,26 +121,6 @@ proc scan_order_walk {net last} {
   list $order $arrivals
 }
 
-# the spare flops below a net
-proc scan_order_spares_below {net} {
-  set count 0
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match SDFH* [[$inst getMaster] getName]]} {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [scan_order_spare $inst]} { incr count }
-        continue
-      }
-      set output [scan_order_tree_output $iterm]
-      if {$output ne "NULL"} { lappend queue $output }
-    }
-  }
-  return $count
-}
-
 # the places of the scan flops below a net
 proc scan_order_flop_places {net} {
   set places {}
@@ -155,9 +131,7 @@ proc scan_order_flop_places {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[string match SDFH* [[$inst getMaster] getName]]} {
-        if {[[$iterm getMTerm] getName] eq "CLK" && ![scan_order_spare $inst]} {
-          lappend places [scan_order_centre $inst]
-        }
+        if {[[$iterm getMTerm] getName] eq "CLK"} { lappend places [scan_order_centre $inst] }
         continue
       }
       set output [scan_order_tree_output $iterm]
@@ -240,17 +214,15 @@ set total 0
 set spares 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[scan_order_spare $inst]} { incr spares } else { incr total }
+  incr total
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} { incr spares }
 }
 set reached [expr {[llength $clk_order] + [llength $pclk_order]}]
-if {$reached != $total} {
-  utl::error FLW 913 "Scan order: the tree reaches $reached of $total scan flops"
+set spares_reached [llength [lsearch -all [lmap inst $clk_order { $inst getName }] $::env(SPARE_PREFIX)*]]
+if {$reached != $total || $spares_reached != $spares} {
+  utl::error FLW 913 "Scan order: the tree reaches $reached of $total scan flops, $spares_reached of $spares spare flops on $::env(SPARE_CLOCK)"
 }
-set spares_reached [scan_order_spares_below [[$block findBTerm $::env(SPARE_CLOCK)] getNet]]
-if {$spares_reached != $spares} {
-  utl::error FLW 915 "Scan order: the tree reaches $spares_reached of $spares spare flops"
-}
-utl::report "Scan order: the tree reaches $reached of $total scan flops, and $spares_reached of $spares spare flops, which stay out of the chains"
+utl::report "Scan order: the tree reaches $reached of $total scan flops, $spares_reached of them spare flops"
 
 set groups 8
 set count [llength $clk_order]
@@ -259,7 +231,8 @@ for {set index 0} {$index < $groups} {incr index} {
   set last [expr {($index + 1) * $count / $groups - 1}]
   set chain [scan_order_avoid_sync_tail [lrange $clk_order $first $last]]
   scan_order_stitch $index $chain
-  utl::report "Scan order: chain $index on clk, [llength $chain] flops, tail [[lindex $chain end] getName]"
+  set chain_spares [llength [lsearch -all [lmap inst $chain { $inst getName }] $::env(SPARE_PREFIX)*]]
+  utl::report "Scan order: chain $index on clk, [llength $chain] flops ($chain_spares spare), tail [[lindex $chain end] getName]"
 }
 set chain [scan_order_avoid_sync_tail $pclk_order]
 scan_order_stitch 8 $chain

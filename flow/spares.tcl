@@ -3,9 +3,12 @@
 # specification, section Spare cells: one island of SPARE_MIX on each cell of a SPARE_GRID
 # grid over the core, at the legal position nearest the cell's centre. Rows, taps, macros and
 # their halos, hold strips and pins are all found by query, so the islands follow the floorplan.
-# Gates and tie cells are fixed (FIRM) and dont_touch; the flops are fixed and on the clock root net,
-# left free for the tree builder. Every input is tied to the TIELO of its row of the island and
-# every output stays open. Everything is named with the prefix spare_.
+# Gates and tie cells are fixed (FIRM) and dont_touch. Every input is tied to the TIELO of its row
+# of the island and every output stays open, but for the flops and their clock gate: the flops
+# are clocked by the island's gate, which is on the clock root net and opens only in shift, and
+# they take SE from scan_en, so that the scan steps stitch them into the chains like any
+# register. Gate and flops are fixed but not dont_touch, which leaves them to the tree builder.
+# Everything is named with the prefix spare_.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,6 +18,8 @@ lassign $::env(SPARE_GRID) grid_x grid_y
 set suffix $::env(SPARE_SUFFIX)
 set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
 if {$clock_net eq "NULL"} { utl::error FLW 940 "Spares: the port $::env(SPARE_CLOCK) has no net" }
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if {$scan_en_net eq "NULL"} { utl::error FLW 946 "Spares: the port scan_en has no net" }
 
 # the island's cells, in two rows of about equal width: a TIELO at the head of each row, which
 # ties the inputs of its own row, then the others widest first, each to the shorter row
@@ -32,6 +37,7 @@ foreach {cell count} $::env(SPARE_MIX) {
   }
 }
 if {[llength $ties] != 2} { utl::error FLW 945 "Spares: the mix needs one TIELO for each of the two rows" }
+if {[llength [lsearch -all -index 0 $cells ICG*]] != 1} { utl::error FLW 947 "Spares: the mix needs one clock gate" }
 set island_rows [lmap tie $ties { list $tie }]
 set row_width [lmap tie $ties { lindex $tie 2 }]
 foreach entry [lsort -integer -decreasing -index 2 $cells] {
@@ -201,6 +207,7 @@ for {set j 0} {$j < $grid_y} {incr j} {
     lassign $found x y orients distance
     if {$distance > 0} { incr moved }
     set tie_hi [odb::dbNet_create $block spare_${island}_tie_hi]
+    set island_clock [odb::dbNet_create $block spare_${island}_clock]
     set n 0
     foreach r {0 1} {
       set tie_lo [odb::dbNet_create $block spare_${island}_tie_lo$r]
@@ -219,8 +226,17 @@ for {set j 0} {$j < $grid_y} {incr j} {
           TIELO* { tie $inst L $tie_lo; $inst setDoNotTouch 1 }
           TIEHI* { tie $inst H $tie_hi; $inst setDoNotTouch 1 }
           SDFH* {
-            foreach pin {D SI SE} { tie $inst $pin $tie_lo }
+            tie $inst D $tie_lo
+            tie $inst SE $scan_en_net
+            tie $inst CLK $island_clock
+          }
+          ICG* {
+            # the gate opens on ENA or SE alike, but the timer follows ENA alone, so with ENA tied
+            # low it would take the flops for unclocked in shift too and leave their hops untimed
+            tie $inst ENA $scan_en_net
+            tie $inst SE $tie_lo
             tie $inst CLK $clock_net
+            tie $inst GCLK $island_clock
           }
           default {
             foreach iterm [$inst getITerms] {

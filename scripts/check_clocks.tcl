@@ -172,6 +172,7 @@ foreach clock [get_clocks *] {
   }
   set latencies {}
   set odd {}
+  set shut 0
   foreach pin $sinks {
     set pin_name [get_full_name $pin]
     if {![dict exists $registers $pin_name]} {
@@ -179,6 +180,12 @@ foreach clock [get_clocks *] {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
+    # a spare flop's island gate opens with scan_en alone, so its clock pin holds still here
+    if {![number $arrival] && [string match $::env(SPARE_PREFIX)* [get_name [$pin instance]]]
+        && [sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr shut
+      continue
+    }
     if {![number $arrival]} {
       puts "error: no clock arrival at $pin_name"
       incr failures
@@ -186,6 +193,7 @@ foreach clock [get_clocks *] {
     }
     lappend latencies [list $arrival $pin_name]
   }
+  if {$shut} { puts "       $shut spare flops behind their shut island gates, no latency in this mode" }
   if {[llength $odd]} {
     puts "error: clock $name reaches [llength $odd] pins that are no register clock pin: [lrange $odd 0 4]"
     incr failures

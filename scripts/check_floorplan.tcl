@@ -33,6 +33,14 @@ set tap_distance 30.0
 set aspect [expr {double([$die dx]) / [$die dy]}]
 check outline [expr {abs($aspect - 1.6) <= 0.016}] \
   "die [format %.3f [um [$die dx]]] x [format %.3f [um [$die dy]]] um, [format %.3f $aspect]:1"
+set frozen [setting FROZEN_CORE]
+if {[llength $frozen]} {
+  lassign $frozen width height
+  check frozen_core [expr {abs([um [$core dx]] - $width) < 0.001 && abs([um [$core dy]] - $height) < 0.001}] \
+    "core [format %.3f [um [$core dx]]] x [format %.3f [um [$core dy]]] um, frozen $width x $height um"
+} else {
+  puts "      no frozen core, the outline is the one derived from the netlist"
+}
 set used 0.0
 foreach inst [$block getInsts] { set used [expr {$used + [area [$inst getBBox]]}] }
 set utilization [expr {100.0 * $used / [rect_area $core]}]
@@ -201,6 +209,66 @@ foreach bterm [$block getBTerms] {
 }
 check pins [expr {![llength $wrong]}] "[llength $wrong] pins off their edge or layer [lrange $wrong 0 4]"
 
+# pins of the pin file
+# each keeps its edge and layer, the order along its edge, and its share of the edge's length
+set pin_file [string map [list {$(PROJECT_DIR)} [file dirname [file dirname [file normalize $::env(FLOW_CONFIG)]]]] \
+  [setting PIN_POSITIONS]]
+if {$pin_file ne ""} {
+  lassign [setting PIN_POSITIONS_DIE] file_width file_height
+  set scale(west) [expr {$die_height / $file_height}]
+  set scale(east) $scale(west)
+  set scale(south) [expr {$die_width / $file_width}]
+  set scale(north) $scale(south)
+  set file [open $pin_file]
+  set listed [dict create]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lassign $line name layer x y width height
+    set edge [expr {abs($x - $width / 2.0) < 0.001 ? "west" : abs($x + $width / 2.0 - $file_width) < 0.001 ? "east" :
+      abs($y - $height / 2.0) < 0.001 ? "south" : abs($y + $height / 2.0 - $file_height) < 0.001 ? "north" : "none"}]
+    dict set listed $name [list $edge $layer [expr {$edge in {west east} ? $y : $x}]]
+  }
+  close $file
+  set moved {}
+  set placed_order [dict create]
+  set file_order [dict create]
+  set worst 0.0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {VDD VSS}} continue
+    if {![dict exists $listed $name]} { lappend moved "$name not in the pin file"; continue }
+    lassign [dict get $listed $name] edge layer along
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} continue
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set x0 [um [$box xMin]]
+    set x1 [um [$box xMax]]
+    set y0 [um [$box yMin]]
+    set y1 [um [$box yMax]]
+    set here [expr {$x0 < 0.001 ? "west" : abs($x1 - $die_width) < 0.001 ? "east" : $y0 < 0.001 ? "south" :
+      abs($y1 - $die_height) < 0.001 ? "north" : "inside"}]
+    set at [expr {$here in {west east} ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+    if {$here ne $edge || [[$box getTechLayer] getName] ne $layer} {
+      lappend moved "$name on $here [[$box getTechLayer] getName], file $edge $layer"
+      continue
+    }
+    set worst [expr {max($worst, abs($at - $along * $scale($edge)))}]
+    dict lappend placed_order $edge [list $name $at]
+    dict lappend file_order $edge [list $name $along]
+  }
+  set reordered {}
+  dict for {edge items} $placed_order {
+    set layout [lmap item [lsort -real -index 1 $items] { lindex $item 0 }]
+    set wanted [lmap item [lsort -real -index 1 [dict get $file_order $edge]] { lindex $item 0 }]
+    if {$layout ne $wanted} { lappend reordered $edge }
+  }
+  check pin_file [expr {![llength $moved] && ![llength $reordered] && $worst <= 0.5}] \
+    "[dict size $listed] pins in [file tail $pin_file], [llength $moved] off their edge or layer\
+    [expr {[llength $moved] ? "([join [lrange $moved 0 3] {, }]) " : ""}]and the order changed on\
+    [expr {[llength $reordered] ? $reordered : "no edge"}], at most [format %.3f $worst] um from the place scaled by\
+    [format %.4f $scale(south)] in x and [format %.4f $scale(west)] in y"
+}
+
 # routing layers
 set top [setting MAX_ROUTING_LAYER]
 set supply_top {}
@@ -226,7 +294,7 @@ check routing_layers [expr {$top eq "M7" && [setting MIN_ROUTING_LAYER] eq "M2" 
   "signals M2 to $top, [llength [lsort -unique $supply_top]] supply nets on $top, supply pins $supply_pins"
 
 # scan
-# spare flops stay out of the chains (flow/spares.tcl), and the spare check holds them
+# the spare flops are chain members like any register
 set plain 0
 set scan {}
 set spare_flops 0
@@ -234,14 +302,11 @@ foreach cell $cells {
   set master [[$cell getMaster] getName]
   if {[regexp {^(DFF|DHL|DLL)} $master]} { incr plain }
   if {![string match SDFH* $master]} continue
-  if {[string match [setting SPARE_PREFIX]* [$cell getName]]} {
-    incr spare_flops
-  } else {
-    lappend scan $cell
-  }
+  lappend scan $cell
+  if {[string match [setting SPARE_PREFIX]* [$cell getName]]} { incr spare_flops }
 }
 check scan_swap [expr {$plain == 0 && [llength $scan] > 0}] \
-  "[llength $scan] scan flops and $spare_flops spare flops, $plain other flops or latches"
+  "[llength $scan] scan flops, $spare_flops of them spare flops, $plain other flops or latches"
 
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -293,6 +358,7 @@ proc follow {index} {
 if {$stage eq "place"} {
   set seen {}
   set problems {}
+  set lengths {}
   for {set index 0} {$index < 9} {incr index} {
     set chain [follow $index]
     if {[lindex $chain 0] eq "broken"} {
@@ -307,7 +373,9 @@ if {$stage eq "place"} {
     if {[llength $chain] && [string match *.stage1* [[lindex $chain end] getName]]} {
       lappend problems "chain $index ends on the synchronizer stage [[lindex $chain end] getName]"
     }
-    puts "      chain $index: [llength $chain] flops on $want"
+    set spares [llength [lsearch -all [lmap inst $chain { $inst getName }] [setting SPARE_PREFIX]*]]
+    puts "      chain $index: [llength $chain] flops on $want, $spares of them spare flops"
+    if {$index < 8} { lappend lengths [llength $chain] }
   }
   set missing 0
   foreach inst $scan {
@@ -315,7 +383,39 @@ if {$stage eq "place"} {
     if {[dict exists $seen [$inst getName]] && [dict get $seen [$inst getName]] > 1} { lappend problems "[$inst getName] twice" }
   }
   if {$missing} { lappend problems "$missing scan flops in no chain" }
-  check chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : "9 chains hold all [llength $scan] scan flops"}]
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  if {$spread > 1} { lappend problems "the clk chains differ by $spread flops" }
+  check chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] :
+    "9 chains hold all [llength $scan] scan flops, the clk chains within $spread flop"}]
+}
+
+# stall flag copies
+# each flop of a STALL_FLAG_PLACES pattern stands by the mean of its pins after placement
+if {$stage eq "place"} {
+  set flag_reach 10.0
+  set far {}
+  set flags 0
+  set worst 0.0
+  foreach {pattern pins} [setting STALL_FLAG_PLACES] {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+      set x [expr {$x + ([um [$box xMin]] + [um [$box xMax]]) / 2.0 / [llength $pins]}]
+      set y [expr {$y + ([um [$box yMin]] + [um [$box yMax]]) / 2.0 / [llength $pins]}]
+    }
+    foreach cell $cells {
+      if {![string match $pattern [$cell getName]]} continue
+      incr flags
+      set box [$cell getBBox]
+      set distance [expr {abs(([um [$box xMin]] + [um [$box xMax]]) / 2.0 - $x) + abs(([um [$box yMin]] + [um [$box yMax]]) / 2.0 - $y)}]
+      set worst [expr {max($worst, $distance)}]
+      if {$distance > $flag_reach} { lappend far "[$cell getName] [format %.1f $distance] um" }
+    }
+  }
+  check stall_flags [expr {$flags > 0 && ![llength $far]}] \
+    "$flags flag flops, at most [format %.1f $worst] um from the mean of their pins, limit $flag_reach um\
+    [join [lrange $far 0 3] ", "]"
 }
 
 if {$failures} {

@@ -18,11 +18,38 @@ for pattern, what in [
 ]:
     problems += [f"{what}: {line}" for line in re.findall(pattern, text, re.M)]
 
+# the scan inputs after a spare flop are timed in shift mode alone, as its island gate opens with
+# scan_en; every other unconstrained endpoint fails
+hops = re.search(r"== spare scan hops\n(.*?)== end spare scan hops", text, re.S)
+if hops is None:
+    problems.append("no spare scan hops section")
+shift_only = set(hops.group(1).split()) if hops else set()
 setup = re.search(r"== check_setup\n(.*?)== end check_setup", text, re.S)
 if setup is None:
     problems.append("no check_setup section")
-elif setup.group(1).strip():
-    problems += ["check_setup: " + line for line in setup.group(1).strip().splitlines()[:20]]
+else:
+    lines = setup.group(1).strip().splitlines()
+    kept = []
+    index = 0
+    while index < len(lines):
+        heading = re.match(r"Warning: There (?:are|is) (\d+) unconstrained endpoints?\.", lines[index])
+        if not heading:
+            kept.append(lines[index])
+            index += 1
+            continue
+        names = []
+        index += 1
+        while index < len(lines) and lines[index].startswith("  "):
+            names.append(lines[index].strip())
+            index += 1
+        if len(names) != int(heading.group(1)):
+            problems.append(f"check_setup: {heading.group(1)} unconstrained endpoints announced, {len(names)} listed")
+        others = [name for name in names if name not in shift_only]
+        if others:
+            kept.append(f"{len(others)} unconstrained endpoints that no spare flop feeds")
+            kept += ["  " + name for name in others]
+        print(f"check_place: {len(names) - len(others)} scan inputs after spare flops, timed in shift mode alone")
+    problems += ["check_setup: " + line for line in kept[:20]]
 
 placement = re.search(r"== check_placement\n(.*?)== end check_placement", text, re.S)
 if placement is None:

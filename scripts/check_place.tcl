@@ -9,6 +9,30 @@ puts "== check_setup"
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 puts "== end check_setup"
 
+# scan hops out of the spare flops
+# their island gates open with scan_en alone, so the functional constraints leave the next scan
+# input of each unconstrained; shift mode times it
+proc scan_loads {net} {
+  set loads {}
+  foreach bterm [$net getBTerms] { lappend loads [$bterm getName] }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend loads {*}[scan_loads [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $loads
+}
+puts "== spare scan hops"
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match $::env(SPARE_PREFIX)* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  foreach load [scan_loads [[$inst findITerm QN] getNet]] { puts [string map {\\ {}} $load] }
+}
+puts "== end spare scan hops"
+
 # placement and macros
 puts "== check_placement"
 check_placement -verbose

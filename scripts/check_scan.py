@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--chain-count", type=int, default=9)
+    parser.add_argument("--balanced", type=int, default=8, help="chains 0 to N-1 within one flop of each other")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--verilator", default="verilator")
@@ -60,6 +61,9 @@ def main():
         if not os.path.isfile(path):
             fail(f"{path} is missing")
     chains = read_chains(arguments.chains, arguments.chain_count)
+    balanced = [chains[chain][0] for chain in range(arguments.balanced)]
+    if max(balanced) - min(balanced) > 1:
+        fail(f"chains 0 to {arguments.balanced - 1} hold {min(balanced)} to {max(balanced)} flops, over one apart")
     os.makedirs(arguments.work, exist_ok=True)
 
     # build

@@ -3,14 +3,16 @@
 
 Reads the dump of check_spares.tcl and the plan's settings in flow/config.mk, and checks:
 the count of spares by cell type; each island's contents, shape and placement status; the
-tie-offs (every input on the TIELO of its own row of its own island, every output open, the
-flops' clock on a clock net); that no island overlaps a macro or its halo, a hold strip or a
-pin-access region; and that every register and clock gate has an island within the stated
-distance. It fails on anything that it cannot read.
+tie-offs (every input on the TIELO of its own row of its own island, every output open); the
+island's clock gate (enable on scan_en, test enable tied, clock from the tree, its output on
+the island's flops alone); the flops (D tied, SE on scan_en, clock from their island's gate, SI
+and QN on a scan chain and nowhere else); that no island overlaps a macro or its halo, a hold
+strip or a pin-access region; and that every register and clock gate has an island within the
+stated distance. It fails on anything that it cannot read.
 
 With --used, the spares that an ECO took (one name a line, with island and role) are held to
 that list instead of the tie-off rule: each must be in use, with an input off its tie net or
-its output loaded. Every other spare is held to the plan as before.
+its output loaded beyond the scan chain. Every other spare is held to the plan as before.
 """
 import argparse
 import collections
@@ -70,6 +72,7 @@ def main():
     cfg = read_config(args.config)
     try:
         prefix = cfg["SPARE_PREFIX"]
+        clock = cfg["SPARE_CLOCK"]
         grid_x, grid_y = (int(v) for v in cfg["SPARE_GRID"].split())
         suffix = cfg["SPARE_SUFFIX"]
         mix_words = cfg["SPARE_MIX"].split()
@@ -88,6 +91,7 @@ def main():
     core = None
     spares = {}
     pins = collections.defaultdict(list)
+    loads = collections.defaultdict(list)
     registers = []
     macros = []
     blockages = []
@@ -105,9 +109,16 @@ def main():
                 name, master, status, orient = words[1:5]
                 spares[name] = dict(master=master, status=status, box=tuple(float(v) for v in words[5:9]))
             elif kind == "pin":
-                inst, pin, direction, net, loads, driver, driver_pin = words[1:8]
-                pins[inst].append(dict(pin=pin, dir=direction, net=net, loads=int(loads), driver=driver,
-                                       driver_pin=driver_pin))
+                inst, pin, direction, net, count, driver, driver_pin, source, inversions = words[1:10]
+                if len(words) != 10:
+                    raise ValueError(f"{len(words)} words")
+                pins[inst].append(dict(pin=pin, dir=direction, net=net, loads=int(count), driver=driver,
+                                       driver_pin=driver_pin, source=source, inversions=int(inversions)))
+            elif kind == "load":
+                inst, pin, load, load_pin, load_master = words[1:6]
+                if len(words) != 6:
+                    raise ValueError(f"{len(words)} words")
+                loads[(inst, pin)].append((load, load_pin, load_master))
             elif kind == "register":
                 registers.append((words[1], words[2], tuple(float(v) for v in words[3:7])))
             elif kind == "macro":
@@ -124,6 +135,7 @@ def main():
             problems.append(f"line {number} of the dump not read ({error}): {line.strip()}")
     if not ended:
         problems.append("the dump has no end line")
+    registers_by_name = {name: master for name, master, _ in registers}
     if core is None:
         problems.append("the dump has no core area")
     if not registers:
@@ -186,7 +198,7 @@ def main():
             if spares[name]["status"] not in ("FIRM", "FIXED", "LOCKED"):
                 problems.append(f"status: {name} is {spares[name]['status']}, not fixed")
 
-    # tie-offs and open outputs
+    # tie-offs, open outputs, and the island's clock gate and flops
     uses = {}
     for name, spare in spares.items():
         match = re.match(rf"^{re.escape(prefix)}(\d+)_(\d+)_", name)
@@ -197,19 +209,20 @@ def main():
         if not pins[name]:
             problems.append(f"pins: {name} has no signal pins in the dump")
         if name in used:
-            uses[name] = spare_use(master, pins[name], spares, island, spare_inputs)
+            uses[name] = spare_use(name, master, pins[name], loads, spares, island, spare_inputs)
             if not uses[name]:
                 problems.append(f"use: {name} is taken for '{used[name]['role']}' but has every input tied "
                                 f"and its output open")
             for pin in pins[name]:
                 if pin["dir"] == "in" and pin["net"] == "-":
                     problems.append(f"input: {name}/{pin['pin']} is open")
-                if master.startswith("SDFH") and pin["pin"] == "CLK" and \
-                        (pin["net"] == "-" or pin["driver"] == "-" or pin["driver"].startswith(prefix)):
-                    problems.append(f"clock: {name}/CLK is on {pin['net']} driven by {pin['driver']}, not on the clock")
+                if master.startswith("SDFH") and pin["pin"] == "CLK" and pin["source"] == "-":
+                    problems.append(f"clock: {name}/CLK is on {pin['net']}, which no clock drives")
             continue
+        flops = sorted(n for n in islands_of(spares, island) if spares[n]["master"].startswith("SDFH"))
         for pin in pins[name]:
             where = f"{name}/{pin['pin']}"
+            role = ("SDFH" if master.startswith("SDFH") else "ICG" if master.startswith("ICG") else master, pin["pin"])
             if pin["dir"] == "out":
                 if master.startswith("TIELO"):
                     if pin["net"] == "-" or pin["loads"] < 1:
@@ -217,15 +230,47 @@ def main():
                     elif pin["loads"] > spare_inputs[pin["net"]]:
                         problems.append(f"tie: {where} drives {pin['loads'] - spare_inputs[pin['net']]} pins on "
                                         f"{pin['net']} that are no spare inputs")
+                elif master.startswith("SDFH"):
+                    chain = loads[(name, pin["pin"])]
+                    off = [f"{load}/{load_pin}" for load, load_pin, load_master in chain
+                           if not (load == "PORT" and load_pin.startswith("scan_out[")
+                                   or load_pin == "SI" and load_master.startswith("SDFH"))]
+                    if not chain:
+                        problems.append(f"scan: {where} drives no scan input, the flop is on no chain")
+                    elif off:
+                        problems.append(f"output: {where} drives {', '.join(off[:3])} beyond the scan chain")
+                elif master.startswith("ICG"):
+                    reached = sorted(f"{load}/{load_pin}" for load, load_pin, _ in loads[(name, pin["pin"])])
+                    if reached != [f"{flop}/CLK" for flop in flops]:
+                        problems.append(f"gate: {where} clocks {', '.join(reached[:4]) or 'nothing'}, "
+                                        f"not the island's flops {', '.join(flops)}")
                 elif pin["loads"] != 0:
                     problems.append(f"output: {where} drives {pin['loads']} pins on {pin['net']}, the plan leaves it open")
                 continue
-            if master.startswith("SDFH") and pin["pin"] == "CLK":
-                if pin["net"] == "-" or pin["driver"] == "-" or pin["driver"].startswith(prefix):
-                    problems.append(f"clock: {where} is on {pin['net']} driven by {pin['driver']}, not on the clock")
-                continue
             if pin["net"] == "-":
                 problems.append(f"tie: {where} is open")
+                continue
+            if role in (("SDFH", "SE"), ("ICG", "ENA")):
+                if pin["source"] != "PORT:scan_en" or pin["inversions"] % 2:
+                    problems.append(f"scan: {where} is on {pin['net']} from {pin['source']} "
+                                    f"({pin['inversions']} inversions), not on scan_en")
+                continue
+            if role == ("SDFH", "SI"):
+                source, _, source_pin = pin["source"].rpartition(":")
+                source_master = spares.get(source, {}).get("master") or registers_by_name.get(source, "")
+                if not (source == "PORT" and source_pin.startswith("scan_in[")
+                        or source_pin == "QN" and source_master.startswith("SDFH")):
+                    problems.append(f"scan: {where} is on {pin['net']} from {pin['source']}, not on a scan chain")
+                continue
+            if role == ("SDFH", "CLK"):
+                gate, _, gate_pin = pin["source"].rpartition(":")
+                if not (gate.startswith(island) and gate_pin == "GCLK"
+                        and spares.get(gate, {}).get("master", "").startswith("ICG")):
+                    problems.append(f"clock: {where} is on {pin['net']} from {pin['source']}, not behind its island's gate")
+                continue
+            if role == ("ICG", "CLK"):
+                if pin["source"] != f"PORT:{clock}" or pin["inversions"] % 2 or pin["driver"].startswith(prefix):
+                    problems.append(f"clock: {where} is on {pin['net']} from {pin['source']}, not on the tree of {clock}")
                 continue
             driver = pin["driver"]
             if not (driver.startswith(island) and spares.get(driver, {}).get("master", "").startswith("TIELO")):
@@ -304,23 +349,44 @@ def main():
     return 1 if problems else 0
 
 
-def spare_use(master, cell_pins, spares, island, spare_inputs):
-    """How a spare is in use: its inputs off the tie net and its loaded outputs, or nothing."""
+def spare_use(name, master, cell_pins, loads, spares, island, spare_inputs):
+    """How a spare is in use: its inputs off the tie net and its loaded outputs, or nothing.
+
+    The flops' clock, scan enable and scan input, and the gate's clock, are connected from the
+    start, and so is the gate's enable to scan_en; a flop's QN on the chain shows no use either."""
     use = []
     for pin in cell_pins:
-        # a spare flop's clock is on the tree from the start, so it shows no use
-        if master.startswith("SDFH") and pin["pin"] == "CLK":
+        if master.startswith("SDFH") and pin["pin"] in ("CLK", "SE", "SI"):
+            continue
+        if master.startswith("ICG") and pin["pin"] == "CLK":
+            continue
+        if master.startswith("ICG") and pin["pin"] == "ENA":
+            if pin["source"] != "PORT:scan_en":
+                use.append(f"ENA on {pin['net']}")
             continue
         if pin["dir"] == "in":
             driver = pin["driver"]
             tied = driver.startswith(island) and spares.get(driver, {}).get("master", "").startswith("TIELO")
             if pin["net"] != "-" and not tied:
                 use.append(f"{pin['pin']} on {pin['net']}")
+        elif master.startswith("SDFH"):
+            beyond = [load for load in loads[(name, pin["pin"])]
+                      if not (load[0] == "PORT" and load[1].startswith("scan_out[") or load[1] == "SI")]
+            if beyond:
+                use.append(f"{pin['pin']} drives {len(beyond)} pins beyond the chain")
+        elif master.startswith("ICG"):
+            beyond = [load for load in loads[(name, pin["pin"])] if not load[0].startswith(island)]
+            if beyond:
+                use.append(f"{pin['pin']} clocks {len(beyond)} pins outside its island")
         elif pin["net"] != "-":
-            loads = pin["loads"] - spare_inputs[pin["net"]] if master.startswith("TIELO") else pin["loads"]
-            if loads > 0:
+            count = pin["loads"] - spare_inputs[pin["net"]] if master.startswith("TIELO") else pin["loads"]
+            if count > 0:
                 use.append(f"{pin['pin']} drives {pin['loads']} on {pin['net']}")
     return use
+
+
+def islands_of(spares, island):
+    return [name for name in spares if name.startswith(island)]
 
 
 def count_flops(spares):

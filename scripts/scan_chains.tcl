@@ -34,8 +34,8 @@ proc trace_back {net} {
 }
 
 # spares taken by an ECO
-# a spare flop that the ECO's list names is a register of the design and is traced as a chain
-# member; every other spare flop stays off the chains
+# every spare flop is a chain member from the start; the ones that the ECO's list names are
+# reported with their place in the chain
 set failures 0
 set spare_prefix $::env(SPARE_PREFIX)
 set taken {}
@@ -63,16 +63,7 @@ set spares 0
 foreach inst [$block getInsts] {
   if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
   lassign [trace_back [[$inst findITerm SI] getNet]] kind source inversions
-
-  # spare flops stay off the chains with SI tied low
-  if {[string match $spare_prefix* [$inst getName]] && ![dict exists $taken [$inst getName]]} {
-    incr spares
-    if {$kind ne "cell" || ![string match {* (TIELO*)} $source]} {
-      puts "error: SI of spare flop [$inst getName] is not tied low: $kind $source"
-      incr failures
-    }
-    continue
-  }
+  if {[string match $spare_prefix* [$inst getName]]} { incr spares }
   lappend flops [$inst getName]
   lassign [trace_back [[$inst findITerm SE] getNet]] se_kind se_source se_inversions
   if {$se_kind ne "port" || $se_source ne "scan_en" || $se_inversions % 2} {
@@ -154,7 +145,7 @@ for {set chain 0} {$chain < $::env(CHAIN_COUNT)} {incr chain} {
 close $file
 
 set unchained [expr {[llength $flops] - [dict size $seen]}]
-puts "[llength $flops] scan flops, [dict size $seen] on the chains, and $spares spare flops off them"
+puts "[llength $flops] scan flops, $spares of them spare flops, [dict size $seen] on the chains"
 if {$unchained} {
   puts "error: $unchained scan flops are on no chain from scan_in to scan_out"
   incr failures
@@ -167,8 +158,9 @@ foreach name [dict keys $taken] {
 }
 
 # tree-order count
-# the clock trees from clk and pclk must reach every chain member and every spare flop, and each
-# chain must stay on one clock; the hops that stay within one leaf net are counted
+# the clock trees from clk and pclk must reach every chain member, and each chain must stay on one
+# clock; the hops that stay within one leaf net are counted, and the islands whose two spare flops
+# follow one another on their gate's net
 set leaf {}
 set root {}
 foreach port {clk pclk} {
@@ -200,12 +192,10 @@ set reached 0
 foreach name $flops {
   if {[dict exists $root $name]} { incr reached }
 }
-set spares_reached [expr {[dict size $root] - $reached}]
-puts "tree order: the trees of clk and pclk reach $reached of [llength $flops] scan flops, and\
-  $spares_reached of $spares spare flops, which stay off the chains"
-if {$reached != [llength $flops] || $spares_reached != $spares} {
-  puts "error: the clock trees miss [expr {[llength $flops] - $reached}] scan flops and\
-    [expr {$spares - $spares_reached}] spare flops"
+puts "tree order: the trees of clk and pclk reach $reached of [llength $flops] scan flops"
+if {$reached != [llength $flops] || [dict size $root] != [llength $flops]} {
+  puts "error: the clock trees miss [expr {[llength $flops] - $reached}] scan flops and reach\
+    [expr {[dict size $root] - $reached}] flops that are no chain member"
   incr failures
 }
 set file [open $::env(CHAINS)]
@@ -219,7 +209,16 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
+set paired 0
 dict for {chain order} $members {
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set here [lindex $order $index]
+    set before [lindex $order [expr {$index - 1}]]
+    if {[string match $spare_prefix* $here] && [string match $spare_prefix* $before] && [dict exists $leaf $here]
+        && [dict exists $leaf $before] && [dict get $leaf $here] eq [dict get $leaf $before]} {
+      incr paired
+    }
+  }
   set clocks [lsort -unique [lmap inst $order {expr {[dict exists $root $inst] ? [dict get $root $inst] : "none"}}]]
   if {[llength $clocks] != 1} {
     puts "error: chain $chain runs on the clocks $clocks"
@@ -244,6 +243,8 @@ dict for {chain order} $members {
       before $after, on $here"
   }
 }
+puts "tree order: $paired island pairs of spare flops follow one another on one leaf net"
+
 if {$failures} {
   puts "scan chains: FAIL ($failures errors)"
   exit 1

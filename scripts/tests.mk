@@ -56,7 +56,7 @@ powerup-fault:
 
 # the open timer reads the DEF, since the router's database is its own
 check-place: place
-	LEFS='$(LEFS)' LIBS='$(SLOW_LIBS)' DEF=$(BUILD)/place.def SDC=$(FUNC_SDC) \
+	LEFS='$(LEFS)' LIBS='$(SLOW_LIBS)' DEF=$(BUILD)/place.def SDC=$(FUNC_SDC) SPARE_PREFIX=spare_ \
 	  openroad -no_splash -exit scripts/check_place.tcl > $(BUILD)/check_place.log 2>&1; \
 	  python3 scripts/check_place.py $(BUILD)/check_place.log
 

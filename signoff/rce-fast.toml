@@ -165,6 +165,25 @@ patch = "tests/faults/errors_wrap.patch"
 command = "make counters-proof"
 says = "FORMAL FAIL"
 
+# the retire read of the slot ring, seen to fail the bench when it reads the wiped slot
+[[fault]]
+patch = "tests/faults/retire_wiped_slot.patch"
+command = "make bench"
+says = "BENCH FAIL"
+
+# the search array's tree depth, seen to fail the bench under the old rule with the lane stage
+[[fault]]
+patch = "tests/faults/tree_depth_old.patch"
+command = "make bench"
+says = "BENCH FAIL"
+
+# outline fixed at the fast grade's RTL freeze: die 196.992 x 123.120 um (1.6:1, 54.21% at the
+# floorplan); the locked limits of the fast grade hold no outline goal yet
+[[goal]]
+figure = "die_area_um2"
+min = 24253
+max = 24254
+
 [power]
 workload = "test=workload"
 from_ns = "busy_start_ns"

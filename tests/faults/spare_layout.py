@@ -5,6 +5,11 @@ fault runs (make check-spares-fault). Each fault must make the check fail:
   moved_into_macro  the first spare flop of island 0_0 moved onto the first macro
   tie_opened        the last input on the first tie net of island 0_0 taken off it
   missing_cell      the first spare gate of island 1_1 removed from the layout
+  flop_ungated      the first spare flop of island 2_2 clocked from its gate's clock net
+  flop_scan_tied    the first spare flop of island 3_3 with SI taken off its chain onto the tie
+                    net of its row
+  gate_enable_tied  the clock gate of island 4_2 with ENA taken off scan_en onto the tie net of
+                    its row, which shuts its flops in shift too
 
 and, on the final DEF of an ECO with its list of spares taken (USED):
 
@@ -28,7 +33,7 @@ def fail(message):
     sys.exit(2)
 
 
-OUTPUTS = {"Y", "QN", "H", "L"}
+OUTPUTS = {"Y", "QN", "H", "L", "GCLK"}
 
 
 def read_used(path):
@@ -97,6 +102,13 @@ def row_tie(text, spare):
     return ties[0], pin_nets(text, ties[0])["L"]
 
 
+def first_cell(text, island, cell):
+    names = re.findall(r"^\s*- (" + island + r"_\d+_" + cell + r"\w*) ", text, re.M)
+    if not names:
+        fail(f"no {cell} cell in island {island}")
+    return sorted(names)[0]
+
+
 def main():
     if len(sys.argv) not in (4, 5):
         fail(__doc__)
@@ -106,7 +118,7 @@ def main():
     if fault in ("used_left_tied", "unused_rewired", "unused_tie_taken"):
         if not used:
             fail(f"fault {fault} needs the list of spares that the ECO took")
-        gates = [name for name in used if not re.search(r"_(TIE|SDF)", name)]
+        gates = [name for name in used if not re.search(r"_(TIE|SDF|ICG)", name)]
         if not gates:
             fail("the list holds no spare gate")
         spare = gates[0]
@@ -175,6 +187,21 @@ def main():
         count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
         text = text[:count.start()] + f"COMPONENTS {int(count.group(1)) - 1} ;" + text[count.end():]
         text = re.sub(r"\( " + re.escape(name) + r" \S+ \)\s*", "", text)
+    elif fault == "flop_ungated":
+        flop = first_cell(text, "spare_2_2", "SDFH")
+        gate = first_cell(text, "spare_2_2", "ICG")
+        text = disconnect(text, flop, "CLK", pin_nets(text, flop)["CLK"])
+        text = connect(text, flop, "CLK", pin_nets(text, gate)["CLK"])
+    elif fault == "flop_scan_tied":
+        flop = first_cell(text, "spare_3_3", "SDFH")
+        _, tie_net = row_tie(text, flop)
+        text = disconnect(text, flop, "SI", pin_nets(text, flop)["SI"])
+        text = connect(text, flop, "SI", tie_net)
+    elif fault == "gate_enable_tied":
+        gate = first_cell(text, "spare_4_2", "ICG")
+        _, tie_net = row_tie(text, gate)
+        text = disconnect(text, gate, "ENA", pin_nets(text, gate)["ENA"])
+        text = connect(text, gate, "ENA", tie_net)
     else:
         fail(f"unknown fault {fault}")
 

@@ -44,7 +44,7 @@ RESULTS = $(PNR_DIR)/results/asap7/$(TOP)/base
 FLOORPLAN_HASH := $(call hash,flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pin_positions.txt flow/macros.tcl flow/taps.tcl flow/spares.tcl flow/pdn.tcl \
   flow/scan.tcl flow/grt.tcl scripts/write_def.tcl $(FUNC_SDC),$(SYNTH_HASH))
 PLACE_HASH := $(call hash,flow/config.mk flow/sizing.tcl flow/scan.tcl flow/stall_flags.tcl scripts/write_def.tcl $(FUNC_SDC),$(FLOORPLAN_HASH))
-CTS_HASH := $(call hash,flow/cts.mk flow/cts.tcl flow/repair.tcl flow/clock_trunk.tcl flow/sram_clock.tcl flow/scan_order.tcl \
+CTS_HASH := $(call hash,flow/cts.mk flow/cts.tcl flow/repair.tcl flow/clock_trunk.tcl flow/sram_clock.tcl flow/port_clock.tcl flow/scan_order.tcl \
   flow/hold_cells.tcl $(FUNC_SDC),$(PLACE_HASH))
 GRT_HASH := $(call hash,flow/config.mk flow/grt_repair.tcl flow/hold_cells.tcl,$(CTS_HASH))
 ROUTE_HASH := $(call hash,flow/config.mk,$(FILL) $(GRT_HASH))

@@ -25,6 +25,12 @@ export CLOCK_TRUNK_ROUNDS = 3
 export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 export SRAM_CLOCK_SKEW_PS = 55
 export SRAM_CLOCK_MAX_SLEW_PS = 50
+# port registers whose clock comes more than 25 ps ahead of the mean arrival at the registers get
+# buffers in front of their clock pin (flow/port_clock.tcl); sign-off allows 40 ps, and the rest
+# is left for the routed wires
+export PORT_CLOCK_AIM_PS = 25
+export PORT_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
+export PORT_CLOCK_ROUNDS = 3
 # delay cells for hold repair alone (flow/hold_cells.tcl)
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # the repair after global routing takes the hold cells too

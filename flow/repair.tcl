@@ -4,9 +4,10 @@ source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# trunk nets, SRAM clock arrival and scan order, all set by the built tree
+# trunk nets, SRAM and port register clock arrival and scan order, all set by the built tree
 source $::env(PROJECT_FLOW_DIR)/clock_trunk.tcl
 source $::env(PROJECT_FLOW_DIR)/sram_clock.tcl
+source $::env(PROJECT_FLOW_DIR)/port_clock.tcl
 source $::env(PROJECT_FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement
 # the database before repair, which the hold breakdown reads

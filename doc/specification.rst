@@ -849,31 +849,56 @@ the clock while ``scan_en`` is high.
 
 The design has full scan with nine chains. Every flop is swapped for its scan twin
 after the floorplan, and the chains are stitched by placement location after global
-placement, so that the placer sees them: chains 0 to 7 hold the flops on clk in eight
-column groups from west to east. The spare flops (section Spare cells) are chain
-members like any other flop. Once the clock tree stands, the chains are stitched
-again in the tree's own order: every scan flop is visited depth first from the clock
-port, the flops on one leaf net nearest first and the branches of one driver nearest
-first, and the flops on clk are cut into eight chains of equal length in that order.
-Consecutive flops then share a leaf net or the nearest branch, so a hop from one QN to
-the next SI sees almost no clock path that the two flops do not share, and the 5%
-derate on such a path no longer costs the hop its hold slack (in release 1.0, stitched
+placement, so that the placer sees them: chains 0 to 7 hold the design's flops on clk in
+eight column groups from west to east, each group running up, down and up again through
+three strips so that it ends at the north edge. Once the clock tree stands, the chains
+are stitched again in the tree's own order: every scan flop is visited depth first from
+the clock port, the flops on one leaf net nearest first and the branches of one driver
+nearest first, and the design's flops on clk are cut into eight parts of equal length in
+that order. Consecutive flops then share a leaf net or the nearest branch, so a hop from
+one QN to the next SI sees almost no clock path that the two flops do not share, and the
+5% derate on such a path no longer costs the hop its hold slack (in release 1.0, stitched
 by location only, 3,823 of 8,756 hops needed hold repair). Chains 0 to 7 are balanced
 to within one flop as built, and the scan check fails when they are not. Their lengths
 as measured on the layout stand in the release's run record. In release 1.4 the ECO
 added three flops to chain 6 (see Release 1.4 ECO). Chain 8 holds the flops on pclk.
-Because each chain is on one clock, no lockup latch is needed. No chain ends on the
-first stage of a synchronizer. Each scan port has a buffer of its own at the core edge
-next to its pin. The ASAP7 scan flop has an inverting output, so a chain inverts when
-the inversions along it are odd in number, and the scan shift simulation accounts for
-it. ``scan_out`` is tied low in the RTL and connected by the scan stitching.
+Because each chain is on one clock, no lockup latch is needed. No chain, and no design
+part of a chain, ends on the first stage of a synchronizer. Each scan port has a buffer
+of its own at the core edge next to its pin. The ASAP7 scan flop has an inverting
+output, so a chain inverts when the inversions along it are odd in number, and the scan
+shift simulation accounts for it. ``scan_out`` is tied low in the RTL and connected by
+the scan stitching.
 
-The last flop of a chain in tree order can stand anywhere in the core, and its QN also
-feeds logic. Connected straight to its port buffer at the south edge, that flop drove over
-100 um of wire that placement never saw: in the first release 1.3 layout the tail of chain
-0 saw 24.7 fF and a clock-to-output of 158 ps instead of 66 ps, and all nine endpoints
-that failed setup before the repair after the tree were reached from it. Each chain's
-tail therefore drives its port buffer through a buffer of its own placed beside it.
+Each of chains 0 to 7 ends in a tail of spare flops (section Spare cells): first all the
+design flops of the chain, then the ten spare flops of one column of the island grid,
+from the column's north island to its south island, then ``scan_out``. A spare flop
+never feeds the SI of a design register. Sign-off's equivalence check compares the final
+netlist with the synthesized one with ``scan_en`` low and must decide the next state of
+every register it compares. A spare flop has no counterpart in the synthesized netlist,
+and held by its shut island gate in func mode it has no next state to compare, so a
+register whose next-state logic reads it is left undecided, even though ``scan_en`` at 0
+deselects SI. Until a fix puts it to use, a spare flop's QN is read only by other spare
+flops and by ``scan_out``, which equivalence does not compare (section Fast grade, Spare
+flops and scan).
+
+After the global placement each chain k takes the spares of column k. After the tree
+each design part takes one column and runs along the tree order or against it, and
+parts, columns and directions are matched for the least wire from the ``scan_in`` buffer
+to the part, from the part's last flop to the tail, and from the tail to the
+``scan_out`` buffer. All scan ports stand together near the centre of the south edge, so
+the last of these hops hardly depends on which chain takes a column, and the first two
+decide the match.
+
+The last flop of a design part can stand anywhere in the core, and its QN also feeds
+logic. Connected straight to a far load, such a flop drove over 100 um of wire that
+placement never saw: in the first release 1.3 layout the tail flop of chain 0, wired to
+its port buffer at the south edge, saw 24.7 fF and a clock-to-output of 158 ps instead
+of 66 ps, and all nine endpoints that failed setup before the repair after the tree were
+reached from it. The last flop of each design part therefore drives the hop to its tail,
+or chain 8's port buffer, through a buffer of its own placed beside it, which the setup
+repair after the tree may take out where the flop's paths do not need it. The spare flop
+at the end of a tail feeds nothing but its port buffer and stands in the south row of
+islands, so it drives that buffer directly.
 
 .. list-table:: Scan chains of releases 1.1 to 1.4 on the routed netlist (scan check)
    :header-rows: 1
@@ -1247,24 +1272,28 @@ The gate and the flops are placed fixed but not dont_touch, because a dont_touch
 stops the tree builder.
 
 Each spare flop has D tied low, SE on ``scan_en``, and SI and QN on a scan chain from
-the start. The scan steps stitch the spare flops by location and then in tree order
-like every flop, and the two flops of an island, which share their gate's leaf net,
-follow one another in their chain. The hops into and out of each spare flop are thus
-built, timed in shift mode and repaired for hold with the layout. Since the func
-constraints do not time them, the hold repair after the tree and the one after global
-routing each run a second pass with ``scan_en`` at 1, which times every hop as shift
-mode clocks it. Hold does not depend on the clock period.
+the start, in the tail of spare flops that ends each clk chain (section Modes and scan).
+A tail holds the ten flops of one grid column, island by island from north to south, and
+the two flops of an island, which share their gate's leaf net, follow one another. A
+spare flop's QN drives the SI of the next spare flop or the ``scan_out`` port buffer,
+never the SI of a design register, because equivalence can decide no register that reads
+a spare flop. Both scan steps keep the tails, the location stitching after global
+placement and the tree-order stitching after the tree. The hops into and along each tail
+are thus built, timed in shift mode and repaired for hold with the layout. Since the
+func constraints do not time them, the hold repair after the tree and the one after
+global routing each run a second pass with ``scan_en`` at 1, which times every hop as
+shift mode clocks it. Hold does not depend on the clock period.
 
 A fix that puts a spare flop to use rewires its D pin and the enable of the island's
 gate, and nothing else. The enable takes either the island's TIEHIx1, for a register
 that runs on every clk edge, or the enable of the region that the register joins, which
 also freezes it with the stall. In the second case the gate's SE pin moves from the
 TIELOx1 to ``scan_en``, so that the gate still passes the clock in shift mode. SI, SE
-and the hop from QN stay as stitched, so a used spare flop joins scan with no new hop
-across clock branches and the chains stay as built. The two flops of an island share
-the gate's enable. Where the island's other flop already uses the gate with another
-enable, the register takes a hold term instead: an AO22x1 with its enable as select and
-the flop's own value (QN through an INVx2) as the held input.
+and the hop from QN stay as stitched, so a used spare flop keeps its place in its tail,
+joins scan with no new hop across clock branches, and the chains stay as built. The two
+flops of an island share the gate's enable. Where the island's other flop already uses
+the gate with another enable, the register takes a hold term instead: an AO22x1 with its
+enable as select and the flop's own value (QN through an INVx2) as the held input.
 
 The spare flops count among the gated flops (section Clock gating), and with their gates
 shut in func mode their clock costs only the gates' own clock pins.
@@ -1305,22 +1334,28 @@ with the placement checks) holds the layout to this plan: the count by cell type
 island's contents, rows and fixed status, every tie-off and open output, the island's
 gate (ENA on ``scan_en``, SE tied, CLK from the tree of ``clk``, its output on the
 island's flops alone), the flops (D tied, SE on ``scan_en``, CLK from their island's
-gate, SI and QN on a scan chain and nowhere else), the keep-outs, and the distance from
-every register and clock gate to its nearest island. ``make check-spares-fault`` runs it
-on six bad layouts, and it must fail on each: a spare flop moved onto a macro, a tie
-input left open, a spare gate missing (the faults of release 1.3), a spare flop clocked
-past its island's gate, a spare flop's SI taken off its chain onto the tie net, and an
-island gate's ENA taken off ``scan_en`` onto the tie net. It failed on each of the last
-three when the island gates were added. After an ECO the check takes the ECO's list of
-the spares that it took (``SPARE_USED``): each listed spare must be in use and is
-excepted from the tie-off rule, every other spare is held to this plan, and a tie cell
-may tie spare inputs only. With the list it also failed on a listed spare left tied, an
-unlisted spare rewired and a functional pin moved onto a spare tie net. The scan check
-counts the spare flops among the chain members and reports the listed ones with their
-place in the chain. Sign-off's equivalence, structure and gate-level checks run on the
-final netlist with the spares in. A metal-only fix can add no antenna diode, and the
-ASAP7 library has none; its rewired nets are kept short by the grid, and a long one
-changes layer to meet the antenna rule.
+gate, SI and QN on a scan chain and nowhere else, and no QN, taken or not, on the SI of
+a design register), the keep-outs, and the distance from every register and clock gate
+to its nearest island. ``make check-spares-fault`` runs it on seven bad layouts, and it
+must fail on each: a spare flop moved onto a macro, a tie input left open, a spare gate
+missing (the faults of release 1.3), a spare flop clocked past its island's gate, a
+spare flop's SI taken off its chain onto the tie net, an island gate's ENA taken off
+``scan_en`` onto the tie net, and the spare flop that ends a tail moved ahead of the
+last design flop of its chain, so that it feeds that register's SI. It failed on each of
+the three faults of the island gates when they were added, and on the last one when the
+tails were added, while the check without the tail rule passed it. After an ECO the
+check takes the ECO's list of the spares that it took (``SPARE_USED``): each listed
+spare must be in use and is excepted from the tie-off rule, every other spare is held to
+this plan, and a tie cell may tie spare inputs only. With the list it also failed on a
+listed spare left tied, an unlisted spare rewired and a functional pin moved onto a
+spare tie net. The scan check counts the spare flops among the chain members, fails a
+chain in which a design register follows a spare flop or whose tail is not the spare
+flops of one column from north to south, and reports the listed ones with their place in
+the chain. The floorplan check holds the placed layout's chains to the same tails.
+Sign-off's equivalence, structure and gate-level checks run on the final netlist with
+the spares in. A metal-only fix can add no antenna diode, and the ASAP7 library has
+none; its rewired nets are kept short by the grid, and a long one changes layer to meet
+the antenna rule.
 
 
 Power grid
@@ -2033,6 +2068,20 @@ shift-mode hold at FF on the spare hops read +3.0 ps into a spare flop (``scan_i
 the hold pass with ``scan_en`` at 1, which placed 9 hold cells after the tree. The chains
 there held 1,099 and 1,100 flops (8,848 scan flops with the 80 spare flops, on the RTL of
 release 1.4), and the gated share read 99.42%.
+
+On the first layout of the fast grade's RTL the spare flops still stood among the
+design's flops, and sign-off's equivalence left 6 of 10,906 registers undecided. The
+spare check with the tail rule fails that layout on six spare flops, the five that
+equivalence named among them, whose QN fed the SI of ``u_blend_flags.in_gap_q``,
+``u_core_regs.armed``, ``u_out_skid.tail_valid``, ``u_out_skid.tail[24]``, bit 89 of
+bank 0's result SRAM capture register and ``read_done`` of bank 1's result SRAM. With the
+tails of section Modes and scan, equivalence proved the next states of all 10,900
+registers that it compares, since no compared register reads a spare flop any more. The
+chains held 1,365 and 1,366 flops, the design parts 1,355 and 1,356. After the tree the
+hops from the design parts into their tails measured 14.4 to 92.0 um and the tails 95.3
+to 115.4 um (Manhattan, cell centre to centre). The shift-mode hold at FF on the routed
+layout read +19.5 ps at worst into a tail, +9.1 ps between spare flops and +16.2 ps from
+a tail to ``scan_out``.
 
 Release 1.2 ECO
 ===============

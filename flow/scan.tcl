@@ -5,8 +5,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 
-# the spare flops (prefix SPARE_PREFIX) are chain members like any register, so a fix that takes
-# one adds no scan hop
+# the spare flops (prefix SPARE_PREFIX) are chain members, so a fix that takes one adds no scan hop
 proc scan_flops {} {
   lmap inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -86,8 +85,43 @@ proc serpentine {insts} {
     [lmap item [lsort -integer -decreasing -index 1 $east] { lindex $item 0 }]
 }
 
-# the chain's last flop drives scan_out, so a synchronizer's first stage, which must feed its
-# second stage alone, is moved off the end
+# up, down and up again through three strips of a group, so that the design part of a chain
+# starts at the south edge by scan_in and ends at the north edge, by the first island of its tail;
+# the strips run from west to east or back, whichever ends nearer that island
+proc three_strips {insts toward_x} {
+  set by_x [lsort -integer -index 1 [lmap inst $insts { list $inst [lindex [centre $inst] 0] }]]
+  set count [llength $by_x]
+  set strips {}
+  for {set strip 0} {$strip < 3} {incr strip} {
+    set first [expr {$strip * $count / 3}]
+    set last [expr {($strip + 1) * $count / 3 - 1}]
+    lappend strips [lmap item [lrange $by_x $first $last] { lindex $item 0 }]
+  }
+  if {abs($toward_x - [lindex $by_x 0 1]) < abs($toward_x - [lindex $by_x end 1])} {
+    set strips [lreverse $strips]
+  }
+  set order {}
+  set up 1
+  foreach strip $strips {
+    set by_y [lmap item [lsort -integer -index 1 [lmap inst $strip { list $inst [lindex [centre $inst] 1] }]] { lindex $item 0 }]
+    lappend order {*}[expr {$up ? $by_y : [lreverse $by_y]}]
+    set up [expr {!$up}]
+  }
+  return $order
+}
+
+# the spare flops of one grid column, island by island from north to south, the upper flop of an
+# island first
+proc spare_tail {flops} {
+  set keyed [lmap inst $flops {
+    regexp "^$::env(SPARE_PREFIX)\\d+_(\\d+)_" [$inst getName] -> row
+    list $inst $row [lindex [centre $inst] 1]
+  }]
+  lmap item [lsort -integer -decreasing -index 1 [lsort -integer -decreasing -index 2 $keyed]] { lindex $item 0 }
+}
+
+# the design part's last flop drives the hop to the spare tail or to scan_out, so a synchronizer's
+# first stage, which must feed its second stage alone, is moved off its end
 proc avoid_sync_tail {chain} {
   set last [expr {[llength $chain] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
@@ -177,16 +211,22 @@ proc stitch {index chain buffer_master} {
 }
 
 # chains
-# chains 0 to 7 split the clk flops into eight column groups of equal size, west to east,
-# and chain 8 holds the pclk flops, so no chain crosses a clock and none needs a lockup latch
+# chains 0 to 7 split the design's clk flops into eight column groups of equal size, west to
+# east, and chain 8 holds the pclk flops, so no chain crosses a clock and none needs a lockup
+# latch. Each clk chain ends in the spare flops of grid column k for chain k: a spare flop's
+# island gate is shut in func mode, so equivalence finds no next state for it, and a design
+# register that took its QN on SI would be left undecided too
 set core_flops {}
 set apb_flops {}
+set columns {}
 foreach inst [scan_flops] {
   if {[[$inst findITerm SI] getNet] ne "NULL"} {
     utl::error FLW 902 "Scan: [$inst getName] is already stitched"
   }
   set port [clock_port $inst]
-  if {$port eq "clk"} {
+  if {$port eq "clk" && [regexp "^$::env(SPARE_PREFIX)(\\d+)_" [$inst getName] -> column]} {
+    dict lappend columns $column $inst
+  } elseif {$port eq "clk"} {
     lappend core_flops $inst
   } elseif {$port eq "pclk"} {
     lappend apb_flops $inst
@@ -199,16 +239,20 @@ foreach inst [scan_flops] {
 regexp {_(ASAP7_75t_\w+)$} [[[lindex $core_flops 0] getMaster] getName] -> suffix
 set buffer_master [$db findMaster BUFx2_$suffix]
 
-set by_x [lmap item [lsort -integer -index 1 [lmap inst $core_flops { list $inst [lindex [centre $inst] 0] }]] { lindex $item 0 }]
 set groups 8
+if {[dict size $columns] != $groups} {
+  utl::error FLW 904 "Scan: the spare flops stand in [dict size $columns] grid columns, not in one for each of the $groups clk chains"
+}
+set by_x [lmap item [lsort -integer -index 1 [lmap inst $core_flops { list $inst [lindex [centre $inst] 0] }]] { lindex $item 0 }]
 set count [llength $by_x]
 for {set index 0} {$index < $groups} {incr index} {
   set first [expr {$index * $count / $groups}]
   set last [expr {($index + 1) * $count / $groups - 1}]
-  set chain [avoid_sync_tail [serpentine [lrange $by_x $first $last]]]
-  stitch $index $chain $buffer_master
-  set chain_spares [llength [lsearch -all [lmap inst $chain { $inst getName }] $::env(SPARE_PREFIX)*]]
-  utl::report "Scan: chain $index on clk, [llength $chain] flops ($chain_spares spare), tail [[lindex $chain end] getName]"
+  set tail [spare_tail [dict get $columns $index]]
+  set design [avoid_sync_tail [three_strips [lrange $by_x $first $last] [lindex [centre [lindex $tail 0]] 0]]]
+  stitch $index [concat $design $tail] $buffer_master
+  utl::report "Scan: chain $index on clk, [llength $design] flops and a tail of [llength $tail] spare flops of column $index,\
+    design part ends at [[lindex $design end] getName]"
 }
 set chain [avoid_sync_tail [serpentine $apb_flops]]
 stitch 8 $chain $buffer_master

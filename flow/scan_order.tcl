@@ -4,17 +4,25 @@
 # from one branch of the tree to another; the clock paths of the two flops then part high up,
 # and the timing derate on the parts that they do not share costs that hop its hold slack.
 # Here every flop is visited in the tree's own order, depth first, so that consecutive flops
-# share one leaf net wherever they can and otherwise the nearest branch; the clk flops are cut
-# into eight chains of equal length in that order, and the pclk flops make the ninth. Within a
-# leaf net the flops are taken nearest first, and among the branches of one driver the nearest
-# comes first, which keeps the hops short. The chains keep their ports and port buffers.
-# The spare flops (prefix SPARE_PREFIX) are chain members too. Each island's pair hangs on its own
-# gate, a branch like any other, so the two follow one another in their chain.
-# The last flop of a chain can stand anywhere in the core, and its QN also feeds logic. Its wire to
-# the scan_out port buffer at the south edge can run over 100 um on a net that placement never saw,
-# which slowed the tail's clock-to-output by some 90 ps, so each tail drives the port buffer
-# through a buffer of its own beside it.
+# share one leaf net wherever they can and otherwise the nearest branch; the design's clk flops
+# are cut into eight parts of equal length in that order, and the pclk flops make the ninth chain.
+# Within a leaf net the flops are taken nearest first, and among the branches of one driver the
+# nearest comes first, which keeps the hops short. The chains keep their ports and port buffers.
+# The spare flops (prefix SPARE_PREFIX) stay out of the walk and in tails at the ends of the clk
+# chains, as the stitching after global placement put them: a design register whose SI takes a
+# spare flop's QN has no next state that equivalence can decide, since the spare's island gate is
+# shut in func mode. Each part takes the ten spare flops of one grid column, north to south, and
+# runs along the tree or against it; parts, columns and directions are matched for the least
+# wire from scan_in to the part, from the part's end to the tail and from the tail to scan_out.
+# The part's last flop can stand anywhere in the core, and its QN also feeds logic. Its hop to the
+# tail, or to the scan_out port buffer for chain 8, is a net that placement never saw: a hop of
+# over 100 um slowed that flop's clock-to-output by some 90 ps, so the part's last flop drives the
+# hop through a buffer of its own beside it.
 set block [ord::get_db_block]
+
+proc scan_order_spare {inst} {
+  string match $::env(SPARE_PREFIX)* [$inst getName]
+}
 
 proc scan_order_centre {inst} {
   set box [$inst getBBox]
@@ -51,7 +59,7 @@ proc scan_order_walk {net last} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      if {[[$iterm getMTerm] getName] eq "CLK"} { lappend sinks $inst }
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![scan_order_spare $inst]} { lappend sinks $inst }
       continue
     }
     set output [scan_order_tree_output $iterm]
@@ -121,9 +129,9 @@ proc scan_order_walk {net last} {
   list $order $arrivals
 }
 
-# the places of the scan flops below a net
-proc scan_order_flop_places {net} {
-  set places {}
+# the scan flops below a net
+proc scan_order_flops_below {net} {
+  set flops {}
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue current]
@@ -131,17 +139,25 @@ proc scan_order_flop_places {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[string match SDFH* [[$inst getMaster] getName]]} {
-        if {[[$iterm getMTerm] getName] eq "CLK"} { lappend places [scan_order_centre $inst] }
+        if {[[$iterm getMTerm] getName] eq "CLK"} { lappend flops $inst }
         continue
       }
       set output [scan_order_tree_output $iterm]
       if {$output ne "NULL"} { lappend queue $output }
     }
   }
-  return $places
+  return $flops
 }
 
-# a synchronizer's first stage must feed its second stage alone, so none ends a chain
+# the places of the design's scan flops below a net
+proc scan_order_flop_places {net} {
+  lmap inst [scan_order_flops_below $net] {
+    if {[scan_order_spare $inst]} continue
+    scan_order_centre $inst
+  }
+}
+
+# a synchronizer's first stage must feed its second stage alone, so none ends a design part
 proc scan_order_avoid_sync_tail {chain} {
   for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
     if {![string match *.stage1* [[lindex $chain $index] getName]]} break
@@ -151,45 +167,76 @@ proc scan_order_avoid_sync_tail {chain} {
   concat [lreplace $chain $index $index] [list $tail]
 }
 
-# the net that feeds a chain's first SI, behind the scan_in port buffer, and the scan_out port
-# buffer that its last QN drives
+# the net that feeds a chain's first SI, behind the scan_in port buffer, and the port buffers of
+# scan_in and scan_out
 proc scan_order_ports {index} {
   set block [ord::get_db_block]
   set in_net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set head NULL
+  set in_buffer NULL
   foreach iterm [$in_net getITerms] {
-    if {[$iterm isInputSignal]} { set head [[[$iterm getInst] findITerm Y] getNet] }
+    if {[$iterm isInputSignal]} {
+      set in_buffer [$iterm getInst]
+      set head [[$in_buffer findITerm Y] getNet]
+    }
   }
   set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
-  set tail_buffer NULL
+  set out_buffer NULL
   foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} { set tail_buffer [$iterm getInst] }
+    if {[$iterm isOutputSignal]} { set out_buffer [$iterm getInst] }
   }
-  if {$head eq "NULL" || $tail_buffer eq "NULL"} {
+  if {$head eq "NULL" || $out_buffer eq "NULL"} {
     utl::error FLW 912 "Scan order: no port buffers found for chain $index"
   }
-  list $head $tail_buffer
+  list $head $in_buffer $out_buffer
 }
 
-proc scan_order_stitch {index chain} {
-  lassign [scan_order_ports $index] previous tail_buffer
-  foreach inst $chain {
+proc scan_order_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# the design part, its end buffer and then the tail, from scan_in to scan_out
+proc scan_order_stitch {index design tail} {
+  lassign [scan_order_ports $index] previous in_buffer out_buffer
+  foreach inst $design {
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
   set block [ord::get_db_block]
-  set tail [lindex $chain end]
-  set buffer [odb::dbInst_create $block [$tail_buffer getMaster] "[$tail_buffer getName]_tail"]
-  $buffer setLocation {*}[$tail getLocation]
+  set last [lindex $design end]
+  set buffer [odb::dbInst_create $block [$out_buffer getMaster] "scan_${index}_end_buffer"]
+  $buffer setLocation {*}[$last getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $previous
-  set net [odb::dbNet_create $block "[$buffer getName]_out"]
-  [$buffer findITerm Y] connect $net
-  set input [$tail_buffer findITerm A]
+  set previous [odb::dbNet_create $block "[$buffer getName]_out"]
+  [$buffer findITerm Y] connect $previous
+  foreach inst $tail {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set input [$out_buffer findITerm A]
   $input disconnect
-  $input connect $net
+  $input connect $previous
+}
+
+# the columns for the parts, at the least total cost: row r of costs holds part r's cost with
+# each column
+proc scan_order_assign {costs row taken sum} {
+  if {$row == [llength $costs]} {
+    set ::scan_order_best [list $sum $taken]
+    return
+  }
+  set column 0
+  foreach cost [lindex $costs $row] {
+    if {$column ni $taken && $sum + $cost < [lindex $::scan_order_best 0]} {
+      scan_order_assign $costs [expr {$row + 1}] [concat $taken $column] [expr {$sum + $cost}]
+    }
+    incr column
+  }
 }
 
 # the flops of each clock, in tree order
@@ -215,28 +262,85 @@ set spares 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   incr total
-  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} { incr spares }
+  if {[scan_order_spare $inst]} { incr spares }
 }
-set reached [expr {[llength $clk_order] + [llength $pclk_order]}]
-set spares_reached [llength [lsearch -all [lmap inst $clk_order { $inst getName }] $::env(SPARE_PREFIX)*]]
-if {$reached != $total || $spares_reached != $spares} {
-  utl::error FLW 913 "Scan order: the tree reaches $reached of $total scan flops, $spares_reached of $spares spare flops on $::env(SPARE_CLOCK)"
+set spare_flops [lmap inst [scan_order_flops_below [[$block findBTerm $::env(SPARE_CLOCK)] getNet]] {
+  if {![scan_order_spare $inst]} continue
+  set inst
+}]
+set reached [expr {[llength $clk_order] + [llength $pclk_order] + [llength $spare_flops]}]
+if {$reached != $total || [llength $spare_flops] != $spares} {
+  utl::error FLW 913 "Scan order: the tree reaches $reached of $total scan flops, [llength $spare_flops] of $spares spare flops on $::env(SPARE_CLOCK)"
 }
-utl::report "Scan order: the tree reaches $reached of $total scan flops, $spares_reached of them spare flops"
+utl::report "Scan order: the tree reaches $reached of $total scan flops, [llength $spare_flops] of them spare flops"
 
+# tails
+# the spare flops of each grid column, island by island from north to south and the upper flop of
+# an island first
+set columns {}
+foreach inst $spare_flops {
+  regexp "^$::env(SPARE_PREFIX)(\\d+)_(\\d+)_" [$inst getName] -> column row
+  dict lappend columns $column [list $inst $row [lindex [scan_order_centre $inst] 1]]
+}
 set groups 8
+if {[dict size $columns] != $groups} {
+  utl::error FLW 915 "Scan order: the spare flops stand in [dict size $columns] grid columns, not in one for each of the $groups clk chains"
+}
+set tails {}
+foreach column [lsort -integer [dict keys $columns]] {
+  set keyed [lsort -integer -decreasing -index 1 [lsort -integer -decreasing -index 2 [dict get $columns $column]]]
+  lappend tails [list $column [lmap item $keyed { lindex $item 0 }]]
+}
+
+# parts
+# each part in tree order and against it, the cost of each with each tail, and the match
+set parts {}
+set costs {}
 set count [llength $clk_order]
 for {set index 0} {$index < $groups} {incr index} {
   set first [expr {$index * $count / $groups}]
   set last [expr {($index + 1) * $count / $groups - 1}]
-  set chain [scan_order_avoid_sync_tail [lrange $clk_order $first $last]]
-  scan_order_stitch $index $chain
-  set chain_spares [llength [lsearch -all [lmap inst $chain { $inst getName }] $::env(SPARE_PREFIX)*]]
-  utl::report "Scan order: chain $index on clk, [llength $chain] flops ($chain_spares spare), tail [[lindex $chain end] getName]"
+  set part [lrange $clk_order $first $last]
+  lassign [scan_order_ports $index] head in_buffer out_buffer
+  set ways [list along [scan_order_avoid_sync_tail $part] against [scan_order_avoid_sync_tail [lreverse $part]]]
+  set row {}
+  set choices {}
+  foreach item $tails {
+    set tail [lindex $item 1]
+    set best ""
+    foreach {direction way} $ways {
+      set cost [expr {[scan_order_distance [scan_order_centre $in_buffer] [scan_order_centre [lindex $way 0]]]
+        + [scan_order_distance [scan_order_centre [lindex $way end]] [scan_order_centre [lindex $tail 0]]]
+        + [scan_order_distance [scan_order_centre [lindex $tail end]] [scan_order_centre $out_buffer]]}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $direction $way] }
+    }
+    lappend row [lindex $best 0]
+    lappend choices [lrange $best 1 2]
+  }
+  lappend costs $row
+  lappend parts $choices
+}
+set ::scan_order_best [list Inf {}]
+scan_order_assign $costs 0 {} 0
+
+set dbu [$block getDbUnitsPerMicron]
+for {set index 0} {$index < $groups} {incr index} {
+  set column [lindex $::scan_order_best 1 $index]
+  lassign [lindex $parts $index $column] direction design
+  lassign [lindex $tails $column] grid_column tail
+  scan_order_stitch $index $design $tail
+  set hop [scan_order_distance [scan_order_centre [lindex $design end]] [scan_order_centre [lindex $tail 0]]]
+  set length 0
+  for {set step 1} {$step < [llength $tail]} {incr step} {
+    incr length [scan_order_distance [scan_order_centre [lindex $tail [expr {$step - 1}]]] [scan_order_centre [lindex $tail $step]]]
+  }
+  utl::report "Scan order: chain $index on clk, [llength $design] flops $direction the tree and the [llength $tail] spare flops\
+    of column $grid_column; the design part ends at [[lindex $design end] getName],\
+    [format %.1f [expr {$hop / double($dbu)}]] um from the tail, which runs [format %.1f [expr {$length / double($dbu)}]] um"
 }
 set chain [scan_order_avoid_sync_tail $pclk_order]
-scan_order_stitch 8 $chain
+scan_order_stitch 8 $chain {}
 utl::report "Scan order: chain 8 on pclk, [llength $chain] flops, tail [[lindex $chain end] getName]"
 
-# the tail buffers stand on their flops until legalized
+# the end buffers stand on their flops until legalized
 detailed_placement

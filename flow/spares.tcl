@@ -6,8 +6,8 @@
 # Gates and tie cells are fixed (FIRM) and dont_touch. Every input is tied to the TIELO of its row
 # of the island and every output stays open, but for the flops and their clock gate: the flops
 # are clocked by the island's gate, which is on the clock root net and opens only in shift, and
-# they take SE from scan_en, so that the scan steps stitch them into the chains like any
-# register. Gate and flops are fixed but not dont_touch, which leaves them to the tree builder.
+# they take SE from scan_en, so that the scan steps stitch them into the tails of the chains.
+# Gate and flops are fixed but not dont_touch, which leaves them to the tree builder.
 # Everything is named with the prefix spare_.
 set db [ord::get_db]
 set block [ord::get_db_block]

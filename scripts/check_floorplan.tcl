@@ -373,8 +373,19 @@ if {$stage eq "place"} {
     if {[llength $chain] && [string match *.stage1* [[lindex $chain end] getName]]} {
       lappend problems "chain $index ends on the synchronizer stage [[lindex $chain end] getName]"
     }
-    set spares [llength [lsearch -all [lmap inst $chain { $inst getName }] [setting SPARE_PREFIX]*]]
-    puts "      chain $index: [llength $chain] flops on $want, $spares of them spare flops"
+    # the spare flops end the chain, all of one grid column
+    set names [lmap inst $chain { $inst getName }]
+    set spare_at [lsearch -all $names [setting SPARE_PREFIX]*]
+    set spares [llength $spare_at]
+    if {$spares && [lindex $spare_at 0] != [llength $chain] - $spares} {
+      lappend problems "a design flop follows the spare flop [lindex $names [lindex $spare_at 0]] in chain $index"
+    }
+    set columns [lsort -unique [lmap position $spare_at {
+      regexp "^[setting SPARE_PREFIX](\\d+)_" [lindex $names $position] -> column
+      set column
+    }]]
+    if {[llength $columns] > 1} { lappend problems "chain $index ends in the spare flops of columns $columns" }
+    puts "      chain $index: [llength $chain] flops on $want[expr {$spares ? ", $spares of them spare flops of column $columns" : ""}]"
     if {$index < 8} { lappend lengths [llength $chain] }
   }
   set missing 0

@@ -6,9 +6,10 @@ the count of spares by cell type; each island's contents, shape and placement st
 tie-offs (every input on the TIELO of its own row of its own island, every output open); the
 island's clock gate (enable on scan_en, test enable tied, clock from the tree, its output on
 the island's flops alone); the flops (D tied, SE on scan_en, clock from their island's gate, SI
-and QN on a scan chain and nowhere else); that no island overlaps a macro or its halo, a hold
-strip or a pin-access region; and that every register and clock gate has an island within the
-stated distance. It fails on anything that it cannot read.
+and QN on a scan chain and nowhere else); that no spare flop, taken or not, feeds the SI of a
+design register; that no island overlaps a macro or its halo, a hold strip or a pin-access
+region; and that every register and clock gate has an island within the stated distance. It
+fails on anything that it cannot read.
 
 With --used, the spares that an ECO took (one name a line, with island and role) are held to
 that list instead of the tie-off rule: each must be in use, with an input off its tie net or
@@ -278,6 +279,17 @@ def main():
                 continue
             if abs(spares[driver]["box"][1] - spare["box"][1]) > 1e-3:
                 problems.append(f"tie: {where} is tied by {driver}, which stands in the other row")
+
+    # tails
+    # a spare flop behind its shut gate has no next state in func mode, so a design register that
+    # takes its QN on SI could not be proved equal; the flops therefore end the chains
+    for name, spare in sorted(spares.items()):
+        if not spare["master"].startswith("SDFH"):
+            continue
+        design = sorted(f"{load}/SI" for load, load_pin, load_master in loads[(name, "QN")]
+                        if load_pin == "SI" and load_master.startswith("SDFH") and not load.startswith(prefix))
+        if design:
+            problems.append(f"tail: {name}/QN feeds {', '.join(design[:3])}, the scan input of a design register")
 
     # keep-outs, as the flow finds them
     keepouts = [("macro", (m[0] - halo_x, m[1] - halo_y, m[2] + halo_x, m[3] + halo_y)) for m in macros]

@@ -210,6 +210,7 @@ foreach line [split [read $file] \n] {
 }
 close $file
 set paired 0
+set tail_columns {}
 dict for {chain order} $members {
   for {set index 1} {$index < [llength $order]} {incr index} {
     set here [lindex $order $index]
@@ -233,6 +234,39 @@ dict for {chain order} $members {
     }
   }
   puts "tree order: chain $chain on $clocks, $shared of [expr {[llength $order] - 1}] hops within one leaf net"
+
+  # tail
+  # the spare flops end their chain, the ten of one grid column from its north island to its
+  # south one, so that no design register takes a spare flop's QN on SI
+  set tail {}
+  set after_spare {}
+  foreach inst $order {
+    if {[string match $spare_prefix* $inst]} {
+      lappend tail $inst
+    } elseif {[llength $tail]} {
+      lappend after_spare "$inst after [lindex $tail end]"
+    }
+  }
+  if {[llength $after_spare]} {
+    puts "error: chain $chain: [llength $after_spare] design registers follow a spare flop, first [lindex $after_spare 0]"
+    incr failures
+  }
+  if {[llength $tail]} {
+    set places [lmap inst $tail {
+      regexp "^${spare_prefix}(\\d+)_(\\d+)_" $inst -> column row
+      list $column $row
+    }]
+    set columns [lsort -unique [lmap place $places { lindex $place 0 }]]
+    set rows [lmap place $places { lindex $place 1 }]
+    set column_flops [llength [lsearch -all $flops "${spare_prefix}[lindex $columns 0]_*"]]
+    if {[llength $columns] != 1 || $rows ne [lsort -integer -decreasing $rows] || [llength $tail] != $column_flops} {
+      puts "error: chain $chain: its [llength $tail] spare flops are of columns $columns, in island rows $rows"
+      incr failures
+    } elseif {![llength $after_spare]} {
+      puts "tail: chain $chain ends in the [llength $tail] spare flops of column $columns, island rows $rows"
+    }
+    dict lappend tail_columns $columns $chain
+  }
   for {set index 0} {$index < [llength $order]} {incr index} {
     set inst [lindex $order $index]
     if {![dict exists $taken $inst]} continue
@@ -244,6 +278,12 @@ dict for {chain order} $members {
   }
 }
 puts "tree order: $paired island pairs of spare flops follow one another on one leaf net"
+dict for {column chains} $tail_columns {
+  if {[llength $chains] > 1} {
+    puts "error: the chains $chains share the spare flops of column $column"
+    incr failures
+  }
+}
 
 if {$failures} {
   puts "scan chains: FAIL ($failures errors)"

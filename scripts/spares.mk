@@ -5,7 +5,7 @@
 SPARE_MAX_DISTANCE_UM = 30
 SPARE_CHECK = LEFS='$(LEFS)' SPARE_PREFIX=spare_ $(CHECK_OPENROAD) scripts/check_spares.tcl
 SPARE_JUDGE = python3 scripts/check_spares.py --config flow/config.mk --max-distance $(SPARE_MAX_DISTANCE_UM)
-SPARE_FAULTS = moved_into_macro tie_opened missing_cell flop_ungated flop_scan_tied gate_enable_tied
+SPARE_FAULTS = moved_into_macro tie_opened missing_cell flop_ungated flop_scan_tied gate_enable_tied spare_into_design
 
 # the spares that an ECO took (for example SPARE_USED=eco/spares.txt) are held to that list and
 # traced as chain members by the scan check; empty for a layout without an ECO

@@ -10,6 +10,9 @@ fault runs (make check-spares-fault). Each fault must make the check fail:
                     net of its row
   gate_enable_tied  the clock gate of island 4_2 with ENA taken off scan_en onto the tie net of
                     its row, which shuts its flops in shift too
+  spare_into_design the first spare flop by name that ends a tail moved ahead of the last design
+                    flop of its chain, so that its QN feeds that register's SI, and the spare
+                    flop before it driving scan_out in its place
 
 and, on the final DEF of an ECO with its list of spares taken (USED):
 
@@ -100,6 +103,15 @@ def row_tie(text, spare):
     if len(ties) != 1:
         fail(f"{len(ties)} TIELO cells in the row of {spare}")
     return ties[0], pin_nets(text, ties[0])["L"]
+
+
+def net_driver(text, net):
+    """The output pin on a net, as (instance, pin)."""
+    start, end = net_span(text, net)
+    for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text[start:end]):
+        if pin in OUTPUTS:
+            return inst, pin
+    fail(f"no driver on {net}")
 
 
 def first_cell(text, island, cell):
@@ -202,6 +214,37 @@ def main():
         _, tie_net = row_tie(text, gate)
         text = disconnect(text, gate, "ENA", pin_nets(text, gate)["ENA"])
         text = connect(text, gate, "ENA", tie_net)
+    elif fault == "spare_into_design":
+        last = None
+        for flop in sorted(set(re.findall(r"^\s*- (spare_\d+_\d+_\d+_SDFH\w*) SDFH", text, re.M))):
+            qn_net = pin_nets(text, flop)["QN"]
+            start, end = net_span(text, qn_net)
+            if not re.search(r"\( \S+ SI \)", text[start:end]):
+                last = flop
+                break
+        if last is None:
+            fail("no spare flop ends a chain")
+        loads = [(inst, pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text[start:end]) if inst != last]
+        first = last
+        while True:
+            inst, pin = net_driver(text, pin_nets(text, first)["SI"])
+            if not (inst.startswith("spare_") and pin == "QN"):
+                break
+            first = inst
+        while pin == "Y":
+            inst, pin = net_driver(text, pin_nets(text, inst)["A"])
+        if pin != "QN" or inst.startswith("spare_"):
+            fail(f"no design flop ahead of the tail that {last} ends")
+        design = inst
+        before = pin_nets(text, last)["SI"]
+        for inst, pin in loads:
+            text = disconnect(text, inst, pin, qn_net)
+            text = connect(text, inst, pin, before)
+        hop = pin_nets(text, design)["SI"]
+        text = disconnect(text, last, "SI", before)
+        text = connect(text, last, "SI", hop)
+        text = disconnect(text, design, "SI", hop)
+        text = connect(text, design, "SI", qn_net)
     else:
         fail(f"unknown fault {fault}")
 

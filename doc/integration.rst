@@ -2,42 +2,50 @@
 Perlis-RCE integration notes
 ==============================
 
-The block ``rce`` is a hardened, flat ASAP7 macro of 190.08 × 118.80 um with six
-SRAM macros inside. It runs its core on ``clk`` at 943 ps and its APB slave on
-``pclk`` at 10 ns, and it takes its supply on M9. The encoder carries two instances,
+The block ``rce`` is a hardened, flat ASAP7 macro of 196.992 × 123.120 um with six
+SRAM macros inside. It runs its core on ``clk`` at 800 ps (1.25 GHz) and its APB slave
+on ``pclk`` at 10 ns, and it takes its supply on M9. The encoder carries two instances,
 one per slice stream, each between the geometry coder on its west side and the
 attribute coder on its east side. The function is given in the Perlis-RCE
 specification and the ports and registers in the Perlis-RCE interface. These notes
-give what the encoder's top level needs to place, connect, time and power the block.
-Figures name the run that produced them. The released run is the release run of
-release 1.4 (run record Release 1.4), whose ``build/handoff`` holds the views described
-here. Release 1.4 is a metal-only ECO on the layout of release 1.3. It takes 21 of the
-block's spare cells and changes the wires of 34 nets on M2 to M4 with their vias, and
-sign-off's frozen check found the placement, the clock tree, the ports, the pin shapes
-and their order, the outline and every shape on V4 to V9 and M5 to M9 unchanged from
-release 1.3. A top level built on release 1.3 therefore keeps its floorplan and its
-connections to the block, and takes the release 1.4 views, which are written from the
-ECO'd layout, in place of the 1.3 ones.
+give what the encoder's top level needs to place, connect, time and power the fast
+grade of the block, release 1.5.
 
-Release 1.3 (commit 2d055d8) was a new layout built from RTL, with the spare cells, and
-kept the ports, outline, pins and constraints of release 1.2 (commit 98a1a9e). The PINS
-sections of the 1.2 and 1.3 final DEFs list the same 275 pins with the same direction,
-layer, shape, position and orientation, to the database unit. They differ only in the
-placement status, which reads FIXED for every pin from release 1.3, where release 1.2
-had PLACED for all but ``clk``, VDD and VSS. Release 1.2 was an ECO on the layout of
-release 1.1 (commit 9947449) with the same pins, and release 1.0 is commit 1beb08f.
-Their views differ from these in the layout and in some of the figures below.
+The fast grade is a layout of its own, built from RTL with a core of 192.672 × 118.800 um
+and signed off under its own limits. Its views are the ``build/handoff`` of that
+sign-off run. Figures name the run that produced them. Where a figure can only be
+measured on a layout (clock arrival, port skew, hold, power, IR drop and the outcome of
+the view checks), these notes give those of release 1.4, from its release run (run
+record Release 1.4), and say so. They are not the fast grade's figures, which come with
+its sign-off run record.
 
-Software sees one change in release 1.4. CORE[2] reads 1 once ERRORS has taken an
-overlength list of the originals stream since the last clear_counters or core reset, and
-CORE[3] the same for the reconstructed stream, so the firmware can restart the geometry
-coder's stream that overran. From the end of the first core reset, CORE[3:2] reads 0
-exactly when ERRORS reads 0. Releases 1.0 to 1.3 read 0 there (interface specification,
-section Registers). The logic that release 1.2 made by ECO stays: ERRORS saturates at
-65,535 instead of wrapping at 65,536, so a driver that reads it once per frame and
-clears it can trust a nonzero count. The block also holds both TREADY outputs low from
-the third clk edge of ``rst_n`` low from any power-up state, which release 1.1 missed by
-one edge from some states.
+Release 1.4 remains the 943 ps grade, with a die of 190.08 × 118.80 um. It is a
+metal-only ECO on the layout of release 1.3 and is rebuilt at its own commit, e9899f0,
+whose sign-off run writes its own views, described by the integration notes of that
+commit. A top level built on release 1.4 must change its floorplan to take the fast
+grade. The die is 6.912 um wider and 4.320 um taller, and every signal pin keeps its
+edge, its layer and its order but moves along its edge by the ratio of the two dies
+(see Pins), so the routes to the block are made again. Release 1.3 (commit 2d055d8)
+was a new layout from RTL with the spare cells and kept the ports, outline, pins and
+constraints of release 1.2 (commit 98a1a9e), an ECO on release 1.1 (commit 9947449).
+Release 1.0 is commit 1beb08f.
+
+The fast grade has the function of release 1.4, and its RTL holds the CORE[3:2] that
+release 1.4 built from spare cells. CORE[2] reads 1 once ERRORS has taken an overlength
+list of the originals stream since the last clear_counters or core reset, and CORE[3]
+the same for the reconstructed stream, so the firmware can restart the geometry coder's
+stream that overran. From the end of the first core reset, CORE[3:2] reads 0 exactly
+when ERRORS reads 0. Releases 1.0 to 1.3 read 0 there (interface specification, section
+Registers). ERRORS saturates at 65,535, so a driver that reads it once per frame and
+clears it can trust a nonzero count. The block holds both TREADY outputs low from the
+third clk edge of ``rst_n`` low from any power-up state.
+
+Software sees two changes from release 1.4. The core takes a request one clk edge
+before it acts on it, so a core access may complete one pclk cycle later (interface
+specification, section Transfers). Every chunk takes 7 clk cycles more, which LATENCY
+shows. A full chunk with disjoint lists reads 1,588 in place of 1,581, which is
+1.27 us at 800 ps against 1.49 us at 943 ps (specification, section Fast grade, Chunk
+latency).
 
 Hand-off views
 ==============
@@ -45,7 +53,9 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff`` from the layout that sign-off
 read and from sign-off's own parasitics, so it needs a finished sign-off run. It checks
 that the DEF, the GDS and both constraint files are the ones whose checksums the
-sign-off report holds, and it never rebuilds the layout.
+sign-off report holds, and it never rebuilds the layout. On the main line it takes the
+fast grade's sign-off run, and at commit e9899f0 the same target writes the views of
+release 1.4.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -84,27 +94,55 @@ fast parasitics loaded and the clock tree built, after the block's own constrain
 been read. The block's constraints place each port budget at the register nearest the
 mean clock arrival through procedures of the sign-off installation. The written files
 name those registers as reference pins, so they read in plain OpenSTA without any
-procedure or installation path. In the released run these are
-``u_apb.enable$_DFF_P_/CLK`` for ``pclk`` and
-``u_sequencer.head_a1_key[6]$_DFF_P_/CLK``, a register of the walk heads, for
-``clk``. Times are in ps and capacitances in fF, the units of the kit's libraries.
+procedure or installation path. The registers are chosen on each layout. In release 1.4
+they were ``u_apb.enable$_DFF_P_/CLK`` for ``pclk`` and
+``u_sequencer.head_a1_key[6]$_DFF_P_/CLK``, a register of the walk heads, for ``clk``.
+Times are in ps and capacitances in fF, the units of the kit's libraries.
+
+The constraints bound every crossing between the two clocks, and both reset ports, by a
+maximum delay of one func-mode clk period, ignoring clock latency and with the hold
+check removed (specification, section Clocks and crossings). Shift mode carries the same
+bounds, so both files hold the netlist to the func bound. A top level that times the
+block flat must keep them.
+
+.. list-table:: Maximum delays, both modes
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - from
+     - to
+     - bound
+   * - ``rst_n``, ``presetn``
+     - the first stage of each of their synchronizers
+     - 800 ps
+   * - registers on pclk (CTRL.enable, req) and on clk (ack)
+     - the first stages of their synchronizers on the other clock
+     - 800 ps
+   * - request payload (``u_apb.req_write``, ``req_addr``, ``req_wdata``)
+     - registers on clk
+     - 800 ps
+   * - read payload (``u_core_regs.ack_rdata``)
+     - registers on pclk
+     - 800 ps
+
+Release 1.4 has 943 ps in each row.
 
 The hand-off check times ``rce.v`` with each SPEF and constraint file in plain OpenSTA
 and requires every worst setup and hold slack to equal sign-off's to 1 fs, or to within
-1 ps where a port path comes within 1 ps of the worst. In the released run ten of the
-twelve figures were equal (setup at SS in func mode, setup at every corner in shift
-mode, and hold at every corner in both modes). The other two were func setup at TT and
-FF, port paths that read 0.69 and 0.33 ps less than in sign-off (0.224 and 0.291 ns in
-plain OpenSTA). Sign-off chose the reference register per corner, and one file per mode
-can hold only one.
+1 ps where a port path comes within 1 ps of the worst. In the release run of release 1.4
+ten of the twelve figures were equal (setup at SS in func mode, setup at every corner in
+shift mode, and hold at every corner in both modes). The other two were func setup at TT
+and FF, port paths that read 0.69 and 0.33 ps less than in sign-off (0.224 and 0.291 ns
+in plain OpenSTA). Sign-off chose the reference register per corner, and one file per
+mode can hold only one. The fast grade's outcome comes with its sign-off run record.
 
 The kit's clock gates pass CLK to GCLK only under the condition ``(ENA) + (!ENA * SE)``.
 With ``scan_en`` held high the timer then clocks no register behind a gate, and shift
 mode reads far more setup slack than it has. On the layout of release 1.0 it read
 0.826 ns at SS against sign-off's 0.171 ns. That comparison was not repeated on releases
 1.3 and 1.4, whose shift setup slack at SS is 0.106 and 0.102 ns in sign-off. The
-project's own timing of the ECO shows the same effect: with ``scan_en`` held at 1 it
-leaves the D pins of the core registers unconstrained in shift mode. Sign-off, the views and
+timing of the release 1.4 ECO showed the same effect, since with ``scan_en`` held at 1
+it left the D pins of the core registers unconstrained in shift mode. Sign-off, the views and
 their checks use the clock gate's arcs without that condition, and the top level must
 do the same.
 
@@ -126,7 +164,7 @@ value and to rise at most 2 ps above it. A model of the wrong corner misses by t
 picoseconds. The func and shift models have the same port arcs, and their differences
 from flat timing agree to 0.01 ps on every arc, so the table gives the func models.
 
-.. list-table:: Func model slack minus flat slack, released run (ps, most pessimistic and most optimistic)
+.. list-table:: Func model slack minus flat slack, release 1.4 (ps, most pessimistic and most optimistic)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -147,18 +185,21 @@ from flat timing agree to 0.01 ps on every arc, so the table gives the func mode
      - -2.42 to +0.67
      - -0.57 to +0.23
 
-Every model stayed within the check's limits. The widest differences are on the rising
-hold arc of ``apb_psel`` and the falling setup arc of ``apb_pwrite``, and the most
-optimistic ones on the hold arcs of ``m_color_tready``. Their cause was not found. At
-zero input slew and the smallest load of its tables (6.21 fF), the slow func model
-gives 394.5 ps (rising) and 397.9 ps (falling) from ``clk`` to ``m_color_tvalid`` on its
-late arc, and 341.4 and 344.5 ps on its early arc. The late arc is the one that, with
-the 5% derate, gives the setup figure of the model check for this port. The mean
-insertion delay of ``clk`` inside the block is 246.0 ps at SS (sign-off). The models
-give ``rst_n`` and ``presetn`` setup and hold arcs to both clocks, because the model
-writer leaves out exceptions with ``-to``. These arcs have no meaning: the top level
-must time both pins as asynchronous inputs, with the block's 943 ps maximum delay to
-the synchronizers or a false path.
+In release 1.4 every model stayed within the check's limits. The widest differences
+were on the rising hold arc of ``apb_psel`` and the falling setup arc of ``apb_pwrite``,
+and the most optimistic ones on the hold arcs of ``m_color_tready``. Their cause was not
+found. At zero input slew and the smallest load of its tables (6.21 fF), the slow func
+model of release 1.4 gives 394.5 ps (rising) and 397.9 ps (falling) from ``clk`` to
+``m_color_tvalid`` on its late arc, and 341.4 and 344.5 ps on its early arc. The late arc
+is the one that, with the 5% derate, gives the setup figure of the model check for this
+port. The mean insertion delay of ``clk`` inside the block of release 1.4 is 246.0 ps at
+SS (sign-off).
+The fast grade's model check and arcs come with its sign-off run record.
+
+The models give ``rst_n`` and ``presetn`` setup and hold arcs to both clocks, because
+the model writer leaves out exceptions with ``-to``. These arcs have no meaning. The top
+level must time both pins as asynchronous inputs, with the block's 800 ps maximum delay
+to the synchronizers or a false path.
 
 The SRAMs are fakeram views. Their LEF is an abstract that obstructs M1 to M4, and
 their Liberty view is typical only and serves all three corners. The block's
@@ -172,9 +213,12 @@ SRAM cells in the GDS
 
 The kit's fakeram memories have an abstract and a Liberty view only, so the block's GDS
 holds the three SRAM cells as empty cells, each placed twice by the top cell ``rce``.
-The placements are those of release 1.2.
+The placements are those of the fast grade's floorplan (specification, section
+Floorplan, Macros), given here in die coordinates. Against release 1.4 the originals
+pair is 4.32 um higher and the results pair 6.91 um further east and 4.32 um higher,
+each flush with the same core edges as before, and the reconstructed pair is unchanged.
 
-.. list-table:: SRAM instances (routed DEF, released run)
+.. list-table:: SRAM instances (die coordinates)
    :header-rows: 1
    :widths: 22 16 34 18 10
 
@@ -186,12 +230,12 @@ The placements are those of release 1.2.
    * - fakeram_256x64
      - 16.72 x 42.00
      - g_bank[0].u_orig_ram.u_ram
-     - 32.16, 74.64
+     - 32.16, 78.96
      - FN
    * - fakeram_256x64
      - 16.72 x 42.00
      - g_bank[1].u_orig_ram.u_ram
-     - 65.88, 74.64
+     - 65.88, 78.96
      - FN
    * - fakeram7_256x34
      - 8.93 x 42.00
@@ -206,12 +250,12 @@ The placements are those of release 1.2.
    * - fakeram_256x128
      - 16.72 x 84.00
      - g_bank[0].u_result_ram.u_ram
-     - 137.48, 32.64
+     - 144.39, 36.96
      - N
    * - fakeram_256x128
      - 16.72 x 84.00
      - g_bank[1].u_result_ram.u_ram
-     - 171.20, 32.64
+     - 178.11, 36.96
      - N
 
 In the GDS an FN instance is mirrored about the y axis, with its origin on the east edge
@@ -223,7 +267,7 @@ VSS are horizontal M4 straps across the memory. The memory's own layout must sta
 M4 and below, because the block routes M5 to M9 over it. Inside a memory outline the
 block draws nothing on M1 to M3, and on M4 only within the pin shapes (its signal wire
 ends and the landings of its V4 vias on the supply straps), so the supplied pins must
-lie exactly at the LEF positions. A read of the released run's GDS in KLayout found the
+lie exactly at the LEF positions. A read of release 1.4's GDS in KLayout found the
 three SRAM cells empty, no M1 to M3 shape inside the six memory outlines, and no M4 shape
 there outside the LEF pin shapes.
 
@@ -238,64 +282,83 @@ Pins
 ====
 
 All signal pins are on the die edge, on M4 on the west and east edges and on M5 on
-the south edge. The north edge carries no pin. Positions are pin centres in block
-coordinates, from the final DEF of the released run. The flow places every signal pin
-from a pin file written from the final DEF of release 1.2 (specification, section
-Pins), so the pins no longer move with a new layout from RTL. In the released run the
-PINS section of the final DEF matched that of release 1.2 in the name, direction,
-layer, shape, position and orientation of every one of the 275 pins, and the abstract
-check found the hand-off LEF equal to the DEF.
+the south edge. The north edge carries no pin. The stream inputs face the geometry
+coder on the west edge, and the color stream leaves towards the attribute coder on the
+east edge below the result SRAMs.
+
+The flow places every signal pin from a pin file written from the final DEF of release
+1.2, whose pins releases 1.3 and 1.4 kept to the database unit (specification, section
+Pins). On the fast grade's die each pin keeps its edge, its layer and its order along
+the edge, and its centre is scaled along the edge by the ratio of the dies, 1.0364 in
+both directions, and moved to the nearest free track of its layer. The floorplan check
+holds every pin to its edge, layer and order, and to within 0.5 um of its scaled place.
+The table gives the scaled places of the pin centres, in block coordinates. The final
+positions are those of the fast grade's final DEF and LEF.
 
 .. list-table:: Pin placement
    :header-rows: 1
-   :widths: 32 10 10 48
+   :widths: 30 10 10 25 25
 
    * - ports
      - edge
      - layer
-     - place
+     - fast grade, scaled
+     - release 1.4
    * - s_orig_* (67)
      - west
      - M4
-     - y 109.7 to 116.1 um, facing the geometry coder
+     - y 113.7 to 120.3 um
+     - y 109.7 to 116.1 um
    * - s_recon_* (67)
      - west
      - M4
+     - y 48.8 to 55.3 um
      - y 47.1 to 53.4 um
    * - m_color_* (35)
      - east
      - M4
-     - y 13.4 to 16.6 um, below the result SRAMs, towards the attribute coder
+     - y 13.8 to 17.2 um
+     - y 13.4 to 16.6 um
    * - clk
      - south
      - M5
-     - x 95.05 um, the centre of the edge
+     - x 98.5 um
+     - x 95.05 um
    * - rst_n
      - south
      - M5
+     - x 99.1 um
      - x 95.63 um
    * - pclk, presetn, apb_* (83)
      - south
      - M5
+     - x 72.6 to 80.8 um
      - x 70.1 to 78.0 um
    * - scan_en, scan_in, scan_out (19)
      - south
      - M5
+     - x 104.8 to 106.6 um
      - x 101.1 to 102.8 um
 
-The scan group runs from ``scan_out[8]`` in the west down to ``scan_out[0]``, then from
-``scan_in[8]`` to ``scan_in[0]``, and ends with ``scan_en`` in the east.
+``clk`` stands at the centre of the south edge in both. The scan group runs from
+``scan_out[8]`` in the west down to ``scan_out[0]``, then from ``scan_in[8]`` to
+``scan_in[0]``, and ends with ``scan_en`` in the east. The abstract check compares the
+pins of the hand-off LEF with the final DEF (see Supply). In release 1.4 it found them
+equal, and the PINS section of the final DEF matched that of release 1.2 in the name,
+direction, layer, shape, position and orientation of every one of the 275 pins.
 
 Supply
 ======
 
 VDD and VSS are pins on M9, nine vertical straps of 1.6 um for each net, running from
-y 2.151 to 116.649 um. The VSS straps start at x 5.36 um and the VDD straps at
-x 7.96 um, each repeating every 21.6 um, exactly as in release 1.2. The top level's grid
-connects to these straps on M9 or through V9 from the Pad layer above. The abstract
-has no obstruction on M9 and above, so top-level M9 may also cross the block between
-the straps at the layer's spacing, and it obstructs M1 to M8 over the whole outline
-apart from the pin channels.
+y 2.151 to 120.969 um over the height of the core. The VSS straps start at x 5.36 um and
+the VDD straps at x 7.96 um, each repeating every 21.6 um. The grid is laid from the
+core's lower-left corner, which stands 2.16 um in from the die's as in release 1.4, so
+the straps keep the x positions of releases 1.2 to 1.4 and are 4.32 um longer. The top
+level's grid connects to these straps on M9 or through V9 from the Pad layer above. The
+abstract has no obstruction on M9 and above, so top-level M9 may also cross the block
+between the straps at the layer's spacing, and it obstructs M1 to M8 over the whole
+outline apart from the pin channels.
 
 The abstract check (``make check-abstract``) compares the hand-off LEF with the final
 DEF. Every pin must match in name, direction, layer, die edge and rectangle, to the
@@ -307,29 +370,50 @@ pin. End-of-line and wide-metal spacing and track alignment are not checked, and
 top-level route has read the abstract.
 
 Static IR drop must stay within 3% of 0.7 V (21 mV) per rail at TT, and the drops of
-the block and the top level add. Sign-off read 7.11 mV (1.02%) inside the block in the
-released run, with ideal supplies at the M9 pins, the power of the workload's busy
-window and 2.0 mW added to each macro. The top level's grid may therefore drop at most
-13.9 mV (21 mV less the block's 7.11 mV, 1.98%) to the block's M9 pins at that load,
-unless the encoder's budget shares the 3% out otherwise. The block draws 31.7 mW at TT
-in the workload's busy window (sign-off power, released run), of which 20.8 mW is macro
-power (the macros' Liberty power and 2.0 mW each). In the idle run its standard cells
-draw 0.897 mW and its macros 0.773 mW (power ratio check, released run).
+the block and the top level add. The block's drop is read with ideal supplies at the M9
+pins, the power of the workload's busy window and 2.0 mW added to each macro. The table
+gives the figures of release 1.4. The fast grade clocks its core 18% faster and carries
+more registers, so its power and its drop are higher. Its figures come with its sign-off
+run record, and the top level's share of the 3% is taken again from them, unless the
+encoder's budget shares the 3% out otherwise.
+
+.. list-table:: Supply figures of release 1.4 (release run)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - release 1.4
+   * - static IR drop inside the block at TT (sign-off)
+     - 7.11 mV (1.02%)
+   * - drop left to the top level's grid at that load
+     - 13.9 mV (1.98%)
+   * - power at TT in the workload's busy window (sign-off)
+     - 31.7 mW
+   * - of which macro power (Liberty power and 2.0 mW per macro)
+     - 20.8 mW
+   * - idle run, standard cells and macros (power ratio check)
+     - 0.897 mW and 0.773 mW
 
 Clocks
 ======
 
 ``clk`` enters at the centre of the south edge on M5 and ``pclk`` west of it. Inside
 the block the tree is balanced to the registers and to the SRAM clock pins, and the
-requirement on the block is at most 350 ps of insertion delay and 80 ps of skew at
-every corner. The SRAM clock pins come early on purpose, so that the SRAMs sample their
-inputs ahead of the registers that launch them. Since release 1.3 the three SRAMs of bank 1
-are clocked straight from their gate, an ICGx8DC, and the three of bank 0 through a
-clock buffer below an ICGx4 gate. The clock pin of ``g_bank[1].u_orig_ram.u_ram`` is the
-earliest sink at every corner (clock check). The top level balances the encoder's
-engines against these figures.
+requirement on the block is at most 350 ps of insertion delay, 80 ps of skew and 60 ps
+of clock slew at every corner. The SRAM clock pins come early on purpose, so that the
+SRAMs sample their inputs ahead of the registers that launch them. The flow drives an
+SRAM's clock pin straight from its gate, sized up to ICGx8DC, wherever the SRAM then
+stays within 55 ps of the latest register and within the tree's slew aim, and otherwise
+through a clock buffer below an ICGx4 gate (specification, section Clock tree). In release
+1.4 the three SRAMs of bank 1 were clocked straight from their gates and the three of
+bank 0 through a buffer, and the clock pin of ``g_bank[1].u_orig_ram.u_ram`` was the
+earliest sink at every corner (clock check). The island gates of the spare cells are
+sinks of the tree too, and they are shut in func mode (see Spare cells).
 
-.. list-table:: Clock arrival inside the block
+The table gives release 1.4's arrivals. The fast grade's come with its sign-off run
+record, and the top level balances the encoder's engines against those.
+
+.. list-table:: Clock arrival inside the block, release 1.4 (release run)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -337,20 +421,20 @@ engines against these figures.
      - SS
      - TT
      - FF
-   * - clk, mean arrival at the registers (sign-off, released run)
+   * - clk, mean arrival at the registers (sign-off)
      - 246.0 ps
      - 181.6 ps
      - 145.9 ps
-   * - clk, earliest to latest arrival, SRAM pins included (clock check, released run)
+   * - clk, earliest to latest arrival, SRAM pins included (clock check)
      - 211.0 to 266.9 ps
      - 156.0 to 196.0 ps
      - 125.9 to 157.7 ps
-   * - pclk, mean arrival at the registers (sign-off, released run)
+   * - pclk, mean arrival at the registers (sign-off)
      - 84.4 ps
      - 61.3 ps
      - 48.5 ps
 
-The clock pins see the input slew that the top level's tree gives them. The block was
+The clock pins see the input slew that the top level's tree gives them. The block is
 timed with a BUFx2_ASAP7_75t_R driving every port, ``clk`` and ``pclk`` included.
 
 Port budgets
@@ -360,13 +444,20 @@ Each port budget counts from the mean clock arrival at the block's registers, no
 from the clock pin. The neighbour's share is the outside delay below. It runs from
 the edge at the mean arrival of this block's registers to the pin, so a neighbour
 whose registers are clocked at the same arrival has the whole outside delay for its
-clock-to-output and the wire. Sign-off's port skew, which compares the clock
-arrival at the port registers with that mean, read 25.8 ps in the released run
-(10.8 ps in release 1.2).
+clock-to-output and the wire.
 
-.. list-table:: Port budgets, func mode
+The inside share is the period less the outside delay, the 28 ps of setup uncertainty,
+the on-chip variation of the clock paths and the port skew. The last two are taken from
+release 1.4's layout at SS. The clock paths, derated 5% late at launch and 5% early at
+capture, cost 24.6 ps at its mean arrival of 246.0 ps. Sign-off's port skew, which
+compares the clock arrival at the port registers with that mean, read 25.8 ps in its
+release run (10.8 ps in release 1.2). Sign-off measures both again on the fast grade's
+layout. The flow puts buffers in front of the clock pin of any register on a clk data
+port that the tree reaches more than 25 ps ahead of the mean.
+
+.. list-table:: Port budgets
    :header-rows: 1
-   :widths: 34 16 14 36
+   :widths: 30 14 14 42
 
    * - ports
      - outside delay
@@ -375,29 +466,33 @@ arrival at the port registers with that mean, read 25.8 ps in the released run
    * - s_orig_*, s_recon_* (in and out)
      - 380 ps
      - clk
-     - 943 - 380 - 28 = 535 ps
+     - 800 - 380 - 28 - 24.6 - 25.8 = 341.6 ps
    * - m_color_* (in and out)
      - 420 ps
      - clk
-     - 943 - 420 - 28 = 495 ps
-   * - apb_*
-     - 5 ns
-     - pclk
-     - 4.97 ns
-   * - scan_in and scan_out of chains 0 to 7
-     - 471 ps
+     - 800 - 420 - 28 - 24.6 - 25.8 = 301.6 ps
+   * - scan_in and scan_out of chains 0 to 7, func mode
+     - 400 ps
      - clk
-     - 444 ps
-   * - scan_in[8], scan_out[8]
+     - 800 - 400 - 28 - 24.6 - 25.8 = 321.6 ps
+   * - apb_*, and scan_in[8] and scan_out[8] in func mode
      - 5 ns
      - pclk
+     - 10 - 5 - 0.028 = 4.97 ns
+   * - scan_* (shift mode)
+     - 5 ns
+     - clk or pclk, 10 ns
      - 4.97 ns
 
-In shift mode the scan ports take 5 ns on both clocks, and the stream and APB ports
-keep their func budgets. Minimum delays are zero everywhere. The block was timed with
-4 fF on every output and 8 fF on the color stream. ``rst_n`` and ``presetn`` have no
-budget. They are asynchronous and are timed only by a maximum delay of 943 ps from
-the pin to the first stage of their synchronizers.
+The shares of 10 ns leave out the clock paths and the port skew, which are small against
+them. The clk scan ports take half the clk period in func mode, as in shift mode (471 ps
+in release 1.4). At 943 ps, release 1.4 took each inside share as the period less the
+outside delay and the setup uncertainty alone (535 ps on the input streams, 495 ps on
+the color stream and 444 ps on the clk scan ports). In shift mode the stream and APB
+ports keep their func budgets. Minimum delays are zero everywhere. The block is timed
+with 4 fF on every output and 8 fF on the color stream. ``rst_n`` and
+``presetn`` have no budget. They are asynchronous and are timed only by a maximum delay
+of 800 ps from the pin to the first stage of their synchronizers (see Constraints).
 
 Resets
 ======
@@ -413,8 +508,9 @@ the next beat on each input as the first beat of a new chunk.
 
 ``presetn`` resets the APB side only. The chunk in progress finishes, and no new chunk
 begins until software sets CTRL.enable again. Each reset must be low for at least
-40 ns, alone or together. Both resets may be asserted and released asynchronously to
-both clocks.
+40 ns, alone or together, which is 4 pclk cycles and 50 clk cycles at 800 ps (42 at the
+943 ps of release 1.4). Both resets may be asserted and released asynchronously to both
+clocks.
 
 Scan
 ====
@@ -422,15 +518,21 @@ Scan
 The block has full scan in nine chains, with ``scan_en`` and the ports ``scan_in[8:0]``
 and ``scan_out[8:0]``. Chains 0 to 7 are on ``clk`` and chain 8 is on ``pclk``, so no
 chain needs a lockup latch. In shift mode both clocks run at 10 ns with ``scan_en``
-high, which also opens every clock gate. In func mode ``scan_en`` must be held low.
+high, which also opens every clock gate, the island gates of the spare flops included.
+In func mode ``scan_en`` must be held low.
 
-The chains are stitched in the order of the built clock tree (see the specification's
-scan section), so their membership, their order, their lengths within one flop and
-their polarity can change with each layout. The project's scan check reads them
-from the final layout and shifts a pattern through every chain in simulation. A
-spare flop is on no chain until a fix uses it (see Spare cells).
+Each of chains 0 to 7 holds one part of the design's flops on clk, cut in the order of
+the built clock tree and balanced to within one flop, and then a tail of the ten spare
+flops of one column of the spare island grid, from its north island to its south
+island, before ``scan_out`` (specification, section Modes and scan). Chain 8 holds the
+flops on pclk. The membership, order, lengths and polarity of the chains can change
+with each layout. The project's scan check reads them from the final layout and shifts
+a pattern through every chain in simulation, and the fast grade's chains stand in its
+sign-off run record. In a capture cycle, with ``scan_en`` low, the island gates are shut
+and the spare flops keep what was shifted into them. A fix that puts a spare flop to
+use leaves it in its place in its tail, so the chains stay as built.
 
-.. list-table:: Scan chains (scan check, released run of 1.3 and of 1.4)
+.. list-table:: Scan chains of release 1.4 (scan check, release runs of 1.3 and 1.4)
    :header-rows: 1
    :widths: 20 12 28 40
 
@@ -455,8 +557,10 @@ spare flop is on no chain until a fix uses it (see Spare cells).
      - 50
      - not inverted
 
-The release 1.4 ECO stitched its three new flops into chain 6 at places 38, 39 and 42,
-so a top-level test of 1.4 shifts that chain with 1,092 flops and no inversion.
+In release 1.4 the spare flops stood off the chains. Its ECO stitched its three new flops
+into chain 6 at places 38, 39 and 42, so a top-level test of 1.4 shifts that chain with
+1,092 flops and no inversion. The fast grade's chains are longer, since they carry its
+added pipeline registers and the 80 spare flops.
 
 Equivalence is proved with ``scan_en`` held low only, so the scan chains rest on the
 scan shift simulation alone.
@@ -464,30 +568,38 @@ scan shift simulation alone.
 Spare cells
 ===========
 
-The block carries 720 spare cells for metal-only fixes, in 40 islands of 18 cells on an
-8 by 5 grid over the core (specification, section Spare cells). They lie inside the
-outline under the abstract's obstructions, so the top level sees them only in the
-netlist, the GDS and the block's figures. Each spare is named
-``spare_<column>_<row>_<n>_<cell>`` and its island's tie nets
-``spare_<column>_<row>_tie_lo0``, ``_tie_lo1`` and ``_tie_hi``. Every input of an unused
-spare is tied to one of the island's two TIELOx1 cells, and the outputs of the unused
-cells other than the TIELOx1 drive nothing (a TIEHIx1 drives a tie net without loads). A
-top-level lint, LVS or equivalence run that reads ``rce.v`` will therefore find 619 cells
-with open outputs in release 1.4 (640 in 1.3). Release 1.4 uses 21 spares in islands 3_0
-and 3_1, listed in the specification's section Release 1.4 ECO. In the released run the
-spare check found the count and the islands as planned, every unused spare tied off, and
-each used spare connected as its role requires.
+The block carries 760 spare cells for metal-only fixes, in 40 islands of 19 cells on an
+8 by 5 grid over the core (specification, section Spare cells). An island holds 16
+logic and tie cells, two spare flops (SDFHx1) and an ICGx1 that clocks those two flops
+alone. The spares lie inside the outline under the abstract's obstructions, so the top
+level sees them only in the netlist, the GDS and the block's figures. Each spare is
+named ``spare_<column>_<row>_<n>_<cell>``. An island's tie nets are
+``spare_<column>_<row>_tie_lo0``, ``_tie_lo1`` and ``_tie_hi``, and its clock net is
+``spare_<column>_<row>_clock``. Every input of an unused logic cell is tied to one
+of the island's two TIELOx1 cells, and the outputs of the logic cells and of the TIEHIx1
+drive nothing. A top-level lint, LVS or equivalence run that reads ``rce.v`` will
+therefore find 14 cells with open outputs in each island, 560 in all. The fast grade has
+CORE[3:2] in its RTL and uses no spare. The spare check holds the count, the islands,
+every tie-off and open output, the island gates and the spare flops to the plan, and its
+outcome on the fast grade comes with the sign-off run record.
+
+In releases 1.3 and 1.4 an island held 18 cells and no gate. Release 1.4 used 21 spares
+in islands 3_0 and 3_1 (specification, section Release 1.4 ECO), and its netlist has 619
+cells with open outputs (640 in 1.3).
 
 A later fix that uses the spares changes only metal and vias inside the block. It keeps
 the block's outline, pins and LEF, so the top level's floorplan and its routes to the
 block stand. It comes with a new GDS, netlist, parasitics, constraints and timing
 models, which the top level takes together.
 
-The 80 spare flops (SDFHx1) are on ``clk`` through the tree, with D, SI and SE tied low
-and QN open until a fix uses them. They are among the 8,801 sinks of ``clk`` in the clock
-check and are clocked in every cycle, idle ones included, so they count in the block's
-clock load and in its clock and idle power. The clock gating check counts them as
-ungated (8,717 of 8,845 flops behind a gate in the released run). A fix that puts a
-spare flop to use also stitches it into a chain, which lengthens that chain by one flop.
-Release 1.4 uses three, in chain 6, so the chains hold 8,768 flops (8,765 in 1.3), and
-77 spare flops stay off them.
+Each island's ICGx1 hangs on a leaf net of the ``clk`` tree and drives the CLK pins of
+the island's two spare flops. Its ENA pin is on ``scan_en`` and its SE pin is tied low,
+so it passes the clock in shift mode only. Each spare flop has D tied low, SE on
+``scan_en``, and SI and QN on the tail of its chain (see Scan). In func mode the island
+gates are shut, so the spare flops take no clock and cost only the 40 gates' clock pins
+in the block's clock and idle power. The timer leaves them untimed in func mode, and the
+clock gating check counts them as gated. A fix
+that puts a spare flop to use rewires its D pin and the enable of its island's gate,
+which the island's two flops share. In releases 1.3 and 1.4 the 80 spare flops hung on
+leaf nets of the tree and were clocked in every cycle, and the clock gating check counted
+them as ungated.

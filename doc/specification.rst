@@ -970,6 +970,8 @@ core to the frozen outline and the utilization on the floorplan within one point
 
 On the row and site grid this gives a core of 192.672 × 118.800 um (3,568 sites by 440
 rows) and a die of 196.992 × 123.120 um (1.6:1, 24,253.7 um²), at 54.21% utilization.
+The fast grade's RTL freeze is commit 0353512, whose ``rtl/`` is that of commit 08e4952. The
+first full pass of that commit measured 54.21% on the floorplan and 55.86% routed.
 The hold buffers on the SRAM inputs are not in the outline's sum. They are
 placed in the strips and channels reserved for them below, and with the clock tree and
 the other repair buffers they raise the utilization after placement. Data flows from
@@ -1740,7 +1742,7 @@ placement parasitics, scan flops and clock gates (``make timing-cts``, which sor
 failing endpoint into the classes below with ``scripts/path_classes.py``). Synthesis had
 estimated the period missed by 27 ps on 40,001 cells. Before the repair after the tree
 392 endpoints failed. After it none failed, with a worst setup slack of +6.8 ps, from
-``u_apb.req_addr[1]`` to ``u_core_regs.errors[15]``, and a worst hold slack of +24.4 ps.
+``u_apb.req_addr[1]`` to ``u_core_regs.errors[15]``, and a worst hold slack of +10.0 ps at the fast corner.
 Every class but the window registers is mended in the RTL or in the flow.
 
 .. list-table:: Path classes of the trial at 800 ps, before the repair after the tree

@@ -43,6 +43,11 @@ record 1.3      80768b5    sign-off     +45.0 s 0         +4.4 s    0      0 / 0
 release 1.3     2d055d8    sign-off     +45.0 s 0         +4.4 s    0      0 / 0            7,049 um2, 57.0%
 record 1.4      3ab30dd    sign-off     +45.0 s 0         +4.4 s    \-     0 / 0            7,049 um2, 57.0%
 release 1.4     e9899f0    sign-off     +45.0 s 0         +4.4 s    \-     0 / 0            7,049 um2, 57.0%
+fast trial      ba5e258    clock tree   +6.8    0         +10.0     \-     \-               57.1%
+fast mends      (f79e52b)  clock tree   +27.8   0         +10.0     \-     \-               \-
+fast outline    (5f653f6)  clock tree   +24.6   0         +9.2      \-     \-               54.21% floorplan
+fast try1       (5f653f6)  sign-off     +39.2 s 0         +4.5 s    0      0 / 0            7,702 um2
+fast pass 1     0353512    sign-off     +38.5 s 0         -1.5 s    0      0 / 0            7,713 um2, 55.86%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
 ``s`` marks sign-off's figures. spares-1, trunk and sizing are trial layouts of release 1.3
@@ -71,6 +76,11 @@ pd-4 holds the tree's slew bound at 50 ps and the blanket global-route adjustmen
 overflowing M6 edges led to the adjustment of commit 4bfa43c. The ``grt-adjust`` run checked that
 adjustment through global and detailed routing only.
 
+The fast grade's clock-tree rows give setup after the tree's repair; the failing endpoints
+before it were 392 in the trial and 7 after the mends (``fast_trial.rst``). ``fast try1`` ran on
+a working tree with the RTL and outline of 5f653f6 and failed equivalence and port skew
+(``fast_first_pass.rst``).
+
 Records
 -------
 
@@ -84,7 +94,8 @@ Records
 - ``signoff.csv``: the recorded main figures, which later sign-off runs are held to (2%),
   written by the run of commit 4bfa43c, again, unchanged, by that of 75ce19d, for release 1.1 by
   that of 7be2efc, for release 1.3 by that of commit 80768b5, and for release 1.4, rows
-  ``rce-eco``, by that of commit 3ab30dd. Release 1.2's own ``rce-eco`` rows stand at its commit
+  ``rce-eco``, by that of commit 3ab30dd, and for the fast grade, rows ``rce-fast``, by its
+  first full pass (commit 0353512). Release 1.2's own ``rce-eco`` rows stand at its commit
   98a1a9e.
 - ``release.rst``: the release run of commit 1beb08f under the release bars, with its worst
   paths and what it did not check.
@@ -104,3 +115,7 @@ Records
   new paths and of the changed base nets, power, IR drop and the clock tree, the stuck-at faults
   of the stitched flops, the trace of the clock and port skew from 1.2 to 1.3, and what failed on
   the way.
+- ``fast_trial.rst``: the fast grade's trial at 800 ps, its failing endpoints by path class, and
+  the RTL mends class by class with the synthesis estimate's derate and SLVT price.
+- ``fast_first_pass.rst``: the fast grade's first full pass in its frozen outline, the two runs
+  before it, its failing lines by class, the project checks, and a table against release 1.4.

@@ -468,8 +468,8 @@ latency margin of 69 cycles, the freeze rule for new registers behind leaf gates
 power ratio with SLVT at its 25% limit, the region gate enables and the SRAM reads sound at
 800 ps. The status column gives what the runs on the RTL freeze, its timing after the
 clock tree (``make timing-cts``) and the trial layout of the flow showed. A check that
-runs on the fast grade's final layout is marked "first full pass", and its figure stands
-in the run record of that pass.
+runs on the fast grade's final layout names the first full pass (commit 0353512), and its
+figures stand in the run record of that pass.
 
 .. list-table::
    :header-rows: 1
@@ -494,8 +494,9 @@ in the run record of that pass.
      - ``make outline`` on the synthesized netlist of the RTL freeze; the floorplan check
        (outline, frozen core, utilization, pin file) on the frozen outline
      - derived outline: core 192.672 × 118.800 um, die 196.992 × 123.120 um, 54.21%; the
-       same netlist in the outline of release 1.4 would start at 58.35%. Floorplan check
-       on the frozen outline: first full pass
+       same netlist in the outline of release 1.4 would start at 58.35%. On the layout of the
+       first full pass (commit 0353512) the floorplan check passes: frozen core, 1.600:1,
+       54.21%, 273 pins within 0.024 um of their scaled places in the same order
    * - G2
      - ``match_select`` to ``retire_data`` runs through ``slot_next``, the 21-bit add and
        the 20-way OR (+31.7 ps at 943 ps, about -111 ps at 800 ps), so a registered select
@@ -533,7 +534,8 @@ in the run record of that pass.
        pin (63 um apart); the flags' D paths +187.2 and +167.3 ps before repair, against
        +25.3 and +42.2 ps in the trial; port paths 2 failing endpoints before repair
        (-57.1 ps, m_color_tready into the output skid's head gate) and none after.
-       Sign-off's port budgets at 800 ps: first full pass
+       First full pass: sign-off's sdc and clocks checks pass, port skew 20.6 ps at SS
+       (27.1 ps in shift mode), after the port registers' clock buffers
    * - G4
      - ``rst_edge`` through the clear decode into ERRORS bit 15 had +56.0 ps at 943 ps
        (about -87 ps at 800 ps), and the release 1.4 flags on the same nets once took
@@ -551,7 +553,8 @@ in the run record of that pass.
        passes (9 of 9 and 5 of 5 covers) and fails on ``flags_from_pulse`` and
        ``flags_swapped``; bench run errors passes, with the meeting sweep at ERRORS 0, 0,
        0, 1, 2, 2; before repair ``rst_edge`` into ERRORS +381 ps and the request payload
-       into clk +432 ps. Sign-off's constrained and exceptions checks: first full pass
+       into clk +432 ps. First full pass: sign-off's constrained (19 of 19) and exceptions
+       (3 of 3) checks pass
    * - G5
      - The handshake proofs assume 10 to 11 clk periods per pclk period, against 12.5 at
        800 ps. The flag proof and its two fault copies ran only from the release 1.4 ECO
@@ -588,5 +591,6 @@ in the run record of that pass.
        (-19.1 and -12.8 ps before the new hold pass, which placed 9 hold cells after the
        tree); the spare check fails on each of the three faults; sign-off's early run
        failed its constrained check on 62 endpoints with ENA tied low and passes with ENA
-       on ``scan_en``. Scan check and shift simulation on the final layout: first full
-       pass
+       on ``scan_en``. First full pass: the spare flops form the clk chains' tails, scan
+       check and shift simulation pass on all nine chains, and shift hold at FF misses only
+       on the two scan_in[0] paths listed in signoff/pending

@@ -47,7 +47,7 @@ PLACE_HASH := $(call hash,flow/config.mk flow/sizing.tcl flow/scan.tcl flow/stal
 CTS_HASH := $(call hash,flow/cts.mk flow/cts.tcl flow/repair.tcl flow/clock_trunk.tcl flow/sram_clock.tcl flow/port_clock.tcl flow/scan_order.tcl \
   flow/hold_cells.tcl $(FUNC_SDC),$(PLACE_HASH))
 GRT_HASH := $(call hash,flow/config.mk flow/grt_repair.tcl flow/hold_cells.tcl,$(CTS_HASH))
-ROUTE_HASH := $(call hash,flow/config.mk,$(FILL) $(GRT_HASH))
+ROUTE_HASH := $(call hash,flow/config.mk flow/hold_eco.tcl,$(FILL) $(GRT_HASH))
 FINAL_HASH := $(call hash,flow/finish.mk flow/final_report.tcl,$(ROUTE_HASH))
 FINAL_DIR = $(BUILD)/final
 
@@ -112,8 +112,10 @@ $(STAMPS)/grt-$(GRT_HASH): $(STAMPS)/cts-$(CTS_HASH) $(call missing,$(RESULTS)/5
 	rm -f $(STAMPS)/grt-*
 	touch $@
 
+# the hold ECO on the routed and filled database writes it back as 5_route.odb
 $(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/grt-$(GRT_HASH) $(call missing,$(RESULTS)/5_route.odb)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=5_4_hold_eco run
 	rm -f $(STAMPS)/route-*
 	touch $@
 

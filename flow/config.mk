@@ -59,6 +59,10 @@ export SPARE_PIN_WIDEN = 4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/grt.tcl
+# ends under this hold slack at the fast corner, in ps, get delay cells in the ECO on the routed
+# database (flow/hold_eco.tcl). Its extraction read hold about 2 ps better than sign-off's on the
+# first layout of this grade (+0.63 ps against -1.46 ps from scan_in[0] to a skid register's SI)
+export HOLD_ECO_MARGIN = 5
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -302,7 +302,10 @@ Surviving mutants
 =================
 
 Sign-off's mutant check drew the same five survivors before and after the runs
-reset_sweep and latency_saturation were added. The testbench cannot look inside the
+reset_sweep and latency_saturation were added. On the fast grade's RTL it drew four, three
+of them as before and the LATENCY condition below as a new one. The patches of the other
+two stay among the tests, the distance valid restated on the lane stage valid that replaced
+it. The testbench cannot look inside the
 block, so each survivor is answered by the freeze check, which reads every register and
 clock gate of the RTL, or by a proof. ``make mutant-checks`` applies each mutant as a
 patch (``tests/mutants``) to a scratch copy and requires the freeze check to fail on it
@@ -329,6 +332,11 @@ with the expected message, after it has passed on the unchanged copy.
    * - ``u_core_regs.u_handshake_gate.enable`` stuck at 1
      - caught by the idle clock rule in each run, and equivalent at the ports by the
        same proofs
+   * - ``u_sequencer.chunk_done_q`` stuck at 1 as the condition of
+       ``u_core_regs.last_latency`` (fast grade)
+     - caught by the freeze check's LATENCY comparison in the errors run: LATENCY takes
+       the running count at each overlength list counted during a chunk, 3,643 cycles
+       wrong over 24 chunks, which the testbench never reads while that chunk runs
 
 Release 1.4 ECO
 ===============

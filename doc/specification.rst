@@ -1655,6 +1655,15 @@ after setup and only at the ends below the 10 ps margin; the margin covers the u
 5.7 ps that an end lost from the global-route estimate to its extracted wires and leaves
 about 6 ps of hold at sign-off for the top level's flat timing.
 
+On the fast grade's first full pass two ends from ``scan_in[0]`` lost 11.5 ps from that
+estimate and missed hold at FF by 1.5 ps in both modes. The routed database therefore goes
+through a hold ECO before the final stage (``flow/hold_eco.tcl``). It extracts the routed
+wires as the final report does, gives every end under 5 ps of hold at the fast corner, in
+the functional mode and with ``scan_en`` at 1, delay cells placed with every other cell
+locked, routes the changed nets again, and stops if an end stays under its margin, setup
+breaks or the router leaves a violation. The 5 ps cover the 2 ps by which its extraction
+read hold better than sign-off's on those ends.
+
 LVT is the base library. SLVT may be used on at most 25% of the cells, for the
 product's leakage budget, and is counted by the project's Vt check, which read 5.47%
 (2,693 of 49,273 cells) on the routed netlist of pd-3, 3.44% on release 1.0 and 8.33%

@@ -31,6 +31,8 @@ bench in the simulator      the CHUNKS counter made to ignore chunk_done        
 freeze check, idle clock    the walk region gate, the handshake gate and the          each caught in every run, ``make mutant-checks``
 and flag copy rules         forward array's distance valid held open; the blend
                             copy of the gap flag ignoring s_orig_tvalid
+freeze check, LATENCY       LATENCY loaded at every edge of the counter gate          caught in the errors run, 3,643 cycles wrong,
+                            (``tests/mutants/latency_hold.patch``)                    ``make mutant-checks``
 handshake proofs            each reset at 20 ns; a 32 ns core clock                   the bounded proof fails at step 46 and 192, both
 (``make formal``)                                                                     jobs kept in the suite as expected failures
 abstract check              a pin moved by one database unit; an M9 obstruction       pins differ; supply pin covered; exit 2 each

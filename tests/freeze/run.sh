@@ -86,6 +86,16 @@ for run in "${runs[@]}"; do
     echo "note: bench run $run does not pass, see $build/$name.log"
   fi
   echo "== $run"
+  if ! grep -q "^LATENCY compared in" "$build/$name.log"; then
+    echo "FREEZE FAIL: the LATENCY check gave no summary in bench run $run"
+    exit 1
+  fi
+  grep "^LATENCY compared in" "$build/$name.log"
+  if grep -q "^LATENCY FAIL" "$build/$name.log"; then
+    grep -m 3 "^LATENCY FAIL" "$build/$name.log" | sed 's/^LATENCY FAIL: /  /'
+    echo "FREEZE FAIL: LATENCY did not hold the last chunk's latency in bench run $run"
+    status=1
+  fi
   if ! python3 tests/freeze/check_freeze.py --netlist "$build/rce.json" --dump "$build/$name.vcd" \
       --exceptions tests/freeze/exceptions.txt --gate-exceptions tests/freeze/idle_exceptions.txt \
       --log "$build/$name.log" ${options[$run]:-}; then

@@ -84,7 +84,8 @@ for patch_file in "${patches[@]}"; do
 
   if [ $rc -ne 0 ] && grep -q "^FREEZE FAIL" "$scratch/freeze.log" && grep -q -F "$expected" "$scratch/freeze.log"; then
     echo "PASS $name: caught, $(grep -m 1 -F "$expected" "$scratch/freeze.log" | sed 's/^FREEZE FAIL: //') ($seconds s)"
-    grep -E "^  .*(with the block idle|differs between)" "$scratch/freeze.log" | sort -u | head -n 3 | sed 's/^ */    /'
+    # a caught mutant may leave no detail line, which must not stop the runner
+    { grep -E "^  .*(with the block idle|differs between)" "$scratch/freeze.log" || true; } | sort -u | head -n 3 | sed 's/^ */    /' || true
   else
     tail -n 20 "$scratch/freeze.log"
     echo "FAIL $name: not caught with \"$expected\", see $scratch/freeze.log"

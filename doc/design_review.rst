@@ -600,5 +600,6 @@ figures stand in the run record of that pass.
        tree); the spare check fails on each of the three faults; sign-off's early run
        failed its constrained check on 62 endpoints with ENA tied low and passes with ENA
        on ``scan_en``. First full pass: the spare flops form the clk chains' tails, scan
-       check and shift simulation pass on all nine chains, and shift hold at FF misses only
-       on the two scan_in[0] paths listed in signoff/pending
+       check and shift simulation pass on all nine chains, and shift hold at FF missed only
+       on two scan_in[0] paths (-1.5 ps), which the hold ECO of the second pass mended
+       (+3.5 ps)

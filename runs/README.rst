@@ -48,6 +48,7 @@ fast mends      (f79e52b)  clock tree   +27.8   0         +10.0     \-     \-   
 fast outline    (5f653f6)  clock tree   +24.6   0         +9.2      \-     \-               54.21% floorplan
 fast try1       (5f653f6)  sign-off     +39.2 s 0         +4.5 s    0      0 / 0            7,702 um2
 fast pass 1     0353512    sign-off     +38.5 s 0         -1.5 s    0      0 / 0            7,713 um2, 55.86%
+fast pass 2     715cc0e    sign-off     +38.5 s 0         +3.5 s    0      0 / 0            7,713 um2, 55.86%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
 ``s`` marks sign-off's figures. spares-1, trunk and sizing are trial layouts of release 1.3
@@ -95,7 +96,7 @@ Records
   written by the run of commit 4bfa43c, again, unchanged, by that of 75ce19d, for release 1.1 by
   that of 7be2efc, for release 1.3 by that of commit 80768b5, and for release 1.4, rows
   ``rce-eco``, by that of commit 3ab30dd, and for the fast grade, rows ``rce-fast``, by its
-  first full pass (commit 0353512). Release 1.2's own ``rce-eco`` rows stand at its commit
+  second full pass (commit 715cc0e). Release 1.2's own ``rce-eco`` rows stand at its commit
   98a1a9e.
 - ``release.rst``: the release run of commit 1beb08f under the release bars, with its worst
   paths and what it did not check.
@@ -118,4 +119,5 @@ Records
 - ``fast_trial.rst``: the fast grade's trial at 800 ps, its failing endpoints by path class, and
   the RTL mends class by class with the synthesis estimate's derate and SLVT price.
 - ``fast_first_pass.rst``: the fast grade's first full pass in its frozen outline, the two runs
-  before it, its failing lines by class, the project checks, and a table against release 1.4.
+  before it, its failing lines by class, the project checks, the hold ECO and the second pass
+  that signed the fast grade off, and a table against release 1.4.

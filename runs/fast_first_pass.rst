@@ -4,7 +4,8 @@ Fast grade: first full pass
 The fast grade's first full pass ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh
 clone of commit 0353512, with ``build`` linked to an empty folder: synthesis to GDS at 800 ps in
 the frozen outline, ``signoff run signoff/rce-fast.toml``, the hand-off views and the project
-checks. It wrote the fast grade's rows of ``runs/signoff.csv``.
+checks. It wrote the fast grade's first rows of ``runs/signoff.csv``; the second pass below
+wrote them again.
 
 Two runs on the working tree came before it, on the same RTL and outline. The first one
 (``signoff run`` on the layout of the frozen outline) failed three checks:
@@ -47,8 +48,8 @@ Result
 The two hold misses are port paths from ``scan_in[0]``, whose minimum input delay counts from the
 mean clock arrival, to the first flop of chain 0. The flow repaired hold after the tree and after
 global routing with a 10 ps margin, and the routed wires took the rest. They are listed in
-``signoff/pending`` and are to be mended by an ECO on the routed database. By class, nothing
-else failed:
+``signoff/pending`` with their figures, and the hold ECO of the second pass below mended
+them. By class, nothing else failed:
 
 =========================== ======= ================================================================
 Class                       Missing Figure
@@ -84,6 +85,46 @@ power-up starts                     0 of 200 fail; 5 of 200 on the fault copy, c
 The whole ``make signoff`` took 3,236 s and ended ``checks: all passed``; its exit status is
 that of the sign-off verdict.
 
+Second pass
+-----------
+
+The miss was mended by an ECO on the routed database, a flow stage after detailed routing
+(``flow/hold_eco.tcl``, specification section Timing budgets). It extracts the routed wires,
+gives each end under 5 ps of hold at the fast corner, in the functional mode and with
+``scan_en`` at 1, a delay cell placed with every other cell locked, and routes the changed nets
+again. Its report in the second pass:
+
+::
+
+    hold ends below 5 ps at the fast corner, func mode: 3
+    u_recon_loader.skid_data1[0]$_DFF_P_/SI: 1 cell(s), hold 0.63 ps to 14.09 ps, setup 205.30 ps to 179.71 ps (new wires not extracted)
+    u_orig_loader.skid_data1[0]$_DFF_P_/D: 1 cell(s), hold 1.85 ps to 14.24 ps, setup 236.23 ps to 214.71 ps (new wires not extracted)
+    u_orig_loader.skid_data0[0]$_DFF_P_/D: 1 cell(s), hold 1.43 ps to 13.35 ps, setup 237.20 ps to 216.69 ps (new wires not extracted)
+    routing violations: 0
+    new cells: 3, nets routed again: 5
+
+Its extraction read the ``scan_in[0]`` end at +0.63 ps where sign-off read -1.46 ps, which the
+5 ps margin covers. Seen to fail on a bad input: with a margin of 500 ps the stage stopped
+("stays under the margin of 500 ps with four delay cells") and the route stage wrote no stamp.
+
+The second pass ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+715cc0e, which differs from 0353512 in the hold ECO stage, the empty ``signoff/pending`` and
+the documents. It took 3,785 s:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  faults       4 of 4 items passed
+    SIGNOFF PASS rce-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Hold at FF is +3.6 ps in the functional mode and +3.5 ps in shift mode (``scan_in[6]`` to a
+blend register's SI), setup +38.5 ps at SS, unchanged. Every project check passed again, with
+the figures of the table above (7.60% idle ratio, 99.52% gated, 0.63% SLVT, slowest tree pin
+50.6 / 40.8 / 39.9 ps, 55.86% routed, shift simulation and spare check passing, hand-off timing
+equal to sign-off, 0 of 200 power-up starts failing). Its figures replaced the first pass's in
+``runs/signoff.csv``.
+
 Against release 1.4
 -------------------
 
@@ -93,7 +134,8 @@ Release 1.4's figures are those of its release run (``runs/release-1.4.rst``), a
 Figure                           Release 1.4 (943 ps)         Fast grade (800 ps)
 ================================ ============================ ============================
 setup at SS, func                +45.0 ps                     +38.5 ps
-hold at FF                       +4.4 ps                      -1.5 ps (2 endpoints)
+hold at FF                       +4.4 ps                      -1.5 ps (2 endpoints), +3.5 ps
+                                                              after the hold ECO
 setup at SS, shift               +102.0 ps                    +447.7 ps
 port skew (sign-off)             25.8 ps                      27.1 ps (20.6 ps func)
 clock skew (sign-off)            40.7 ps                      52.5 ps
@@ -115,5 +157,5 @@ The shift setup rose because the request payload no longer reaches ERRORS throug
 review case G4). SLVT fell because synthesis now prices it at 0.3 over LVT (``runs/fast_trial.rst``).
 The spare flops count as gated since each island has its own clock gate.
 
-Not run: a second pass after the hold fix; transition or stuck-at faults; a top-level read of the
-new abstract.
+Not run: a release run under the release bars; transition or stuck-at faults; a top-level read
+of the new abstract.

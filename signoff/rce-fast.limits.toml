@@ -1,4 +1,4 @@
-# fast grade: core clock at 1.25 GHz; the outline goal follows at its RTL freeze
+# fast grade: core clock at 1.25 GHz
 kind = "block"
 kit = "asap7"
 cells = 104000
@@ -73,3 +73,9 @@ macro_mw = { fakeram_256x64 = 2.0, fakeram7_256x34 = 2.0, fakeram_256x128 = 2.0 
 [[goal]]
 figure = "bench_chunk_cycles"
 max = 1650
+
+# outline fixed at the fast grade's RTL freeze: die 196.992 x 123.120 um (1.6:1, 54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 24253
+max = 24254

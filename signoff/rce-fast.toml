@@ -177,13 +177,6 @@ patch = "tests/faults/tree_depth_old.patch"
 command = "make bench"
 says = "BENCH FAIL"
 
-# outline fixed at the fast grade's RTL freeze: die 196.992 x 123.120 um (1.6:1, 54.21% at the
-# floorplan); the locked limits of the fast grade hold no outline goal yet
-[[goal]]
-figure = "die_area_um2"
-min = 24253
-max = 24254
-
 [power]
 workload = "test=workload"
 from_ns = "busy_start_ns"

@@ -47,7 +47,7 @@ PLACE_HASH := $(call hash,flow/config.mk flow/sizing.tcl flow/scan.tcl flow/stal
 CTS_HASH := $(call hash,flow/cts.mk flow/cts.tcl flow/repair.tcl flow/clock_trunk.tcl flow/sram_clock.tcl flow/port_clock.tcl flow/scan_order.tcl \
   flow/hold_cells.tcl $(FUNC_SDC),$(PLACE_HASH))
 GRT_HASH := $(call hash,flow/config.mk flow/grt_repair.tcl flow/hold_cells.tcl,$(CTS_HASH))
-ROUTE_HASH := $(call hash,flow/config.mk flow/hold_eco.tcl,$(FILL) $(GRT_HASH))
+ROUTE_HASH := $(call hash,flow/config.mk flow/hold_eco.tcl flow/extract.tcl,$(FILL) $(GRT_HASH) $(shell openroad -version))
 FINAL_HASH := $(call hash,flow/finish.mk flow/final_report.tcl,$(ROUTE_HASH))
 FINAL_DIR = $(BUILD)/final
 

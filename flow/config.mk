@@ -60,9 +60,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/grt.tcl
 # ends under this hold slack at the fast corner, in ps, get delay cells in the ECO on the routed
-# database (flow/hold_eco.tcl). Its extraction read hold about 2 ps better than sign-off's on the
-# first layout of this grade (+0.63 ps against -1.46 ps from scan_in[0] to a skid register's SI)
+# database (flow/hold_eco.tcl). The ECO times the layout on the open extractor's parasitics, read
+# as sign-off reads them (flow/extract.tcl). The margin covers the difference between the ECO's
+# timer and sign-off's, which make hold-correlation records, and leaves hold at the fast corner
+# some ps for the top level, whose flat timing reads hold at the block's ports some ps worse
 export HOLD_ECO_MARGIN = 5
+export EXTRACT_EXE ?= openroad
+export EXTRACT_SCRIPT = $(PROJECT_DIR)/flow/extract.tcl
 
 # placement
 export PLACE_DENSITY = 0.62

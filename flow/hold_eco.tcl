@@ -19,14 +19,25 @@ proc fail {text} {
 }
 
 # extraction
-# the final report's extraction, with the file read for each corner: read once for all corners,
-# the fast corner's hold came out some picoseconds off sign-off's
+# the layout goes out as DEF to the open extractor, which reads it with the platform's rules and
+# via resistances as sign-off does (flow/extract.tcl). The router's own extraction read net
+# capacitance about 15% above sign-off's on this grade's layout and hold up to 3.5 ps better than
+# sign-off at the worst ends. One file serves every corner, as sign-off reads one rule set for all
 proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
+  set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/$name.def
+  set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$name.spef
+  file delete $::env(EXTRACT_SPEF)
+  write_def $::env(EXTRACT_DEF)
+  set log $::env(LOG_DIR)/$name.log
+  if {[catch {exec $::env(EXTRACT_EXE) -no_splash -exit -threads $::env(NUM_CORES) \
+      $::env(EXTRACT_SCRIPT) >& $log} message]} {
+    fail "the extraction of $name failed, see $log: $message"
+  }
+  if {![file exists $::env(EXTRACT_SPEF)] || ![file size $::env(EXTRACT_SPEF)]} {
+    fail "the extraction of $name wrote no parasitics, see $log"
+  }
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    read_spef -corner $corner $::env(EXTRACT_SPEF)
   }
 }
 extract 5_4_hold_eco_before
@@ -257,6 +268,32 @@ set_mode func
 if {[dict size $ends]} {
   log_cmd write_db $::env(RESULTS_DIR)/5_route.odb
 }
+
+# hold at the fast corner for sign-off to be compared with (scripts/hold_correlation.py): every
+# end under the listing bound in each mode, and the ECO's ends, on the last extraction read
+set bound 20
+set table [open $::env(REPORTS_DIR)/5_4_hold_eco.tsv w]
+puts $table "# written by flow/hold_eco.tcl: hold slack in ps at the fast corner, on the last extraction"
+puts $table "mode\tkind\tend\tslack_ps"
+foreach mode [dict keys $modes] {
+  set_mode $mode
+  set paths [find_timing_paths -path_delay min -corner fast -slack_max $bound \
+    -group_path_count 100000 -endpoint_path_count 1]
+  foreach path $paths {
+    set end [get_full_name [get_property $path endpoint]]
+    set kind [expr {[dict exists $ends $end] ? "eco" : "listed"}]
+    puts $table [format "%s\t%s\t%s\t%.3f" $mode $kind $end [get_property $path slack]]
+  }
+  foreach end [dict keys $ends] {
+    set slack [hold_slack [get_pins $end]]
+    if {$slack ne "" && $slack >= $bound} {
+      puts $table [format "%s\teco\t%s\t%.3f" $mode $end $slack]
+    }
+  }
+  note "hold ends under $bound ps at the fast corner, $mode mode: [llength $paths]"
+}
+set_mode func
+close $table
 
 note "hold ECO: [expr {[clock seconds] - $start}] s"
 close $report

@@ -123,3 +123,27 @@ check-scan:
 	set -o pipefail; python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --chains $(CHECKS_DIR)/scan/chains.txt \
 	  --models $(CHECKS_DIR)/cells.v $(MACRO_MODELS) --bench scripts/scan_shift_tb.sv --work $(CHECKS_DIR)/scan \
 	  --seed $(CHECK_SEED) --threads $(THREADS) --verilator $(VERILATOR_EXE) | tee -a $(CHECKS_DIR)/scan.log
+
+# the hold ECO's timing at the fast corner beside sign-off's, for the ECO's ends and sign-off's
+# 20 worst hold ends in each mode; it fails where the ECO read an end more than 1 ps better than
+# sign-off, since the difference comes out of the ECO's margin
+HOLD_ECO_TABLE = $(PNR_DIR)/reports/asap7/$(TOP)/base/5_4_hold_eco.tsv
+HOLD_ECO_MARGIN := $(shell sed -n 's/^export HOLD_ECO_MARGIN = //p' flow/config.mk)
+HOLD_CORRELATION = python3 scripts/hold_correlation.py --tolerance-ps 1.0 --margin-ps $(HOLD_ECO_MARGIN)
+.PHONY: hold-correlation hold-correlation-fault
+CHECK_TARGETS += hold-correlation
+hold-correlation:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(HOLD_CORRELATION) --eco $(HOLD_ECO_TABLE) --worst 20 \
+	  $(foreach mode,$(CHECK_MODES),--signoff $(mode)=$(SIGNOFF_OUT)/timing/$(mode)/FF/sta.tsv) \
+	  --out $(CHECKS_DIR)/hold_correlation.tsv | tee $(CHECKS_DIR)/hold_correlation.log
+
+# the failing case: the ECO's timer on the router's own extraction of the second full pass, beside
+# five of sign-off's lines of that pass, must fail on the comparison, not on its input
+hold-correlation-fault:
+	mkdir -p $(CHECKS_DIR)
+	! $(HOLD_CORRELATION) --eco tests/cases/hold_correlation/router_extraction.tsv --worst 5 \
+	  --signoff func=tests/fixtures/hold_correlation/func_FF_sta.tsv > $(CHECKS_DIR)/hold_correlation_fault.log
+	cat $(CHECKS_DIR)/hold_correlation_fault.log
+	grep -q '^5 ends compared' $(CHECKS_DIR)/hold_correlation_fault.log
+	grep -q 'better by the ECO than by sign-off$$' $(CHECKS_DIR)/hold_correlation_fault.log

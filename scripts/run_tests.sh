@@ -29,7 +29,8 @@ step() {
 # reference model and cases
 step model python3 -m unittest discover -s model
 step cases python3 model/gen_cases.py --check
-step case_results python3 model/rce_model.py tests/cases/*/
+# the bench's cases are the folders with input streams; gen_cases.py --check holds their list
+step case_results python3 model/rce_model.py $(dirname tests/cases/*/orig.hex)
 
 config=signoff/rce-fast.toml
 if [ "$BUILD" != build ]; then
@@ -55,6 +56,9 @@ function_lane() {
   # the flag proof, with the fault copies on which it must fail
   step flags_proof make BUILD="$BUILD" flags-proof
   step flags_faults make BUILD="$BUILD" flags-proof-faults
+
+  # the hold ECO's correlation check on its failing case
+  step hold_correlation_fault make BUILD="$BUILD" hold-correlation-fault
 }
 
 layout_lane() {

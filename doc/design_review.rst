@@ -336,7 +336,10 @@ with the expected message, after it has passed on the unchanged copy.
        ``u_core_regs.last_latency`` (fast grade)
      - caught by the freeze check's LATENCY comparison in the errors run: LATENCY takes
        the running count at each overlength list counted during a chunk, 3,643 cycles
-       wrong over 24 chunks, which the testbench never reads while that chunk runs
+       wrong over 24 chunks, which the testbench never reads while that chunk runs.
+       Sign-off's own mutant check still lists it as a survivor, since the testbench that
+       sign-off runs is the locked one; only the freeze check (``make freeze-check``, a CI
+       step) and ``make mutant-checks`` catch it
 
 Release 1.4 ECO
 ===============

@@ -15,6 +15,8 @@ SIM_CMD = $(SIM_EXE) sim
 # a run from a random state of every register and latch of the design, SEED replaced by the
 # start's number
 SIM_RANDOM_START = --two-state=random:SEED --two-state-module $(TOP)
+# one thread for a run and the same path through it each time, for runs side by side
+SIM_ONE_THREAD = --threads 1 --build-threads 1 --repeat
 
 # equivalence
 EQUIV_EXE ?= eqcheck

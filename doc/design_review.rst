@@ -220,7 +220,10 @@ mutants). Where a survivor touches a fix, the status says so.
        the RTL, and ``make powerup-fault`` on a copy whose load gate ignores
        rst_sync, on which some must fail; sign-off's gate-level check
      - passed on release 1.2 and on the RTL of release 1.3 (0 of 200 starts fail; 5 of
-       200 fail on the fault copy, all on TREADY). On the 1.1 RTL 19 of 200
+       200 fail on the fault copy, all on TREADY). On the fast grade the starts
+       hold each reset at 40 ns, both together, rst_n alone and presetn alone: 0 of
+       200 of each fail on the RTL; 9 and 10 of 200 fail on the fault copy, none of
+       presetn alone, which does not reach the load gate. On the 1.1 RTL 19 of 200
        starts fail, 5 of them on TREADY and 15 on a beat that the color sink took at
        the third edge, one edge before the bench's other port checks begin, which the
        1.2 test patch corrects in the sink

@@ -833,6 +833,28 @@ a core access issued in the first pclk cycle after the reset ends. Its power-up 
 60 ns (75 clk cycles). The four-state reset check (``make reset-xcheck``) runs the RTL
 with 40 ns resets at 800 ps.
 
+The reset starts (``make powerup``) hold each reset for exactly 40 ns from a random state,
+in 200 starts of each of three kinds:
+
+- both resets together from power-up, with every register, clock gate latch and SRAM word
+  drawn at random by the simulator;
+- rst_n alone on a running block, with every clk register, SRAM read register and SRAM
+  word drawn at random as the reset falls, while pclk and the APB side run on;
+- presetn alone on a running block, with every pclk register drawn at random as the reset
+  falls, while clk and the chunk in progress run on.
+
+In the two kinds of one reset alone, the reset falls 0 to 111 clk cycles into a core
+access (the start number modulo 112), so that it meets each cycle of the transfer between
+the clocks. The outcome of that access is not checked, since the random state can answer
+it, but it must end. A draw that finds req high keeps the request payload, which the core
+may still sample. During each reset a start checks the stream handshakes as the table of
+effects gives them, with a beat offered on both inputs from the fourth clk edge of rst_n
+low so that a high TREADY would be a transfer, and apb_pready low from the third pclk edge
+of presetn low. A beat is offered on both inputs in the first clk cycle after rst_n rises,
+and an APB access is issued in the first pclk cycle after the reset. The start then reads
+the registers that the reset clears or keeps and runs a chunk whose colors are compared
+with the reference model's.
+
 The rule relies on the core leaving reset (about 3 Tc after rst_n rises) before the APB
 side sees the reset end (at least Tp after it), so that no new request can be raised
 while the core still holds reset and then be taken for a stale one. With the
@@ -2028,8 +2050,17 @@ The minimum reset length stays 40 ns, which is 50 clk cycles at 800 ps against 4
 943 ps, and each of the needs of section Resets falls by the shorter clk period. The
 testbench's mid-traffic and sweep resets are 40 ns (50 clk and 4 pclk cycles) and its
 power-up reset 60 ns (75 clk cycles). The four-state reset check with a 0.8 ns clock and
-40 ns resets checked 1,180 clk cycles and passed. Of 200 random power-up starts none
-failed, and 5 failed on the power-up fault copy.
+40 ns resets checked 1,180 clk cycles and passed.
+
+The reset starts of section Resets (``make powerup``, 200 starts of each kind at a
+0.8 ns clock) passed in every start. On the fault copy whose load gate ignores rst_sync
+(``make powerup-fault``), 9 of 200 starts of both resets together and 10 of 200 starts of
+rst_n alone failed, each on a TREADY still high at the fourth clk edge of rst_n low. No
+start of presetn alone failed there, as that reset does not reach the load gate. In 77 of
+the 200 starts of rst_n alone no access was in flight at the first pclk edge of the reset,
+and a core read issued then ended with apb_pslverr, as required. A control run that draws
+the random state but leaves the reset out failed in 20, 20 and 17 of 20 starts of the
+three kinds. The 600 starts took 98 s at four jobs, and 96 s on the fault copy.
 
 The handshake proofs of release 1.4 let each pclk period last 10 or 11 clk periods and
 held each reset for 42 clk edges. At 800 ps they take 11 to 13 clk periods and 50 clk

@@ -42,11 +42,16 @@ hand-off constraints        setup uncertainty 27.5 ps in place of 28 ps         
 (``check-handoff-timing``)  the project's SDC, which sources sign-off's procedures     refused, and every func figure off
 timing models               the slow func model in place of the fast one              1,490 arcs outside the tolerance, exit 1
 (``check-handoff-models``)
+hold correlation            the hold ECO's timer on the router's own extraction of    5 ends read 1.46 to 3.50 ps better than by
+(``make hold-correlation``) the second full pass, beside sign-off's five worst ends   sign-off, HOLD CORRELATION FAIL,
+                            (``tests/cases/hold_correlation``)                        ``make hold-correlation-fault``
 counter proof               a copy of ``rtl/`` whose ERRORS wraps as in release 1.1   the prove job fails on errors_saturate alone,
 (``make counters-proof``)   (``tests/faults/errors_wrap.patch``,                      ``make counters-proof-fault``; also planted by
                             ``make counters-proof-fault``)                            sign-off as a fault: FORMAL FAIL
-power-up starts             a copy of ``rtl/`` whose load gate ignores rst_sync       5 of 200 starts fail on TREADY in core reset,
-(``make powerup``)          (``tests/faults/load_gate_no_rst_sync.patch``)            ``make powerup-fault``
+reset starts at 40 ns       a copy of ``rtl/`` whose load gate ignores rst_sync       9 of 200 starts of both resets and 10 of 200
+(``make powerup``)          (``tests/faults/load_gate_no_rst_sync.patch``)            of rst_n alone fail on TREADY in core reset,
+                                                                                      ``make powerup-fault``; with the reset left out
+                                                                                      20, 20 and 17 of 20 starts fail (control run)
 spare check                 a spare flop moved onto an SRAM; a tie input left open;   each fails the check, ``make check-spares-fault``
 (``make check-spares``)     a spare gate removed (``tests/faults/spare_layout.py``)
 scan chains, spare flops    a final DEF with one spare flop's SI taken off its tie    FAIL on that flop, exit 1

@@ -40,19 +40,26 @@ counters-proof-fault:
 	$(call fault_copy,errors_wrap)
 	FORMAL_BUILD=$(BUILD)/formal/counters_fault tests/formal/errors.sh $(FAULTS_DIR)/errors_wrap/rtl errors_saturate
 
-# the bench's idle run from random power-up states: every start must pass on rtl/, and some must
-# fail on the fault copy, whose load gate does not open on rst_sync
+# the reset bench from random starts, each reset at its minimum length: both resets from
+# power-up, rst_n alone and presetn alone, 200 starts of each. Every start must pass on rtl/,
+# and some must fail on the fault copy, whose load gate does not open on rst_sync. The
+# control run leaves the reset out, and some start of each kind must then fail.
 POWERUP_STARTS ?= 200
-POWERUP_RUN = SIM_CMD='$(SIM_CMD)' SIM_RANDOM_START='$(SIM_RANDOM_START)' POWERUP_STARTS=$(POWERUP_STARTS) \
+POWERUP_CONTROL_STARTS ?= 20
+POWERUP_RUN = SIM_CMD='$(SIM_CMD)' SIM_RANDOM_START='$(SIM_RANDOM_START)' SIM_ONE_THREAD='$(SIM_ONE_THREAD)' \
   POWERUP_JOBS=$(THREADS) tests/powerup/run.sh
 .PHONY: powerup powerup-fault
 
 powerup:
-	POWERUP_BUILD=$(BUILD)/powerup/rtl $(POWERUP_RUN) rtl
+	python3 tests/powerup/deposit_list.py --check
+	POWERUP_BUILD=$(BUILD)/powerup/rtl POWERUP_STARTS=$(POWERUP_STARTS) $(POWERUP_RUN) rtl
+	POWERUP_BUILD=$(BUILD)/powerup/control POWERUP_STARTS=$(POWERUP_CONTROL_STARTS) $(POWERUP_RUN) rtl --omit-reset
 
 powerup-fault:
 	$(call fault_copy,load_gate_no_rst_sync)
-	POWERUP_BUILD=$(BUILD)/powerup/fault $(POWERUP_RUN) $(FAULTS_DIR)/load_gate_no_rst_sync/rtl --expect-fail
+	python3 tests/powerup/deposit_list.py --check --rtl $(FAULTS_DIR)/load_gate_no_rst_sync/rtl
+	POWERUP_BUILD=$(BUILD)/powerup/fault POWERUP_STARTS=$(POWERUP_STARTS) $(POWERUP_RUN) \
+	  $(FAULTS_DIR)/load_gate_no_rst_sync/rtl --expect-fail
 
 # the open timer reads the DEF, since the router's database is its own
 check-place: place

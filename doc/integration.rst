@@ -13,11 +13,12 @@ grade of the block, release 1.5.
 
 The fast grade is a layout of its own, built from RTL with a core of 192.672 × 118.800 um
 and signed off under its own limits. Its views are the ``build/handoff`` of that
-sign-off run. Figures name the run that produced them. Where a figure can only be
-measured on a layout (clock arrival, port skew, hold, power, IR drop and the outcome of
-the view checks), these notes give those of release 1.4, from its release run (run
-record Release 1.4), and say so. They are not the fast grade's figures, which come with
-its sign-off run record.
+sign-off run. Figures name the run that produced them. Those measured on the fast
+grade's layout (clock arrival, port skew, hold, power, IR drop, the scan chains and the
+outcome of the view checks) come from the record run of commit ed743ba, ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone, which passed sign-off and every
+project check. Release 1.4's figures come from its release run (run record Release 1.4)
+and are given where a comparison helps.
 
 Release 1.4 remains the 943 ps grade, with a die of 190.08 × 118.80 um. It is a
 metal-only ECO on the layout of release 1.3 and is rebuilt at its own commit, e9899f0,
@@ -29,6 +30,42 @@ edge, its layer and its order but moves along its edge by the ratio of the two d
 was a new layout from RTL with the spare cells and kept the ports, outline, pins and
 constraints of release 1.2 (commit 98a1a9e), an ECO on release 1.1 (commit 9947449).
 Release 1.0 is commit 1beb08f.
+
+The table gives what the top level sees change from release 1.4. The figures of release
+1.4 are from its release run and those of the fast grade from the record run of commit
+ed743ba, whose sign-off bench read 1,588 clk cycles for the full chunk.
+
+.. list-table:: Changes from release 1.4
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - item
+     - release 1.4
+     - fast grade
+   * - outline (die)
+     - 190.08 × 118.80 um
+     - 196.992 × 123.120 um
+   * - signal pins
+     - the positions of release 1.2
+     - same edge, layer and order, scaled along the edge by 1.0364 and moved to the
+       nearest free track (see Pins)
+   * - chunk latency, full chunk with disjoint lists
+     - 1,581 clk cycles × 943 ps = 1.49 us
+     - 1,588 clk cycles × 800 ps = 1.27 us
+   * - power at TT over the workload (sign-off)
+     - 31.65 mW
+     - 37.18 mW
+   * - clk insertion delay at SS, mean at the registers (sign-off) and earliest to
+       latest sink (clock check)
+     - 246.0 ps, 211.0 to 266.9 ps
+     - 250.4 ps, 223.7 to 282.8 ps
+   * - clk skew at SS, SRAM pins included (clock check) and over the registers
+       (sign-off)
+     - 55.9 ps, 40.7 ps
+     - 59.1 ps, 52.5 ps
+   * - minimum length of each reset (specification, section Resets, Minimum length)
+     - 40 ns, which is 42 clk cycles at 943 ps and 4 pclk cycles
+     - 40 ns, which is 50 clk cycles at 800 ps and 4 pclk cycles
 
 The fast grade has the function of release 1.4, and its RTL holds the CORE[3:2] that
 release 1.4 built from spare cells. CORE[2] reads 1 once ERRORS has taken an overlength
@@ -94,8 +131,23 @@ fast parasitics loaded and the clock tree built, after the block's own constrain
 been read. The block's constraints place each port budget at the register nearest the
 mean clock arrival through procedures of the sign-off installation. The written files
 name those registers as reference pins, so they read in plain OpenSTA without any
-procedure or installation path. The registers are chosen on each layout. In release 1.4
-they were ``u_apb.enable$_DFF_P_/CLK`` for ``pclk`` and
+procedure or installation path. The registers are chosen on each layout and mode.
+
+.. list-table:: Reference registers of the port budgets (record run of commit ed743ba)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - clock
+     - rce_func.sdc
+     - rce_shift.sdc
+   * - ``clk``
+     - ``u_backward.u_tree.g_node[1].g_register.key_q[9]$_DFF_P_/CLK``
+     - ``u_forward.g_lane[9].u_lane.tag_q[5]$_DFF_P_/CLK``
+   * - ``pclk``
+     - ``u_apb.prdata_q[10]$_DFF_P_/CLK``
+     - ``u_apb.prdata_q[10]$_DFF_P_/CLK``
+
+In release 1.4 both files named ``u_apb.enable$_DFF_P_/CLK`` for ``pclk`` and
 ``u_sequencer.head_a1_key[6]$_DFF_P_/CLK``, a register of the walk heads, for ``clk``.
 Times are in ps and capacitances in fF, the units of the kit's libraries.
 
@@ -129,18 +181,117 @@ Release 1.4 has 943 ps in each row.
 
 The hand-off check times ``rce.v`` with each SPEF and constraint file in plain OpenSTA
 and requires every worst setup and hold slack to equal sign-off's to 1 fs, or to within
-1 ps where a port path comes within 1 ps of the worst. In the release run of release 1.4
-ten of the twelve figures were equal (setup at SS in func mode, setup at every corner in
-shift mode, and hold at every corner in both modes). The other two were func setup at TT
-and FF, port paths that read 0.69 and 0.33 ps less than in sign-off (0.224 and 0.291 ns
-in plain OpenSTA). Sign-off chose the reference register per corner, and one file per
-mode can hold only one. The fast grade's outcome comes with its sign-off run record.
+1 ps where a port path comes within 1 ps of the worst. In the record run of commit
+ed743ba the check passed. Three of the twelve figures were equal (setup at SS in both
+modes and setup at TT in shift mode). In the other nine the worst path in plain OpenSTA
+was a port path, and it read between 0.70 ps less and 0.39 ps more than sign-off's
+worst. The largest difference was func hold at TT, 12.001 ps against 12.704 ps. Sign-off
+chose the reference register per corner, and one file per mode can hold only one. In the
+release run of release 1.4 ten of the twelve figures were equal.
+
+.. list-table:: Hand-off timing against sign-off (ns, record run of commit ed743ba)
+   :header-rows: 1
+   :widths: 12 12 12 16 16 16 16
+
+   * - mode
+     - corner
+     - check
+     - sign-off
+     - hand-off
+     - difference
+     - worst port path
+   * - func
+     - SS
+     - setup
+     - 0.038548
+     - 0.038548
+     - 0
+     - 0.051783
+   * - func
+     - SS
+     - hold
+     - 0.014201
+     - 0.014017
+     - -0.000184
+     - 0.014017
+   * - func
+     - TT
+     - setup
+     - 0.143257
+     - 0.142665
+     - -0.000592
+     - 0.142665
+   * - func
+     - TT
+     - hold
+     - 0.012704
+     - 0.012001
+     - -0.000703
+     - 0.012001
+   * - func
+     - FF
+     - setup
+     - 0.188913
+     - 0.189307
+     - +0.000394
+     - 0.189307
+   * - func
+     - FF
+     - hold
+     - 0.005792
+     - 0.005995
+     - +0.000203
+     - 0.005995
+   * - shift
+     - SS
+     - setup
+     - 0.447736
+     - 0.447736
+     - 0
+     - 0.466947
+   * - shift
+     - SS
+     - hold
+     - 0.013218
+     - 0.013582
+     - +0.000364
+     - 0.013582
+   * - shift
+     - TT
+     - setup
+     - 0.549569
+     - 0.549569
+     - 0
+     - 0.556923
+   * - shift
+     - TT
+     - hold
+     - 0.011724
+     - 0.011806
+     - +0.000082
+     - 0.011806
+   * - shift
+     - FF
+     - setup
+     - 0.606187
+     - 0.606160
+     - -0.000027
+     - 0.606160
+   * - shift
+     - FF
+     - hold
+     - 0.005739
+     - 0.005893
+     - +0.000154
+     - 0.005893
 
 The kit's clock gates pass CLK to GCLK only under the condition ``(ENA) + (!ENA * SE)``.
 With ``scan_en`` held high the timer then clocks no register behind a gate, and shift
 mode reads far more setup slack than it has. On the layout of release 1.0 it read
 0.826 ns at SS against sign-off's 0.171 ns. That comparison was not repeated on releases
-1.3 and 1.4, whose shift setup slack at SS is 0.106 and 0.102 ns in sign-off. The
+1.3 and 1.4 or on the fast grade. In sign-off the shift setup slack at SS is 0.106 ns in
+release 1.3, 0.102 ns in release 1.4 and 0.448 ns on the fast grade (record run of
+commit ed743ba). The
 timing of the release 1.4 ECO showed the same effect, since with ``scan_en`` held at 1
 it left the D pins of the core registers unconstrained in shift mode. Sign-off, the views and
 their checks use the clock gate's arcs without that condition, and the top level must
@@ -161,10 +312,14 @@ the netlist and SPEF under the same constraints, at ideal ports and behind a
 BUFx2_ASAP7_75t_R driver, for every port, edge and clock, at two operating points of
 each table. The check allows a model's port slack to fall up to 15 ps below the flat
 value and to rise at most 2 ps above it. A model of the wrong corner misses by tens of
-picoseconds. The func and shift models have the same port arcs, and their differences
-from flat timing agree to 0.01 ps on every arc, so the table gives the func models.
+picoseconds. The func and shift models carry the same port arcs but for one group. In
+func mode ``scan_out[0]`` to ``scan_out[7]`` come from spare flops whose island gates are
+shut (see Spare cells), so the func models have no arc from ``clk`` to them, while the
+shift models carry those arcs. On the arcs that both carry, the differences from flat
+timing agree to within 0.011 ps, apart from the falling hold arc of ``apb_psel``, where
+they differ by up to 0.51 ps. The table gives the func models.
 
-.. list-table:: Func model slack minus flat slack, release 1.4 (ps, most pessimistic and most optimistic)
+.. list-table:: Func model slack minus flat slack (ps, most pessimistic and most optimistic, record run of commit ed743ba)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -173,28 +328,31 @@ from flat timing agree to 0.01 ps on every arc, so the table gives the func mode
      - input hold
      - clock to output
    * - slow
-     - -3.50 to +0.01
-     - -4.69 to +0.49
-     - -0.84 to +0.05
+     - -8.06 to +0.04
+     - -5.25 to +1.13
+     - -0.45 to +0.23
    * - typical
-     - -0.95 to +0.10
-     - -3.16 to +0.66
-     - -0.56 to +0.18
+     - -5.61 to +0.09
+     - -3.45 to +1.31
+     - -0.37 to +0.17
    * - fast
-     - -1.04 to +0.18
-     - -2.42 to +0.67
-     - -0.57 to +0.23
+     - -4.36 to +0.11
+     - -2.72 to +1.54
+     - -0.35 to +0.17
 
-In release 1.4 every model stayed within the check's limits. The widest differences
-were on the rising hold arc of ``apb_psel`` and the falling setup arc of ``apb_pwrite``,
-and the most optimistic ones on the hold arcs of ``m_color_tready``. Their cause was not
-found. At zero input slew and the smallest load of its tables (6.21 fF), the slow func
-model of release 1.4 gives 394.5 ps (rising) and 397.9 ps (falling) from ``clk`` to
-``m_color_tvalid`` on its late arc, and 341.4 and 344.5 ps on its early arc. The late arc
-is the one that, with the 5% derate, gives the setup figure of the model check for this
-port. The mean insertion delay of ``clk`` inside the block of release 1.4 is 246.0 ps at
-SS (sign-off).
-The fast grade's model check and arcs come with its sign-off run record.
+Every model stayed within the check's limits. The most pessimistic differences were on
+the rising setup arc of ``s_orig_tlast`` and the rising hold arc of ``apb_psel``, and the
+most optimistic on the falling hold arc of ``s_recon_tlast`` behind the driver, which
+comes within 0.46 ps of the 2 ps allowed at the fast corner. Their cause was not traced.
+In release 1.4 the differences lay between -4.69 and +0.67 ps.
+
+At zero input slew and the smallest load of its tables (7.65 fF), the slow func model
+gives 375.7 ps (rising) and 374.0 ps (falling) from ``clk`` to ``m_color_tvalid`` on its
+late arc, and 336.0 and 333.6 ps on its early arc (record run of commit ed743ba). The
+late arc is the one that, with the 5% derate, gives the setup figure of the model check
+for this port. Release 1.4's slow func model gave 394.5, 397.9, 341.4 and 344.5 ps at
+6.21 fF. The mean insertion delay of ``clk`` inside the block is 250.4 ps at SS
+(sign-off, record run of commit ed743ba), against 246.0 ps in release 1.4.
 
 The models give ``rst_n`` and ``presetn`` setup and hold arcs to both clocks, because
 the model writer leaves out exceptions with ``-to``. These arcs have no meaning. The top
@@ -343,9 +501,12 @@ positions are those of the fast grade's final DEF and LEF.
 ``clk`` stands at the centre of the south edge in both. The scan group runs from
 ``scan_out[8]`` in the west down to ``scan_out[0]``, then from ``scan_in[8]`` to
 ``scan_in[0]``, and ends with ``scan_en`` in the east. The abstract check compares the
-pins of the hand-off LEF with the final DEF (see Supply). In release 1.4 it found them
-equal, and the PINS section of the final DEF matched that of release 1.2 in the name,
-direction, layer, shape, position and orientation of every one of the 275 pins.
+pins of the hand-off LEF with the final DEF (see Supply). In the record run of commit
+ed743ba it passed and found all 275 pins equal in both, in direction, use, layer, side
+and every rectangle, with 134 signal pins on M4 on the west edge, 35 on M4 on the east
+edge and 104 on M5 on the south edge. In release 1.4 it found them equal too, and the
+PINS section of the final DEF matched that of release 1.2 in the name, direction, layer,
+shape, position and orientation of every one of the 275 pins.
 
 Supply
 ======
@@ -371,28 +532,44 @@ top-level route has read the abstract.
 
 Static IR drop must stay within 3% of 0.7 V (21 mV) per rail at TT, and the drops of
 the block and the top level add. The block's drop is read with ideal supplies at the M9
-pins, the power of the workload's busy window and 2.0 mW added to each macro. The table
-gives the figures of release 1.4. The fast grade clocks its core 18% faster and carries
-more registers, so its power and its drop are higher. Its figures come with its sign-off
-run record, and the top level's share of the 3% is taken again from them, unless the
-encoder's budget shares the 3% out otherwise.
+pins, the power of the workload's busy window and 2.0 mW added to each macro. The fast
+grade clocks its core 18% faster and carries more registers. Its power over the workload
+is 17% above release 1.4's, and its drop is 0.31 mV higher. At that load the top level
+keeps 13.6 mV of the 3%, unless the encoder's budget shares the 3% out otherwise.
 
-.. list-table:: Supply figures of release 1.4 (release run)
+.. list-table:: Supply figures (fast grade from the record run of commit ed743ba, release 1.4 from its release run)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - figure
+     - fast grade
      - release 1.4
-   * - static IR drop inside the block at TT (sign-off)
+   * - static IR drop inside the block at TT, worse rail (sign-off)
+     - 7.42 mV (1.06%)
      - 7.11 mV (1.02%)
    * - drop left to the top level's grid at that load
+     - 13.6 mV (1.94%)
      - 13.9 mV (1.98%)
    * - power at TT in the workload's busy window (sign-off)
-     - 31.7 mW
+     - 37.18 mW
+     - 31.65 mW
    * - of which macro power (Liberty power and 2.0 mW per macro)
-     - 20.8 mW
-   * - idle run, standard cells and macros (power ratio check)
+     - 22.18 mW (60%)
+     - 20.83 mW (66%)
+   * - leakage at TT, SRAMs included (sign-off)
+     - 0.843 mW
+     - 0.846 mW
+   * - idle window, standard cells and macros (power ratio check)
+     - 1.147 mW and 0.773 mW
      - 0.897 mW and 0.773 mW
+   * - standard-cell power, idle window against the workload (power ratio check)
+     - 7.60%
+     - 8.21%
+
+In the record run of commit ed743ba the worse rail was VSS, and VDD read 7.35 mV
+(1.05%), both at ``g_bank[1].u_recon_ram.u_ram``. The busy window ran from 154 to 7,962 ns of the workload
+test and the idle window from 239.6 to 1,039.6 ns of the idle test (sign-off's bench
+figures).
 
 Clocks
 ======
@@ -404,16 +581,19 @@ of clock slew at every corner. The SRAM clock pins come early on purpose, so tha
 SRAMs sample their inputs ahead of the registers that launch them. The flow drives an
 SRAM's clock pin straight from its gate, sized up to ICGx8DC, wherever the SRAM then
 stays within 55 ps of the latest register and within the tree's slew aim, and otherwise
-through a clock buffer below an ICGx4 gate (specification, section Clock tree). In release
-1.4 the three SRAMs of bank 1 were clocked straight from their gates and the three of
-bank 0 through a buffer, and the clock pin of ``g_bank[1].u_orig_ram.u_ram`` was the
-earliest sink at every corner (clock check). The island gates of the spare cells are
-sinks of the tree too, and they are shut in func mode (see Spare cells).
+through a clock buffer below an ICGx4 gate (specification, section Clock tree). In the
+record run of commit ed743ba all six SRAMs were clocked through a BUFx16f below their
+ICGx4 gates (final netlist), and the earliest sink was a register at every corner, at SS
+``rst_search`` and at TT and FF ``g_bank[0].u_recon_ram.read_done`` (clock check). In
+release 1.4 the three SRAMs of bank 1 were clocked straight from their gates and the
+three of bank 0 through a buffer, and the clock pin of ``g_bank[1].u_orig_ram.u_ram`` was
+the earliest sink at every corner. The island gates of the spare cells are sinks of the
+tree too, and they are shut in func mode (see Spare cells), so the 80 spare flops take
+no clock there and are left out of the figures below.
 
-The table gives release 1.4's arrivals. The fast grade's come with its sign-off run
-record, and the top level balances the encoder's engines against those.
+The top level balances the encoder's engines against these arrivals.
 
-.. list-table:: Clock arrival inside the block, release 1.4 (release run)
+.. list-table:: Clock arrival inside the block, func mode (record run of commit ed743ba)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -422,17 +602,26 @@ record, and the top level balances the encoder's engines against those.
      - TT
      - FF
    * - clk, mean arrival at the registers (sign-off)
-     - 246.0 ps
-     - 181.6 ps
-     - 145.9 ps
+     - 250.4 ps
+     - 185.1 ps
+     - 148.9 ps
    * - clk, earliest to latest arrival, SRAM pins included (clock check)
-     - 211.0 to 266.9 ps
-     - 156.0 to 196.0 ps
-     - 125.9 to 157.7 ps
+     - 223.7 to 282.8 ps
+     - 166.9 to 208.9 ps
+     - 134.3 to 167.9 ps
    * - pclk, mean arrival at the registers (sign-off)
-     - 84.4 ps
-     - 61.3 ps
-     - 48.5 ps
+     - 86.6 ps
+     - 62.9 ps
+     - 49.6 ps
+   * - pclk, earliest to latest arrival (clock check)
+     - 81.9 to 96.4 ps
+     - 60.0 to 69.5 ps
+     - 47.5 to 54.5 ps
+
+The latest clk sink was ``u_sequencer.recon_queue_wptr[0]`` at every corner. In release
+1.4 the mean clk arrival at the registers was 246.0, 181.6 and 145.9 ps at SS, TT and FF,
+the earliest to latest arrival 211.0 to 266.9, 156.0 to 196.0 and 125.9 to 157.7 ps, and
+the mean pclk arrival 84.4, 61.3 and 48.5 ps (release run).
 
 The clock pins see the input slew that the top level's tree gives them. The block is
 timed with a BUFx2_ASAP7_75t_R driving every port, ``clk`` and ``pclk`` included.
@@ -448,12 +637,19 @@ clock-to-output and the wire.
 
 The inside share is the period less the outside delay, the 28 ps of setup uncertainty,
 the on-chip variation of the clock paths and the port skew. The last two are taken from
-release 1.4's layout at SS. The clock paths, derated 5% late at launch and 5% early at
-capture, cost 24.6 ps at its mean arrival of 246.0 ps. Sign-off's port skew, which
-compares the clock arrival at the port registers with that mean, read 25.8 ps in its
-release run (10.8 ps in release 1.2). Sign-off measures both again on the fast grade's
-layout. The flow puts buffers in front of the clock pin of any register on a clk data
-port that the tree reaches more than 25 ps ahead of the mean.
+release 1.4's layout at SS (specification, section Timing budgets). The clock paths,
+derated 5% late at launch and 5% early at capture, cost 24.6 ps at its mean arrival of
+246.0 ps. Sign-off's port skew, which compares the clock arrival at the port registers
+with that mean, read 25.8 ps in its release run (10.8 ps in release 1.2). The flow puts
+buffers in front of the clock pin of any register on a clk data port that the tree
+reaches more than 25 ps ahead of the mean.
+
+On the fast grade the mean arrival at SS is 250.4 ps, so the clock paths cost 25.0 ps,
+and the port skew of clk in func mode at SS is 20.6 ps, at ``u_out_skid.head_valid``
+(229.7 ps), against sign-off's limit of 40 ps (record run of commit ed743ba). The two
+take 45.7 ps together, within the 50.4 ps that the budgets below allow for them. The port
+skew that sign-off reports for the run, 27.1 ps, is that of shift mode, at the spare flop
+at the end of chain 1 (``spare_0_0_1_SDFHx1``, 223.1 ps), where the scan ports have 5 ns.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -527,40 +723,46 @@ flops of one column of the spare island grid, from its north island to its south
 island, before ``scan_out`` (specification, section Modes and scan). Chain 8 holds the
 flops on pclk. The membership, order, lengths and polarity of the chains can change
 with each layout. The project's scan check reads them from the final layout and shifts
-a pattern through every chain in simulation, and the fast grade's chains stand in its
-sign-off run record. In a capture cycle, with ``scan_en`` low, the island gates are shut
-and the spare flops keep what was shifted into them. A fix that puts a spare flop to
-use leaves it in its place in its tail, so the chains stay as built.
+a pattern through every chain in simulation. In a capture cycle, with ``scan_en`` low,
+the island gates are shut and the spare flops keep what was shifted into them. A fix
+that puts a spare flop to use leaves it in its place in its tail, so the chains stay as
+built.
 
-.. list-table:: Scan chains of release 1.4 (scan check, release runs of 1.3 and 1.4)
+.. list-table:: Scan chains of the fast grade (scan check, record run of commit ed743ba)
    :header-rows: 1
-   :widths: 20 12 28 40
+   :widths: 16 10 18 20 36
 
    * - chains
      - clock
      - flops
      - scan_out
-   * - 0, 1, 3, 4
+     - spare tail
+   * - 0, 2, 4, 6
      - clk
-     - 1,089 each
+     - 1,365 each
      - inverted
-   * - 6
+     - columns 2, 1, 3 and 6
+   * - 1, 3, 5, 7
      - clk
-     - 1,089 (1.3), 1,092 (1.4)
-     - inverted (1.3), not inverted (1.4)
-   * - 2, 5, 7
-     - clk
-     - 1,090 each
+     - 1,366 each
      - not inverted
+     - columns 0, 4, 5 and 7
    * - 8
      - pclk
      - 50
      - not inverted
+     - none
 
-In release 1.4 the spare flops stood off the chains. Its ECO stitched its three new flops
-into chain 6 at places 38, 39 and 42, so a top-level test of 1.4 shifts that chain with
-1,092 flops and no inversion. The fast grade's chains are longer, since they carry its
-added pipeline registers and the 80 spare flops.
+Each tail is counted in its chain's flops. The check found 10,974 scan flops, the 80
+spare flops among them, all on the chains, and the shift simulation passed on every
+chain, with 1,622 shift cycles.
+
+In release 1.4 the spare flops stood off the chains, which held 1,089 to 1,092 flops.
+Its ECO stitched its three new flops into chain 6 at places 38, 39 and 42, so a
+top-level test of 1.4 shifts that chain with 1,092 flops and no inversion (run record
+Release 1.4). The fast grade's chains are longer, since they carry its added pipeline
+registers and the 80 spare flops, and their polarity differs, so a top-level test of
+release 1.4 must be made again from the table.
 
 Equivalence is proved with ``scan_en`` held low only, so the scan chains rest on the
 scan shift simulation alone.
@@ -580,8 +782,10 @@ of the island's two TIELOx1 cells, and the outputs of the logic cells and of the
 drive nothing. A top-level lint, LVS or equivalence run that reads ``rce.v`` will
 therefore find 14 cells with open outputs in each island, 560 in all. The fast grade has
 CORE[3:2] in its RTL and uses no spare. The spare check holds the count, the islands,
-every tie-off and open output, the island gates and the spare flops to the plan, and its
-outcome on the fast grade comes with the sign-off run record.
+every tie-off and open output, the island gates and the spare flops to the plan. In the
+record run of commit ed743ba it found 760 spare cells in 40 islands, the 80 spare flops
+among them, each type at its planned count, and no problem. Every register and clock
+gate lay within 27.6 um of an island, against the limit of 30 um.
 
 In releases 1.3 and 1.4 an island held 18 cells and no gate. Release 1.4 used 21 spares
 in islands 3_0 and 3_1 (specification, section Release 1.4 ECO), and its netlist has 619
@@ -598,8 +802,9 @@ so it passes the clock in shift mode only. Each spare flop has D tied low, SE on
 ``scan_en``, and SI and QN on the tail of its chain (see Scan). In func mode the island
 gates are shut, so the spare flops take no clock and cost only the 40 gates' clock pins
 in the block's clock and idle power. The timer leaves them untimed in func mode, and the
-clock gating check counts them as gated. A fix
-that puts a spare flop to use rewires its D pin and the enable of its island's gate,
-which the island's two flops share. In releases 1.3 and 1.4 the 80 spare flops hung on
+clock gating check counts them as gated. In the record run of commit ed743ba that check
+found 10,921 of the 10,974 flops behind a clock gate (99.52%). A fix that puts a spare
+flop to use rewires its D pin and the enable of its island's gate, which the island's
+two flops share. In releases 1.3 and 1.4 the 80 spare flops hung on
 leaf nets of the tree and were clocked in every cycle, and the clock gating check counted
 them as ungated.

@@ -40,16 +40,16 @@ rce-fast,bench_busy_start_ns,154
 rce-fast,bench_chunk_cycles,1588
 rce-fast,bench_idle_end_ns,1039.6
 rce-fast,bench_idle_start_ns,239.6
-rce-fast,cell_area_um2,7712.82
+rce-fast,cell_area_um2,7713.11
 rce-fast,core_area_um2,22889.4
 rce-fast,die_area_um2,24253.7
 rce-fast,excepted_endpoints,244
 rce-fast,exceptions,22
-rce-fast,hold_slack_ns,0.003516
+rce-fast,hold_slack_ns,0.005739
 rce-fast,max_delays_ns,0.8
 rce-fast,period_ns,0.8
-rce-fast,power_mw,37.1823
+rce-fast,power_mw,37.1824
 rce-fast,setup_slack_ns,0.038548
 rce-fast,synth_cells,42045
 rce-fast,timed_endpoints,45126
-rce-fast,wire_length_um,238061
+rce-fast,wire_length_um,238064

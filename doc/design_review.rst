@@ -608,4 +608,4 @@ figures stand in the run record of that pass.
        on ``scan_en``. First full pass: the spare flops form the clk chains' tails, scan
        check and shift simulation pass on all nine chains, and shift hold at FF missed only
        on two scan_in[0] paths (-1.5 ps), which the hold ECO of the second pass mended
-       (+3.5 ps)
+       (+3.5 ps); with the ECO on sign-off's extraction, release 1.5 reads +5.7 ps

@@ -9,16 +9,17 @@ one per slice stream, each between the geometry coder on its west side and the
 attribute coder on its east side. The function is given in the Perlis-RCE
 specification and the ports and registers in the Perlis-RCE interface. These notes
 give what the encoder's top level needs to place, connect, time and power the fast
-grade of the block, release 1.5.
+grade of the block, release 1.5 (commit 734b301).
 
 The fast grade is a layout of its own, built from RTL with a core of 192.672 × 118.800 um
 and signed off under its own limits. Its views are the ``build/handoff`` of that
 sign-off run. Figures name the run that produced them. Those measured on the fast
 grade's layout (clock arrival, port skew, hold, power, IR drop, the scan chains and the
-outcome of the view checks) come from the record run of commit ed743ba, ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone, which passed sign-off and every
-project check. Release 1.4's figures come from its release run (run record Release 1.4)
-and are given where a comparison helps.
+outcome of the view checks) come from the release run of release 1.5, ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit 734b301, which passed
+sign-off and every project check; its DEF, netlist and sign-off figures equal those of the
+record run of commit ed743ba. Release 1.4's figures come from its release run (run record
+Release 1.4) and are given where a comparison helps.
 
 Release 1.4 remains the 943 ps grade, with a die of 190.08 × 118.80 um. It is a
 metal-only ECO on the layout of release 1.3 and is rebuilt at its own commit, e9899f0,
@@ -32,8 +33,8 @@ constraints of release 1.2 (commit 98a1a9e), an ECO on release 1.1 (commit 99474
 Release 1.0 is commit 1beb08f.
 
 The table gives what the top level sees change from release 1.4. The figures of release
-1.4 are from its release run and those of the fast grade from the record run of commit
-ed743ba, whose sign-off bench read 1,588 clk cycles for the full chunk.
+1.4 are from its release run and those of the fast grade from the release run of commit
+734b301, whose sign-off bench read 1,588 clk cycles for the full chunk.
 
 .. list-table:: Changes from release 1.4
    :header-rows: 1
@@ -133,7 +134,7 @@ mean clock arrival through procedures of the sign-off installation. The written 
 name those registers as reference pins, so they read in plain OpenSTA without any
 procedure or installation path. The registers are chosen on each layout and mode.
 
-.. list-table:: Reference registers of the port budgets (record run of commit ed743ba)
+.. list-table:: Reference registers of the port budgets (release run of commit 734b301)
    :header-rows: 1
    :widths: 16 42 42
 
@@ -181,15 +182,15 @@ Release 1.4 has 943 ps in each row.
 
 The hand-off check times ``rce.v`` with each SPEF and constraint file in plain OpenSTA
 and requires every worst setup and hold slack to equal sign-off's to 1 fs, or to within
-1 ps where a port path comes within 1 ps of the worst. In the record run of commit
-ed743ba the check passed. Three of the twelve figures were equal (setup at SS in both
+1 ps where a port path comes within 1 ps of the worst. In the release run of commit
+734b301 the check passed. Three of the twelve figures were equal (setup at SS in both
 modes and setup at TT in shift mode). In the other nine the worst path in plain OpenSTA
 was a port path, and it read between 0.70 ps less and 0.39 ps more than sign-off's
 worst. The largest difference was func hold at TT, 12.001 ps against 12.704 ps. Sign-off
 chose the reference register per corner, and one file per mode can hold only one. In the
 release run of release 1.4 ten of the twelve figures were equal.
 
-.. list-table:: Hand-off timing against sign-off (ns, record run of commit ed743ba)
+.. list-table:: Hand-off timing against sign-off (ns, release run of commit 734b301)
    :header-rows: 1
    :widths: 12 12 12 16 16 16 16
 
@@ -290,8 +291,8 @@ With ``scan_en`` held high the timer then clocks no register behind a gate, and 
 mode reads far more setup slack than it has. On the layout of release 1.0 it read
 0.826 ns at SS against sign-off's 0.171 ns. That comparison was not repeated on releases
 1.3 and 1.4 or on the fast grade. In sign-off the shift setup slack at SS is 0.106 ns in
-release 1.3, 0.102 ns in release 1.4 and 0.448 ns on the fast grade (record run of
-commit ed743ba). The
+release 1.3, 0.102 ns in release 1.4 and 0.448 ns on the fast grade (release run of
+commit 734b301). The
 timing of the release 1.4 ECO showed the same effect, since with ``scan_en`` held at 1
 it left the D pins of the core registers unconstrained in shift mode. Sign-off, the views and
 their checks use the clock gate's arcs without that condition, and the top level must
@@ -319,7 +320,7 @@ shift models carry those arcs. On the arcs that both carry, the differences from
 timing agree to within 0.011 ps, apart from the falling hold arc of ``apb_psel``, where
 they differ by up to 0.51 ps. The table gives the func models.
 
-.. list-table:: Func model slack minus flat slack (ps, most pessimistic and most optimistic, record run of commit ed743ba)
+.. list-table:: Func model slack minus flat slack (ps, most pessimistic and most optimistic, release run of commit 734b301)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -348,11 +349,11 @@ In release 1.4 the differences lay between -4.69 and +0.67 ps.
 
 At zero input slew and the smallest load of its tables (7.65 fF), the slow func model
 gives 375.7 ps (rising) and 374.0 ps (falling) from ``clk`` to ``m_color_tvalid`` on its
-late arc, and 336.0 and 333.6 ps on its early arc (record run of commit ed743ba). The
+late arc, and 336.0 and 333.6 ps on its early arc (release run of commit 734b301). The
 late arc is the one that, with the 5% derate, gives the setup figure of the model check
 for this port. Release 1.4's slow func model gave 394.5, 397.9, 341.4 and 344.5 ps at
 6.21 fF. The mean insertion delay of ``clk`` inside the block is 250.4 ps at SS
-(sign-off, record run of commit ed743ba), against 246.0 ps in release 1.4.
+(sign-off, release run of commit 734b301), against 246.0 ps in release 1.4.
 
 The models give ``rst_n`` and ``presetn`` setup and hold arcs to both clocks, because
 the model writer leaves out exceptions with ``-to``. These arcs have no meaning. The top
@@ -501,8 +502,8 @@ positions are those of the fast grade's final DEF and LEF.
 ``clk`` stands at the centre of the south edge in both. The scan group runs from
 ``scan_out[8]`` in the west down to ``scan_out[0]``, then from ``scan_in[8]`` to
 ``scan_in[0]``, and ends with ``scan_en`` in the east. The abstract check compares the
-pins of the hand-off LEF with the final DEF (see Supply). In the record run of commit
-ed743ba it passed and found all 275 pins equal in both, in direction, use, layer, side
+pins of the hand-off LEF with the final DEF (see Supply). In the release run of commit
+734b301 it passed and found all 275 pins equal in both, in direction, use, layer, side
 and every rectangle, with 134 signal pins on M4 on the west edge, 35 on M4 on the east
 edge and 104 on M5 on the south edge. In release 1.4 it found them equal too, and the
 PINS section of the final DEF matched that of release 1.2 in the name, direction, layer,
@@ -537,7 +538,7 @@ grade clocks its core 18% faster and carries more registers. Its power over the 
 is 17% above release 1.4's, and its drop is 0.31 mV higher. At that load the top level
 keeps 13.6 mV of the 3%, unless the encoder's budget shares the 3% out otherwise.
 
-.. list-table:: Supply figures (fast grade from the record run of commit ed743ba, release 1.4 from its release run)
+.. list-table:: Supply figures (fast grade from the release run of commit 734b301, release 1.4 from its release run)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -566,7 +567,7 @@ keeps 13.6 mV of the 3%, unless the encoder's budget shares the 3% out otherwise
      - 7.60%
      - 8.21%
 
-In the record run of commit ed743ba the worse rail was VSS, and VDD read 7.35 mV
+In the release run of commit 734b301 the worse rail was VSS, and VDD read 7.35 mV
 (1.05%), both at ``g_bank[1].u_recon_ram.u_ram``. The busy window ran from 154 to 7,962 ns of the workload
 test and the idle window from 239.6 to 1,039.6 ns of the idle test (sign-off's bench
 figures).
@@ -582,7 +583,7 @@ SRAMs sample their inputs ahead of the registers that launch them. The flow driv
 SRAM's clock pin straight from its gate, sized up to ICGx8DC, wherever the SRAM then
 stays within 55 ps of the latest register and within the tree's slew aim, and otherwise
 through a clock buffer below an ICGx4 gate (specification, section Clock tree). In the
-record run of commit ed743ba all six SRAMs were clocked through a BUFx16f below their
+release run of commit 734b301 all six SRAMs were clocked through a BUFx16f below their
 ICGx4 gates (final netlist), and the earliest sink was a register at every corner, at SS
 ``rst_search`` and at TT and FF ``g_bank[0].u_recon_ram.read_done`` (clock check). In
 release 1.4 the three SRAMs of bank 1 were clocked straight from their gates and the
@@ -593,7 +594,7 @@ no clock there and are left out of the figures below.
 
 The top level balances the encoder's engines against these arrivals.
 
-.. list-table:: Clock arrival inside the block, func mode (record run of commit ed743ba)
+.. list-table:: Clock arrival inside the block, func mode (release run of commit 734b301)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -646,7 +647,7 @@ reaches more than 25 ps ahead of the mean.
 
 On the fast grade the mean arrival at SS is 250.4 ps, so the clock paths cost 25.0 ps,
 and the port skew of clk in func mode at SS is 20.6 ps, at ``u_out_skid.head_valid``
-(229.7 ps), against sign-off's limit of 40 ps (record run of commit ed743ba). The two
+(229.7 ps), against sign-off's limit of 40 ps (release run of commit 734b301). The two
 take 45.7 ps together, within the 50.4 ps that the budgets below allow for them. The port
 skew that sign-off reports for the run, 27.1 ps, is that of shift mode, at the spare flop
 at the end of chain 1 (``spare_0_0_1_SDFHx1``, 223.1 ps), where the scan ports have 5 ns.
@@ -728,7 +729,7 @@ the island gates are shut and the spare flops keep what was shifted into them. A
 that puts a spare flop to use leaves it in its place in its tail, so the chains stay as
 built.
 
-.. list-table:: Scan chains of the fast grade (scan check, record run of commit ed743ba)
+.. list-table:: Scan chains of the fast grade (scan check, release run of commit 734b301)
    :header-rows: 1
    :widths: 16 10 18 20 36
 
@@ -783,7 +784,7 @@ drive nothing. A top-level lint, LVS or equivalence run that reads ``rce.v`` wil
 therefore find 14 cells with open outputs in each island, 560 in all. The fast grade has
 CORE[3:2] in its RTL and uses no spare. The spare check holds the count, the islands,
 every tie-off and open output, the island gates and the spare flops to the plan. In the
-record run of commit ed743ba it found 760 spare cells in 40 islands, the 80 spare flops
+release run of commit 734b301 it found 760 spare cells in 40 islands, the 80 spare flops
 among them, each type at its planned count, and no problem. Every register and clock
 gate lay within 27.6 um of an island, against the limit of 30 um.
 
@@ -802,7 +803,7 @@ so it passes the clock in shift mode only. Each spare flop has D tied low, SE on
 ``scan_en``, and SI and QN on the tail of its chain (see Scan). In func mode the island
 gates are shut, so the spare flops take no clock and cost only the 40 gates' clock pins
 in the block's clock and idle power. The timer leaves them untimed in func mode, and the
-clock gating check counts them as gated. In the record run of commit ed743ba that check
+clock gating check counts them as gated. In the release run of commit 734b301 that check
 found 10,921 of the 10,974 flops behind a clock gate (99.52%). A fix that puts a spare
 flop to use rewires its D pin and the enable of its island's gate, which the island's
 two flops share. In releases 1.3 and 1.4 the 80 spare flops hung on

@@ -1680,11 +1680,17 @@ about 6 ps of hold at sign-off for the top level's flat timing.
 On the fast grade's first full pass two ends from ``scan_in[0]`` lost 11.5 ps from that
 estimate and missed hold at FF by 1.5 ps in both modes. The routed database therefore goes
 through a hold ECO before the final stage (``flow/hold_eco.tcl``). It extracts the routed
-wires as the final report does, gives every end under 5 ps of hold at the fast corner, in
-the functional mode and with ``scan_en`` at 1, delay cells placed with every other cell
-locked, routes the changed nets again, and stops if an end stays under its margin, setup
-breaks or the router leaves a violation. The 5 ps cover the 2 ps by which its extraction
-read hold better than sign-off's on those ends.
+wires with the open extractor as sign-off does (``flow/extract.tcl``: the platform's rules
+and the via resistances of its RC file), gives every end under 5 ps of hold at the fast
+corner, in the functional mode and with ``scan_en`` at 1, delay cells placed with every
+other cell locked, routes the changed nets again, extracts again, and stops if an end stays
+under its margin, setup breaks or the router leaves a violation. The router's own
+extraction, used at first, read net capacitance about 15% above sign-off's and hold up to
+3.5 ps better on the worst ends; on sign-off's extraction the ECO reads hold 0.18 to 0.31 ps
+better than sign-off (``make hold-correlation``, which fails beyond 1 ps). The 5 ps margin
+covers that and leaves the top level some ps at the block's ports: on the release 1.5
+layout, 8 delay cells took hold at FF from -1.2 ps, as the ECO read it, to +5.7 ps at
+sign-off.
 
 LVT is the base library. SLVT may be used on at most 25% of the cells, for the
 product's leakage budget, and is counted by the project's Vt check, which read 5.47%

@@ -49,6 +49,9 @@ fast outline    (5f653f6)  clock tree   +24.6   0         +9.2      \-     \-   
 fast try1       (5f653f6)  sign-off     +39.2 s 0         +4.5 s    0      0 / 0            7,702 um2
 fast pass 1     0353512    sign-off     +38.5 s 0         -1.5 s    0      0 / 0            7,713 um2, 55.86%
 fast pass 2     715cc0e    sign-off     +38.5 s 0         +3.5 s    0      0 / 0            7,713 um2, 55.86%
+fast eco        (c8473c1)  sign-off     +38.5 s 0         +5.7 s    0      0 / 0            7,713 um2, 55.86%
+record 1.5      ed743ba    sign-off     +38.5 s 0         +5.7 s    0      0 / 0            7,713 um2, 55.86%
+release 1.5     734b301    sign-off     +38.5 s 0         +5.7 s    0      0 / 0            7,713 um2, 55.86%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
 ``s`` marks sign-off's figures. spares-1, trunk and sizing are trial layouts of release 1.3
@@ -80,7 +83,11 @@ adjustment through global and detailed routing only.
 The fast grade's clock-tree rows give setup after the tree's repair; the failing endpoints
 before it were 392 in the trial and 7 after the mends (``fast_trial.rst``). ``fast try1`` ran on
 a working tree with the RTL and outline of 5f653f6 and failed equivalence and port skew
-(``fast_first_pass.rst``).
+(``fast_first_pass.rst``). ``fast eco`` is ``make signoff THREADS=8`` on the working tree
+of commit c8473c1, the first layout whose hold ECO timed it on the open extractor's parasitics:
+SIGNOFF PASS (30 passed, record checked against the second pass's rows), every project check
+passed, and its DEF is the same file as record 1.5's. ``record 1.5`` and ``release 1.5`` are the
+fast grade's record and release runs (``release-1.5.rst``).
 
 Records
 -------
@@ -90,13 +97,15 @@ Records
 - ``first_signoff.rst``: the first full sign-off (pd-2), its five failures and their fixes (pd-3).
 - ``global_route.rst``: the global-route capacity on the strap layers (pd-4 against ``grt-adjust``).
 - ``equivalence.rst``: the equivalence proofs of the placed and routed netlists.
+- ``release-1.5.rst``: release 1.5, the fast grade, its release run and the hold ECO's correlation.
 - ``checks.rst``: the bad input on which each of the project's checks was seen to fail.
 - ``signoff.rst``: the sign-off runs of commits 4bfa43c, 64d3ce3 and 75ce19d.
 - ``signoff.csv``: the recorded main figures, which later sign-off runs are held to (2%),
   written by the run of commit 4bfa43c, again, unchanged, by that of 75ce19d, for release 1.1 by
   that of 7be2efc, for release 1.3 by that of commit 80768b5, and for release 1.4, rows
   ``rce-eco``, by that of commit 3ab30dd, and for the fast grade, rows ``rce-fast``, by its
-  second full pass (commit 715cc0e). Release 1.2's own ``rce-eco`` rows stand at its commit
+  second full pass (commit 715cc0e), then by the record run of release 1.5 (commit ed743ba).
+  Release 1.2's own ``rce-eco`` rows stand at its commit
   98a1a9e.
 - ``release.rst``: the release run of commit 1beb08f under the release bars, with its worst
   paths and what it did not check.

@@ -179,8 +179,9 @@ CI
 --
 
 ``.ci/run`` (``make test``, 21 steps in two lanes) passed in a fresh clone of the release commit
-with an empty environment in 886 s, with the release run sharing the machine, and in 892 s
-on commit ed743ba, with the record run sharing it.
+with an empty environment in 886 s, with the release run sharing the machine, in 892 s on
+commit ed743ba, with the record run sharing it, and in 847 s on commit 56f1d28, which adds this
+record and the README, alone on the machine.
 
 Not run, or resting on an estimate
 ----------------------------------

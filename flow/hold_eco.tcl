@@ -269,14 +269,52 @@ if {[dict size $ends]} {
   log_cmd write_db $::env(RESULTS_DIR)/5_route.odb
 }
 
+# the register that the port delays count from (the constraints' at_mean_arrival), and its early
+# clock arrival at the fast corner, as the worst hold path from an input port shows it. With both
+# corners in one session that register is the one nearest the mean at both; sign-off times each
+# corner in a session of its own and may count from another register, which moves every port
+# input's launch by the difference of the two arrivals (scripts/hold_correlation.py sets the two
+# side by side)
+proc port_reference {} {
+  set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner fast \
+    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    fail "no hold path from an input port at the fast corner"
+  }
+  set path [lindex $paths 0]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  with_output_to_variable text {
+    report_checks -path_delay min -corner fast -from $start -to $end -format full_clock_expanded \
+      -digits 3
+  }
+  set previous ""
+  foreach line [split $text \n] {
+    if {[string match "*input external delay*" $line]} {
+      if {![regexp {(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\(} $previous -> time pin]} {
+        fail "the path from $start to $end shows no reference register in: $previous"
+      }
+      return [list $pin $time $start $end]
+    }
+    set previous $line
+  }
+  fail "the path from $start to $end shows no input external delay"
+}
+
 # hold at the fast corner for sign-off to be compared with (scripts/hold_correlation.py): every
-# end under the listing bound in each mode, and the ECO's ends, on the last extraction read
+# end under the listing bound in each mode, and the ECO's ends, on the last extraction read, and
+# the port reference
 set bound 20
 set table [open $::env(REPORTS_DIR)/5_4_hold_eco.tsv w]
-puts $table "# written by flow/hold_eco.tcl: hold slack in ps at the fast corner, on the last extraction"
+puts $table "# written by flow/hold_eco.tcl: hold slack in ps at the fast corner, on the last extraction;\
+  a reference line gives the port reference register and its early clock arrival in ps"
 puts $table "mode\tkind\tend\tslack_ps"
 foreach mode [dict keys $modes] {
   set_mode $mode
+  lassign [port_reference] reference arrival from to
+  puts $table [format "%s\treference\t%s\t%.3f" $mode $reference $arrival]
+  note "port reference at the fast corner, $mode mode: $reference, early clock arrival $arrival ps\
+    (path $from to $to)"
   set paths [find_timing_paths -path_delay min -corner fast -slack_max $bound \
     -group_path_count 100000 -endpoint_path_count 1]
   foreach path $paths {

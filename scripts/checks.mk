@@ -126,7 +126,8 @@ check-scan:
 
 # the hold ECO's timing at the fast corner beside sign-off's, for the ECO's ends and sign-off's
 # 20 worst hold ends in each mode; it fails where the ECO read an end more than 1 ps better than
-# sign-off, since the difference comes out of the ECO's margin
+# sign-off, since the difference comes out of the ECO's margin; it also sets the register that the
+# port delays count from in each timer side by side, from sign-off's hold path reports
 HOLD_ECO_TABLE = $(PNR_DIR)/reports/asap7/$(TOP)/base/5_4_hold_eco.tsv
 HOLD_ECO_MARGIN := $(shell sed -n 's/^export HOLD_ECO_MARGIN = //p' flow/config.mk)
 HOLD_CORRELATION = python3 scripts/hold_correlation.py --tolerance-ps 1.0 --margin-ps $(HOLD_ECO_MARGIN)
@@ -136,10 +137,12 @@ hold-correlation:
 	mkdir -p $(CHECKS_DIR)
 	set -o pipefail; $(HOLD_CORRELATION) --eco $(HOLD_ECO_TABLE) --worst 20 \
 	  $(foreach mode,$(CHECK_MODES),--signoff $(mode)=$(SIGNOFF_OUT)/timing/$(mode)/FF/sta.tsv) \
+	  $(foreach mode,$(CHECK_MODES),--signoff-paths $(mode)=$(SIGNOFF_OUT)/timing/$(mode)/FF/hold.rpt) \
 	  --out $(CHECKS_DIR)/hold_correlation.tsv | tee $(CHECKS_DIR)/hold_correlation.log
 
 # the failing case: the ECO's timer on the router's own extraction of the second full pass, beside
-# five of sign-off's lines of that pass, must fail on the comparison, not on its input
+# five of sign-off's lines of that pass, must fail on the comparison, not on its input; given
+# sign-off's hold paths, the same table, which has no port reference, must fail on that
 hold-correlation-fault:
 	mkdir -p $(CHECKS_DIR)
 	! $(HOLD_CORRELATION) --eco tests/cases/hold_correlation/router_extraction.tsv --worst 5 \
@@ -147,3 +150,8 @@ hold-correlation-fault:
 	cat $(CHECKS_DIR)/hold_correlation_fault.log
 	grep -q '^5 ends compared' $(CHECKS_DIR)/hold_correlation_fault.log
 	grep -q 'better by the ECO than by sign-off$$' $(CHECKS_DIR)/hold_correlation_fault.log
+	! $(HOLD_CORRELATION) --eco tests/cases/hold_correlation/router_extraction.tsv --worst 5 \
+	  --signoff func=tests/fixtures/hold_correlation/func_FF_sta.tsv \
+	  --signoff-paths func=tests/fixtures/hold_correlation/func_FF_hold.rpt > $(CHECKS_DIR)/hold_correlation_fault.log
+	cat $(CHECKS_DIR)/hold_correlation_fault.log
+	grep -q 'has no reference line for func (sign-off.s: .*square_q\[8\].* at 135.6 ps)$$' $(CHECKS_DIR)/hold_correlation_fault.log

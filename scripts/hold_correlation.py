@@ -7,7 +7,16 @@ timing run's sta.tsv at the fast corner of each mode. Compared are the ECO's end
 worst hold ends of each mode. The check fails where the ECO read an end more than the tolerance
 better than sign-off did (its margin would then be eaten by the difference), where a compared
 end is missing from either table, and on any line that it cannot read.
+
+With sign-off's hold path reports at the fast corner (--signoff-paths), the script also sets the
+port reference side by side: the register that the port delays count from (the constraints'
+at_mean_arrival) and its early clock arrival, in the ECO's table (its reference lines) and in the
+first path from an input port of sign-off's report (times in ns there, four decimals, so 0.1 ps).
+Where the two timers count from different registers, every port input launches earlier or later
+by the difference of the arrivals; the ends that start at a port are listed with that difference
+taken out. A mode given with --signoff-paths fails where either side has no reference.
 """
+import re
 import argparse
 import os
 import sys
@@ -18,10 +27,11 @@ class TableError(Exception):
 
 
 def read_eco(path):
-    """mode -> end -> (kind, slack in ps)"""
+    """(mode -> end -> (kind, slack in ps), mode -> (reference pin, early arrival in ps))"""
     if not os.path.isfile(path):
         raise TableError(f"{path} missing")
     table = {}
+    references = {}
     header = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -32,20 +42,44 @@ def read_eco(path):
             if fields == ["mode", "kind", "end", "slack_ps"]:
                 header = True
                 continue
-            if len(fields) != 4 or fields[1] not in ("eco", "listed"):
+            if len(fields) != 4 or fields[1] not in ("eco", "listed", "reference"):
                 raise TableError(f"{path}:{number}: cannot read {line!r}")
             try:
                 slack = float(fields[3])
             except ValueError:
-                raise TableError(f"{path}:{number}: slack {fields[3]!r} is not a number")
+                raise TableError(f"{path}:{number}: time {fields[3]!r} is not a number")
             mode, kind, end = fields[:3]
+            if kind == "reference":
+                if mode in references:
+                    raise TableError(f"{path}:{number}: a second reference line for {mode}")
+                references[mode] = (end, slack)
+                continue
             ends = table.setdefault(mode, {})
             if end in ends and ends[end][0] == "eco":
                 kind = "eco"
             ends[end] = (kind, min(slack, ends.get(end, (kind, slack))[1]))
     if not header:
         raise TableError(f"{path} has no header line")
-    return table
+    return table, references
+
+
+REFERENCE = re.compile(r"(-?\d+\.\d+)\s+[\^v]\s+(\S+)\s+\(")
+
+
+def read_reference(path):
+    """(reference pin, early arrival in ps) from the first path of a report that starts at an input port"""
+    if not os.path.isfile(path):
+        raise TableError(f"{path} missing")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines):
+        if "input external delay" not in line:
+            continue
+        match = REFERENCE.search(lines[number - 1]) if number else None
+        if not match:
+            raise TableError(f"{path}:{number}: no reference register before the input delay: {lines[number - 1]!r}")
+        return match.group(2), float(match.group(1)) * 1000.0
+    raise TableError(f"{path} holds no path from an input port")
 
 
 def read_signoff(path):
@@ -77,6 +111,8 @@ def main():
     parser.add_argument("--eco", required=True, help="the hold ECO's table")
     parser.add_argument("--signoff", required=True, action="append", metavar="MODE=STA_TSV",
                         help="sign-off's timing table at the fast corner of a mode")
+    parser.add_argument("--signoff-paths", action="append", default=[], metavar="MODE=HOLD_RPT",
+                        help="sign-off's hold path report at the fast corner of a mode, for the port reference")
     parser.add_argument("--worst", type=int, default=20, help="sign-off's worst ends compared per mode")
     parser.add_argument("--tolerance-ps", type=float, default=1.0,
                         help="how much better than sign-off the ECO may read an end")
@@ -87,13 +123,24 @@ def main():
     problems = []
     rows = []
     try:
-        eco = read_eco(args.eco)
+        eco, eco_references = read_eco(args.eco)
         signoff = {}
         for item in args.signoff:
             mode, _, path = item.partition("=")
             if not path:
                 raise TableError(f"--signoff {item!r} is not MODE=PATH")
             signoff[mode] = read_signoff(path)
+        signoff_references = {}
+        for item in args.signoff_paths:
+            mode, _, path = item.partition("=")
+            if not path:
+                raise TableError(f"--signoff-paths {item!r} is not MODE=PATH")
+            if mode not in signoff:
+                raise TableError(f"--signoff-paths names {mode}, which no --signoff gives")
+            signoff_references[mode] = read_reference(path)
+            if mode not in eco_references:
+                raise TableError(f"{args.eco} has no reference line for {mode} (sign-off's: "
+                                 f"{signoff_references[mode][0]} at {signoff_references[mode][1]:.1f} ps)")
     except TableError as error:
         print(f"HOLD CORRELATION FAIL: {error}")
         return 1
@@ -136,6 +183,21 @@ def main():
         print(f"{len(rows)} ends compared: ECO minus sign-off from {min(differences):+.2f} to "
               f"{max(differences):+.2f} ps (tolerance {args.tolerance_ps:+.2f}); margin {args.margin_ps:.2f} ps, "
               f"worst sign-off hold of these ends {worst_signoff:.2f} ps")
+    for mode, (signoff_pin, signoff_time) in signoff_references.items():
+        eco_pin, eco_time = eco_references[mode]
+        offset = eco_time - signoff_time
+        same = "the same register" if eco_pin == signoff_pin else "another register"
+        print(f"port reference, {mode}: the ECO counts port delays from {eco_pin} at {eco_time:.3f} ps, sign-off "
+              f"from {same}, {signoff_pin} at {signoff_time:.1f} ps (early clock arrival at the fast corner): "
+              f"port inputs launch {offset:+.2f} ps later in the ECO's timing")
+        ported = [row[6] - offset for row in rows if row[0] == mode and "/" not in row[3]]
+        others = [row[6] for row in rows if row[0] == mode and "/" in row[3]]
+        if ported:
+            print(f"  {len(ported)} ends that start at a port: ECO minus sign-off less the reference's {offset:+.2f} ps "
+                  f"from {min(ported):+.2f} to {max(ported):+.2f} ps")
+        if others:
+            print(f"  {len(others)} ends that start at a register: ECO minus sign-off from {min(others):+.2f} "
+                  f"to {max(others):+.2f} ps")
     if problems:
         for problem in problems:
             print(f"  {problem}")

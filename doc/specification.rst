@@ -1687,10 +1687,17 @@ other cell locked, routes the changed nets again, extracts again, and stops if a
 under its margin, setup breaks or the router leaves a violation. The router's own
 extraction, used at first, read net capacitance about 15% above sign-off's and hold up to
 3.5 ps better on the worst ends; on sign-off's extraction the ECO reads hold 0.18 to 0.31 ps
-better than sign-off (``make hold-correlation``, which fails beyond 1 ps). The 5 ps margin
-covers that and leaves the top level some ps at the block's ports: on the release 1.5
-layout, 8 delay cells took hold at FF from -1.2 ps, as the ECO read it, to +5.7 ps at
-sign-off.
+better than sign-off (``make hold-correlation``, which fails beyond 1 ps). Nearly all of
+that is the port reference: the constraints count the port delays from the register nearest
+the mean clock arrival, and the ECO, which times both corners in one session, takes the
+register nearest the mean at both at once, while sign-off times each corner and mode in a
+session of its own and takes the one nearest the fast corner's mean. On the release 1.5
+layout (record run of commit 2083e2d) the ECO's register arrives 0.19 ps (func) and 0.29 ps
+(shift) later at FF than sign-off's, so every port input launches that much later in the
+ECO's timing; the ECO's table records its register and the check sets it beside sign-off's,
+which leaves the port-launched ends within 0.1 ps of sign-off. The 5 ps margin covers that
+and leaves the top level some ps at the block's ports: on the release 1.5 layout, 8 delay
+cells took hold at FF from -1.2 ps, as the ECO read it, to +5.7 ps at sign-off.
 
 LVT is the base library. SLVT may be used on at most 25% of the cells, for the
 product's leakage budget, and is counted by the project's Vt check, which read 5.47%

@@ -118,9 +118,10 @@ figures with sign-off's at FF for the 8 ECO'd ends and sign-off's 20 worst ends 
     56 ends compared: ECO minus sign-off from +0.18 to +0.31 ps (tolerance +1.00); margin 5.00 ps, worst sign-off hold of these ends 5.74 ps
     HOLD CORRELATION PASS
 
-The ECO still reads 0.18 to 0.31 ps better than sign-off; the remainder was not traced further
-(with sign-off's own SPEF read into the ECO's session with both corners loaded, the second pass's
-worst ends read about 0.25 ps better too, and 0.18 ps with the fast corner alone). The 5 ps
+The ECO still reads 0.18 to 0.31 ps better than sign-off; at the release the remainder was not
+traced further (with sign-off's own SPEF read into the ECO's session with both corners loaded, the
+second pass's worst ends read about 0.25 ps better too, and 0.18 ps with the fast corner alone).
+It was traced after the release to the port reference (section After the release). The 5 ps
 margin covers it sixteen times over. The worst hold at FF is now +5.7 ps at sign-off in shift
 mode and +5.8 ps in func mode, both from ``s_orig_tdata[8]`` into an originals skid register; each
 of the 20 worst ends in each mode is a stream input into a loader's skid register. The check fails on the router-extraction
@@ -198,5 +199,40 @@ Not run, or resting on an estimate
   four-state reset check covers that from one start); the outcome of the core access that a
   reset alone lands in is not judged, only that it ends; the clock gate latches are not drawn in
   the kinds of one reset alone.
-- The hold ECO's timer reads 0.18 to 0.31 ps better than sign-off for a reason not traced.
+- The hold ECO's timer reads 0.18 to 0.31 ps better than sign-off; at the release the reason was
+  not traced (traced after it, below).
 - Transition and stuck-at faults were not simulated; the block has no ATPG figure.
+
+After the release
+-----------------
+
+The hold ECO's remainder is the port reference. The constraints count every port delay from
+the register nearest the mean clock arrival (sign-off's ``at_mean_arrival``). The ECO times both
+corners in one session, where that is the register nearest the mean at both at once; sign-off
+times each corner and mode in a session of its own and takes the register nearest that corner's
+mean. The two registers differ, so every port input launches later in the ECO's timing, and
+every end that the check compares starts at a port. Commit 2083e2d makes the ECO write its
+register into its table and ``make hold-correlation`` set it beside sign-off's, read from
+sign-off's hold path report at FF (four decimals in ns, so to 0.1 ps); the failing case also
+fails on an ECO table without that line.
+
+Its record run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of 2083e2d
+with ``build`` linked to an empty folder (64 minutes, CI sharing the machine for the first 15),
+gave "SIGNOFF PASS rce-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+record" and "checks: all passed", and ``signoff lock`` gave LOCK PASS. Its final DEF and netlist
+equal the release run's, and it wrote ``runs/signoff.csv`` unchanged. The hold correlation:
+
+::
+
+    56 ends compared: ECO minus sign-off from +0.18 to +0.31 ps (tolerance +1.00); margin 5.00 ps, worst sign-off hold of these ends 5.74 ps
+    port reference, func: the ECO counts port delays from u_backward.u_tree.g_node[1].g_register.key_q[9]$_DFF_P_/CLK at 135.794 ps, sign-off from another register, u_forward.g_lane[9].u_lane.square_q[8]$_DFF_P_/CLK at 135.6 ps (early clock arrival at the fast corner): port inputs launch +0.19 ps later in the ECO's timing
+      28 ends that start at a port: ECO minus sign-off less the reference's +0.19 ps from -0.02 to +0.07 ps
+    port reference, shift: the ECO counts port delays from u_backward.u_tree.g_node[1].g_register.key_q[9]$_DFF_P_/CLK at 135.794 ps, sign-off from another register, u_forward.g_lane[9].u_lane.square_q[1]$_DFF_P_/CLK at 135.5 ps (early clock arrival at the fast corner): port inputs launch +0.29 ps later in the ECO's timing
+      28 ends that start at a port: ECO minus sign-off less the reference's +0.29 ps from -0.06 to +0.02 ps
+    HOLD CORRELATION PASS
+
+With the reference taken out, the port-launched ends agree with sign-off to within 0.07 ps,
+inside the report's 0.1 ps resolution; what is left is the router's own delay calculation on the
+same SPEF (``tools/README.rst``). The ECO's 5 ps margin is unchanged; it covers the 0.3 ps with
+room. ``.ci/run`` passed on 2083e2d in a fresh clone with an empty environment
+in 898 s, with the record run sharing the machine.

@@ -609,3 +609,71 @@ figures stand in the run record of that pass.
        check and shift simulation pass on all nine chains, and shift hold at FF missed only
        on two scan_in[0] paths (-1.5 ps), which the hold ECO of the second pass mended
        (+3.5 ps); with the ECO on sign-off's extraction, release 1.5 reads +5.7 ps
+
+Release 1.6 tall derivative
+===========================
+
+The plan of the tall derivative (specification, section Tall derivative) was read against
+the requirements and the released design, with its specification, flow scripts, floorplan
+check, run records and the macro abstracts, before the layout was built. T1 and T2 are the
+serious findings of that reading and T3 a minor one, each answered in the plan. The reading
+found the pin counts, the tap reach, the hold strips, the Cf, retire, window and stall flag
+paths, the query broadcast, the clock insertion margin (about 67 ps at SS), the IR drop and
+the unchanged build of the fast grade sound on the figures of release 1.5. No tall layout
+has been built yet, so every test below is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 22 22 16
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - T1
+     - On a spare grid of 5 columns by 8 rows the scan steps, which split the clk chains
+       by grid column and need the spare flops in exactly eight columns, stop at the place
+       stage. Relaxed, they leave five tails of 16 flops, so three chains have no tail and
+       the chains spread by 16 flops, which the floorplan and scan checks fail. Keeping the
+       grid of 8 by 5 puts two grid columns under the macro columns, and their islands
+       move onto those of the next columns and overlap them.
+     - serious
+     - The grid is 5 columns by 8 rows. The scan steps and the checks take each clk
+       chain's tail along the grid axis with eight cells, derived from the grid setting:
+       the rows on the tall die and the columns on the wide one, ten spare flops a chain
+       on both.
+     - the tall floorplan check, with the eight clk chains within one flop; the spare
+       check; the scan shift simulation; the fast grade's placed and final DEF, which must
+       equal those of its release run
+     - open: test to run on the first tall layout
+   * - T2
+     - Two 42 um banks and an 84 um result SRAM take 168 um of the 192.24 um core height.
+       With 16 um (a tapped row and two halos) between the banks the column needs 184 um
+       and leaves 8.24 um above the result SRAM, again under 16 um, so no spacing passes.
+       The floorplan check flags every gap under 16 um between two macros, 0 um included,
+       while it accepts a macro flush with the core edge, and its macro and pin rules name
+       the wide die's corners, its loader channel and the west-edge M4 streams.
+     - serious
+     - The north banks of each column abut along their pinless edges, which leaves
+       24.24 um (22.24 um of rows) between bank 1 and the result SRAM. The floorplan check
+       accepts two abutting macros as it accepts a macro flush with the core edge, and
+       takes its macro and pin rules from the layout's settings (``MACRO_GROUPS``,
+       ``PIN_REGIONS``).
+     - the floorplan check's channel item, which must pass on the tall floorplan and still
+       fail on a copy of the fast grade's floorplan with a 12 um gap between the originals
+       banks
+     - open: test to run on the first tall layout
+   * - T3
+     - Recomputed, four of the plan's figures were off: the core area (about 22,980 um²
+       in the plan), the M9 straps per net (five in the plan), the farthest clock sink
+       (the originals in the plan) and the lengths of the Cf reads.
+     - minor
+     - The plan and the specification carry the recomputed figures: a core of 118.530 ×
+       192.240 um, 22,786 um² and 54.50%; six M9 straps per net; reconstructed bank 0's
+       clock pin in the north-east at about 244 um from the clock pin; the Cf reads about
+       123 um from bank 1 and 165 um from bank 0, with bank 0's address at about 200 um.
+     - the outline that ``make tall-outline`` prints; the latest sinks of the clock check
+       on the tall layout
+     - open: test to run on the first tall layout

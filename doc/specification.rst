@@ -16,10 +16,12 @@ The engine is hardened as one flat block, ``rce``, in ASAP7 with six SRAM macros
 The core clock ``clk`` runs at 1.25 GHz (800 ps) and the APB clock ``pclk`` at
 100 MHz, asynchronous to it. This is the fast grade of release 1.5, which this
 specification describes. Release 1.4 runs ``clk`` at 1.06 GHz (943 ps), and section
-Fast grade gives what differs between the two. The ports, registers and transfer
-rules are specified in the interface specification, and the views handed to the
-encoder's top level are described in the Perlis-RCE integration notes. A figure
-measured on the design names the testbench run or the flow run that produced it.
+Fast grade gives what differs between the two. Release 1.6 adds the tall derivative, the
+fast grade's RTL laid out for a tall slot of the encoder, and section Tall derivative
+gives its layout. The ports, registers and transfer rules are specified in the interface
+specification, and the views handed to the encoder's top level are described in the
+Perlis-RCE integration notes. A figure measured on the design names the testbench run or
+the flow run that produced it.
 
 Function
 ========
@@ -2137,6 +2139,295 @@ hops from the design parts into their tails measured 14.4 to 92.0 um and the tai
 to 115.4 um (Manhattan, cell centre to centre). The shift-mode hold at FF on the routed
 layout read +19.5 ps at worst into a tail, +9.1 ps between spare flops and +16.2 ps from
 a tail to ``scan_out``.
+
+Tall derivative
+===============
+
+The tall derivative is the fast grade of release 1.5 laid out for a tall slot of the
+encoder, whose height is 1.6 times its width. The geometry coder abuts its north edge, and
+the attribute coder sits one block away to the south. The derivative is built from the
+fast grade's RTL freeze (commit 0353512) without change and keeps its function, clocks,
+modes and constraints, and every target of section Fast grade, Targets at 800 ps. The
+outline target takes the form of the slot: the die's height is 1.6 times its width, at 54%
+from the same synthesized netlist, with the pins on the edges given below. Only the
+layout differs: the outline, the pins, the macro places, the count of power straps, the
+clock trunk, the spare grid and the scan order. The sections above hold for the derivative
+wherever this section does not replace them.
+
+The figures of this section are the plan's, derived from the outline procedure, the macro
+abstracts and the layout's settings. None of them has been measured on a tall layout yet.
+The first layout and its figures will stand in the run record of the derivative's first
+full pass.
+
+Outline
+-------
+
+The outline is derived by the procedure of section Floorplan, Outline, from the fast
+grade's synthesized netlist, with the die's height 1.6 times its width
+(``CORE_ASPECT_RATIO`` 1.6) and the same core margin of 2.16 um. The cells, the scan swap,
+the spare islands and the macros take the same area as in the fast grade. The tap estimate
+follows the rows, and the tall core has more and shorter rows, each with two end caps.
+
+.. list-table:: Outline of the tall derivative from the fast grade's synthesized netlist (plan)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area
+   * - standard cells, scan swap, spare islands and macros, as in section Floorplan,
+       Outline
+     - 12,292.9 um²
+   * - tap cells (4,290 estimated)
+     - 125.1 um²
+   * - total
+     - 12,418.0 um²
+   * - core area at 54% utilization
+     - 22,996 um²
+
+The core height is snapped to 192.240 um (89 steps of 2.16 um, 712 rows), the die width
+follows as (192.240 + 2 × 2.16) / 1.6 = 122.850 um, and the core width of 118.530 um lies
+on the site grid (2,195 sites). This gives a core of 118.530 × 192.240 um (22,786 um²) and
+a die of 122.850 × 196.560 um (24,147.4 um², its height 1.6 times its width), at 54.50%
+utilization, within the floorplan check's one point of 54%. ``make tall-outline`` prints
+the outline. It is then frozen in ``FROZEN_CORE`` of the tall settings, and its die area
+joins the tall limits as a goal.
+
+Macros
+------
+
+.. list-table:: Macro placement of the tall derivative (plan, core coordinates of the lower-left corner, um)
+   :header-rows: 1
+   :widths: 22 36 10 16 16
+
+   * - macros
+     - place
+     - orient
+     - bank 0
+     - bank 1
+   * - originals, fakeram_256x64
+     - west column, flush with the west edge, bank 0 flush with the north edge and bank 1
+       abutting it below
+     - MY
+     - (0, 150.24)
+     - (0, 108.24)
+   * - reconstructed, fakeram7_256x34
+     - east column, flush with the east edge, bank 0 flush with the north edge and bank 1
+       abutting it below
+     - R0
+     - (109.60, 150.24)
+     - (109.60, 108.24)
+   * - results, fakeram_256x128
+     - flush with the south edge, bank 0 in the west column and bank 1 in the east
+       column, each flush with its side edge
+     - MY (bank 0), R0 (bank 1)
+     - (0, 0)
+     - (101.81, 0)
+
+Every pin edge faces the centre. The west column is mirrored so that its pins face east,
+and the east column stands in R0 with its pins facing west. The halos and hold strips are
+those of section Floorplan, Macros.
+
+Each column holds 42 + 42 + 84 = 168 um of macros in the core height of 192.24 um, which
+leaves 24.24 um. A gap between two macros is either closed or holds a tapped row of 14 um
+and two halos of 1 um, 16 um in all (the hold strips lie along the pin edges and take
+nothing from it). Two open gaps would need 32 um. A 16 um gap between the two banks brings
+the column to 184 um and leaves 8.24 um above the result SRAM, again under 16 um, so no
+spacing of three macros passes. The banks of each north pair therefore abut along their
+pinless edges, and the whole 24.24 um lies between bank 1 and the result SRAM of the
+column, 22.24 um of rows inside the halos.
+
+The rows between the columns, clear of the halos and hold strips, are about 90.5 um wide
+beside the north pairs (118.53 - 16.72 - 8.93 - 2 - 0.21 - 0.12) and about 82.7 um between
+the result SRAMs (118.53 - 2 × 16.72 - 2 - 2 × 0.19). All signal pins stand over these
+spans (section Tall derivative, Pins), since a pin over a macro flush with the edge would
+leave its port buffer no rows.
+
+Data flows from north to south. The units are not held to regions. The macros that they
+read and the pins that they serve draw them to the places below, which the plan expects.
+
+.. list-table:: Places of the units
+   :header-rows: 1
+   :widths: 40 60
+
+   * - unit
+     - place
+   * - stream loader
+     - north centre, between the north pairs, under the input pins
+   * - forward search array
+     - centre, west side, beside the originals
+   * - backward search array
+     - centre, east side, beside the reconstructed points
+   * - slot ring, sequencer write stage
+     - south of the arrays, between the result SRAMs
+   * - blend unit, output skid
+     - south centre, between the result SRAMs and above the color pins
+
+The Cf reads of the blend unit cross from the originals at the top of the west column to
+the south centre, about 123 um from bank 1 and 165 um from bank 0, and the address to bank 0
+runs about 200 um. In release 1.5 the same reads ran 145 to 178 um, and the paths through
+the SRAM outputs were far from critical. The stall flag flops follow their pins by the rule
+of section Stall and freeze: out_held_q stands at the south edge by m_color_tready, and
+in_gap_q at the north edge between the two valid pins.
+
+Pins
+----
+
+.. list-table:: Pin regions of the tall derivative (PIN_REGIONS, span in um from the centre of the edge, towards the east)
+   :header-rows: 1
+   :widths: 34 12 10 44
+
+   * - ports
+     - edge
+     - layer
+     - span
+   * - s_orig_* (67 pins)
+     - north
+     - M5
+     - -40 to -1
+   * - s_recon_* (67 pins)
+     - north
+     - M5
+     - 1 to 40
+   * - scan_en, scan_in, scan_out (19 pins)
+     - south
+     - M5
+     - -40 to -22
+   * - m_color_* (35 pins)
+     - south
+     - M5
+     - -20 to -1
+   * - clk
+     - south
+     - M5
+     - 0
+   * - rst_n
+     - south
+     - M5
+     - 0.5 to 3
+   * - pclk, presetn, apb_* (83 pins)
+     - south
+     - M5
+     - 4 to 40
+
+The edge centre is at x 61.425 um on the plan's die, and every region lies within the
+centre spans of section Tall derivative, Macros (x 21.4 to 101.4 um). The streams enter over the loader,
+originals west of reconstructed points. The colors leave just west of ``clk``, nearest the
+blend unit, with the scan ports west of them and ``rst_n``, ``pclk``, ``presetn`` and APB
+east of ``clk``. Each region is placed as one ordered group, at least 0.3 um apart and
+2 um from the corners. At the fast grade's 0.5 um the 83 pins of the APB group would need
+41 um of their 36 um span. The pins are placed by region in the first layout and then frozen in a pin file
+of the tall derivative (``PIN_POSITIONS``), which later layouts follow, as the fast grade
+follows the pins of release 1.2 (section Floorplan, Pins).
+
+Power grid
+----------
+
+The grid keeps the layers, widths, pitches and offsets of section Power grid. On the
+118.53 um core M9 carries six straps per net, against nine on the fast grade's
+192.672 um core, and M8 carries more straps across the taller core.
+
+Clock tree
+----------
+
+The clock enters at the centre of the south edge on M5. The farthest sinks are the clock
+pin of reconstructed bank 0 in the north-east, about 244 um Manhattan from the ``clk`` pin,
+and the loader's corner registers, at about 250 um. Insertion delay must stay within
+350 ps and skew within 80 ps, with the tree settings of section Clock tree. The trunk split
+and the SRAM clock step of that section are the fast grade's and find their objects by
+query, so they take the new places without change.
+
+Spare cells and scan
+--------------------
+
+The islands keep the mix of section Spare cells on a grid of 5 columns by 8 rows, 40
+islands as on the fast grade's grid of 8 by 5. On the plan's core a grid cell measures
+23.71 × 24.03 um. A grid of 8 by 5 would put two of its columns, 14.8 um wide, under the
+macro columns, and their islands, moved to the nearest legal rows, would land on those of
+the next columns.
+
+The scan steps take each clk chain's tail along the grid axis that has eight cells, which
+is the rows on the tall die and the columns on the wide one. Each of the eight clk chains
+therefore ends in the ten spare flops of one grid row, island by island along the row, as
+it ends in the ten of one grid column on the fast grade, and the chains stay within one
+flop of each other. The nine chains keep the split of section Modes and scan, and are
+stitched by location towards the scan ports on the south edge after global placement and
+again in tree order after the clock tree.
+
+Build and sign-off
+------------------
+
+Each layout has a settings file, which ``flow/config.mk`` includes for the make variable
+``LAYOUT``: ``flow/fast.mk`` for the fast grade and ``flow/tall.mk`` for the tall
+derivative. Every other setting and every flow script is shared. Each placement, pin and
+grid step takes its edges and grid from the settings and finds its objects by query.
+
+.. list-table:: Settings in which the layouts differ
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - setting
+     - fast grade
+     - tall derivative
+   * - ``CORE_ASPECT_RATIO`` (die height over width)
+     - 0.625
+     - 1.6
+   * - ``FROZEN_CORE``
+     - 192.672 118.800
+     - empty until the tall outline is frozen, so the floorplan takes the outline that it
+       derives
+   * - ``PIN_POSITIONS``
+     - ``flow/pin_positions.txt``, the pins of release 1.2 scaled to the die
+     - empty until the first layout's pins are frozen in a pin file of the derivative
+   * - ``PIN_POSITIONS_DIE``
+     - 190.080 118.800
+     - empty, with ``PIN_POSITIONS``
+   * - ``PIN_REGIONS``
+     - streams on the west edge, colors on the east edge, the rest on the south edge,
+       used only for a new port list
+     - the regions of section Tall derivative, Pins
+   * - ``PIN_MIN_DISTANCE``
+     - 0.5 um
+     - 0.3 um
+   * - ``MACRO_GROUPS``
+     - ``{fakeram_256x64 {0 1} NW E 30 channel MY}``
+       ``{fakeram7_256x34 {0 1} SW E 30 channel MY}``
+       ``{fakeram_256x128 {1 0} NE W 0 channel R0}``
+     - ``{fakeram_256x64 {0 1} NW S 0 0 MY}``
+       ``{fakeram7_256x34 {0 1} NE S 0 0 R0}``
+       ``{fakeram_256x128 0 SW N 0 0 MY}``
+       ``{fakeram_256x128 1 SE N 0 0 R0}``
+   * - ``SPARE_GRID`` (columns, rows)
+     - 8 5
+     - 5 8
+
+A group of ``MACRO_GROUPS`` places the named banks of one master in a row from a core
+corner in the given direction, the first one offset from the corner and each next one the
+given gap (``channel``: the channel that a pair needs) past the one before, in the given
+orientation.
+
+``make`` builds the fast grade by default (``LAYOUT=fast``) in ``build/``. ``LAYOUT=tall``
+builds the tall derivative in ``build/tall/`` from the synthesized netlist in
+``build/synth/``, which it shares with the fast grade. A target runs for one layout as
+``fast-<target>`` or ``tall-<target>``, for example ``make tall-outline``,
+``make tall-place`` or ``make tall-check-floorplan``. ``make signoff`` builds both layouts
+from nothing and signs each off, and ``make signoff-fast`` and ``make signoff-tall`` take
+one. The fast grade built at the commit of the derivative must give the placed and final
+DEF of its release run, so that release 1.5 stays buildable.
+
+The tall derivative is signed off with ``signoff/rce-tall.toml`` (name ``rce-tall``), which
+includes the locked limits ``signoff/rce-tall.limits.toml``. These are the fast grade's
+limits without its die-area goal. The tall outline's die area joins them as a goal once
+that outline is frozen. A miss of the derivative stands in ``signoff/pending`` under a key
+that begins with ``rce-tall:``.
+
+The floorplan check reads the same settings for both layouts. Each macro must stand where
+its group of ``MACRO_GROUPS`` places it and in the group's orientation, and each pin on the
+edge and layer of its region of ``PIN_REGIONS`` and within its span, or at its place in the
+pin file where one is given. Two macros that abut pass as a macro flush with a core edge
+does, and any other gap under 16 um, between two macros or between a macro and a core edge,
+fails. The chains must end in the tails of the grid axis with eight cells, and chains 0 to
+7 must be within one flop of each other. The spare check and the clock check take the grid
+from the layout's settings file.
 
 Release 1.2 ECO
 ===============

@@ -1,4 +1,18 @@
+# the layout (flow/config.mk): fast, the fast grade of release 1.5, builds in build/; tall, its
+# tall derivative, builds in build/tall/ and takes the fast grade's synthesized netlist. The
+# targets tall-<target> and fast-<target> run <target> for one layout
+LAYOUT ?= fast
+ifeq ($(LAYOUT),fast)
 BUILD ?= build
+BUILD_ROOT = $(BUILD)
+else ifeq ($(LAYOUT),tall)
+BUILD_ROOT ?= build
+BUILD ?= $(BUILD_ROOT)/tall
+else
+$(error LAYOUT is fast or tall, not $(LAYOUT))
+endif
+LAYOUT_CONFIG = flow/$(LAYOUT).mk
+FLOW_CONFIG = flow/config.mk $(LAYOUT_CONFIG)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -32,35 +46,36 @@ FILL = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 # content stamps
 # a stage runs again when the content of its inputs or settings changes, whatever the file dates
 STAMPS = $(BUILD)/stamps
+SYNTH_STAMPS = $(BUILD_ROOT)/stamps
 hash = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version; $(PNR_EXE) --version)
 
-SYNTH_DIR = $(BUILD)/synth
+SYNTH_DIR = $(BUILD_ROOT)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_HASH := $(call hash,$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(FUNC_SDC),$(DONT_USE) $(SS_LIBS) $(MACRO_LIBS) $(LEFS) $(THREADS) $(TOOL_VERSIONS))
 
 PNR_DIR = $(abspath $(BUILD)/pnr)
 RESULTS = $(PNR_DIR)/results/asap7/$(TOP)/base
-FLOORPLAN_HASH := $(call hash,flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pin_positions.txt flow/macros.tcl flow/taps.tcl flow/spares.tcl flow/pdn.tcl \
+FLOORPLAN_HASH := $(call hash,$(FLOW_CONFIG) flow/floorplan.tcl flow/pins.tcl $(wildcard flow/pin_positions*.txt) flow/macros.tcl flow/taps.tcl flow/spares.tcl flow/pdn.tcl \
   flow/scan.tcl flow/grt.tcl scripts/write_def.tcl $(FUNC_SDC),$(SYNTH_HASH))
-PLACE_HASH := $(call hash,flow/config.mk flow/sizing.tcl flow/scan.tcl flow/stall_flags.tcl scripts/write_def.tcl $(FUNC_SDC),$(FLOORPLAN_HASH))
+PLACE_HASH := $(call hash,$(FLOW_CONFIG) flow/sizing.tcl flow/scan.tcl flow/stall_flags.tcl scripts/write_def.tcl $(FUNC_SDC),$(FLOORPLAN_HASH))
 CTS_HASH := $(call hash,flow/cts.mk flow/cts.tcl flow/repair.tcl flow/clock_trunk.tcl flow/sram_clock.tcl flow/port_clock.tcl flow/scan_order.tcl \
   flow/hold_cells.tcl $(FUNC_SDC),$(PLACE_HASH))
-GRT_HASH := $(call hash,flow/config.mk flow/grt_repair.tcl flow/hold_cells.tcl,$(CTS_HASH))
-ROUTE_HASH := $(call hash,flow/config.mk flow/hold_eco.tcl flow/extract.tcl,$(FILL) $(GRT_HASH) $(shell openroad -version))
+GRT_HASH := $(call hash,$(FLOW_CONFIG) flow/grt_repair.tcl flow/hold_cells.tcl,$(CTS_HASH))
+ROUTE_HASH := $(call hash,$(FLOW_CONFIG) flow/hold_eco.tcl flow/extract.tcl,$(FILL) $(GRT_HASH) $(shell openroad -version))
 FINAL_HASH := $(call hash,flow/finish.mk flow/final_report.tcl,$(ROUTE_HASH))
 FINAL_DIR = $(BUILD)/final
 
 # the flow
 # the platform overwrites DONT_USE_CELLS and adds its decap cells to FILL_CELLS, so both are given here
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(PNR_DIR) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) LAYOUT=$(LAYOUT) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(PNR_DIR) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   DONT_USE_CELLS='$(DONT_USE)' FILL_CELLS='$(FILL)'
 
-.PHONY: outline timing-cts synth floorplan place cts grt route final hold-breakdown handoff handoff-reports signoff signoff-timing project-checks check-floorplan picture layout-picture timing-place clean FORCE
+.PHONY: signoff-config outline timing-cts synth floorplan place cts grt route final hold-breakdown handoff handoff-reports signoff signoff-timing project-checks check-floorplan picture layout-picture timing-place clean FORCE
 
-synth: $(STAMPS)/synth-$(SYNTH_HASH)
+synth: $(SYNTH_STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
 place: $(STAMPS)/place-$(PLACE_HASH)
 cts: $(STAMPS)/cts-$(CTS_HASH)
@@ -72,18 +87,18 @@ final: $(STAMPS)/final-$(FINAL_HASH)
 missing = $(if $(wildcard $(1)),,FORCE)
 FORCE:
 
-$(STAMPS)/synth-$(SYNTH_HASH): $(call missing,$(SYNTH_NETLIST))
-	mkdir -p $(SYNTH_DIR) $(STAMPS)
+$(SYNTH_STAMPS)/synth-$(SYNTH_HASH): $(call missing,$(SYNTH_NETLIST))
+	mkdir -p $(SYNTH_DIR) $(SYNTH_STAMPS)
 	SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_REPORTS=$(SYNTH_DIR)/reports \
 	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE='$(DONT_USE)' SYNTH_LIBS='$(SS_LIBS)' \
 	SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_LEFS='$(LEFS)' SYNTH_FILES='$(RTL_FILES)' \
 	SYNTH_SDC=$(FUNC_SDC) TMPDIR=/tmp $(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log; exit $${PIPESTATUS[0]}
-	rm -f $(STAMPS)/synth-*
+	rm -f $(SYNTH_STAMPS)/synth-*
 	touch $@
 
 # the scan swap in the floorplan step replaces every flop, which leaves the constraints that
 # name flop pins pointing at gone instances, so the next steps read the project's file afresh
-$(STAMPS)/floorplan-$(FLOORPLAN_HASH): $(STAMPS)/synth-$(SYNTH_HASH) $(call missing,$(RESULTS)/2_floorplan.odb)
+$(STAMPS)/floorplan-$(FLOORPLAN_HASH): $(SYNTH_STAMPS)/synth-$(SYNTH_HASH) $(call missing,$(RESULTS)/2_floorplan.odb)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
@@ -92,6 +107,7 @@ $(STAMPS)/floorplan-$(FLOORPLAN_HASH): $(STAMPS)/synth-$(SYNTH_HASH) $(call miss
 	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	DATABASE=$(RESULTS)/2_floorplan.odb DEF=$(abspath $(BUILD))/floorplan.def $(PNR_CMD) scripts/write_def.tcl
 	rm -f $(STAMPS)/floorplan-*
+	mkdir -p $(STAMPS)
 	touch $@
 
 $(STAMPS)/place-$(PLACE_HASH): $(STAMPS)/floorplan-$(FLOORPLAN_HASH) $(call missing,$(RESULTS)/3_place.odb)
@@ -133,36 +149,56 @@ $(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/route-$(ROUTE_HASH) $(call missing,$(FI
 include scripts/handoff.mk
 
 # sign-off
-# the fast grade at 800 ps is the layout that main builds; release 1.4, the 943 ps grade, is
-# rebuilt at its own commit. Sign-off reads the files that a configuration names under build/,
-# so another build folder gets copies of the configurations that point there.
-SIGNOFF_NAME = $(TOP)-fast
-ifeq ($(BUILD),build)
+# main builds the fast grade at 800 ps of release 1.5 and its tall derivative; release 1.4, the
+# 943 ps grade, is rebuilt at its own commit. Sign-off reads the files that a configuration names
+# under build/, so another build folder gets copies of the configurations that point there.
+SIGNOFF_NAME = $(TOP)-$(LAYOUT)
+ifeq ($(BUILD_ROOT),build)
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 else
 SIGNOFF_CONFIG = $(BUILD)/$(SIGNOFF_NAME).toml
 $(BUILD)/%.toml: signoff/%.toml
 	mkdir -p $(BUILD)
-	sed -e 's#"build/#"$(BUILD)/#g' $< > $@
+	sed -e 's#"build/#"$(BUILD_ROOT)/#g' $< > $@
 endif
 
-# a full sign-off starts from nothing: the flow to GDS, sign-off, the hand-off views, and the
+signoff-config: $(SIGNOFF_CONFIG)
+	@echo $(SIGNOFF_CONFIG)
+
+# the targets of one layout
+fast-%:
+	@$(MAKE) --no-print-directory LAYOUT=fast BUILD=$(BUILD_ROOT) $*
+tall-%:
+	@$(MAKE) --no-print-directory LAYOUT=tall BUILD_ROOT=$(BUILD_ROOT) BUILD=$(BUILD_ROOT)/tall $*
+
+# a full sign-off of both layouts, each from nothing: the flow to GDS, sign-off, the hand-off
+# views (the fast grade's; the tall derivative's follow once its layout is closed) and the
 # project's checks whatever the verdict; SIGNOFF_FLAGS=--record writes the figures to
-# runs/signoff.csv
+# runs/signoff.csv. signoff-fast and signoff-tall take one layout
 SIGNOFF_FLAGS ?=
+.PHONY: signoff-fast signoff-tall layout-signoff
 signoff:
+	$(MAKE) signoff-fast; fast=$$?; \
+	$(MAKE) signoff-tall; tall=$$?; \
+	exit $$(( fast || tall ))
+signoff-fast:
+	$(MAKE) LAYOUT=fast BUILD=$(BUILD_ROOT) layout-signoff
+signoff-tall:
+	$(MAKE) LAYOUT=tall BUILD_ROOT=$(BUILD_ROOT) BUILD=$(BUILD_ROOT)/tall layout-signoff
+layout-signoff:
 	$(MAKE) clean
 	$(MAKE) final $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/full; verdict=$$?; \
-	$(MAKE) handoff handoff-reports; \
+	$(if $(filter fast,$(LAYOUT)),$(MAKE) handoff handoff-reports;) \
 	$(MAKE) project-checks; checks=$$?; \
 	exit $$(( verdict || checks ))
 
 signoff-timing: final $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks -j $(THREADS) --out $(BUILD)/signoff/timing
 
+# the tall derivative shares the synthesized netlist, which the fast grade's clean removes
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(PNR_DIR) $(FINAL_DIR) $(HANDOFF_DIR)
+	rm -rf $(STAMPS) $(if $(filter fast,$(LAYOUT)),$(SYNTH_DIR)) $(PNR_DIR) $(FINAL_DIR) $(HANDOFF_DIR)
 
 # reports
 SLOW_LIBS = $(SS_LIBS) $(MACRO_LIBS)
@@ -213,13 +249,13 @@ hold-breakdown:
 # the outline that the floorplan derives from the synthesized netlist at the starting utilization
 # and aspect ratio, with the FROZEN_CORE line that fixes it
 outline: synth
-	set -o pipefail; FLOW_CONFIG=flow/config.mk LEFS='$(LEFS)' NETLIST=$(SYNTH_NETLIST) TOP=$(TOP) \
+	set -o pipefail; FLOW_CONFIG='$(FLOW_CONFIG)' LEFS='$(LEFS)' NETLIST=$(SYNTH_NETLIST) TOP=$(TOP) \
 	  openroad -no_splash -exit scripts/outline.tcl 2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING'
 
 check-floorplan: place
-	FLOW_CONFIG=flow/config.mk LEFS='$(LEFS)' DEF=$(BUILD)/floorplan.def STAGE=floorplan \
+	FLOW_CONFIG='$(FLOW_CONFIG)' LEFS='$(LEFS)' DEF=$(BUILD)/floorplan.def STAGE=floorplan \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
-	FLOW_CONFIG=flow/config.mk LEFS='$(LEFS)' DEF=$(BUILD)/place.def STAGE=place \
+	FLOW_CONFIG='$(FLOW_CONFIG)' LEFS='$(LEFS)' DEF=$(BUILD)/place.def STAGE=place \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 include scripts/tests.mk
 

@@ -2,6 +2,10 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 export DESIGN_NAME = rce
 export PLATFORM = asap7
+# the layout: fast, the fast grade's wide outline of release 1.5, or tall, its tall derivative.
+# Each has a file of its own, flow/<layout>.mk, with the settings in which the two differ (outline,
+# pins, macros, spare grid and the floorplan check's rules); everything else is shared
+export LAYOUT ?= fast
 
 # libraries
 # LVT is the base flavour (flops, clock buffers, taps and fill) and SLVT serves late paths
@@ -24,17 +28,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 2.16
-# core width and height frozen at the fast grade's RTL freeze (die 196.992 x 123.120 um); empty,
-# the floorplan takes the outline that it derives from the netlist (make outline prints it)
-export FROZEN_CORE = 192.672 118.800
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
-# the pins of releases 1.1 and 1.2, kept for the top level; empty, flow/pins.tcl places them anew.
-# The file's centres are on a die of PIN_POSITIONS_DIE, and another outline scales them along
-# their edges
-export PIN_POSITIONS = $(PROJECT_DIR)/flow/pin_positions.txt
-export PIN_POSITIONS_DIE = 190.080 118.800
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/taps.tcl
@@ -44,11 +39,10 @@ export HOLD_STRIP_CELL = HB1xp67_ASAP7_75t_L
 export HOLD_CELLS_PER_SRAM_INPUT = 1
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
-# spare cells (flow/spares.tcl): one island on each cell of an 8 x 5 grid over the core, kept
-# out of hold strips with a margin, and out of the pin-access region of each pin group. The
+# spare cells (flow/spares.tcl): one island on each cell of the layout's SPARE_GRID over the core,
+# kept out of hold strips with a margin, and out of the pin-access region of each pin group. The
 # island's flops sit behind its own clock gate, which scan_en opens in shift alone
 export SPARE_PREFIX = spare_
-export SPARE_GRID = 8 5
 export SPARE_SUFFIX = ASAP7_75t_L
 export SPARE_CLOCK = clk
 export SPARE_MIX = TIELOx1 2 TIEHIx1 1 INVx2 2 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 OR4x1 2 AND4x1 1 \
@@ -56,6 +50,8 @@ export SPARE_MIX = TIELOx1 2 TIEHIx1 1 INVx2 2 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2
 export SPARE_STRIP_MARGIN = 0.5
 export SPARE_PIN_DEPTH = 8
 export SPARE_PIN_WIDEN = 4
+# the layout's outline, pins, macro places and spare grid
+include $(PROJECT_DIR)/flow/$(LAYOUT).mk
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/grt.tcl

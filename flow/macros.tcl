@@ -1,6 +1,6 @@
 # SRAM placement
-# originals north-west and reconstructed points south-west, both mirrored so that their pins face
-# the search arrays to the east; results north-east with their pins facing west to the slot ring
+# each group of MACRO_GROUPS places the banks of one master in a row from a core corner (the
+# layout's file gives the places); every macro is placed by exactly one group
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -44,10 +44,9 @@ proc hold_width {inst cell_area} {
 # channels
 # rows under about 14 um beside a macro get no taps, and no cell may lie over 30 um from one, so
 # a macro is flush with the core edge or leaves at least 30 um to it; the channel inside a pair
-# holds the pin side's hold strip and still a tapped row
-set tap_reach 30.0
+# holds the pin side's hold strip and still a tapped row (the layout's MACRO_GROUPS give the
+# offsets from the core edges and the gaps)
 set least_tapped_row 14.0
-set loader_channel $tap_reach
 set pair_channel 0.0
 foreach name {fakeram_256x64 fakeram7_256x34 fakeram_256x128} {
   foreach inst [srams $name] {
@@ -55,32 +54,53 @@ foreach name {fakeram_256x64 fakeram7_256x34 fakeram_256x128} {
     set pair_channel [expr {max($pair_channel, ceil($need))}]
   }
 }
-utl::report "Macros: loader channel $loader_channel um, channel within each pair $pair_channel um"
+utl::report "Macros: channel within each pair $pair_channel um"
 
-# originals
-set x [expr {$core_left + $loader_channel}]
-foreach inst [srams fakeram_256x64] {
-  lassign [size $inst] width height
-  place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $height}]] -orientation MY
-  set x [expr {$x + $width + $pair_channel}]
+# groups
+set groups_placed {}
+foreach group $::env(MACRO_GROUPS) {
+  if {[llength $group] != 7} { utl::error FLW 950 "Macros: cannot read the group $group" }
+  lassign $group master banks corner direction offset gap orient
+  set insts [srams $master]
+  if {![llength $insts]} { utl::error FLW 951 "Macros: the design has no $master" }
+  if {$gap eq "channel"} { set gap $pair_channel }
+  if {$corner ni {NW NE SW SE} || $direction ni {N S E W} || ![string is double -strict $offset] \
+      || ![string is double -strict $gap] || $orient ni {R0 MY MX R180}} {
+    utl::error FLW 952 "Macros: cannot read the group $group"
+  }
+  # the running edge: along x for E and W, along y for N and S, from the corner plus the offset
+  set west [string match *W $corner]
+  set south [string match S* $corner]
+  switch $direction {
+    E { set edge [expr {$core_left + $offset}] }
+    W { set edge [expr {$core_right - $offset}] }
+    N { set edge [expr {$core_bottom + $offset}] }
+    S { set edge [expr {$core_top - $offset}] }
+  }
+  foreach bank $banks {
+    set inst [lindex $insts $bank]
+    if {$inst eq ""} { utl::error FLW 953 "Macros: $master has no bank $bank" }
+    if {[lsearch -exact $groups_placed [$inst getName]] >= 0} { utl::error FLW 954 "Macros: [$inst getName] stands in two groups" }
+    lappend groups_placed [$inst getName]
+    lassign [size $inst] width height
+    switch $direction {
+      E { set x $edge; set edge [expr {$x + $width + $gap}] }
+      W { set x [expr {$edge - $width}]; set edge [expr {$x - $gap}] }
+      N { set y $edge; set edge [expr {$y + $height + $gap}] }
+      S { set y [expr {$edge - $height}]; set edge [expr {$y - $gap}] }
+    }
+    if {$direction in {E W}} {
+      set y [expr {$south ? $core_bottom : $core_top - $height}]
+    } else {
+      set x [expr {$west ? $core_left : $core_right - $width}]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  }
 }
-
-# reconstructed points
-set x [expr {$core_left + $loader_channel}]
-foreach inst [srams fakeram7_256x34] {
-  lassign [size $inst] width height
-  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation MY
-  set x [expr {$x + $width + $pair_channel}]
-}
-
-# results
-# bank 1 takes the corner and bank 0 stands west of it
-set x $core_right
-foreach inst [lreverse [srams fakeram_256x128]] {
-  lassign [size $inst] width height
-  set x [expr {$x - $width}]
-  place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $height}]] -orientation R0
-  set x [expr {$x - $pair_channel}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $groups_placed [$inst getName]] < 0} {
+    utl::error FLW 955 "Macros: no group of MACRO_GROUPS places [$inst getName]"
+  }
 }
 
 # hold cell strips

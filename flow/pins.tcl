@@ -1,13 +1,11 @@
 # pin placement
-# streams enter on the west edge and leave on the east edge below the result SRAMs; clocks,
-# resets, APB and scan share the south edge with clk at its centre
+# a pin file of an earlier layout, where the layout gives one, or else the regions of the layout's
+# PIN_REGIONS (flow/fast.mk gives the form)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set core [$block getCoreArea]
 set die_width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
 set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
-set core_top [expr {double([$core yMax]) / $dbu}]
 
 proc ports {pattern} {
   lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]
@@ -87,33 +85,39 @@ if {$::env(PIN_POSITIONS) ne ""} {
   return
 }
 
-# result SRAMs
-# flush with the north core edge, so the color pins stay below their height and halo
-set result_height 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [string match *256x128 [$master getName]]} {
-    set result_height [expr {max($result_height, double([$master getHeight]) / $dbu)}]
+# regions
+# each region's span counts from the centre of its edge, so it follows the outline; a span of one
+# point places its single port there, and every other region's ports form one ordered group
+set placed_ports {}
+foreach region $::env(PIN_REGIONS) {
+  if {[llength $region] != 5} { utl::error FLW 947 "Pins: cannot read the region $region" }
+  lassign $region edge from to layer patterns
+  if {$edge ni {left right top bottom} || ![string is double -strict $from] || ![string is double -strict $to] || $from > $to} {
+    utl::error FLW 947 "Pins: cannot read the region $region"
   }
+  set names [concat {*}[lmap pattern $patterns { ports $pattern }]]
+  if {![llength $names]} { utl::error FLW 948 "Pins: the region $region takes no port" }
+  foreach name $names {
+    if {[lsearch -exact $placed_ports $name] >= 0} { utl::error FLW 949 "Pins: $name stands in two regions" }
+    lappend placed_ports $name
+  }
+  set centre [expr {$edge in {left right} ? $die_height / 2.0 : $die_width / 2.0}]
+  if {$from == $to} {
+    if {[llength $names] != 1} { utl::error FLW 947 "Pins: the point region $region takes [llength $names] ports" }
+    set along [expr {$centre + $from}]
+    switch $edge {
+      left   { set location [list 0 $along]; set size {0.3 0.024} }
+      right  { set location [list $die_width $along]; set size {0.3 0.024} }
+      bottom { set location [list $along 0]; set size {0.024 0.3} }
+      top    { set location [list $along $die_height]; set size {0.024 0.3} }
+    }
+    place_pin -pin_name [lindex $names 0] -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    continue
+  }
+  set options [expr {[llength $names] > 1 ? {-group -order} : {}}]
+  set_io_pin_constraint -region $edge:[expr {$centre + $from}]-[expr {$centre + $to}] -pin_names $names {*}$options
 }
-set color_top [expr {$core_top - $result_height - $::env(MACRO_ROWS_HALO_Y) - 2.0}]
-
-set half [expr {$die_height / 2.0}]
-set_io_pin_constraint -region left:[expr {$half + 1.0}]-[expr {$die_height - 2.0}] \
-  -pin_names [ports s_orig_*] -group -order
-set_io_pin_constraint -region left:2.0-[expr {$half - 1.0}] \
-  -pin_names [ports s_recon_*] -group -order
-set_io_pin_constraint -region right:2.0-$color_top \
-  -pin_names [ports m_color_*] -group -order
-
-# south edge
-set centre [expr {$die_width / 2.0}]
-place_pin -pin_name clk -layer M5 -location [list $centre 0] -pin_size {0.024 0.3} -force_to_die_boundary
-set_io_pin_constraint -region bottom:[expr {$centre + 0.5}]-[expr {$centre + 4.0}] -pin_names rst_n
-set_io_pin_constraint -region bottom:2.0-[expr {$centre - 6.0}] \
-  -pin_names [concat pclk presetn [ports apb_*]] -group
-set_io_pin_constraint -region bottom:[expr {$centre + 6.0}]-[expr {$die_width - 2.0}] \
-  -pin_names [concat scan_en [ports scan_in*] [ports scan_out*]] -group
-
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.5 -corner_avoidance 2.0
-
+foreach port [ports *] {
+  if {[lsearch -exact $placed_ports $port] < 0} { utl::error FLW 942 "Pins: no region of PIN_REGIONS places $port" }
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance $::env(PIN_MIN_DISTANCE) -corner_avoidance 2.0

@@ -110,12 +110,12 @@ proc three_strips {insts toward_x} {
   return $order
 }
 
-# the spare flops of one grid column, island by island from north to south, the upper flop of an
-# island first
-proc spare_tail {flops} {
+# the spare flops of one grid line, island by island (a column from north to south, a row from
+# east to west), the upper flop of an island first
+proc spare_tail {flops axis} {
   set keyed [lmap inst $flops {
-    regexp "^$::env(SPARE_PREFIX)\\d+_(\\d+)_" [$inst getName] -> row
-    list $inst $row [lindex [centre $inst] 1]
+    regexp "^$::env(SPARE_PREFIX)(\\d+)_(\\d+)_" [$inst getName] -> column row
+    list $inst [expr {$axis eq "column" ? $row : $column}] [lindex [centre $inst] 1]
   }]
   lmap item [lsort -integer -decreasing -index 1 [lsort -integer -decreasing -index 2 $keyed]] { lindex $item 0 }
 }
@@ -213,19 +213,29 @@ proc stitch {index chain buffer_master} {
 # chains
 # chains 0 to 7 split the design's clk flops into eight column groups of equal size, west to
 # east, and chain 8 holds the pclk flops, so no chain crosses a clock and none needs a lockup
-# latch. Each clk chain ends in the spare flops of grid column k for chain k: a spare flop's
-# island gate is shut in func mode, so equivalence finds no next state for it, and a design
-# register that took its QN on SI would be left undecided too
+# latch. Each clk chain ends in the spare flops of grid line k for chain k, along the axis of
+# SPARE_GRID that has eight cells: a spare flop's island gate is shut in func mode, so
+# equivalence finds no next state for it, and a design register that took its QN on SI would be
+# left undecided too
+set groups 8
+lassign $::env(SPARE_GRID) grid_columns grid_rows
+if {$grid_columns == $groups} {
+  set axis column
+} elseif {$grid_rows == $groups} {
+  set axis row
+} else {
+  utl::error FLW 904 "Scan: the spare grid $grid_columns x $grid_rows has no axis of $groups cells, one for each clk chain"
+}
 set core_flops {}
 set apb_flops {}
-set columns {}
+set lines {}
 foreach inst [scan_flops] {
   if {[[$inst findITerm SI] getNet] ne "NULL"} {
     utl::error FLW 902 "Scan: [$inst getName] is already stitched"
   }
   set port [clock_port $inst]
-  if {$port eq "clk" && [regexp "^$::env(SPARE_PREFIX)(\\d+)_" [$inst getName] -> column]} {
-    dict lappend columns $column $inst
+  if {$port eq "clk" && [regexp "^$::env(SPARE_PREFIX)(\\d+)_(\\d+)_" [$inst getName] -> column row]} {
+    dict lappend lines [expr {$axis eq "column" ? $column : $row}] $inst
   } elseif {$port eq "clk"} {
     lappend core_flops $inst
   } elseif {$port eq "pclk"} {
@@ -239,19 +249,18 @@ foreach inst [scan_flops] {
 regexp {_(ASAP7_75t_\w+)$} [[[lindex $core_flops 0] getMaster] getName] -> suffix
 set buffer_master [$db findMaster BUFx2_$suffix]
 
-set groups 8
-if {[dict size $columns] != $groups} {
-  utl::error FLW 904 "Scan: the spare flops stand in [dict size $columns] grid columns, not in one for each of the $groups clk chains"
+if {[dict size $lines] != $groups} {
+  utl::error FLW 904 "Scan: the spare flops stand in [dict size $lines] grid ${axis}s, not in one for each of the $groups clk chains"
 }
 set by_x [lmap item [lsort -integer -index 1 [lmap inst $core_flops { list $inst [lindex [centre $inst] 0] }]] { lindex $item 0 }]
 set count [llength $by_x]
 for {set index 0} {$index < $groups} {incr index} {
   set first [expr {$index * $count / $groups}]
   set last [expr {($index + 1) * $count / $groups - 1}]
-  set tail [spare_tail [dict get $columns $index]]
+  set tail [spare_tail [dict get $lines $index] $axis]
   set design [avoid_sync_tail [three_strips [lrange $by_x $first $last] [lindex [centre [lindex $tail 0]] 0]]]
   stitch $index [concat $design $tail] $buffer_master
-  utl::report "Scan: chain $index on clk, [llength $design] flops and a tail of [llength $tail] spare flops of column $index,\
+  utl::report "Scan: chain $index on clk, [llength $design] flops and a tail of [llength $tail] spare flops of $axis $index,\
     design part ends at [[lindex $design end] getName]"
 }
 set chain [avoid_sync_tail [serpentine $apb_flops]]

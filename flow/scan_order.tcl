@@ -11,8 +11,9 @@
 # The spare flops (prefix SPARE_PREFIX) stay out of the walk and in tails at the ends of the clk
 # chains, as the stitching after global placement put them: a design register whose SI takes a
 # spare flop's QN has no next state that equivalence can decide, since the spare's island gate is
-# shut in func mode. Each part takes the ten spare flops of one grid column, north to south, and
-# runs along the tree or against it; parts, columns and directions are matched for the least
+# shut in func mode. Each part takes the ten spare flops of one grid line (flow/scan.tcl gives
+# the axis and order) and runs along the tree or against it; parts, lines and directions are
+# matched for the least
 # wire from scan_in to the part, from the part's end to the tail and from the tail to scan_out.
 # The part's last flop can stand anywhere in the core, and its QN also feeds logic. Its hop to the
 # tail, or to the scan_out port buffer for chain 8, is a net that placement never saw: a hop of
@@ -275,21 +276,34 @@ if {$reached != $total || [llength $spare_flops] != $spares} {
 utl::report "Scan order: the tree reaches $reached of $total scan flops, [llength $spare_flops] of them spare flops"
 
 # tails
-# the spare flops of each grid column, island by island from north to south and the upper flop of
-# an island first
-set columns {}
+# the spare flops of each grid line along the axis of SPARE_GRID that has eight cells, island by
+# island (a column from north to south, a row from east to west) and the upper flop of an island
+# first
+set groups 8
+lassign $::env(SPARE_GRID) grid_columns grid_rows
+if {$grid_columns == $groups} {
+  set axis column
+} elseif {$grid_rows == $groups} {
+  set axis row
+} else {
+  utl::error FLW 915 "Scan order: the spare grid $grid_columns x $grid_rows has no axis of $groups cells, one for each clk chain"
+}
+set lines {}
 foreach inst $spare_flops {
   regexp "^$::env(SPARE_PREFIX)(\\d+)_(\\d+)_" [$inst getName] -> column row
-  dict lappend columns $column [list $inst $row [lindex [scan_order_centre $inst] 1]]
+  if {$axis eq "column"} {
+    dict lappend lines $column [list $inst $row [lindex [scan_order_centre $inst] 1]]
+  } else {
+    dict lappend lines $row [list $inst $column [lindex [scan_order_centre $inst] 1]]
+  }
 }
-set groups 8
-if {[dict size $columns] != $groups} {
-  utl::error FLW 915 "Scan order: the spare flops stand in [dict size $columns] grid columns, not in one for each of the $groups clk chains"
+if {[dict size $lines] != $groups} {
+  utl::error FLW 915 "Scan order: the spare flops stand in [dict size $lines] grid ${axis}s, not in one for each of the $groups clk chains"
 }
 set tails {}
-foreach column [lsort -integer [dict keys $columns]] {
-  set keyed [lsort -integer -decreasing -index 1 [lsort -integer -decreasing -index 2 [dict get $columns $column]]]
-  lappend tails [list $column [lmap item $keyed { lindex $item 0 }]]
+foreach line [lsort -integer [dict keys $lines]] {
+  set keyed [lsort -integer -decreasing -index 1 [lsort -integer -decreasing -index 2 [dict get $lines $line]]]
+  lappend tails [list $line [lmap item $keyed { lindex $item 0 }]]
 }
 
 # parts
@@ -327,7 +341,7 @@ set dbu [$block getDbUnitsPerMicron]
 for {set index 0} {$index < $groups} {incr index} {
   set column [lindex $::scan_order_best 1 $index]
   lassign [lindex $parts $index $column] direction design
-  lassign [lindex $tails $column] grid_column tail
+  lassign [lindex $tails $column] grid_line tail
   scan_order_stitch $index $design $tail
   set hop [scan_order_distance [scan_order_centre [lindex $design end]] [scan_order_centre [lindex $tail 0]]]
   set length 0
@@ -335,7 +349,7 @@ for {set index 0} {$index < $groups} {incr index} {
     incr length [scan_order_distance [scan_order_centre [lindex $tail [expr {$step - 1}]]] [scan_order_centre [lindex $tail $step]]]
   }
   utl::report "Scan order: chain $index on clk, [llength $design] flops $direction the tree and the [llength $tail] spare flops\
-    of column $grid_column; the design part ends at [[lindex $design end] getName],\
+    of $axis $grid_line; the design part ends at [[lindex $design end] getName],\
     [format %.1f [expr {$hop / double($dbu)}]] um from the tail, which runs [format %.1f [expr {$length / double($dbu)}]] um"
 }
 set chain [scan_order_avoid_sync_tail $pclk_order]

@@ -7,7 +7,10 @@ TECH_LEF = $(filter %/asap7_tech_1x_201209.lef,$(LEFS))
 ABSTRACT_SIGNAL_LAYERS = M1,M2,M3,M4,M5,M6,M7
 ABSTRACT_POWER_LAYER = M9
 
+# the tall derivative gets its views once its layout is closed
+ifeq ($(LAYOUT),fast)
 CHECK_TARGETS += check-abstract
+endif
 .PHONY: check-abstract
 
 check-abstract:

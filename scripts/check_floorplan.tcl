@@ -4,14 +4,33 @@ proc check {name ok detail} {
   if {!$ok} { incr ::failures }
 }
 
-set file [open $::env(FLOW_CONFIG)]
-set config [read $file]
-close $file
-proc setting {name} {
-  if {![regexp -line "^export $name\\s*\\??=\\s*(.*)\$" $::config -> value]} {
-    error "$::env(FLOW_CONFIG) sets no $name"
+# settings
+# FLOW_CONFIG lists flow/config.mk and then the layout's own file, so a later file's setting
+# overrides an earlier one, as make's include does; ?= only sets what nothing else sets
+set config_files $::env(FLOW_CONFIG)
+if {![llength $config_files]} { error "FLOW_CONFIG names no settings file" }
+set project_dir [file dirname [file dirname [file normalize [lindex $config_files 0]]]]
+set assigned [dict create]
+set defaults [dict create]
+foreach path $config_files {
+  set file [open $path]
+  set text [regsub -all {\\\n} [read $file] " "]
+  close $file
+  foreach line [split $text \n] {
+    if {![regexp {^(?:export[ \t]+)?(\w+)[ \t]*([:?]?)=[ \t]*(.*)$} $line -> name kind value]} continue
+    regsub {#.*$} $value {} value
+    set value [string trim [string map [list {$(PROJECT_DIR)} $project_dir] $value]]
+    if {$kind eq "?"} {
+      if {![dict exists $defaults $name]} { dict set defaults $name $value }
+    } else {
+      dict set assigned $name $value
+    }
   }
-  string trim $value
+}
+proc setting {name} {
+  if {[dict exists $::assigned $name]} { return [dict get $::assigned $name] }
+  if {[dict exists $::defaults $name]} { return [dict get $::defaults $name] }
+  error "$::env(FLOW_CONFIG) sets no $name"
 }
 
 foreach lef $::env(LEFS) { read_lef $lef }
@@ -23,6 +42,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 proc area {box} { expr {[um [$box getDX]] * [um [$box getDY]]} }
 proc rect_area {rect} { expr {[um [$rect dx]] * [um [$rect dy]]} }
+proc placed {inst} { expr {[$inst getPlacementStatus] ni {NONE UNPLACED}} }
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set halo_x [setting MACRO_ROWS_HALO_X]
@@ -30,9 +50,17 @@ set halo_y [setting MACRO_ROWS_HALO_Y]
 set tap_distance 30.0
 
 # outline and utilization
-set aspect [expr {double([$die dx]) / [$die dy]}]
-check outline [expr {abs($aspect - 1.6) <= 0.016}] \
-  "die [format %.3f [um [$die dx]]] x [format %.3f [um [$die dy]]] um, [format %.3f $aspect]:1"
+# the die is 1.6:1, wide or tall as CORE_ASPECT_RATIO (height over width) is under or over one
+set height_over_width [setting CORE_ASPECT_RATIO]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set long_over_short [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+set want_tall [expr {$height_over_width > 1.0}]
+set is_tall [expr {$die_height > $die_width}]
+check outline [expr {$height_over_width != 1.0 && $is_tall == $want_tall && abs($long_over_short - 1.6) <= 0.016}] \
+  "die [format %.3f $die_width] x [format %.3f $die_height] um,\
+  [expr {$is_tall ? "1:[format %.3f $long_over_short] (tall)" : "[format %.3f $long_over_short]:1 (wide)"}],\
+  CORE_ASPECT_RATIO $height_over_width wants it [expr {$want_tall ? "tall" : "wide"}]"
 set frozen [setting FROZEN_CORE]
 if {[llength $frozen]} {
   lassign $frozen width height
@@ -69,50 +97,122 @@ foreach inst [$block getInsts] {
   }
 }
 set edge_tolerance 0.01
-proc near {a b} { expr {abs([um $a] - [um $b]) <= $::edge_tolerance} }
-check macro_count [expr {[llength $macros] == 6}] "[llength $macros] SRAM macros"
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-foreach inst $macros {
-  set master [[$inst getMaster] getName]
-  set box [$inst getBBox]
-  set orient [$inst getOrient]
-  set name [$inst getName]
-  set west [expr {[$box xMax] <= $centre_x}]
-  set loader [expr {[um [$box xMin]] - [um [$core xMin]]}]
-  switch -glob $master {
-    fakeram_256x64 {
-      set ok [expr {$orient eq "MY" && $west && [near [$box yMax] [$core yMax]] && $loader >= $tap_distance - $edge_tolerance}]
-      set want "MY, north-west, flush north, 30 um loader channel"
-    }
-    fakeram7_256x34 {
-      set ok [expr {$orient eq "MY" && $west && [near [$box yMin] [$core yMin]] && $loader >= $tap_distance - $edge_tolerance}]
-      set want "MY, south-west, flush south, 30 um loader channel"
-    }
-    fakeram_256x128 {
-      set ok [expr {$orient eq "R0" && !$west && [near [$box yMax] [$core yMax]]}]
-      set want "R0, north-east, flush north"
-    }
-    default { set ok 0; set want "a known SRAM" }
+set least [expr {14.0 + 2 * $halo_x}]
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+
+# each group of MACRO_GROUPS, {master banks corner direction offset gap orientation}, stands in a
+# row from its core corner, flush with the corner's edge across the direction; bank n is the n-th
+# macro of the master in name order, as the placement numbers them
+set banks {}
+foreach group [setting MACRO_GROUPS] {
+  if {[llength $group] != 7} { error "MACRO_GROUPS: cannot read the group $group" }
+  lassign $group master numbers corner direction offset gap orient
+  if {$corner ni {NW NE SW SE} || $direction ni {N S E W} || ![string is double -strict $offset] \
+      || !($gap eq "channel" || [string is double -strict $gap]) || $orient ni {R0 MY MX R180}} {
+    error "MACRO_GROUPS: cannot read the group $group"
   }
-  check macro $ok "$name $master $orient at ([format %.3f [um [$box xMin]]], [format %.3f [um [$box yMin]]]), wants $want"
+  set found [lsort -dictionary -index 0 [lmap inst $macros {
+    if {[[$inst getMaster] getName] ne $master} continue
+    list [$inst getName] $inst
+  }]]
+  set previous {}
+  foreach number $numbers {
+    set inst [lindex $found $number 1]
+    lappend banks [list $inst $master $number $corner $direction $offset $gap $orient $previous]
+    if {$inst ne ""} { set previous $inst }
+  }
+}
+set grouped [lmap bank $banks { lindex $bank 0 }]
+set problems {}
+foreach inst $macros {
+  set count [llength [lsearch -all -exact $grouped $inst]]
+  if {$count != 1} { lappend problems "[$inst getName] in $count groups" }
+}
+foreach bank $banks {
+  if {[lindex $bank 0] eq ""} { lappend problems "no bank [lindex $bank 2] of [lindex $bank 1]" }
+}
+check macro_count [expr {![llength $problems]}] \
+  "[llength $macros] SRAM macros, [llength $banks] banks in MACRO_GROUPS[expr {[llength $problems] ? ", [join $problems {, }]" : ""}]"
+
+set side(N) north
+set side(S) south
+set side(E) east
+set side(W) west
+foreach bank $banks {
+  lassign $bank inst master number corner direction offset gap orient previous
+  if {$inst eq ""} continue
+  set box [$inst getBBox]
+  set left [um [$box xMin]]
+  set right [um [$box xMax]]
+  set bottom [um [$box yMin]]
+  set top [um [$box yMax]]
+  if {$direction in {E W}} {
+    set flush [expr {[string match S* $corner] ? "south" : "north"}]
+    set off_edge [expr {$flush eq "south" ? $bottom - $core_bottom : $core_top - $top}]
+  } else {
+    set flush [expr {[string match *W $corner] ? "west" : "east"}]
+    set off_edge [expr {$flush eq "west" ? $left - $core_left : $core_right - $right}]
+  }
+  if {$previous eq ""} {
+    switch $direction {
+      E { set along [expr {$left - $core_left}] }
+      W { set along [expr {$core_right - $right}] }
+      N { set along [expr {$bottom - $core_bottom}] }
+      S { set along [expr {$core_top - $top}] }
+    }
+    set from "the $side([string map {E W W E N S S N} $direction]) edge"
+  } else {
+    set other [$previous getBBox]
+    switch $direction {
+      E { set along [expr {$left - [um [$other xMax]]}] }
+      W { set along [expr {[um [$other xMin]] - $right}] }
+      N { set along [expr {$bottom - [um [$other yMax]]}] }
+      S { set along [expr {[um [$other yMin]] - $top}] }
+    }
+    set from "[$previous getName]"
+  }
+  if {$previous ne "" && $gap eq "channel"} {
+    set along_ok [expr {$along >= $least - $edge_tolerance}]
+    set want "at least $least um"
+  } else {
+    set distance [expr {$previous eq "" ? $offset : $gap}]
+    set along_ok [expr {abs($along - $distance) <= $edge_tolerance}]
+    set want "[format %.3f $distance] um"
+  }
+  set ok [expr {[$inst getOrient] eq $orient && abs($off_edge) <= $edge_tolerance && $along_ok}]
+  check macro $ok "[$inst getName] $master [$inst getOrient] at ([format %.3f $left], [format %.3f $bottom]),\
+    [format %.3f $off_edge] um off the $flush edge, [format %.3f $along] um $side($direction) of $from,\
+    wants $orient, flush $flush, $want"
 }
 
 # channels
 # between two macros that face each other, and between a macro and a core edge, the gap is
-# either closed or wide enough for rows that get taps
-set least [expr {14.0 + 2 * $halo_x}]
+# either closed (flush or abutting) or wide enough for rows that get taps
 set narrow {}
 foreach inst $macros {
   set box [$inst getBBox]
-  foreach {gap} [list [expr {[um [$box xMin]] - [um [$core xMin]]}] [expr {[um [$core xMax]] - [um [$box xMax]]}] \
-    [expr {[um [$box yMin]] - [um [$core yMin]]}] [expr {[um [$core yMax]] - [um [$box yMax]]}]] {
-    if {$gap > $edge_tolerance && $gap < $least} { lappend narrow "[$inst getName] to the core edge [format %.2f $gap] um" }
+  foreach gap [list [expr {[um [$box xMin]] - $core_left}] [expr {$core_right - [um [$box xMax]]}] \
+    [expr {[um [$box yMin]] - $core_bottom}] [expr {$core_top - [um [$box yMax]]}]] {
+    if {$gap < -$edge_tolerance} {
+      lappend narrow "[$inst getName] [format %.2f [expr {-$gap}]] um past the core edge"
+    } elseif {$gap > $edge_tolerance && $gap < $least} {
+      lappend narrow "[$inst getName] to the core edge [format %.2f $gap] um"
+    }
   }
   foreach other $macros {
     if {$other eq $inst} continue
     set obox [$other getBBox]
     set overlap_y [expr {min([$box yMax], [$obox yMax]) - max([$box yMin], [$obox yMin])}]
     set overlap_x [expr {min([$box xMax], [$obox xMax]) - max([$box xMin], [$obox xMin])}]
+    if {$overlap_x > 0 && $overlap_y > 0} {
+      if {[string compare [$inst getName] [$other getName]] < 0} {
+        lappend narrow "[$inst getName] overlaps [$other getName]"
+      }
+      continue
+    }
     if {$overlap_y > 0 && [$obox xMin] >= [$box xMax]} {
       set gap [um [expr {[$obox xMin] - [$box xMax]}]]
     } elseif {$overlap_x > 0 && [$obox yMin] >= [$box yMax]} {
@@ -120,13 +220,13 @@ foreach inst $macros {
     } else {
       continue
     }
-    if {$gap < $least} { lappend narrow "[$inst getName] to [$other getName] [format %.2f $gap] um" }
+    if {$gap > $edge_tolerance && $gap < $least} { lappend narrow "[$inst getName] to [$other getName] [format %.2f $gap] um" }
   }
 }
 check channels [expr {![llength $narrow]}] [expr {[llength $narrow] ? [join $narrow "; "] : "none under $least um"}]
 
 # keep-outs
-# no cell inside a macro or its halo, and a soft blockage along each pin edge for hold buffers
+# no placed cell inside a macro or its halo, and a soft blockage along each pin edge for hold buffers
 set inside {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -135,6 +235,7 @@ foreach inst $macros {
   set y0 [expr {[$box yMin] - round($halo_y * $dbu)}]
   set y1 [expr {[$box yMax] + round($halo_y * $dbu)}]
   foreach cell [concat $cells $taps] {
+    if {![placed $cell]} continue
     set cbox [$cell getBBox]
     if {[$cbox xMax] > $x0 && [$cbox xMin] < $x1 && [$cbox yMax] > $y0 && [$cbox yMin] < $y1} {
       lappend inside [$cell getName]
@@ -158,13 +259,14 @@ check hold_strips [expr {$strips == [llength $macros]}] "$strips of [llength $ma
 # taps
 set tap_x {}
 foreach tap $taps {
+  if {![placed $tap]} continue
   set box [$tap getBBox]
   dict lappend tap_x [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 set far 0
 foreach cell $cells {
+  if {![placed $cell]} continue
   set box [$cell getBBox]
-  if {[$cell getPlacementStatus] eq "NONE" || [$cell getPlacementStatus] eq "UNPLACED"} continue
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set nearest 1e9
   if {[dict exists $tap_x [$box yMin]]} {
@@ -175,44 +277,52 @@ foreach cell $cells {
 check taps [expr {$far == 0}] "[llength $taps] taps; $far placed cells over $tap_distance um from a tap in their row"
 
 # pins
-set die_width [um [$die dx]]
-set die_height [um [$die dy]]
-set result_bottom 1e9
-foreach inst $macros {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set result_bottom [expr {min($result_bottom, [um [[$inst getBBox] yMin]] - $halo_y)}]
+# each signal pin lies on the edge of its region of PIN_REGIONS ({edge from to layer ports}, the
+# first region whose patterns take it), within the span counted from the edge's centre, on the
+# region's layer. A pin file places the pins of the layout that has one, and its pins are held to
+# the regions all the same
+set pin_tolerance 0.5
+set regions [setting PIN_REGIONS]
+foreach region $regions {
+  lassign $region edge from to layer patterns
+  if {[llength $region] != 5 || $edge ni {left right top bottom} || ![string is double -strict $from] \
+      || ![string is double -strict $to] || $from > $to} {
+    error "PIN_REGIONS: cannot read the region $region"
   }
 }
 set wrong {}
+set pin_count 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
-  if {$name in {VDD VSS}} continue
+  incr pin_count
+  set region {}
+  foreach candidate $regions {
+    foreach pattern [lindex $candidate 4] {
+      if {[string match $pattern $name]} { set region $candidate; break }
+    }
+    if {[llength $region]} break
+  }
+  if {![llength $region]} { lappend wrong "$name in no region"; continue }
+  lassign $region edge from to layer
   set bpins [$bterm getBPins]
   if {![llength $bpins]} { lappend wrong "$name unplaced"; continue }
   set box [lindex [[lindex $bpins 0] getBoxes] 0]
-  set layer [[$box getTechLayer] getName]
-  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
-  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
-  set side [expr {$x < 0.5 ? "west" : $x > $die_width - 0.5 ? "east" : $y < 0.5 ? "south" : $y > $die_height - 0.5 ? "north" : "inside"}]
-  if {[string match s_orig_* $name]} {
-    set ok [expr {$side eq "west" && $y >= $die_height / 2 && $layer eq "M4"}]
-  } elseif {[string match s_recon_* $name]} {
-    set ok [expr {$side eq "west" && $y < $die_height / 2 && $layer eq "M4"}]
-  } elseif {[string match m_color_* $name]} {
-    set ok [expr {$side eq "east" && $y < $result_bottom}]
-  } elseif {$name eq "clk"} {
-    set ok [expr {$side eq "south" && abs($x - $die_width / 2) <= 1.0}]
-  } else {
-    set ok [expr {$side eq "south"}]
+  set pin_layer [[$box getTechLayer] getName]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2 - [um [$die xMin]]}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2 - [um [$die yMin]]}]
+  set here [expr {$x < 0.5 ? "left" : $x > $die_width - 0.5 ? "right" : $y < 0.5 ? "bottom" : $y > $die_height - 0.5 ? "top" : "inside"}]
+  set along [expr {$edge in {left right} ? $y - $die_height / 2 : $x - $die_width / 2}]
+  if {$here ne $edge || $pin_layer ne $layer || $along < $from - $pin_tolerance || $along > $to + $pin_tolerance} {
+    lappend wrong "$name $here $pin_layer at [format %.3f $along] um, region $edge $from..$to $layer"
   }
-  if {!$ok} { lappend wrong "$name $side $layer ([format %.2f $x], [format %.2f $y])" }
 }
-check pins [expr {![llength $wrong]}] "[llength $wrong] pins off their edge or layer [lrange $wrong 0 4]"
+check pins [expr {![llength $wrong]}] \
+  "$pin_count pins in [llength $regions] regions of PIN_REGIONS, [llength $wrong] off their edge, span or layer [lrange $wrong 0 4]"
 
 # pins of the pin file
 # each keeps its edge and layer, the order along its edge, and its share of the edge's length
-set pin_file [string map [list {$(PROJECT_DIR)} [file dirname [file dirname [file normalize $::env(FLOW_CONFIG)]]]] \
-  [setting PIN_POSITIONS]]
+set pin_file [setting PIN_POSITIONS]
 if {$pin_file ne ""} {
   lassign [setting PIN_POSITIONS_DIE] file_width file_height
   set scale(west) [expr {$die_height / $file_height}]
@@ -295,6 +405,7 @@ check routing_layers [expr {$top eq "M7" && [setting MIN_ROUTING_LAYER] eq "M2" 
 
 # scan
 # the spare flops are chain members like any register
+set spare_prefix [setting SPARE_PREFIX]
 set plain 0
 set scan {}
 set spare_flops 0
@@ -303,7 +414,7 @@ foreach cell $cells {
   if {[regexp {^(DFF|DHL|DLL)} $master]} { incr plain }
   if {![string match SDFH* $master]} continue
   lappend scan $cell
-  if {[string match [setting SPARE_PREFIX]* [$cell getName]]} { incr spare_flops }
+  if {[string match $spare_prefix* [$cell getName]]} { incr spare_flops }
 }
 check scan_swap [expr {$plain == 0 && [llength $scan] > 0}] \
   "[llength $scan] scan flops, $spare_flops of them spare flops, $plain other flops or latches"
@@ -355,10 +466,21 @@ proc follow {index} {
   return [list broken $chain]
 }
 
+# each clk chain ends in the spare flops of one line of the spare grid, along the axis that has
+# eight cells (island names are <prefix><column>_<row>_...), and no two chains share a line
 if {$stage eq "place"} {
+  lassign [setting SPARE_GRID] grid_columns grid_rows
+  if {$grid_columns == 8 && $grid_rows != 8} {
+    set axis column
+  } elseif {$grid_rows == 8 && $grid_columns != 8} {
+    set axis row
+  } else {
+    error "SPARE_GRID $grid_columns x $grid_rows: exactly one axis must have a cell for each of the eight clk chains"
+  }
   set seen {}
   set problems {}
   set lengths {}
+  set tail_lines {}
   for {set index 0} {$index < 9} {incr index} {
     set chain [follow $index]
     if {[lindex $chain 0] eq "broken"} {
@@ -373,20 +495,34 @@ if {$stage eq "place"} {
     if {[llength $chain] && [string match *.stage1* [[lindex $chain end] getName]]} {
       lappend problems "chain $index ends on the synchronizer stage [[lindex $chain end] getName]"
     }
-    # the spare flops end the chain, all of one grid column
     set names [lmap inst $chain { $inst getName }]
-    set spare_at [lsearch -all $names [setting SPARE_PREFIX]*]
+    set spare_at [lsearch -all $names $spare_prefix*]
     set spares [llength $spare_at]
     if {$spares && [lindex $spare_at 0] != [llength $chain] - $spares} {
       lappend problems "a design flop follows the spare flop [lindex $names [lindex $spare_at 0]] in chain $index"
     }
-    set columns [lsort -unique [lmap position $spare_at {
-      regexp "^[setting SPARE_PREFIX](\\d+)_" [lindex $names $position] -> column
-      set column
+    set lines [lsort -unique [lmap position $spare_at {
+      set name [lindex $names $position]
+      if {![regexp "^${spare_prefix}(\\d+)_(\\d+)_" $name -> column row]} {
+        lappend problems "the spare flop $name names no island"
+        continue
+      }
+      set $axis
     }]]
-    if {[llength $columns] > 1} { lappend problems "chain $index ends in the spare flops of columns $columns" }
-    puts "      chain $index: [llength $chain] flops on $want[expr {$spares ? ", $spares of them spare flops of column $columns" : ""}]"
-    if {$index < 8} { lappend lengths [llength $chain] }
+    if {$index < 8} {
+      if {!$spares} {
+        lappend problems "chain $index has no spare tail"
+      } elseif {[llength $lines] > 1} {
+        lappend problems "chain $index ends in the spare flops of ${axis}s $lines"
+      } else {
+        dict lappend tail_lines $lines $index
+      }
+      lappend lengths [llength $chain]
+    }
+    puts "      chain $index: [llength $chain] flops on $want[expr {$spares ? ", $spares of them spare flops of $axis $lines" : ""}]"
+  }
+  dict for {line chains} $tail_lines {
+    if {[llength $chains] > 1} { lappend problems "chains $chains end in $axis $line alike" }
   }
   set missing 0
   foreach inst $scan {
@@ -397,7 +533,7 @@ if {$stage eq "place"} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   if {$spread > 1} { lappend problems "the clk chains differ by $spread flops" }
   check chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] :
-    "9 chains hold all [llength $scan] scan flops, the clk chains within $spread flop"}]
+    "9 chains hold all [llength $scan] scan flops, the clk chains within $spread flop, each ending in its own spare $axis"}]
 }
 
 # stall flag copies

@@ -63,14 +63,17 @@ def overlaps(a, b):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dump", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append",
+                        help="a settings file; given more than once, the files are read in turn")
     parser.add_argument("--max-distance", type=float, required=True, help="um, Manhattan")
     parser.add_argument("--report", help="the islands and distances, as a table")
     parser.add_argument("--used", help="the spares that an ECO took, with island and role")
     args = parser.parse_args()
 
     problems = []
-    cfg = read_config(args.config)
+    cfg = {}
+    for config in args.config:
+        cfg.update(read_config(config))
     try:
         prefix = cfg["SPARE_PREFIX"]
         clock = cfg["SPARE_CLOCK"]
@@ -86,7 +89,7 @@ def main():
         halo_x = float(cfg["MACRO_ROWS_HALO_X"])
         halo_y = float(cfg["MACRO_ROWS_HALO_Y"])
     except (KeyError, ValueError) as error:
-        print(f"FAIL the plan's settings cannot be read from {args.config}: {error}")
+        print(f"FAIL the plan's settings cannot be read from {' '.join(args.config)}: {error}")
         return 1
 
     core = None

@@ -34,7 +34,8 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 # the function checks of the RTL that the layout implements
 FUNCTION_CHECKS ?= counters-proof counters-proof-fault flags-proof flags-proof-faults powerup powerup-fault
-CHECK_TARGETS += check-power check-gating check-vt check-clocks check-utilization check-scan $(FUNCTION_CHECKS)
+CHECK_TARGETS += check-power check-gating check-vt check-clocks check-utilization check-scan check-floorplan reset-xcheck \
+  $(FUNCTION_CHECKS)
 project-checks: checks
 checks:
 	@failed=""; \
@@ -82,7 +83,7 @@ RESERVE_DISTANCE_UM = 30
 RESERVE_GATE = ICGx1_*
 RESERVE_GATE_IN_HAND_PS = 10
 SPARE_PREFIX = $(shell sed -n 's/^export SPARE_PREFIX = //p' flow/config.mk)
-SPARE_GRID = $(shell sed -n 's/^export SPARE_GRID = //p' flow/config.mk)
+SPARE_GRID = $(shell sed -n 's/^export SPARE_GRID = //p' $(LAYOUT_CONFIG))
 check-clocks:
 	mkdir -p $(CHECKS_DIR)
 	@status=0; \
@@ -119,7 +120,7 @@ check-scan:
 	mkdir -p $(CHECKS_DIR)/scan
 	$(CELL_MODELS)
 	set -o pipefail; LEFS='$(LEFS)' DEF=$(CHECK_DEF) CHAINS=$(CHECKS_DIR)/scan/chains.txt CHAIN_COUNT=9 SPARE_PREFIX=spare_ \
-	SPARE_USED=$(SPARE_USED) $(CHECK_OPENROAD) scripts/scan_chains.tcl 2>&1 | grep -v $(CHECK_QUIET) | tee $(CHECKS_DIR)/scan.log
+	SPARE_GRID='$(SPARE_GRID)' SPARE_USED=$(SPARE_USED) $(CHECK_OPENROAD) scripts/scan_chains.tcl 2>&1 | grep -v $(CHECK_QUIET) | tee $(CHECKS_DIR)/scan.log
 	set -o pipefail; python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --chains $(CHECKS_DIR)/scan/chains.txt \
 	  --models $(CHECKS_DIR)/cells.v $(MACRO_MODELS) --bench scripts/scan_shift_tb.sv --work $(CHECKS_DIR)/scan \
 	  --seed $(CHECK_SEED) --threads $(THREADS) --verilator $(VERILATOR_EXE) | tee -a $(CHECKS_DIR)/scan.log

@@ -131,7 +131,10 @@ MODEL_SKIP_PORTS = rst_n presetn
 MODEL_PESSIMISM_PS = 15.0
 MODEL_OPTIMISM_PS = 2.0
 
+# the tall derivative gets its views once its layout is closed
+ifeq ($(LAYOUT),fast)
 CHECK_TARGETS += check-handoff-timing check-handoff-models
+endif
 .PHONY: handoff-checks check-handoff-timing check-handoff-models
 handoff-checks: check-handoff-timing check-handoff-models
 

@@ -1,8 +1,12 @@
 # the outline that the floorplan derives from a synthesized netlist, for the freeze of FROZEN_CORE
 # (openroad -exit scripts/outline.tcl with NETLIST, LEFS and FLOW_CONFIG set)
-set file [open $::env(FLOW_CONFIG)]
-set config [string map {"\\\n" " "} [read $file]]
-close $file
+# FLOW_CONFIG lists the shared settings and the layout's
+set config ""
+foreach name $::env(FLOW_CONFIG) {
+  set file [open $name]
+  append config [string map {"\\\n" " "} [read $file]] \n
+  close $file
+}
 foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN SPARE_GRID SPARE_MIX SPARE_SUFFIX} {
   if {![regexp -line "^export $name\\s*\\??=\\s*(.*)\$" $config -> value]} {
     error "$::env(FLOW_CONFIG) sets no $name"

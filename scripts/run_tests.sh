@@ -32,14 +32,13 @@ step cases python3 model/gen_cases.py --check
 # the bench's cases are the folders with input streams; gen_cases.py --check holds their list
 step case_results python3 model/rce_model.py $(dirname tests/cases/*/orig.hex)
 
-config=signoff/rce-fast.toml
-if [ "$BUILD" != build ]; then
-  config=$BUILD/rce-fast.toml
-  make BUILD="$BUILD" "$config" > /dev/null
-fi
+# the sign-off configurations of both layouts, copied to point into another build folder
+config=$(make -s --no-print-directory BUILD="$BUILD" signoff-config)
+tall_config=$(make -s --no-print-directory BUILD="$BUILD" tall-signoff-config)
 
-# two lanes side by side, since the function checks and the layout touch different files; each
-# prints its lines when both are done, and the counts add up
+# three lanes side by side, since the function checks and the two layouts touch different files;
+# each prints its lines when all are done, and the counts add up. The tall layout takes the fast
+# grade's synthesized netlist, so its lane waits for the fast grade's placement
 function_lane() {
   # testbench, coverage and mutants on the RTL
   step function signoff run "$config" --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$BUILD/signoff/function"
@@ -62,18 +61,31 @@ function_lane() {
 }
 
 layout_lane() {
-  step formal make BUILD="$BUILD" formal
-
   # flow through global placement
   step place make BUILD="$BUILD" THREADS="$THREADS" place
+  touch "$lanes/synthesized"
   step place_checks make BUILD="$BUILD" check-place
   step spare_faults make BUILD="$BUILD" check-spares-fault
   step floorplan make BUILD="$BUILD" check-floorplan
   step equivalence make BUILD="$BUILD" THREADS="$THREADS" equiv-place
   step early signoff run "$config" --early "$BUILD/place.def" -j "$THREADS" --out "$BUILD/signoff/early"
+  step formal make BUILD="$BUILD" formal
 }
 
-for lane in function layout; do
+tall_lane() {
+  local waited=0
+  while [ ! -e "$lanes/synthesized" ] && [ "$waited" -lt 1800 ]; do
+    sleep 5
+    waited=$((waited + 5))
+  done
+  step tall_place make BUILD="$BUILD" THREADS="$THREADS" tall-place
+  step tall_floorplan make BUILD="$BUILD" tall-check-floorplan
+  step floorplan_faults make BUILD="$BUILD" check-floorplan-fault
+  step tall_equivalence make BUILD="$BUILD" THREADS="$THREADS" tall-equiv-place
+  step tall_early signoff run "$tall_config" --early "$BUILD/tall/place.def" -j "$THREADS" --out "$BUILD/tall/signoff/early"
+}
+
+for lane in function layout tall; do
   (
     passed=0
     failed=0
@@ -83,7 +95,7 @@ for lane in function layout; do
 done
 wait
 
-for lane in function layout; do
+for lane in function layout tall; do
   cat "$lanes/$lane.out"
   if [ ! -s "$lanes/$lane.count" ]; then
     echo "FAIL the $lane lane ended without its count"

@@ -209,8 +209,23 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
+# the tails run along the axis of the spare grid that has a cell for each of the eight clk chains
+lassign $::env(SPARE_GRID) grid_columns grid_rows
+if {$grid_columns == 8} {
+  set axis column
+} elseif {$grid_rows == 8} {
+  set axis row
+} else {
+  puts "error: the spare grid $grid_columns x $grid_rows has no axis of 8 cells"
+  incr failures
+  set axis column
+}
+proc grid_place {inst} {
+  if {![regexp "^${::spare_prefix}(\\d+)_(\\d+)_" $inst -> column row]} { return {} }
+  list $column $row
+}
 set paired 0
-set tail_columns {}
+set tail_lines {}
 dict for {chain order} $members {
   for {set index 1} {$index < [llength $order]} {incr index} {
     set here [lindex $order $index]
@@ -236,8 +251,9 @@ dict for {chain order} $members {
   puts "tree order: chain $chain on $clocks, $shared of [expr {[llength $order] - 1}] hops within one leaf net"
 
   # tail
-  # the spare flops end their chain, the ten of one grid column from its north island to its
-  # south one, so that no design register takes a spare flop's QN on SI
+  # the spare flops end their chain, the ten of one grid line (a column from its north island to
+  # its south one, a row from its east island to its west one), so that no design register takes a
+  # spare flop's QN on SI
   set tail {}
   set after_spare {}
   foreach inst $order {
@@ -252,20 +268,24 @@ dict for {chain order} $members {
     incr failures
   }
   if {[llength $tail]} {
-    set places [lmap inst $tail {
-      regexp "^${spare_prefix}(\\d+)_(\\d+)_" $inst -> column row
-      list $column $row
-    }]
-    set columns [lsort -unique [lmap place $places { lindex $place 0 }]]
-    set rows [lmap place $places { lindex $place 1 }]
-    set column_flops [llength [lsearch -all $flops "${spare_prefix}[lindex $columns 0]_*"]]
-    if {[llength $columns] != 1 || $rows ne [lsort -integer -decreasing $rows] || [llength $tail] != $column_flops} {
-      puts "error: chain $chain: its [llength $tail] spare flops are of columns $columns, in island rows $rows"
+    set places [lmap inst $tail { grid_place $inst }]
+    set line_index [expr {$axis eq "column" ? 0 : 1}]
+    set along_index [expr {1 - $line_index}]
+    set lines [lsort -unique [lmap place $places { lindex $place $line_index }]]
+    set along [lmap place $places { lindex $place $along_index }]
+    set line_flops 0
+    foreach inst $flops {
+      set place [grid_place $inst]
+      if {[llength $place] && [lindex $place $line_index] eq [lindex $lines 0]} { incr line_flops }
+    }
+    set across [expr {$axis eq "column" ? "island rows" : "island columns"}]
+    if {[llength $lines] != 1 || $along ne [lsort -integer -decreasing $along] || [llength $tail] != $line_flops} {
+      puts "error: chain $chain: its [llength $tail] spare flops are of ${axis}s $lines, in $across $along"
       incr failures
     } elseif {![llength $after_spare]} {
-      puts "tail: chain $chain ends in the [llength $tail] spare flops of column $columns, island rows $rows"
+      puts "tail: chain $chain ends in the [llength $tail] spare flops of $axis $lines, $across $along"
     }
-    dict lappend tail_columns $columns $chain
+    dict lappend tail_lines $lines $chain
   }
   for {set index 0} {$index < [llength $order]} {incr index} {
     set inst [lindex $order $index]
@@ -278,9 +298,9 @@ dict for {chain order} $members {
   }
 }
 puts "tree order: $paired island pairs of spare flops follow one another on one leaf net"
-dict for {column chains} $tail_columns {
+dict for {line chains} $tail_lines {
   if {[llength $chains] > 1} {
-    puts "error: the chains $chains share the spare flops of column $column"
+    puts "error: the chains $chains share the spare flops of $axis $line"
     incr failures
   }
 }

@@ -4,7 +4,7 @@
 # feeds the check bad layouts, each of which it must fail
 SPARE_MAX_DISTANCE_UM = 30
 SPARE_CHECK = LEFS='$(LEFS)' SPARE_PREFIX=spare_ $(CHECK_OPENROAD) scripts/check_spares.tcl
-SPARE_JUDGE = python3 scripts/check_spares.py --config flow/config.mk --max-distance $(SPARE_MAX_DISTANCE_UM)
+SPARE_JUDGE = python3 scripts/check_spares.py $(foreach config,$(FLOW_CONFIG),--config $(config)) --max-distance $(SPARE_MAX_DISTANCE_UM)
 SPARE_FAULTS = moved_into_macro tie_opened missing_cell flop_ungated flop_scan_tied gate_enable_tied spare_into_design
 
 # the spares that an ECO took (for example SPARE_USED=eco/spares.txt) are held to that list and

@@ -84,3 +84,55 @@ flags-proof-faults:
 	FORMAL_BUILD=$(BUILD)/formal/flags_from_pulse tests/formal/flags.sh $(FAULTS_DIR)/flags_from_pulse/rtl flags_from_pulse
 	$(call fault_copy,flags_swapped)
 	FORMAL_BUILD=$(BUILD)/formal/flags_swapped tests/formal/flags.sh $(FAULTS_DIR)/flags_swapped/rtl flags_swapped
+
+# the floorplan check on the floorplans and placements of both layouts as built, and on copies with a fault
+# planted, each of which must fail for its fault alone: a 12 um gap between the originals banks
+# on each layout, a 0.5 um one on the tall derivative, and the fast grade's chains held to a grid
+# with eight rows or with no axis of eight. It reads the DEFs of an earlier build under BUILD_ROOT
+# (or FAST_FLOORPLAN_DIR and TALL_FLOORPLAN_DIR) and builds nothing
+FAST_FLOORPLAN_DIR ?= $(BUILD_ROOT)
+TALL_FLOORPLAN_DIR ?= $(BUILD_ROOT)/tall
+FLOORPLAN_FAULT_DIR ?= $(BUILD_ROOT)/faults/floorplan
+FLOORPLAN_LINES = outline utilization macro_count macro channels halo hold_strips taps pins routing_layers scan_swap
+FLOORPLAN_MOVE = python3 tests/cases/floorplan/move_macro.py $(addprefix --lef ,$(LEFS)) \
+  --halo $(shell sed -n 's/^export MACRO_ROWS_HALO_X = //p' flow/config.mk) \
+  --macro 'g_bank[1].u_orig_ram.u_ram' --beside 'g_bank[0].u_orig_ram.u_ram'
+define floorplan_case
+FLOW_CONFIG='$(2)' LEFS='$(LEFS)' DEF=$(3) STAGE=$(4) openroad -no_splash -exit scripts/check_floorplan.tcl \
+  > $(FLOORPLAN_FAULT_DIR)/$(1).log 2>&1; \
+  python3 tests/cases/floorplan/expect_lines.py $(FLOORPLAN_FAULT_DIR)/$(1).log --status $$? $(5)
+endef
+.PHONY: check-floorplan-fault
+check-floorplan-fault:
+	mkdir -p $(FLOORPLAN_FAULT_DIR)
+	$(call floorplan_case,fast_floorplan,flow/config.mk flow/fast.mk,$(FAST_FLOORPLAN_DIR)/floorplan.def,floorplan,\
+	  --require $(FLOORPLAN_LINES) frozen_core pin_file)
+	$(call floorplan_case,fast_place,flow/config.mk flow/fast.mk,$(FAST_FLOORPLAN_DIR)/place.def,place,\
+	  --require $(FLOORPLAN_LINES) frozen_core pin_file chains stall_flags)
+	$(call floorplan_case,tall_floorplan,flow/config.mk flow/tall.mk,$(TALL_FLOORPLAN_DIR)/floorplan.def,floorplan,\
+	  --require $(FLOORPLAN_LINES))
+	$(call floorplan_case,tall_place,flow/config.mk flow/tall.mk,$(TALL_FLOORPLAN_DIR)/place.def,place,\
+	  --require $(FLOORPLAN_LINES) chains stall_flags)
+	$(FLOORPLAN_MOVE) --gap 12 --def $(FAST_FLOORPLAN_DIR)/floorplan.def --out $(FLOORPLAN_FAULT_DIR)/fast_gap12.def
+	$(call floorplan_case,fast_gap12,flow/config.mk flow/fast.mk,$(FLOORPLAN_FAULT_DIR)/fast_gap12.def,floorplan,\
+	  --require $(FLOORPLAN_LINES) frozen_core pin_file \
+	  --fail 'channels=g_bank[0].u_orig_ram.u_ram to g_bank[1].u_orig_ram.u_ram 12.00 um' \
+	  --fail 'macro=g_bank[1].u_orig_ram.u_ram fakeram_256x64' --fail 'macro=12.000 um east of g_bank[0].u_orig_ram.u_ram')
+	$(FLOORPLAN_MOVE) --gap 12 --def $(TALL_FLOORPLAN_DIR)/floorplan.def --out $(FLOORPLAN_FAULT_DIR)/tall_gap12.def
+	$(call floorplan_case,tall_gap12,flow/config.mk flow/tall.mk,$(FLOORPLAN_FAULT_DIR)/tall_gap12.def,floorplan,\
+	  --require $(FLOORPLAN_LINES) \
+	  --fail 'channels=g_bank[1].u_orig_ram.u_ram to g_bank[0].u_orig_ram.u_ram 12.00 um' \
+	  --fail 'channels=g_bank[0].u_result_ram.u_ram to g_bank[1].u_orig_ram.u_ram 12.24 um' \
+	  --fail 'macro=g_bank[1].u_orig_ram.u_ram fakeram_256x64' --fail 'macro=12.000 um south of g_bank[0].u_orig_ram.u_ram')
+	$(FLOORPLAN_MOVE) --gap 0.5 --def $(TALL_FLOORPLAN_DIR)/floorplan.def --out $(FLOORPLAN_FAULT_DIR)/tall_gap0.5.def
+	$(call floorplan_case,tall_gap0.5,flow/config.mk flow/tall.mk,$(FLOORPLAN_FAULT_DIR)/tall_gap0.5.def,floorplan,\
+	  --require $(FLOORPLAN_LINES) \
+	  --fail 'channels=g_bank[1].u_orig_ram.u_ram to g_bank[0].u_orig_ram.u_ram 0.50 um' \
+	  --fail 'macro=g_bank[1].u_orig_ram.u_ram fakeram_256x64' --fail 'macro=0.500 um south of g_bank[0].u_orig_ram.u_ram')
+	sed 's/^export SPARE_GRID = .*/export SPARE_GRID = 5 8/' flow/fast.mk > $(FLOORPLAN_FAULT_DIR)/fast_rows.mk
+	$(call floorplan_case,fast_rows,flow/config.mk $(FLOORPLAN_FAULT_DIR)/fast_rows.mk,$(FAST_FLOORPLAN_DIR)/place.def,place,\
+	  --require $(FLOORPLAN_LINES) chains --fail 'chains=ends in the spare flops of rows 0 1 2 3 4')
+	sed 's/^export SPARE_GRID = .*/export SPARE_GRID = 5 5/' flow/fast.mk > $(FLOORPLAN_FAULT_DIR)/fast_no_axis.mk
+	! FLOW_CONFIG='flow/config.mk $(FLOORPLAN_FAULT_DIR)/fast_no_axis.mk' LEFS='$(LEFS)' DEF=$(FAST_FLOORPLAN_DIR)/place.def \
+	  STAGE=place openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOORPLAN_FAULT_DIR)/fast_no_axis.log 2>&1
+	grep 'SPARE_GRID 5 x 5: exactly one axis' $(FLOORPLAN_FAULT_DIR)/fast_no_axis.log

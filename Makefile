@@ -225,11 +225,12 @@ picture: place
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 
 # the README's picture of the block: the whole die with the spare islands boxed
+LAYOUT_PICTURE = doc/layout$(if $(filter tall,$(LAYOUT)),_tall).jpg
 layout-picture: final
 	DEF=$(abspath $(FINAL_DIR))/$(TOP).def LEFS='$(LEFS)' IMAGE=$(abspath $(BUILD))/layout.png RESOLUTION=0.2 \
 	LAYERS='M4 M5 M6 M7 M9' QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 	python3 scripts/mark_islands.py --def $(FINAL_DIR)/$(TOP).def --resolution 0.2 $(BUILD)/layout.png $(BUILD)/layout_islands.png
-	convert $(BUILD)/layout_islands.png -resize 720x -quality 80 doc/layout.jpg
+	convert $(BUILD)/layout_islands.png -resize $(if $(filter tall,$(LAYOUT)),450x,720x) -quality 80 $(LAYOUT_PICTURE)
 
 # hold need by class: each endpoint's hold slack at the fast corner before repair, and the hold
 # buffers of the finished layout by the endpoints that they serve; it reads the databases that

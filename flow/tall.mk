@@ -4,12 +4,13 @@
 
 # floorplan
 # outline: the die is 1.6 times as high as it is wide (CORE_ASPECT_RATIO is its height over its
-# width); empty FROZEN_CORE: the floorplan takes the outline that it derives from the netlist
+# width); core width and height frozen at the first full pass (die 122.850 x 196.560 um), as the
+# outline procedure derives them from the fast grade's netlist
 export CORE_ASPECT_RATIO = 1.6
-export FROZEN_CORE =
-# pins: placed by PIN_REGIONS until the first layout's pins are frozen in a pin file
-export PIN_POSITIONS =
-export PIN_POSITIONS_DIE =
+export FROZEN_CORE = 118.530 192.240
+# pins: those of the first full pass, placed there by PIN_REGIONS and kept for the top level
+export PIN_POSITIONS = $(PROJECT_DIR)/flow/pin_positions_tall.txt
+export PIN_POSITIONS_DIE = 122.850 196.560
 # pin regions, each {edge from to layer ports}: the span in um from the edge's centre (towards
 # north or east), the layer and the port patterns, placed as one ordered group. A span of one
 # point places its single port there. The geometry coder abuts the north edge, so the input
@@ -24,8 +25,10 @@ export PIN_MIN_DISTANCE = 0.3
 # the form). Two columns of 168 um of macros in the 192.24 um core: originals west and
 # reconstructed points east, bank 0 flush with the north edge and bank 1 abutting it below along
 # their pinless edges, and a result SRAM flush with the south edge under each, every pin edge
-# facing the centre
-export MACRO_GROUPS = {fakeram_256x64 {0 1} NW S 0 0 MY} {fakeram7_256x34 {0 1} NE S 0 0 R0} \
+# facing the centre. A fakeram's M4 blockage is wide metal, which needs 0.072 um to any other M4
+# shape: abutted flush, the wire to bank 0's lowest pin, 0.048 um above its edge, came too near
+# bank 1. Bank 1 stands two M4 tracks (0.096 um) below bank 0, too little for a row
+export MACRO_GROUPS = {fakeram_256x64 {0 1} NW S 0 0.096 MY} {fakeram7_256x34 {0 1} NE S 0 0.096 R0} \
   {fakeram_256x128 0 SW N 0 0 MY} {fakeram_256x128 1 SE N 0 0 R0}
 # spare islands: a grid of 5 columns by 8 rows; each clk chain's tail takes the axis with eight
 # cells, here the rows

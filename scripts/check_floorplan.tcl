@@ -190,8 +190,12 @@ foreach bank $banks {
 
 # channels
 # between two macros that face each other, and between a macro and a core edge, the gap is
-# either closed (flush or abutting) or wide enough for rows that get taps
+# either closed or wide enough for rows that get taps. Two macros abut where the gap between
+# them holds no cell, under one row height between stacked macros or one site beside each other
 set narrow {}
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [um [$site getHeight]]
+set site_width [um [$site getWidth]]
 foreach inst $macros {
   set box [$inst getBBox]
   foreach gap [list [expr {[um [$box xMin]] - $core_left}] [expr {$core_right - [um [$box xMax]]}] \
@@ -215,12 +219,14 @@ foreach inst $macros {
     }
     if {$overlap_y > 0 && [$obox xMin] >= [$box xMax]} {
       set gap [um [expr {[$obox xMin] - [$box xMax]}]]
+      set closed $site_width
     } elseif {$overlap_x > 0 && [$obox yMin] >= [$box yMax]} {
       set gap [um [expr {[$obox yMin] - [$box yMax]}]]
+      set closed $row_height
     } else {
       continue
     }
-    if {$gap > $edge_tolerance && $gap < $least} { lappend narrow "[$inst getName] to [$other getName] [format %.2f $gap] um" }
+    if {$gap >= $closed - $edge_tolerance && $gap < $least} { lappend narrow "[$inst getName] to [$other getName] [format %.2f $gap] um" }
   }
 }
 check channels [expr {![llength $narrow]}] [expr {[llength $narrow] ? [join $narrow "; "] : "none under $least um"}]

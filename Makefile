@@ -73,7 +73,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   DONT_USE_CELLS='$(DONT_USE)' FILL_CELLS='$(FILL)'
 
-.PHONY: signoff-config outline timing-cts synth floorplan place cts grt route final hold-breakdown handoff handoff-reports signoff signoff-timing project-checks check-floorplan picture layout-picture timing-place clean FORCE
+.PHONY: signoff-config outline timing-cts timing-layout synth floorplan place cts grt route final hold-breakdown handoff handoff-reports signoff signoff-timing project-checks check-floorplan picture layout-picture timing-place clean FORCE
 
 synth: $(SYNTH_STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -218,6 +218,18 @@ timing-cts: cts
 	  CLOCK_TREE_BUILT=1 PATH_COUNT=$(TIMING_CTS_PATHS) REPORT=$(BUILD)/reports/$${stage}_setup.rpt \
 	  $(PNR_CMD) scripts/report_timing.tcl > $(BUILD)/reports/$${stage}_setup.log 2>&1; \
 	  python3 scripts/path_classes.py $(BUILD)/reports/$${stage}_setup.rpt | tee $(BUILD)/reports/$${stage}_classes.txt; \
+	done
+
+# the classes of paths that a floorplan moves (Cf reads, window fills, retire writes, query
+# broadcast, stall flags, ports, clock gate enables), each with its worst slack and failing ends,
+# after the tree before and after its repair
+timing-layout: cts
+	mkdir -p $(BUILD)/reports
+	set -e; for stage in 4_1_before_repair 4_cts; do \
+	  DATABASE=$(RESULTS)/$$stage.odb SDC=$(FUNC_SDC) SLOW_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CLOCK_TREE_BUILT=1 REPORT=$(BUILD)/reports/$${stage}_layout_paths.txt \
+	  $(PNR_CMD) scripts/layout_paths.tcl > $(BUILD)/reports/$${stage}_layout_paths.log 2>&1; \
+	  echo "== $$stage"; cat $(BUILD)/reports/$${stage}_layout_paths.txt; \
 	done
 
 picture: place

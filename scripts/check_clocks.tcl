@@ -171,6 +171,7 @@ foreach clock [get_clocks *] {
     continue
   }
   set latencies {}
+  set macro_latencies {}
   set odd {}
   set shut 0
   foreach pin $sinks {
@@ -192,6 +193,8 @@ foreach clock [get_clocks *] {
       continue
     }
     lappend latencies [list $arrival $pin_name]
+    set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
+    if {$master ne "NULL" && [$master isBlock]} { lappend macro_latencies [list $arrival $pin_name] }
   }
   if {$shut} { puts "       $shut spare flops behind their shut island gates, no latency in this mode" }
   if {[llength $odd]} {
@@ -218,6 +221,12 @@ foreach clock [get_clocks *] {
   puts [format "%-6s %6d %6d %10.1f %10.1f %8.1f  %s" $name [llength $pins] [llength $latencies] \
     [lindex $early 0] [lindex $late 0] $skew $result]
   puts "       earliest [lindex $early 1], latest [lindex $late 1]"
+  foreach item [lreverse [lrange $latencies end-4 end]] {
+    puts [format "       late   %6.1f ps  %s" {*}$item]
+  }
+  foreach item [lsort -real -decreasing -index 0 $macro_latencies] {
+    puts [format "       macro  %6.1f ps  %s" {*}$item]
+  }
 }
 if {$mode eq $::env(LATENCY_MODE)} {
   puts "insertion delay limit $latency_limit ps and skew limit $skew_limit ps on $judged_clock"

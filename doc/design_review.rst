@@ -619,8 +619,9 @@ check, run records and the macro abstracts, before the layout was built. T1 and 
 serious findings of that reading and T3 a minor one, each answered in the plan. The reading
 found the pin counts, the tap reach, the hold strips, the Cf, retire, window and stall flag
 paths, the query broadcast, the clock insertion margin (about 67 ps at SS), the IR drop and
-the unchanged build of the fast grade sound on the figures of release 1.5. No tall layout
-has been built yet, so every test below is still open.
+the unchanged build of the fast grade sound on the figures of release 1.5. The tests ran on
+the tall derivative's first full pass and its record run (run record Tall derivative, first
+full pass).
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +648,11 @@ has been built yet, so every test below is still open.
      - the tall floorplan check, with the eight clk chains within one flop; the spare
        check; the scan shift simulation; the fast grade's placed and final DEF, which must
        equal those of its release run
-     - open: test to run on the first tall layout
+     - fixed: in the record run of commit 6fff43b the tall place stage stitched eight clk
+       chains of 1,365 and 1,366 flops, each ending in the ten spare flops of one grid row,
+       and the floorplan check, the spare check (0 problems) and the scan shift simulation of
+       all nine chains passed; the fast grade's floorplan, placed, tree and final DEF and
+       final netlist equal those of release 1.5 (``cmp``)
    * - T2
      - Two 42 um banks and an 84 um result SRAM take 168 um of the 192.24 um core height.
        With 16 um (a tapped row and two halos) between the banks the column needs 184 um
@@ -657,14 +662,18 @@ has been built yet, so every test below is still open.
        the wide die's corners, its loader channel and the west-edge M4 streams.
      - serious
      - The north banks of each column abut along their pinless edges, which leaves
-       24.24 um (22.24 um of rows) between bank 1 and the result SRAM. The floorplan check
-       accepts two abutting macros as it accepts a macro flush with the core edge, and
-       takes its macro and pin rules from the layout's settings (``MACRO_GROUPS``,
-       ``PIN_REGIONS``).
+       24.144 um (22.144 um of rows) between bank 1 and the result SRAM. They stand
+       0.096 um apart, since flush the wire to bank 0's lowest pin came within the wide-metal
+       spacing of bank 1's M4 blockage (two routing markers in the first full pass). The
+       floorplan check accepts two abutting macros, a gap that holds no row, as it accepts a
+       macro flush with the core edge, and takes its macro and pin rules from the layout's
+       settings (``MACRO_GROUPS``, ``PIN_REGIONS``).
      - the floorplan check's channel item, which must pass on the tall floorplan and still
        fail on a copy of the fast grade's floorplan with a 12 um gap between the originals
        banks
-     - open: test to run on the first tall layout
+     - fixed: the channel item passes on the tall floorplan and placement and fails on the
+       fast grade's floorplan with a 12 um gap between the originals banks, and on the tall
+       one with 12 um and 0.5 um gaps (``make check-floorplan-fault``, a CI step)
    * - T3
      - Recomputed, four of the plan's figures were off: the core area (about 22,980 um²
        in the plan), the M9 straps per net (five in the plan), the farthest clock sink
@@ -676,4 +685,8 @@ has been built yet, so every test below is still open.
        123 um from bank 1 and 165 um from bank 0, with bank 0's address at about 200 um.
      - the outline that ``make tall-outline`` prints; the latest sinks of the clock check
        on the tall layout
-     - open: test to run on the first tall layout
+     - fixed: ``make tall-outline`` printed a core of 118.530 × 192.240 um and 54.50%;
+       sign-off's IR check of the record run found six M9 pin shapes a net; the clock
+       check's latest sinks are the blend unit's registers at 301.0 ps at SS, with
+       reconstructed bank 0's clock pin at 245.9 ps, since each SRAM is clocked ahead of its
+       registers; the Cf reads keep about 190 ps of setup after the tree

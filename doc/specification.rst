@@ -2154,10 +2154,9 @@ layout differs: the outline, the pins, the macro places, the count of power stra
 clock trunk, the spare grid and the scan order. The sections above hold for the derivative
 wherever this section does not replace them.
 
-The figures of this section are the plan's, derived from the outline procedure, the macro
-abstracts and the layout's settings. None of them has been measured on a tall layout yet.
-The first layout and its figures will stand in the run record of the derivative's first
-full pass.
+The sizes of this section are derived from the outline procedure, the macro abstracts and
+the layout's settings. The figures measured on the tall layouts, its first full pass among
+them, stand in the run record Tall derivative, first full pass.
 
 Outline
 -------
@@ -2188,14 +2187,15 @@ The core height is snapped to 192.240 um (89 steps of 2.16 um, 712 rows), the di
 follows as (192.240 + 2 × 2.16) / 1.6 = 122.850 um, and the core width of 118.530 um lies
 on the site grid (2,195 sites). This gives a core of 118.530 × 192.240 um (22,786 um²) and
 a die of 122.850 × 196.560 um (24,147.4 um², its height 1.6 times its width), at 54.50%
-utilization, within the floorplan check's one point of 54%. ``make tall-outline`` prints
-the outline. It is then frozen in ``FROZEN_CORE`` of the tall settings, and its die area
-joins the tall limits as a goal.
+utilization, within the floorplan check's one point of 54%. ``make tall-outline`` printed
+this outline from the fast grade's synthesized netlist, and the first full pass was laid
+out on it. It is frozen in ``FROZEN_CORE`` of the tall settings (core 118.530 × 192.240 um,
+die 122.850 × 196.560 um), and its die area is to join the tall limits as a goal.
 
 Macros
 ------
 
-.. list-table:: Macro placement of the tall derivative (plan, core coordinates of the lower-left corner, um)
+.. list-table:: Macro placement of the tall derivative (core coordinates of the lower-left corner, um)
    :header-rows: 1
    :widths: 22 36 10 16 16
 
@@ -2206,16 +2206,16 @@ Macros
      - bank 1
    * - originals, fakeram_256x64
      - west column, flush with the west edge, bank 0 flush with the north edge and bank 1
-       abutting it below
+       abutting it below, 0.096 um apart
      - MY
      - (0, 150.24)
-     - (0, 108.24)
+     - (0, 108.144)
    * - reconstructed, fakeram7_256x34
      - east column, flush with the east edge, bank 0 flush with the north edge and bank 1
-       abutting it below
+       abutting it below, 0.096 um apart
      - R0
      - (109.60, 150.24)
-     - (109.60, 108.24)
+     - (109.60, 108.144)
    * - results, fakeram_256x128
      - flush with the south edge, bank 0 in the west column and bank 1 in the east
        column, each flush with its side edge
@@ -2233,8 +2233,15 @@ and two halos of 1 um, 16 um in all (the hold strips lie along the pin edges and
 nothing from it). Two open gaps would need 32 um. A 16 um gap between the two banks brings
 the column to 184 um and leaves 8.24 um above the result SRAM, again under 16 um, so no
 spacing of three macros passes. The banks of each north pair therefore abut along their
-pinless edges, and the whole 24.24 um lies between bank 1 and the result SRAM of the
-column, 22.24 um of rows inside the halos.
+pinless edges, and all but 0.096 um of the 24.24 um lies between bank 1 and the result SRAM
+of the column, 22.144 um of rows inside the halos.
+
+The abutted banks stand two M4 tracks (0.096 um) apart rather than flush. A fakeram's M4
+blockage covers the whole macro and is wide metal, which needs 0.072 um to any other M4
+shape, and its lowest pin lies 0.048 um above its lower edge. Flush, the wire to bank 0's
+lowest pin passed 0.048 um from bank 1's blockage (two spacing markers in the first full
+pass), and one track apart the two blockages broke the same rule. The gap holds no row,
+so no cell can stand in it, and the floorplan check counts such a gap as abutment.
 
 The rows between the columns, clear of the halos and hold strips, are about 90.5 um wide
 beside the north pairs (118.53 - 16.72 - 8.93 - 2 - 0.21 - 0.12) and about 82.7 um between
@@ -2309,15 +2316,18 @@ Pins
      - M5
      - 4 to 40
 
-The edge centre is at x 61.425 um on the plan's die, and every region lies within the
-centre spans of section Tall derivative, Macros (x 21.4 to 101.4 um). The streams enter over the loader,
+The edge centre is at x 61.425 um, and every region lies within the centre spans of
+section Tall derivative, Macros (x 21.4 to 101.4 um). The streams enter over the loader,
 originals west of reconstructed points. The colors leave just west of ``clk``, nearest the
 blend unit, with the scan ports west of them and ``rst_n``, ``pclk``, ``presetn`` and APB
 east of ``clk``. Each region is placed as one ordered group, at least 0.3 um apart and
 2 um from the corners. At the fast grade's 0.5 um the 83 pins of the APB group would need
-41 um of their 36 um span. The pins are placed by region in the first layout and then frozen in a pin file
-of the tall derivative (``PIN_POSITIONS``), which later layouts follow, as the fast grade
-follows the pins of release 1.2 (section Floorplan, Pins).
+41 um of their 36 um span. The pins were placed by region in the first full pass and are
+frozen in the tall derivative's pin file, ``flow/pin_positions_tall.txt``, written from that
+pass's final DEF by ``scripts/pin_positions.py`` (``PIN_POSITIONS``, with
+``PIN_POSITIONS_DIE`` 122.850 196.560). Later layouts place each pin where the file has it,
+as the fast grade follows the pins of release 1.2 (section Floorplan, Pins), and the
+floorplan check holds the pins to both the file and the regions.
 
 Power grid
 ----------
@@ -2373,14 +2383,13 @@ grid step takes its edges and grid from the settings and finds its objects by qu
      - 1.6
    * - ``FROZEN_CORE``
      - 192.672 118.800
-     - empty until the tall outline is frozen, so the floorplan takes the outline that it
-       derives
+     - 118.530 192.240, frozen at the first full pass
    * - ``PIN_POSITIONS``
      - ``flow/pin_positions.txt``, the pins of release 1.2 scaled to the die
-     - empty until the first layout's pins are frozen in a pin file of the derivative
+     - ``flow/pin_positions_tall.txt``, the pins of the first full pass
    * - ``PIN_POSITIONS_DIE``
      - 190.080 118.800
-     - empty, with ``PIN_POSITIONS``
+     - 122.850 196.560
    * - ``PIN_REGIONS``
      - streams on the west edge, colors on the east edge, the rest on the south edge,
        used only for a new port list
@@ -2392,8 +2401,8 @@ grid step takes its edges and grid from the settings and finds its objects by qu
      - ``{fakeram_256x64 {0 1} NW E 30 channel MY}``
        ``{fakeram7_256x34 {0 1} SW E 30 channel MY}``
        ``{fakeram_256x128 {1 0} NE W 0 channel R0}``
-     - ``{fakeram_256x64 {0 1} NW S 0 0 MY}``
-       ``{fakeram7_256x34 {0 1} NE S 0 0 R0}``
+     - ``{fakeram_256x64 {0 1} NW S 0 0.096 MY}``
+       ``{fakeram7_256x34 {0 1} NE S 0 0.096 R0}``
        ``{fakeram_256x128 0 SW N 0 0 MY}``
        ``{fakeram_256x128 1 SE N 0 0 R0}``
    * - ``SPARE_GRID`` (columns, rows)
@@ -2416,16 +2425,17 @@ DEF of its release run, so that release 1.5 stays buildable.
 
 The tall derivative is signed off with ``signoff/rce-tall.toml`` (name ``rce-tall``), which
 includes the locked limits ``signoff/rce-tall.limits.toml``. These are the fast grade's
-limits without its die-area goal. The tall outline's die area joins them as a goal once
-that outline is frozen. A miss of the derivative stands in ``signoff/pending`` under a key
+limits without its die-area goal. The tall outline's die area is to join them as a goal,
+now that the outline is frozen. A miss of the derivative stands in ``signoff/pending`` under a key
 that begins with ``rce-tall:``.
 
 The floorplan check reads the same settings for both layouts. Each macro must stand where
 its group of ``MACRO_GROUPS`` places it and in the group's orientation, and each pin on the
 edge and layer of its region of ``PIN_REGIONS`` and within its span, or at its place in the
 pin file where one is given. Two macros that abut pass as a macro flush with a core edge
-does, and any other gap under 16 um, between two macros or between a macro and a core edge,
-fails. The chains must end in the tails of the grid axis with eight cells, and chains 0 to
+does. They abut where the gap between them holds no cell, under one row height (0.27 um)
+between stacked macros and under one site (0.054 um) beside each other. Any other gap under
+16 um, between two macros or between a macro and a core edge, fails. The chains must end in the tails of the grid axis with eight cells, and chains 0 to
 7 must be within one flop of each other. The spare check and the clock check take the grid
 from the layout's settings file.
 

@@ -52,9 +52,14 @@ fast pass 2     715cc0e    sign-off     +38.5 s 0         +3.5 s    0      0 / 0
 fast eco        (c8473c1)  sign-off     +38.5 s 0         +5.7 s    0      0 / 0            7,713 um2, 55.86%
 record 1.5      ed743ba    sign-off     +38.5 s 0         +5.7 s    0      0 / 0            7,713 um2, 55.86%
 release 1.5     734b301    sign-off     +38.5 s 0         +5.7 s    0      0 / 0            7,713 um2, 55.86%
+tall pass 1     (df3542e)  sign-off     +31.3 s 0         +7.1 s    0      2 s / 0          7,712 um2, 55.95%
+record tall     6fff43b    sign-off     +38.2 s 0         +5.1 s    0      0 / 0            7,698 um2, 55.89%
 =============== ========== ============ ======= ========= ========= ====== ================ =====================
 
-``s`` marks sign-off's figures. spares-1, trunk and sizing are trial layouts of release 1.3
+``s`` marks sign-off's figures. The tall rows are the tall derivative's
+(``tall_first_pass.rst``): its first full pass ran on the working tree of commit df3542e with
+the outline derived and the pins placed by region, and its two routing markers are sign-off's;
+``record tall`` is ``make signoff-tall THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone. spares-1, trunk and sizing are trial layouts of release 1.3
 at 8 threads: spares-1 ran on the working tree that led to commit d9549cb, with the spare islands
 and the first clock check at every corner, which it failed (74.7 ps at SS), and was signed off for
 timing, placement, power and the netlist checks only; trunk is commit 4b250fc with the trunk split,

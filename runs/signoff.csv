@@ -53,3 +53,21 @@ rce-fast,setup_slack_ns,0.038548
 rce-fast,synth_cells,42045
 rce-fast,timed_endpoints,45126
 rce-fast,wire_length_um,238064
+rce-tall,bench_busy_end_ns,7962
+rce-tall,bench_busy_start_ns,154
+rce-tall,bench_chunk_cycles,1588
+rce-tall,bench_idle_end_ns,1039.6
+rce-tall,bench_idle_start_ns,239.6
+rce-tall,cell_area_um2,7698.44
+rce-tall,core_area_um2,22786.2
+rce-tall,die_area_um2,24147.4
+rce-tall,excepted_endpoints,244
+rce-tall,exceptions,22
+rce-tall,hold_slack_ns,0.005141
+rce-tall,max_delays_ns,0.8
+rce-tall,period_ns,0.8
+rce-tall,power_mw,37.0428
+rce-tall,setup_slack_ns,0.038201
+rce-tall,synth_cells,42045
+rce-tall,timed_endpoints,45126
+rce-tall,wire_length_um,233834

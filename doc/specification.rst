@@ -2167,7 +2167,7 @@ grade's synthesized netlist, with the die's height 1.6 times its width
 the spare islands and the macros take the same area as in the fast grade. The tap estimate
 follows the rows, and the tall core has more and shorter rows, each with two end caps.
 
-.. list-table:: Outline of the tall derivative from the fast grade's synthesized netlist (plan)
+.. list-table:: Outline of the tall derivative from the fast grade's synthesized netlist
    :header-rows: 1
    :widths: 60 40
 
@@ -2250,7 +2250,7 @@ spans (section Tall derivative, Pins), since a pin over a macro flush with the e
 leave its port buffer no rows.
 
 Data flows from north to south. The units are not held to regions. The macros that they
-read and the pins that they serve draw them to the places below, which the plan expects.
+read and the pins that they serve draw them to the places below.
 
 .. list-table:: Places of the units
    :header-rows: 1
@@ -2350,7 +2350,7 @@ Spare cells and scan
 --------------------
 
 The islands keep the mix of section Spare cells on a grid of 5 columns by 8 rows, 40
-islands as on the fast grade's grid of 8 by 5. On the plan's core a grid cell measures
+islands as on the fast grade's grid of 8 by 5. On the tall core a grid cell measures
 23.71 × 24.03 um. A grid of 8 by 5 would put two of its columns, 14.8 um wide, under the
 macro columns, and their islands, moved to the nearest legal rows, would land on those of
 the next columns.

@@ -2250,24 +2250,42 @@ spans (section Tall derivative, Pins), since a pin over a macro flush with the e
 leave its port buffer no rows.
 
 Data flows from north to south. The units are not held to regions. The macros that they
-read and the pins that they serve draw them to the places below.
+read and the pins that they serve draw them to the places below, given as the mean place of
+each unit's named cells, most of them registers, in the final layout of the tall
+derivative's record run (run record Tall derivative, first full pass), in die coordinates
+(``scripts/unit_places.py``).
 
 .. list-table:: Places of the units
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 46 20
 
    * - unit
      - place
-   * - stream loader
-     - north centre, between the north pairs, under the input pins
+     - mean, um
+   * - originals loader
+     - north-west, beside the originals SRAMs, under the input pins
+     - (22.9, 170.9)
+   * - reconstructed loader
+     - north-east, beside the reconstructed SRAMs
+     - (102.7, 166.5)
    * - forward search array
      - centre, west side, beside the originals
+     - (48.3, 141.8)
    * - backward search array
      - centre, east side, beside the reconstructed points
-   * - slot ring, sequencer write stage
+     - (85.3, 135.7)
+   * - sequencer
+     - centre, between the arrays
+     - (56.1, 126.3)
+   * - slot ring
      - south of the arrays, between the result SRAMs
-   * - blend unit, output skid
-     - south centre, between the result SRAMs and above the color pins
+     - (69.2, 72.8)
+   * - blend unit
+     - south centre, between the result SRAMs
+     - (48.5, 34.1)
+   * - output skid
+     - south edge, by the color pins
+     - (45.2, 7.6)
 
 The Cf reads of the blend unit cross from the originals at the top of the west column to
 the south centre, about 123 um from bank 1 and 165 um from bank 0, and the address to bank 0

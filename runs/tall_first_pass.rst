@@ -50,7 +50,12 @@ grade) with no overflow, and its tightest area, beside the originals bank 0's pi
 (19.4, 147.1) um, needs 83% of what detailed routing can fill (105% in the fast grade, at the
 centre of the die). The layout picture shows the cells in two masses, the loader and search
 arrays between the north pairs and the slot ring, divider and blend between the result SRAMs,
-with the 40 spare islands on their 5 x 8 grid and the six M9 straps per net.
+with the 40 spare islands on their 5 x 8 grid and the six M9 straps per net. In the record run's final layout
+(``scripts/unit_places.py``) the originals loader stands at (22.9, 170.9) um beside its SRAMs
+and the reconstructed loader at (102.7, 166.5) um beside theirs, rather than together at the
+north centre, the forward and backward arrays at (48.3, 141.8) and (85.3, 135.7) um, the slot
+ring at (69.2, 72.8) um and the blend unit at (48.5, 34.1) um, means of each unit's named
+cells.
 
 First full pass and its mend
 ----------------------------

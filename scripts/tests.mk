@@ -88,7 +88,8 @@ flags-proof-faults:
 # the floorplan check on the floorplans and placements of both layouts as built, and on copies with a fault
 # planted, each of which must fail for its fault alone: a 12 um gap between the originals banks
 # on each layout, a 0.5 um one on the tall derivative, and the fast grade's chains held to a grid
-# with eight rows or with no axis of eight. It reads the DEFs of an earlier build under BUILD_ROOT
+# with eight rows, to a spare prefix that no flop has (no chain then ends in spare flops) or to a
+# grid with no axis of eight. It reads the DEFs of an earlier build under BUILD_ROOT
 # (or FAST_FLOORPLAN_DIR and TALL_FLOORPLAN_DIR) and builds nothing
 FAST_FLOORPLAN_DIR ?= $(BUILD_ROOT)
 TALL_FLOORPLAN_DIR ?= $(BUILD_ROOT)/tall
@@ -132,6 +133,9 @@ check-floorplan-fault:
 	sed 's/^export SPARE_GRID = .*/export SPARE_GRID = 5 8/' flow/fast.mk > $(FLOORPLAN_FAULT_DIR)/fast_rows.mk
 	$(call floorplan_case,fast_rows,flow/config.mk $(FLOORPLAN_FAULT_DIR)/fast_rows.mk,$(FAST_FLOORPLAN_DIR)/place.def,place,\
 	  --require $(FLOORPLAN_LINES) chains --fail 'chains=ends in the spare flops of rows 0 1 2 3 4')
+	echo 'export SPARE_PREFIX = no_spare_' > $(FLOORPLAN_FAULT_DIR)/no_spares.mk
+	$(call floorplan_case,fast_no_tail,flow/config.mk flow/fast.mk $(FLOORPLAN_FAULT_DIR)/no_spares.mk,$(FAST_FLOORPLAN_DIR)/place.def,place,\
+	  --require $(FLOORPLAN_LINES) chains --fail 'chains=has no spare tail')
 	sed 's/^export SPARE_GRID = .*/export SPARE_GRID = 5 5/' flow/fast.mk > $(FLOORPLAN_FAULT_DIR)/fast_no_axis.mk
 	! FLOW_CONFIG='flow/config.mk $(FLOORPLAN_FAULT_DIR)/fast_no_axis.mk' LEFS='$(LEFS)' DEF=$(FAST_FLOORPLAN_DIR)/place.def \
 	  STAGE=place openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOORPLAN_FAULT_DIR)/fast_no_axis.log 2>&1

@@ -21,6 +21,15 @@ sign-off and every project check; its DEF, netlist and sign-off figures equal th
 record run of commit ed743ba. Release 1.4's figures come from its release run (run record
 Release 1.4) and are given where a comparison helps.
 
+A tall derivative of the fast grade, for a slot 1.6 times as high as it is wide with the
+geometry coder on its north edge, has a fixed outline and pins but no views yet, and is not a
+release (specification, section Tall derivative). Its die is 122.850 × 196.560 um. The
+input streams enter on the north edge over the centre span, the originals west of the
+reconstructed points, and the color stream, clocks, resets, APB and scan leave and enter on
+the south edge with ``clk`` at its centre, all on M5. The pin file
+``flow/pin_positions_tall.txt`` gives every pin's place, and a top level can plan with it
+now. Its ports, clocks, constraints and function are the fast grade's.
+
 Release 1.4 remains the 943 ps grade, with a die of 190.08 × 118.80 um. It is a
 metal-only ECO on the layout of release 1.3 and is rebuilt at its own commit, e9899f0,
 whose sign-off run writes its own views, described by the integration notes of that

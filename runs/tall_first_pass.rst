@@ -145,6 +145,21 @@ from the clock pin) to 258.6 ps (originals bank 1), since each SRAM is clocked a
 registers. The port registers' clocks lie within 20.9 ps of the mean arrival, the walk
 region's stall flag copy by the north pins the earliest.
 
+Both layouts
+------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit d6760de with an
+empty build folder built, signed off and checked both layouts one after the other in 113
+minutes, with LOCK PASS in the same clone::
+
+    SIGNOFF PASS rce-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    checks: all passed
+    SIGNOFF PASS rce-tall: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    checks: all passed
+
+It left ``runs/signoff.csv`` unchanged. The fast grade's final DEF and netlist equal those of
+release 1.5's release run, and the tall derivative's those of the record run above.
+
 Not run or open
 ---------------
 

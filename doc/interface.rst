@@ -125,7 +125,8 @@ Ports
      - out
      - 1
      - pclk
-     - high only in the cycle that completes a transfer
+     - high only in the cycle that completes a transfer, except at presetn (see
+       Resets)
    * - apb_pslverr
      - out
      - 1
@@ -209,12 +210,13 @@ Each list is accepted on its own handshake, in any interleaving of beats, includ
 one whole list before the other.
 
 A chunk begins with the first beat accepted on either stream while no chunk is in
-progress. It is done when its last color beat has been taken. Between chunks both
-s_orig_tready and s_recon_tready are high while CTRL.enable (as seen by the core) is 1
-and the core is out of reset. Once a chunk has begun, each stream accepts beats until
-its tlast, whatever CTRL.enable does. After its tlast a stream's TREADY stays low
-until the chunk is done. TREADY may also be low for single cycles within a list,
-while a window read holds the loader's write stage.
+progress. It is done when its last color beat has been taken. Between chunks, from
+the clk edge after the one at which a chunk is done, both s_orig_tready and
+s_recon_tready are high while CTRL.enable (as seen by the core) is 1 and the core is
+out of reset. Once a chunk has begun, each stream accepts beats until its tlast,
+whatever CTRL.enable does. After its tlast a stream's TREADY stays low until the clk
+edge after the one at which the chunk is done. TREADY may also be low for single
+cycles within a list, while a window read holds the loader's write stage.
 
 A list with more than 512 beats is overlength. Its first 512 points form the list,
 the remaining beats are accepted and dropped up to and including its tlast, and
@@ -278,7 +280,7 @@ the cycle after.
      - 0
      - completes in the first access cycle
    * - read or write of a core register (COMMAND, CHUNKS, ERRORS, LATENCY, CORE)
-     - until the core acknowledges
+     - 4, until the core acknowledges
      - completes without error, the core having acted
    * - core access while STATUS.core_in_reset is 1, at its start or at any cycle
        while it waits
@@ -294,14 +296,13 @@ the cycle after.
      - until the APB side leaves reset
      - then as above
 
-A core access waits for the core's acknowledge through two synchronizers, so it takes
-a few pclk cycles. The core takes the request at the first clk edge after it sees the
-request through its synchronizer and acknowledges it one clk edge later, which is when
-it acts on it. In release 1.4 it acknowledged at the edge at which it now takes the
-request, so a core access of release 1.5 may complete one pclk cycle later. The next
-core access does not start its request until the acknowledge of the previous one has
-been seen low, and waits in its access phase until then. Reserved bits read as zero and
-ignore writes.
+A core access waits for the core's acknowledge through two synchronizers. The core takes
+the request at the first clk edge after it sees the request through its synchronizer and
+acknowledges it one clk edge later, which is when it acts on it. In release 1.4 it
+acknowledged at the edge at which it now takes the request, so a core access of release
+1.5 may complete one pclk cycle later. The next core access does not start its request
+until the acknowledge of the previous one has been seen low, and waits in its access phase
+until then. Reserved bits read as zero and ignore writes.
 
 Registers
 ---------
@@ -447,10 +448,10 @@ cycle counts, so ERRORS reads 1 after a clear that meets an overlength list, als
 
 ERRORS takes an overlength list, counting it or holding at 65,535, in the second clk
 cycle after the cycle in which the stream's loader drops the list's 513th beat. A
-loader drops a beat as the beat leaves its two-beat input buffer, at the earliest in the
-cycle after the beat's handshake. When both loaders drop their 513th beats in the same
-cycle, ERRORS takes the originals list in the second cycle after and the reconstructed
-list in the third.
+loader drops a beat as the beat leaves its two-beat input buffer, at the earliest in
+the cycle after the beat's handshake and at the latest in the second. When both
+loaders drop their 513th beats in the same cycle, ERRORS takes the originals list in
+the second cycle after and the reconstructed list in the third.
 
 From release 1.4, CORE[2] and CORE[3] tell the firmware which stream overran, so that
 it can restart that stream of the geometry coder. Each bit is set at the clk edge at
@@ -482,23 +483,27 @@ Resets
    * - reset
      - seen at the ports
    * - rst_n
-     - From the third clk edge after rst_n falls (the fourth, when the first edge
-       comes too close to the fall to capture it), s_orig_tready, s_recon_tready and
-       m_color_tvalid are low, and they stay low until rst_n has risen and the
-       synchronizer has released. The chunk in progress is lost, and a beat waiting on
-       the output is dropped. Transfers in the clk cycles between rst_n falling and
-       the synchronizer acting complete as usual, and any input beats among them
-       belong to the aborted chunk. After reset the next beat on each input begins a
-       new chunk, so the neighbours must restart at a packet boundary. CHUNKS, ERRORS,
-       LATENCY and CORE.busy read zero, and from release 1.4 CORE[3:2] too. On pclk, STATUS.core_in_reset is 1 from two or
-       three pclk edges after rst_n falls until two or three pclk edges after it
-       rises, and core accesses fail with apb_pslverr meanwhile. CTRL keeps its value.
+     - From the third clk edge after rst_n falls (the fourth, when the first edge comes
+       too close to the fall to capture it), s_orig_tready, s_recon_tready and
+       m_color_tvalid are low, and they stay low until rst_n has risen; with CTRL.enable
+       1, both TREADY are high from the fifth clk edge after rst_n rises (the sixth, when
+       the first edge comes too close to the rise to capture it). The chunk in progress is
+       lost, and a beat waiting on the output is dropped. Transfers in the clk cycles
+       between rst_n falling and the synchronizer acting complete as usual, and any input
+       beats among them belong to the aborted chunk. After reset the next beat on each
+       input begins a new chunk, so the neighbours must restart at a packet boundary.
+       CHUNKS, ERRORS, LATENCY and CORE.busy read zero, and from release 1.4 CORE[3:2]
+       too. On pclk, STATUS.core_in_reset is 1 from two or three pclk edges after rst_n
+       falls until two or three pclk edges after it rises, and core accesses fail with
+       apb_pslverr meanwhile. CTRL keeps its value.
    * - presetn
-     - CTRL.enable becomes 0 and STATUS[1] becomes 0. A core access in progress is
-       abandoned without completing. The core half of the handshake is cleared, and
-       CHUNKS, ERRORS, LATENCY and CORE[3:2] keep their values. A chunk in progress
-       finishes normally, with its outputs and counters, and no new one begins until
-       CTRL.enable is written with 1.
+     - The APB side enters reset at the second pclk edge after presetn falls. CTRL.enable
+       becomes 0 and STATUS[1] becomes 0. A transfer can still complete at the first two
+       edges, and apb_pready can then be high once with apb_psel low if the master has
+       dropped it. A core access still waiting after that is abandoned without completing.
+       The core half of the handshake is cleared, and CHUNKS, ERRORS, LATENCY and
+       CORE[3:2] keep their values. A chunk in progress finishes normally, with its
+       outputs and counters, and no new one begins until CTRL.enable is written with 1.
    * - both
      - Both effects. CTRL.enable is 0 afterwards.
 
@@ -510,9 +515,10 @@ Modes and scan
 ==============
 
 In func mode scan_en is 0. In shift mode both clocks run at 10 ns and scan_en is 1,
-and the stream and APB ports carry no transfers. scan_in[k] and scan_out[k] are the
-ends of chain k, which shifts on the rising edge of its clock. The chains invert,
-because the scan flop has an inverting output. In the RTL scan_out is tied to zero
+and the stream and APB ports carry no transfers. Shift mode is entered only with no
+chunk in progress. scan_in[k] and scan_out[k] are the ends of chain k, which shifts
+on the rising edge of its clock. The chains invert, because the scan flop has an
+inverting output. In the RTL scan_out is tied to zero
 and scan_in is unused, and the scan stitching connects them.
 
 Where requests meet
@@ -528,8 +534,9 @@ Where requests meet
      - one chunk begins, counted from that cycle
    * - first beat of a chunk in the cycle in which CTRL.enable, as seen by the core,
        falls
-     - order free. Either the beat is taken and the chunk runs to its end, or TREADY
-       is low and the beat waits until enable returns.
+     - order free. Either the beat is taken and the chunk runs to its end, the other
+       stream's TREADY being low in the chunk's first cycle, or TREADY is low and the
+       beat waits until enable returns.
    * - APB access during a chunk
      - The chunk is not disturbed. A core access is handled while the chunk runs. A
        write of 0 to CTRL.enable lets the chunk finish.

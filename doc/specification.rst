@@ -262,7 +262,8 @@ The latency is the sum of four terms, each counted between two clk edges:
        once n + 2 elements are written), two for the SRAM read and its capture, one to
        queue the word, W/2 prefill shifts into each window, one to turn to the walk and
        the first step.
-     - W/2 + 9
+     - W/2 + 9, or W/2 + 8 when both lists hold one point, because a complete
+       list is read without waiting for a second element
    * - T_walk
      - The other N_steps - 1 steps, one per cycle without gaps or backpressure, and one
        cycle to turn to the drain.
